@@ -1,0 +1,305 @@
+Wombat-DSA specification
+========================
+
+Wombat-DSA finds the Doppler scale and timing of an underwater acoustic
+modem's preamble, then streams the payload resampled at that scale. It is
+one flat chip in IHP SG13G2: a core at 120 MHz around ten SRAM macros, in an
+80-pad QFN ring. The sign-off level and the top module are called
+``wombat``; ``wombat_core`` is everything inside the pads. What the host
+sees at the pins and registers is in :doc:`interface`. This document gives
+the arithmetic, the units and their boundaries, the clocks, resets and
+modes, the floorplan and the budgets.
+
+Data flow
+---------
+
+The converter delivers one complex sample as two 16-bit words. The capture
+unit pairs them into a 32-bit word {Q, I} in the ``adc_clk`` domain and
+passes it to the core through an 8-entry asynchronous FIFO with Gray-coded
+pointers.
+
+The sample pool holds 4,096 samples in eight 512 x 32 banks, interleaved by
+word: slot *s* lies in bank *s*\[2:0] at address *s*\[11:3]. Slots 0 to 2047
+hold the snapshot, slots 2048 to 4095 the payload ring. Sample *n* lies in
+slot *n* while *n* < 2048, and in slot 2048 + (*n* mod 2048) after that.
+
+The bank crossbar serves three clients in fixed priority: the resampler's
+four-sample window (four banks), the host's snapshot read (one bank, only
+while the sequencer is idle) and the capture write (one bank). Four
+consecutive samples always lie in four different banks, so one window never
+collides with itself. The window claims its banks only in a cycle in which
+it issues.
+
+The resampler computes one complex output per cycle from the four samples
+around its position. During a pass its outputs feed the correlator; during
+a stream they go to the output unit. The reference unit feeds the
+correlator a sliding window of ``TAPS`` consecutive reference taps. The
+correlator works on ``TAPS`` lags at once, and the peak unit searches the
+64 lags for the up-chirp and down-chirp maxima. The sequencer runs the
+passes, corrects the scale and starts the stream.
+
+Datapath arithmetic
+-------------------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat16`` limits a value to −32768 .. 32767.
+The Python model in ``model/`` follows these definitions exactly, and the
+RTL must match it bit for bit.
+
+Positions
+~~~~~~~~~
+
+A position *x* is an input sample position with 30 fraction bits. Its
+integer part is *i* = *x* >> 30 and its phase is
+*μ* = (*x* >> 14) & 0xFFFF. In a pass at scale *S*, resampled output *m*
+lies at *x* = *m* × *S*. In a stream, output *k* lies at
+*x*\ :sub:`0` + *k* × *S*, with
+
+    *x*\ :sub:`0` = ((OFFSET + 2048 × 2^16) × *S*) >> 16.
+
+The snapshot stream sends outputs at *x* = *k* × 2^30 for *k* = 0 .. 2047,
+whose phase is 0.
+
+Cubic Farrow resampler
+~~~~~~~~~~~~~~~~~~~~~~
+
+For integer part *i*, the window holds samples *a* = *x*\[*i* − 1],
+*b* = *x*\[*i*], *c* = *x*\[*i* + 1] and *d* = *x*\[*i* + 2], with sample −1
+taken as zero. I and Q are computed alike:
+
+::
+
+    k3 = -a + 3*b - 3*c + d
+    k2 = 3*a - 6*b + 3*c
+    k1 = -2*a - 3*b + 6*c - d
+    h2 = k2 + ((k3 * mu) >> 16)
+    h1 = k1 + ((h2 * mu) >> 16)
+    h0 = (h1 * mu) >> 16
+    y  = sat16(b + ((h0 * 10923 + 32768) >> 16))
+
+This is the cubic Lagrange interpolator through the four samples, with the
+division by six done as a multiplication by 10923 / 65536. With *μ* = 0 the
+output is *b* exactly, which the snapshot stream relies on.
+
+Correlator
+~~~~~~~~~~
+
+The reference holds taps *r*\[0 .. 2047], each 8-bit I and 8-bit Q. Taps 0
+to 1023 are the up-chirp, 1024 to 2047 the down-chirp. For lag *L* = 0 .. 63
+and resampled outputs *y*:
+
+::
+
+    p[m, t]  = y[m] * conj(r[t])           (real: yI*rI + yQ*rQ, imag: yQ*rI - yI*rQ)
+    up[L]    = sum of p[L + t, t] for t = 0 .. 1023
+    down[L]  = sum of p[L + t, t] for t = 1024 .. 2047
+
+Each sum is exact and fits 36 signed bits for I and for Q.
+
+Peak search and fit
+~~~~~~~~~~~~~~~~~~~
+
+For each of up and down:
+
+::
+
+    mag[L] = (accI[L] >> 16)**2 + (accQ[L] >> 16)**2        (40 bits)
+    k      = the lowest L with the largest mag[L]
+    valid  = 1 <= k <= 62 and mag[k] > DET_THRESHOLD << 16
+    num    = mag[k-1] - mag[k+1]
+    den    = 2 * (2*mag[k] - mag[k-1] - mag[k+1])            (> 0 whenever valid)
+    delta  = sign(num) * ((abs(num) << 16) // den)           (toward zero, |delta| <= 32768)
+    peak   = (k << 16) + delta
+
+The magnitude registers show mag[k] >> 24.
+
+Scale correction
+~~~~~~~~~~~~~~~~
+
+After a counted pass with peaks *P*\ :sub:`u` and *P*\ :sub:`d` at scale *S*:
+
+::
+
+    d      = (Pd - Pu) - (SEP_NOMINAL << 8)
+    settled = abs(d) < SETTLE
+    corr   = (d * gain) >> 10                      (gain: COARSE_GAIN after pass 1, else FINE_GAIN)
+    S_next = clamp(S + ((S * corr) >> 30), 0x3E147AE2, 0x41EB851E)
+    OFFSET = (Pu + Pd) >> 1
+
+SEP_NOMINAL, COARSE_GAIN and FINE_GAIN are signed 16-bit values. A settled
+pass keeps *S*. SCALE shows *S* after every pass, OFFSET and the peak and
+magnitude registers the last pass's figures.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A pass runs in ceil(64 / ``TAPS``) lag groups. In group *g*, lane *j*
+works on lag *L* = *g* × ``TAPS`` + *j*, and the resampler produces outputs
+*m* = *g* × ``TAPS`` .. *g* × ``TAPS`` + 2046 + ``TAPS``, one per cycle. At
+output *m* lane *j* uses tap *m* − *L* when it lies in 0 .. 2047. Lags of 64
+and above, which a ``TAPS`` that does not divide 64 produces, are
+discarded. The reference unit reads one 64-bit word every fourth cycle,
+alternating banks, into a tap delay line.
+
+The highest sample a pass reads is 2,178 (lag 63, 2,048 taps, ``TAPS`` − 1
+more outputs and the window's two extra samples, at scale 1.03), so pass 1
+starts only when sample 2,180 has been written (TAIL_READY).
+
+At ``TAPS`` = 4 a pass takes 16 groups of 2,051 outputs plus pipeline fill
+and the peak fit, about 33,300 cycles, inside the 35,000-cycle budget. The
+budget for other ``TAPS`` values is 35,000 × 4 / ``TAPS``, so 7 is never
+chosen.
+
+Units
+-----
+
+Each unit is a module of its own, in a file of its own. Macros, pads, clock
+gates, clock muxes and synchronizers are reached only through wrappers.
+
+======================= =========== ======================================================
+Module                  Clock       Contents
+======================= =========== ======================================================
+``wombat``              all         pad wrappers, ``wombat_core``
+``wombat_core``         all         the units below and their wiring
+``wombat_capture``      adc_clk     strobe pairing, FIFO write side
+``wombat_capture_fifo`` adc_clk/clk 8 x 32 asynchronous FIFO, Gray pointers
+``wombat_pool``         clk         eight bank wrappers, bank address and output registers
+``wombat_crossbar``     clk         priority, window and snapshot selects, capture writes, ring pointers
+``wombat_resampler``    clk         position, window requests, credits, Farrow for I and Q
+``wombat_reference``    clk         two bank wrappers, host tap writes, tap delay line
+``wombat_correlator``   clk         ``TAPS`` lanes of complex multiply-accumulate
+``wombat_peak``         clk         magnitudes, 64-lag search, parabolic fit, serial divider
+``wombat_sequencer``    clk         passes, scale arithmetic, settle test, stream control
+``wombat_output``       clk         16-sample FIFO, word serializer, ``out_clk`` divider
+``wombat_spi``          spi_sck     shift register, frame and bit counters
+``wombat_regs``         clk         register file, SPI handshake, flags and interrupt
+``wombat_reset``        all         reset synchronizers, datapath and capture resets
+``wombat_test``         all         test clock muxes, scan output gating
+======================= =========== ======================================================
+
+``TAPS`` is a parameter of ``wombat_core`` (2 to 8).
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The signals below cross between the datapath units (resampler, reference,
+correlator, peak, sequencer) and the rest. All are on ``clk`` and
+registered at their source unless stated.
+
+========================== ===================== =======================================================
+Signal                     From, to              Meaning
+========================== ===================== =======================================================
+``win_req``                resampler, crossbar   read a window this cycle
+``win_slot[0..3]`` (12 b)  resampler, crossbar   slots of samples i−1 .. i+2
+``win_zero``               resampler, crossbar   sample i−1 is sample −1, read as zero
+``win_data[0..3]`` (32 b)  crossbar, resampler   window words; valid at the crossbar's output 4 cycles
+                                                 after ``win_req``, in the resampler's window register
+                                                 at the 5th edge
+``cap_count`` (16 b)       crossbar, datapath    samples written since ARM, modulo 2^16
+``cap_tail_ready``         crossbar, sequencer   sample 2180 written since ARM
+``release_ptr`` (16 b)     resampler, crossbar   oldest sample still held, modulo 2^16; 2048 after ARM
+``out_valid``, ``out_sample`` resampler, output  one sample {Q, I} for the output FIFO
+``out_pop``                output, resampler     one sample left the FIFO (sent or discarded): a credit
+``seq_*`` status, results  sequencer, regs       STATE, LOCK, NO_PREAMBLE, NOT_SETTLED, PASSES, DONE
+                                                 pulse, SCALE, OFFSET, peaks, magnitudes, PASS_CYCLES
+``cmd_*`` (pulses)         regs, sequencer       ARM, START, STOP, SNAP_STREAM, already checked
+``cfg_*``                  regs, sequencer       SCALE_INIT, gains, SEP_NOMINAL, DET_THRESHOLD, SETTLE
+``ref_wr``, address, tap   regs, reference       one host tap write
+``dp_rst``                 reset, datapath       datapath reset, 8 cycles, synchronous
+========================== ===================== =======================================================
+
+The crossbar's bank address registers (the address issue) load at the edge
+after ``win_req``. The bank takes the address at the next edge, the bank
+output register beside its DOUT pins captures the data at the next, the
+crossbar's eight-way select register at the next, and the resampler's
+window register at the one after. A read therefore reaches the resampler
+exactly four cycles after the address issue, from every bank, one cycle
+inside the five that the requirements allow.
+
+A capture write of sample *n* (*n* ≥ 2048) goes ahead only while
+(*n* − ``release_ptr``) mod 2^16 < 2048. During a stream the resampler
+issues output *k* only when ``cap_count`` shows sample *i* + 2 written,
+that is (``cap_count`` − *i* − 3) mod 2^16 < 2^15, and when it holds a
+credit. It then sets ``release_ptr`` to *i* − 1 if that is 2048 or more.
+The snapshot stream does not move ``release_ptr``.
+
+Clocks
+------
+
+========== ======================================= ============ ==========================
+Clock      Source                                  Period       Registers
+========== ======================================= ============ ==========================
+clk        pad, south                              8.333 ns     the core
+adc_clk    pad, west, forwarded by the converter   81.38 ns     capture, FIFO write side
+spi_sck    pad, south                              100 ns       SPI shift register
+out_clk    generated on the ``out_clk`` port       16.666 ns    none, forwarded only
+========== ======================================= ============ ==========================
+
+``adc_clk`` and ``spi_sck`` are asynchronous to ``clk``. Every crossing uses
+a synchronizer wrapper, the Gray-coded FIFO, or a handshake whose data is
+held until it has been acknowledged.
+
+The output registers run on ``clk`` and load only on the edge at which
+``out_clk`` rises. The constraints state this as a two-cycle setup path
+from ``clk`` to ``out_clk``, and the testbench asserts that ``out_data``
+and ``out_strobe`` change only after a rising edge of ``out_clk``.
+
+SPI handshakes
+~~~~~~~~~~~~~~
+
+A write word and its address are copied into holding registers in the
+``spi_sck`` domain when the word completes, and a request toggle flips.
+The core synchronizes the toggle, performs the write and never needs an
+answer, because the next word takes 1.6 µs. A read request toggles after
+the command byte (and at the first bit of each later word). The core
+fetches the word into a register that it holds until the next request and
+returns an acknowledge toggle, which the ``spi_sck`` domain synchronizes in
+two stages before it loads the word at the last turnaround edge. The
+turnaround byte leaves 800 ns for this, of which the core needs about 20
+cycles (170 ns). The holding registers, the toggles and the read pointer
+are cleared only by ``rst_n``. ``spi_cs_n`` clears only the bit counter and
+the frame state, so a write whose last bit has arrived is never lost or
+repeated.
+
+The SPI framing is held in reset by ``spi_cs_n`` high and by an enable
+register in the ``clk`` domain. ``rst_n`` clears the enable, and the core
+sets it once it has seen ``spi_cs_n`` high through a synchronizer.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously in every domain. It is released through a
+two-stage synchronizer in the ``clk`` domain and in the ``adc_clk`` domain.
+Four ``adc_clk`` periods (326 ns) cover both synchronizers and the capture
+FIFO's pointers. The SPI domain is reset by ``rst_n`` or by ``spi_cs_n``
+high, and needs no ``spi_sck`` edge.
+
+The capture reset is a four-phase handshake. The core raises a request,
+the ``adc_clk`` domain synchronizes it and holds the capture unit and the
+FIFO's write side in reset, and returns an acknowledge. The core then
+resets the FIFO's read side and the capture state, drops the request and
+waits for the acknowledge to fall. CAP_RESET_BUSY covers the whole
+exchange.
+
+The datapath reset is a synchronous reset held for 8 ``clk`` cycles. It
+covers the 5-cycle pool read pipeline and the resampler's and correlator's
+pipelines, whose valid bits it clears.
+
+Modes and test
+--------------
+
+========= ============== ============ =====================================================
+Mode      ``test_mode``  ``scan_en``  Behaviour
+========= ============== ============ =====================================================
+func      0              0            normal operation
+shift     1              1            every flip-flop shifts on ``clk`` at 25 MHz
+========= ============== ============ =====================================================
+
+In test mode, clock muxes give the ``adc_clk`` and ``spi_sck`` domains the
+core clock, and the reset synchronizers are bypassed so that ``rst_n``
+drives every reset. Scan is full: after the floorplan every flip-flop is
+replaced by a scan flip-flop, and the flops are stitched by placement into
+four chains of equal length, from ``scan_in[3:0]`` to ``scan_out[3:0]``. No
+chain ends on the first stage of a synchronizer. ``scan_out`` is gated by
+``test_mode``. Every unit with an idle state has its clock gated through a
+gate wrapper whose test enable is ``scan_en``.
