@@ -106,12 +106,13 @@ For each of up and down:
     mag[L] = (accI[L] >> 16)**2 + (accQ[L] >> 16)**2        (40 bits)
     k      = the lowest L with the largest mag[L]
     valid  = 1 <= k <= 62 and mag[k] > DET_THRESHOLD << 16
-    num    = mag[k-1] - mag[k+1]
+    num    = mag[k+1] - mag[k-1]
     den    = 2 * (2*mag[k] - mag[k-1] - mag[k+1])            (> 0 whenever valid)
     delta  = sign(num) * ((abs(num) << 16) // den)           (toward zero, |delta| <= 32768)
     peak   = (k << 16) + delta
 
-The magnitude registers show mag[k] >> 24.
+The magnitude registers show mag[k] >> 24. A maximum at lag 0 or 63 has
+no outer neighbour, so its peak is the whole lag (delta 0).
 
 Scale correction
 ~~~~~~~~~~~~~~~~
