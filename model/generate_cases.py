@@ -187,11 +187,11 @@ def cases():
         Signal("not_settled_small_gain", 2400, 1.015, 31),
         replace(TUNED, coarse_gain=4096, fine_gain=1024), expect=wm.NOT_SETTLED))
 
-    # Six passes with the input running at 1.024 MS/s, inside the ring's lossless rate
+    # Six passes with the input at 512 kS/s, inside the ring's lossless rate at two taps per cycle
     listed.append(Case(
-        "not_settled_steady_input", "SETTLE = 0 at 1.024 MS/s, so the ring must absorb six passes without a drop",
+        "not_settled_steady_input", "SETTLE = 0 at 512 kS/s, so the ring must absorb six passes without a drop",
         Signal("not_settled_steady_input", 5000, 1.012, 31), replace(TUNED, settle=0),
-        spacing=STEADY, expect=wm.NOT_SETTLED))
+        spacing=2 * STEADY, expect=wm.NOT_SETTLED))
 
     # Snapshots without a preamble
     listed.append(Case(
