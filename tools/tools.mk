@@ -1,0 +1,20 @@
+# Tool commands of the flow
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# The power grid runs in OpenROAD, which reads and writes DEF: laypnr's
+# pdngen left the pads of the north and south sides unconnected.
+GRID_TOOL := openroad
+
+# Synthesis: $(1) output folder, $(2) log
+synth_run = $(SYNTH_TOOL) tools/synth.tcl $(1) > $(2) 2>&1
+
+# A layout stage: $(1) script, $(2) log
+pnr_run = $(PNR_TOOL) -exit -no_init -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+grid_run = $(GRID_TOOL) -exit -no_init -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+
+# Pictures come from OpenROAD's viewer, since laypnr draws none
+picture_run = QT_QPA_PLATFORM=offscreen $(GRID_TOOL) -exit -no_init -log $(2) $(1) > /dev/null 2>&1
