@@ -1,0 +1,155 @@
+# Wombat-DSA
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+FLOW := build/flow
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+
+RTL := $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
+SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
+        detail_route eco fill gds views picture check-flow check-floorplan ci-flow \
+        clean-flow FORCE
+
+all: gds views
+
+# ---------------------------------------------------------------------------
+# Physical flow, one checkpoint per stage
+
+synth: $(FLOW)/synth/wombat.v
+floorplan: $(FLOW)/1_floorplan.odb
+scan: $(FLOW)/2_scan.odb
+pdn: $(FLOW)/3_pdn.def
+place: $(FLOW)/4_place.odb
+stitch: $(FLOW)/5_stitch.odb
+detail_place: $(FLOW)/6_detail_place.odb
+cts: $(FLOW)/7_cts.odb
+scan_hold: $(FLOW)/7_scan_hold.odb
+global_route: $(FLOW)/8_global_route.odb
+detail_route: $(FLOW)/9_detail_route.odb
+eco: $(FLOW)/10_eco.odb
+fill: $(FLOW)/11_fill.odb
+gds: $(FLOW)/final/wombat.gds
+views: $(FLOW)/views/wombat.lef
+picture: $(FLOW)/wombat.png
+
+# Inputs of each stage, whose content decides whether it runs again.
+# Each stage reads the common settings and those of its own part.
+SETTINGS := flow/settings.tcl flow/common.tcl flow/settings/common.tcl
+INPUTS_synth := tools/synth.tcl $(SETTINGS) rtl/files.f $(RTL) $(SDC)
+INPUTS_floorplan := flow/floorplan.tcl $(SETTINGS) flow/settings/floorplan.tcl $(SDC) $(FLOW)/synth/wombat.v
+INPUTS_scan := flow/scan.tcl $(SETTINGS) $(FLOW)/1_floorplan.odb
+INPUTS_pdn := flow/pdn.tcl $(SETTINGS) flow/settings/grid.tcl $(FLOW)/2_scan.def
+INPUTS_place := flow/place.tcl $(SETTINGS) flow/settings/place.tcl flow/settings/route.tcl $(SDC) $(FLOW)/3_pdn.def
+INPUTS_stitch := flow/stitch.tcl $(SETTINGS) flow/settings/scan.tcl $(SDC) $(FLOW)/4_place.odb
+INPUTS_detail_place := flow/detail_place.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/5_stitch.odb
+INPUTS_cts := flow/cts.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
+  $(SDC) $(FLOW)/6_detail_place.odb
+INPUTS_scan_hold := flow/scan_hold.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_cts.odb
+INPUTS_global_route := flow/global_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_scan_hold.odb
+INPUTS_detail_route := flow/detail_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/8_global_route.odb
+INPUTS_eco := flow/eco.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/9_detail_route.odb
+INPUTS_fill := flow/fill.tcl $(SETTINGS) flow/settings/route.tcl $(FLOW)/10_eco.odb
+INPUTS_gds := flow/gds.py $(FLOW)/11_fill.def
+INPUTS_views := flow/views.tcl $(SETTINGS) $(SDC) $(FLOW)/11_fill.odb
+INPUTS_picture := flow/picture.tcl $(SETTINGS) $(FLOW)/11_fill.def
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so that a stage runs again on new content, not on new dates
+.SECONDEXPANSION:
+$(STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D) $(LOGS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW)/synth/wombat.v: $(STAMPS)/synth.sum
+	$(call synth_run,$(FLOW)/synth,$(LOGS)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $(FLOW)/synth/results.rpt
+
+$(FLOW)/1_floorplan.odb $(FLOW)/1_floorplan.def &: $(STAMPS)/floorplan.sum
+	$(call pnr_run,flow/floorplan.tcl,$(LOGS)/floorplan.log)
+	@grep 'Floorplan:' $(LOGS)/floorplan.log
+
+$(FLOW)/2_scan.odb $(FLOW)/2_scan.def &: $(STAMPS)/scan.sum
+	$(call pnr_run,flow/scan.tcl,$(LOGS)/scan.log)
+	@grep 'Scan:' $(LOGS)/scan.log
+
+$(FLOW)/3_pdn.def: $(STAMPS)/pdn.sum
+	$(call grid_run,flow/pdn.tcl,$(LOGS)/pdn.log)
+
+$(FLOW)/4_place.odb $(FLOW)/4_place.def &: $(STAMPS)/place.sum
+	$(call pnr_run,flow/place.tcl,$(LOGS)/place.log)
+	@grep '^4_place:' $(LOGS)/place.log
+
+$(FLOW)/5_stitch.odb: $(STAMPS)/stitch.sum
+	$(call pnr_run,flow/stitch.tcl,$(LOGS)/stitch.log)
+	@grep 'Stitch:' $(LOGS)/stitch.log
+
+$(FLOW)/6_detail_place.odb $(FLOW)/6_detail_place.def &: $(STAMPS)/detail_place.sum
+	$(call pnr_run,flow/detail_place.tcl,$(LOGS)/detail_place.log)
+	@grep '^6_detail_place:' $(LOGS)/detail_place.log
+
+$(FLOW)/7_cts.odb: $(STAMPS)/cts.sum
+	$(call pnr_run,flow/cts.tcl,$(LOGS)/cts.log)
+	@grep -E '^(7_cts|Clock):' $(LOGS)/cts.log
+
+$(FLOW)/7_scan_hold.odb: $(STAMPS)/scan_hold.sum
+	$(call pnr_run,flow/scan_hold.tcl,$(LOGS)/scan_hold.log)
+	@grep -E '^7_scan_hold' $(LOGS)/scan_hold.log
+
+$(FLOW)/8_global_route.odb: $(STAMPS)/global_route.sum
+	$(call pnr_run,flow/global_route.tcl,$(LOGS)/global_route.log)
+	@grep -E '^(8_global_route|Route):' $(LOGS)/global_route.log
+
+$(FLOW)/9_detail_route.odb: $(STAMPS)/detail_route.sum
+	$(call pnr_run,flow/detail_route.tcl,$(LOGS)/detail_route.log)
+	@grep -E '^(9_detail_route|Route):' $(LOGS)/detail_route.log
+
+$(FLOW)/10_eco.odb: $(STAMPS)/eco.sum
+	$(call pnr_run,flow/eco.tcl,$(LOGS)/eco.log)
+	@grep -E '^(10_eco|Eco):' $(LOGS)/eco.log
+
+$(FLOW)/11_fill.odb $(FLOW)/11_fill.def &: $(STAMPS)/fill.sum
+	$(call pnr_run,flow/fill.tcl,$(LOGS)/fill.log)
+
+# The sign-off reads the final DEF and GDS from one folder
+$(FLOW)/final/wombat.gds: $(STAMPS)/gds.sum
+	mkdir -p $(@D)
+	cp $(FLOW)/11_fill.def $(@D)/wombat.def
+	python3 flow/gds.py $(FLOW)/11_fill.def $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+$(FLOW)/views/wombat.lef: $(STAMPS)/views.sum
+	$(call pnr_run,flow/views.tcl,$(LOGS)/views.log)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+	done
+	cat constraints/wombat_environment.sdc constraints/wombat_func.sdc | grep -v '^source' > $(FLOW)/views/wombat_func.sdc
+	cat constraints/wombat_environment.sdc constraints/wombat_shift.sdc | grep -v '^source' > $(FLOW)/views/wombat_shift.sdc
+
+$(FLOW)/wombat.png: $(STAMPS)/picture.sum
+	$(call picture_run,flow/picture.tcl,$(LOGS)/picture.log)
+
+# ---------------------------------------------------------------------------
+# Checks of the flow
+
+# Constraints of both modes, macros and supplies of the placed design
+check-flow: $(FLOW)/6_detail_place.odb
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(call pnr_run,flow/check.tcl,$(LOGS)/check_$$mode.log); \
+	  grep '^Check' $(LOGS)/check_$$mode.log; \
+	done
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW)/6_detail_place.def
+	python3 scripts/check_floorplan.py $(FLOW)/6_detail_place.def
+
+# Synthesis through placement and scan stitching, as CI runs it
+ci-flow: check-flow check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:

@@ -1,0 +1,11 @@
+# Clock tree settings
+
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_buffer_distance 120.0
+set cts_max_skew 0.15
+
+# SRAM clock pins earlier than this are delayed by one cell
+set sram_clock_early 0.1
+set sram_clock_delay sg13g2_buf_2
