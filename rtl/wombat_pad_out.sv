@@ -1,0 +1,14 @@
+// Output pad wrapper
+
+module wombat_pad_out (
+  input  logic core,
+  output wire  pad
+);
+
+  (* keep *)
+  sg13g2_IOPadOut16mA u_cell (
+    .pad   (pad),
+    .c2p   (core)
+  );
+
+endmodule
