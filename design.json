@@ -8,6 +8,7 @@
     "rtl/wombat_scan_out_gate.sv",
     "rtl/wombat_pad_in.sv",
     "rtl/wombat_pad_out.sv",
+    "rtl/wombat_pad_out_fast.sv",
     "rtl/wombat_pad_supply_vdd.sv",
     "rtl/wombat_pad_supply_vss.sv",
     "rtl/wombat_pad_supply_iovdd.sv",

@@ -40,7 +40,7 @@ scan_out       out    4     scan chain outputs, 0 while ``test_mode`` is 0
 ============== ====== ===== ==========================================================
 
 ``irq``, ``lock``, ``ovf_in``, ``ovf_out`` and ``spi_miso`` are driven from
-registers. Hold ``test_mode`` and ``scan_en`` low in normal operation.
+registers, so ``lock`` follows STATUS.LOCK one cycle later. Hold ``test_mode``, ``scan_en`` and ``scan_in`` low in normal operation.
 
 Sample input
 ------------
@@ -49,7 +49,9 @@ The converter sends each complex sample as two words on ``adc_data``. The I
 word comes with ``adc_strobe`` high, and the Q word follows on the next
 rising edge of ``adc_clk``. The word after an I word is always taken as Q,
 whatever ``adc_strobe`` does in that cycle. A word with ``adc_strobe`` low
-that does not follow an I word is ignored. Strobes may come at most every
+that does not follow an I word is ignored. The converter must hold
+``adc_strobe`` low on Q words, because after a reset the pairing restarts
+at the first strobe it sees. Strobes may come at most every
 second ``adc_clk`` cycle, which gives at most 6.144 MS/s.
 
 A sample is a 32-bit word {Q, I}. Samples are counted from the first sample
@@ -79,7 +81,9 @@ Between samples ``out_data`` and ``out_strobe`` are 0. A sample whose I word
 has been sent is always completed by its Q word.
 
 The stream carries either the resampled payload after a settled refinement,
-or the raw snapshot (samples 0 to 2047 unchanged) after SNAP_STREAM. At most
+or the raw snapshot (samples 0 to 2047 unchanged) after SNAP_STREAM. The
+snapshot stream returns STATE to 0 once its last sample has entered the
+output FIFO, so the last samples may still be on their way out. At most
 one sample leaves every four ``clk`` cycles (30 MS/s).
 
 While CONFIG.OUT_ENABLE is 0, samples that reach the output are discarded
@@ -162,7 +166,8 @@ Address Name            Access Reset      Contents
 0x17    DOWN_PEAK_LO    RO     0x0000     down-chirp peak, bits 15:0
 0x18    UP_MAG          RO     0x0000     up-chirp peak magnitude, bits 39:24
 0x19    DOWN_MAG        RO     0x0000     down-chirp peak magnitude, bits 39:24
-0x1A    PASS_CYCLES     RO     0x0000     clock cycles of the longest pass since START
+0x1A    PASS_CYCLES_HI  RO     0x0000     clock cycles of the longest pass since START, bits 19:16
+0x1B    PASS_CYCLES_LO  RO     0x0000     clock cycles of the longest pass since START, bits 15:0
 0x20    REF_ADDR        RW     0x0000     reference tap pointer, bits 10:0
 0x21    REF_DATA        WO     --         reference tap {I[7:0], Q[7:0]}; reads 0
 0x22    SNAP_ADDR       RW     0x0000     snapshot word pointer: slot in bits 12:1, Q word when bit 0 is 1
@@ -228,7 +233,7 @@ pass then resamples the snapshot at the current scale *S*, correlates it
 with the reference at lags 0 to 63, and finds the up-chirp and down-chirp
 peaks. The exact arithmetic is in the specification (Datapath arithmetic).
 
-At START, *S* is SCALE_INIT held to the scale range. A pass counts when both
+At START, *S* is SCALE_INIT held to the scale range, and SCALE shows it. A pass counts when both
 peaks lie at lags 1 to 62 and both peak magnitudes exceed
 DET_THRESHOLD × 2^16. Otherwise refinement ends with NO_PREAMBLE. For a
 counted pass, the remaining separation is
@@ -240,7 +245,8 @@ is corrected with COARSE_GAIN after pass 1 and FINE_GAIN after later
 passes, and held to the range again. After six passes without settling,
 refinement ends with NOT_SETTLED, and SCALE shows the scale corrected after
 pass 6. At the end of refinement FLAGS.DONE is set, and SCALE, OFFSET and
-the peak registers hold the last pass's figures.
+the peak registers hold the last pass's figures. On LOCK, DONE is set as
+the stream starts, so STATE already reads 3.
 
 On LOCK the chip streams the payload (STATE 3) from input position
 (OFFSET + 2048) × *S* at scale *S* until STOP or a datapath reset. No stream
@@ -255,10 +261,11 @@ ends with NO_PREAMBLE. Setting SCALE_INIT and issuing START again refines
 the same snapshot as long as TAIL_INTACT is 1.
 
 Refinement keeps every ring slot, so the ring absorbs about 1,915 samples
-(2,048 less the 133 that pass 1 waits for) during refinement. At the longest
-pass of 35,000 cycles and six passes, that holds without loss at input
-rates up to 1.09 MS/s, and at 1.15 MS/s with the measured pass time of
-``TAPS`` = 4.
+(2,048 less the 133 that pass 1 waits for) during refinement. Six passes at
+the pass budget of 35,000 × 4 / ``TAPS`` cycles therefore hold without loss
+at input rates up to 1.09 MS/s × ``TAPS`` / 4. This chip has ``TAPS`` = 2,
+so the bound is 547 kS/s, or 583 kS/s at its measured pass time of about
+65,700 cycles. Faster input drops samples once refinement runs long.
 
 Contention and ordering
 -----------------------
@@ -301,8 +308,8 @@ Reset            Clears                               Minimum length            
 ``spi_cs_n``     the SPI bit counter and frame state  100 ns                                      a frame starting at once is decoded
 high             only
 capture reset    capture pairing, both sides of the   set by the chip: from the CTRL write until  ARM and the first strobe after
-(CTRL.CAP_RESET) capture FIFO, ARMED, TAIL_READY,     CAP_RESET_BUSY clears, at most 5           CAP_RESET_BUSY clears are taken
-                 the sample count; not the pool       ``adc_clk`` periods and 8 ``clk`` cycles
+(CTRL.CAP_RESET) capture FIFO, ARMED, TAIL_READY,     CAP_RESET_BUSY clears, at most five         CAP_RESET_BUSY clears are taken
+                 the sample count; not the pool       ``adc_clk`` periods plus ten ``clk`` cycles
 datapath reset   resampler, correlator, peak unit,    set by the chip: 8 ``clk`` cycles           START in the first cycle after
 (CTRL.DP_RESET)  sequencer, output FIFO; not the      (DP_RESET_BUSY)                             DP_RESET_BUSY clears is taken
                  registers, reference, capture or
@@ -316,8 +323,10 @@ to its end rather than decoded from a bit in its middle.
 ``spi_cs_n`` does not clear a write that has already been received: the
 request and the word it carries pass to the core however soon the frame
 ends. A capture reset needs ``adc_clk`` running. A datapath reset stops a
-refinement without setting DONE, clears LOCK, and lets a sample whose I
-word is on the output finish with its Q word.
+refinement without setting DONE, clears LOCK and STATE, and lets a sample
+whose I word is on the output finish with its Q word. It keeps SCALE,
+OFFSET, the peak and magnitude registers, PASSES and TAIL_INTACT, and ARM
+is accepted while it runs.
 
 Interrupt and status pins
 -------------------------

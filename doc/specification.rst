@@ -146,8 +146,10 @@ The highest sample a pass reads is 2,178 (lag 63, 2,048 taps, ``TAPS`` − 1
 more outputs and the window's two extra samples, at scale 1.03), so pass 1
 starts only when sample 2,180 has been written (TAIL_READY).
 
-At ``TAPS`` = 4 a pass takes 16 groups of 2,051 outputs plus pipeline fill
-and the peak fit, about 33,300 cycles, inside the 35,000-cycle budget. The
+At ``TAPS`` = 4 a pass takes 16 groups of 2,051 outputs plus an idle cycle
+between groups, pipeline fill and the peak fit, 32,961 cycles, inside the
+35,000-cycle budget. At ``TAPS`` = 2 it takes 32 groups of 2,049 outputs,
+about 65,700 cycles against 70,000. The
 budget for other ``TAPS`` values is 35,000 × 4 / ``TAPS``, so 7 is never
 chosen.
 
@@ -164,7 +166,7 @@ Module                  Clock       Contents
 ``wombat_core``         all         the units below and their wiring
 ``wombat_capture``      adc_clk     strobe pairing, FIFO write side
 ``wombat_capture_fifo`` adc_clk/clk 8 x 32 asynchronous FIFO, Gray pointers
-``wombat_pool``         clk         eight bank wrappers, bank address and output registers
+``wombat_pool``         clk         eight bank wrappers, bank output registers
 ``wombat_crossbar``     clk         priority, window and snapshot selects, capture writes, ring pointers
 ``wombat_resampler``    clk         position, window requests, credits, Farrow for I and Q
 ``wombat_reference``    clk         two bank wrappers, host tap writes, tap delay line
@@ -178,7 +180,11 @@ Module                  Clock       Contents
 ``wombat_test``         all         test clock muxes, scan output gating
 ======================= =========== ======================================================
 
-``TAPS`` is a parameter of ``wombat_core`` (2 to 8).
+``TAPS`` is a parameter of ``wombat_core`` (2 to 8). It is 2 in this chip:
+the first synthesis gave about 34,600 logic cells at ``TAPS`` = 2, 37,600
+at 3 and 40,000 at 4, and 2 comes nearest the 32,000 cells of the
+requirements while its pass of about 65,700 cycles meets its budget of
+70,000 (see runs/).
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

@@ -81,10 +81,10 @@ module wombat (
   (* keep *) wombat_pad_supply_iovss u_pad_iovss_s0 ();
   (* keep *) wombat_pad_supply_vdd u_pad_vdd_s2 ();
   (* keep *) wombat_pad_supply_vss u_pad_vss_s2 ();
-  (* keep *) wombat_pad_out u_pad_irq (.core (core_irq), .pad (irq));
-  (* keep *) wombat_pad_out u_pad_lock (.core (core_lock), .pad (lock));
-  (* keep *) wombat_pad_out u_pad_ovf_in (.core (core_ovf_in), .pad (ovf_in));
-  (* keep *) wombat_pad_out u_pad_ovf_out (.core (core_ovf_out), .pad (ovf_out));
+  (* keep *) wombat_pad_out_fast u_pad_irq (.core (core_irq), .pad (irq));
+  (* keep *) wombat_pad_out_fast u_pad_lock (.core (core_lock), .pad (lock));
+  (* keep *) wombat_pad_out_fast u_pad_ovf_in (.core (core_ovf_in), .pad (ovf_in));
+  (* keep *) wombat_pad_out_fast u_pad_ovf_out (.core (core_ovf_out), .pad (ovf_out));
   (* keep *) wombat_pad_supply_vdd u_pad_vdd_s3 ();
   (* keep *) wombat_pad_supply_vss u_pad_vss_s3 ();
 

@@ -1,7 +1,7 @@
 // Wombat-DSA core
 
 module wombat_core #(
-  parameter int TAPS = 4
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -112,7 +112,7 @@ module wombat_core #(
   logic [31:0] seq_down_peak;
   logic [15:0] seq_up_mag;
   logic [15:0] seq_down_mag;
-  logic [15:0] seq_pass_cycles;
+  logic [19:0] seq_pass_cycles;
 
   // Runs
   logic        pass_start;

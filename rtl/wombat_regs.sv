@@ -66,7 +66,7 @@ module wombat_regs #(
   input  logic [31:0] seq_down_peak,
   input  logic [15:0] seq_up_mag,
   input  logic [15:0] seq_down_mag,
-  input  logic [15:0] seq_pass_cycles,
+  input  logic [19:0] seq_pass_cycles,
 
   output logic        irq,
   output logic        lock,
@@ -98,7 +98,8 @@ module wombat_regs #(
   localparam logic [6:0] ADDR_DOWN_PEAK_LO  = 7'h17;
   localparam logic [6:0] ADDR_UP_MAG        = 7'h18;
   localparam logic [6:0] ADDR_DOWN_MAG      = 7'h19;
-  localparam logic [6:0] ADDR_PASS_CYCLES   = 7'h1A;
+  localparam logic [6:0] ADDR_PASS_CYCLES_HI = 7'h1A;
+  localparam logic [6:0] ADDR_PASS_CYCLES_LO = 7'h1B;
   localparam logic [6:0] ADDR_REF_ADDR      = 7'h20;
   localparam logic [6:0] ADDR_REF_DATA      = 7'h21;
   localparam logic [6:0] ADDR_SNAP_ADDR     = 7'h22;
@@ -391,7 +392,8 @@ module wombat_regs #(
       ADDR_DOWN_PEAK_LO: read_value = seq_down_peak[15:0];
       ADDR_UP_MAG: read_value = seq_up_mag;
       ADDR_DOWN_MAG: read_value = seq_down_mag;
-      ADDR_PASS_CYCLES: read_value = seq_pass_cycles;
+      ADDR_PASS_CYCLES_HI: read_value = {12'd0, seq_pass_cycles[19:16]};
+      ADDR_PASS_CYCLES_LO: read_value = seq_pass_cycles[15:0];
       ADDR_REF_ADDR: read_value = {5'd0, ref_pointer};
       ADDR_SNAP_ADDR: read_value = {3'd0, snap_addr};
       default: read_value = 16'd0;

@@ -50,7 +50,7 @@ module wombat_sequencer (
   output logic [31:0] seq_down_peak,
   output logic [15:0] seq_up_mag,
   output logic [15:0] seq_down_mag,
-  output logic [15:0] seq_pass_cycles
+  output logic [19:0] seq_pass_cycles
 );
 
   localparam int MAX_PASSES = 6;
@@ -76,7 +76,7 @@ module wombat_sequencer (
   logic clock_enable;
 
   logic [3:0]  phase;
-  logic [16:0] pass_count;
+  logic [19:0] pass_count;
   logic        pass_counted;
   logic signed [24:0] error;
   logic signed [33:0] scale_sum;
@@ -185,8 +185,8 @@ module wombat_sequencer (
       seq_done <= 1'b0;
 
       if ((phase != PHASE_IDLE) & (phase != PHASE_WAIT) & (phase != PHASE_STREAM) & (phase != PHASE_SNAPSHOT)) begin
-        if (pass_count != 17'h0FFFF) begin
-          pass_count <= pass_count + 17'd1;
+        if (pass_count != 20'hFFFFF) begin
+          pass_count <= pass_count + 20'd1;
         end
       end
 
@@ -220,7 +220,7 @@ module wombat_sequencer (
             if (cap_tail_ready) begin
               phase <= PHASE_RUN;
               pass_start <= 1'b1;
-              pass_count <= 17'd1;
+              pass_count <= 20'd1;
               seq_passes <= seq_passes + 3'd1;
             end
           end
@@ -271,7 +271,7 @@ module wombat_sequencer (
             end else begin
               phase <= PHASE_RUN;
               pass_start <= 1'b1;
-              pass_count <= 17'd1;
+              pass_count <= 20'd1;
               seq_passes <= seq_passes + 3'd1;
             end
           end
@@ -299,10 +299,10 @@ module wombat_sequencer (
 
       // Keep the longest pass, from its start to its outcome
       if ((phase == PHASE_JUDGE) & ~pass_counted) begin
-        seq_pass_cycles <= (pass_count[15:0] > seq_pass_cycles) ? pass_count[15:0] : seq_pass_cycles;
+        seq_pass_cycles <= (pass_count > seq_pass_cycles) ? pass_count : seq_pass_cycles;
       end
       if ((phase == PHASE_APPLY) | ((phase == PHASE_POSITION) & mul_done)) begin
-        seq_pass_cycles <= (pass_count[15:0] > seq_pass_cycles) ? pass_count[15:0] : seq_pass_cycles;
+        seq_pass_cycles <= (pass_count > seq_pass_cycles) ? pass_count : seq_pass_cycles;
       end
     end
   end
