@@ -68,18 +68,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 60,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=registers",
       "+test=resets",
       "+test=spi",
-      "+test=busy",
-      "+test=outcomes",
-      "+test=scales",
-      "+test=doppler",
-      "+test=laps",
-      "+test=slow"
+      "+test=refinement",
+      "+test=streams",
+      "+test=case +case=not_settled_steady_input"
     ]
   },
   "spec": "doc/specification.rst",

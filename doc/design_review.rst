@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it. A second set of cases came from a
+later reading of the plan and the requirements. Each row gives the failing
+case, its severity, the fix now in the specification (or the reason for
+none) and the test or run that covers it. Bench runs are named by their
+plusargs (``test=NAME``) and listed in :doc:`verification`.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 96 kS/s the stream catches up with capture and reads unwritten
+       ring slots. A waiting window that keeps claiming banks starves the
+       write it waits for.
+     - high
+     - The stream issues only when sample *i* + 2 is written. The window
+       claims banks only when it issues. The write-wait bound is stated
+       separately for a pass (5 cycles) and a stream (1 cycle).
+     - ``test=streams``, case ``slow_rate_lag_62`` (stream at 96 kS/s
+       overtaking capture, checked word for word); crossbar assertion on the write wait, active in
+       every run
+   * - 2
+     - A 12-bit stream position wraps from 4095 to 0 and replays the
+       preamble.
+     - high
+     - Ring sample *n* lies in slot 2048 + (*n* mod 2048); the window
+       tracks absolute sample numbers.
+     - ``test=streams``, case ``ring_laps`` (three laps, word for word)
+   * - 3
+     - The core at 52% does not fit the pad ring once scan flip-flops and
+       the keep-out are counted.
+     - high
+     - The core side is derived from the measured cell area. Where it
+       exceeds 1,530 um the pads are spread with fillers and the
+       pad-limited die is listed as missed.
+     - first synthesis and floorplan run in runs/; the floorplan check in CI
+   * - 4
+     - A pass that starts when sample 2047 lands reads uncaptured ring
+       slots at slow rates.
+     - medium
+     - Pass 1 waits for TAIL_READY (sample 2,180 written).
+     - ``test=streams``, case ``slow_rate_lag_62`` (96 kS/s, preamble
+       late in the window)
+   * - 5
+     - The output FIFO's room ignores samples already in the resampler,
+       so up to eight samples are lost.
+     - medium
+     - The resampler issues against credits that count samples in flight.
+     - ``test=streams``, case ``ring_laps`` (output held on and off at
+       random)
+   * - 6
+     - The stream start mixed lag units with input samples.
+     - medium
+     - The stream starts at (OFFSET + 2048) × *S*.
+     - ``test=streams``, cases ``stream_start_*`` (scales 0.97, 1.0 and
+       1.03, preamble near lag 63)
+   * - 7
+     - Signal pads faced the north-east keep-out.
+     - medium
+     - Supply pads end the north and east sides; ``out_data[15:14]`` use a
+       corridor between core and pads.
+     - floorplan check in CI (pad sides and order, keep-out empty)
+   * - 8
+     - The size rule could pick ``TAPS`` = 7, which misses the pass budget.
+     - medium
+     - ``TAPS`` is chosen only among values that meet 35,000 × 4 / ``TAPS``.
+     - first synthesis record in runs/; the pass-time goal in every
+       sign-off run (``test=workload``)
+   * - 9
+     - An empty or noise-only snapshot locks after one pass.
+     - medium
+     - A pass counts only with both peaks above DET_THRESHOLD and inside
+       lags 1 to 62; otherwise NO_PREAMBLE and no stream.
+     - ``test=refinement`` (empty, noise-only, peaks at lags 0 and 63)
+   * - 10
+     - A ``rst_n`` pulse inside a frame restarts SPI framing in mid-frame.
+     - medium
+     - The framing stays in reset until the core has seen ``spi_cs_n`` high.
+     - ``test=spi`` (``rst_n`` at each bit position of a frame)
+   * - 11
+     - Host accesses collide with a pass or a stream.
+     - medium
+     - ARM, reference writes, snapshot reads and settings writes are
+       refused while busy, with a fixed read word and a sticky flag.
+     - ``test=refinement`` (accesses during a pass and a stream)
+   * - 12
+     - The size check allows 96,000 cells against the 32,000 estimate.
+     - medium
+     - No change: the locked figure is a ceiling. The README reports the
+       count against 32,000.
+     - first synthesis record in runs/; README targets table
+   * - 13
+     - The address pin figure was a hold time, not a setup time.
+     - low
+     - The budgets give setup (MEN, WEN) and hold (address, data) apart.
+     - hold at the fast and slow corners in every sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - From scale 1.0 the 64-lag search cannot acquire both 0.97 and 1.03
+       at one preamble position: the down-chirp peak moves by
+       1536 × (*a* − 1) lags.
+     - high
+     - The interface states the range one search covers and the restart
+       from 0.985 or 1.015 on the held snapshot (TAIL_INTACT).
+     - ``test=streams``, cases ``doppler_*`` (both signs at the same
+       start, first search and retry)
+   * - 15
+     - In capture mode (``test_mode`` 1, ``scan_en`` 0) the merged clock
+       domains form same-edge hold paths that neither mode times.
+     - medium
+     - The shift mode's constraints leave ``scan_en`` free, so capture
+       paths between the merged domains are timed for setup and hold.
+     - sign-off timing in mode ``shift`` at the slow and fast corners
+   * - 16
+     - ``spi_cs_n`` rising after the last bit resets the write request
+       toggle, so a write is repeated or lost.
+     - high
+     - Holding registers and toggles are cleared only by ``rst_n``;
+       ``spi_cs_n`` clears only the bit counter and frame state.
+     - ``test=spi`` (``spi_cs_n`` raised at twelve times after the last
+       bit, one to three words)
+   * - 17
+     - The window's first sample at position 2048 is ambiguous between
+       slot 2047 (first lap) and 4095 (later laps); sample −1 aliases to
+       slot 4095.
+     - medium
+     - The window follows absolute sample numbers; sample −1 reads as
+       zero.
+     - ``test=streams``, case ``ring_laps``; ``test=workload`` (passes
+       start at position 0)
+   * - 18
+     - Fill lands in the north-east keep-out and collides with the cells
+       added at assembly.
+     - medium
+     - No-fill shapes cover the keep-out before fill; the final GDS is
+       checked for shapes there.
+     - fill stage and keep-out check on the GDS (not built yet)
+   * - 19
+     - The lossless refinement rate of 1.17 MS/s ignored the 133 ring
+       slots already used when pass 1 starts.
+     - medium
+     - The interface gives 1,915 samples over six longest passes,
+       547 kS/s at ``TAPS`` = 2.
+     - ``test=case +case=not_settled_steady_input`` (six passes at
+       512 kS/s without an input overflow)
