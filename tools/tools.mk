@@ -18,3 +18,6 @@ grid_run = $(GRID_TOOL) -exit -no_init -log $(2) $(1) > /dev/null 2>&1 || { tail
 
 # Pictures come from OpenROAD's viewer, since laypnr draws none
 picture_run = QT_QPA_PLATFORM=offscreen $(GRID_TOOL) -exit -no_init -log $(2) $(1) > /dev/null 2>&1
+
+# Equivalence of a layout database with the RTL: $(1) database
+equiv_run = python3 tools/equiv.py $(1) --threads 8
