@@ -40,6 +40,7 @@ MUST_FAIL = {
 
 def build(name):
     folder = BUILD / name
+    folder.mkdir(parents=True, exist_ok=True)
     if BENCHES[name] is None:
         listed = (ROOT / "rtl" / "files.f").read_text().split()
         rtl = [ROOT / path for path in listed if not path.startswith(("#", "//"))]

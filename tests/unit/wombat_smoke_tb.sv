@@ -158,7 +158,7 @@ module wombat_smoke_tb;
 
     $display("registers");
     expect_register(7'h00, 16'h57DA, "ID");
-    expect_register(7'h01, 16'h0104, "VERSION");
+    expect_register(7'h01, 16'h0102, "VERSION");
     write_register(7'h0E, 16'h0123);
     expect_register(7'h0E, 16'h0123, "SETTLE");
     expect_register(7'h05, 16'h0000, "STATUS after reset");

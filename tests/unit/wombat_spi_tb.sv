@@ -175,7 +175,7 @@ module wombat_spi_tb;
     .seq_down_peak      (32'h0034_5678),
     .seq_up_mag         (16'hA5A5),
     .seq_down_mag       (16'h5A5A),
-    .seq_pass_cycles    (16'd33210),
+    .seq_pass_cycles    (20'd66210),
     .irq                (irq),
     .lock               (lock),
     .ovf_in             (ovf_in),
@@ -334,7 +334,8 @@ module wombat_spi_tb;
     expect_register(7'h05, 16'h0000, "STATUS");
     expect_register(7'h12, 16'hFFFF, "OFFSET_HI");
     expect_register(7'h13, 16'h8001, "OFFSET_LO");
-    expect_register(7'h1A, 16'd33210, "PASS_CYCLES");
+    expect_register(7'h1A, 16'h0001, "PASS_CYCLES_HI");
+    expect_register(7'h1B, 16'h02A2, "PASS_CYCLES_LO");
     expect_register(7'h07, 16'h0000, "unlisted");
 
     $display("single and burst writes");
