@@ -207,9 +207,11 @@ command line comes from ``BENCH_SIM`` there, with ``$(FILES)`` and
 Results
 -------
 
-Measured on the RTL of this checkout (``TAPS`` = 2), Verilator one run at a
-time and the four-state simulator four at a time, on a machine that other
-jobs kept at a load of about five:
+Measured on the RTL (``TAPS`` = 2) before the checks for the mutants were
+added, Verilator one run at a time and the four-state simulator four at a
+time, on a machine that other jobs kept at a load of about five. With those
+checks and the seventh run (``test=case``), the sign-off bench check gives
+38.4 s of simulation for all seven runs (run ``build/sig_function``):
 
 ================== ============= =========== ========== ==========
 Run                Simulated     Verilator   Four-state Checks
@@ -249,8 +251,307 @@ Expected SCALE of ``stream_start_1000`` changed                  ``streams``: SC
 Cases not run
 ~~~~~~~~~~~~~
 
-``not_settled_small_gain`` repeats what ``not_settled_settle_0`` covers,
-and ``not_settled_steady_input`` (six passes while 512 kS/s flow into the
-ring) takes 11 ms of simulated time, about 7 s. Both are left out of the
-runs for the time budget. You can run any case alone with
-``+test=case +case=NAME``; ``not_settled_steady_input`` passes that way.
+``not_settled_small_gain`` repeats what ``not_settled_settle_0`` covers and
+is left out of the runs for the time budget. You can run any case alone
+with ``+test=case +case=NAME``.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in the
+control logic, and runs every bench run against each one. A mutant is
+caught when a run fails or hangs. The bars are 85% of the first draw and
+70% of the second. You run the check with::
+
+    signoff run signoff/wombat.toml --only mutants -j 4
+
+It takes about 7 to 8 minutes on four threads. The draw follows the text of
+each RTL expression, so changes to the bench do not move it.
+
+On the testbench as first written, 24 of 30 and 13 of 20 mutants were
+caught. Six of the survivors changed what the pins show, and each got a
+check written from :doc:`interface` and :doc:`specification`:
+
+======================================== ===================================================================== ==============
+Mutant                                   Check that catches it                                                 Run
+======================================== ===================================================================== ==============
+``cap_clear`` stuck at 0, so a capture   Sixteen capture resets after one to eight samples, in two phases of   ``resets``
+reset leaves the FIFO's read side as it  the converter, with samples arriving as each reset ends. FLAGS.OVF_IN
+was                                      must stay 0, because capture is not armed and the FIFO cannot fill.
+Bit 10 of the lower scale bound inverted Before each Doppler retry, a probe refines the snapshot with          ``streams``
+in the scale clamp                       COARSE_GAIN at full scale and SEP_NOMINAL set for a 40-lag error.
+                                         Once pass 2 runs, SCALE must show the bound (0.97 on
+                                         ``doppler_0975``, 1.03 on ``doppler_1025``), and OFFSET and both
+                                         peaks must show pass 1's figures from the model. STOP then ends the
+                                         refinement, and the retry runs as the case gives it.
+``release_ptr`` moved below sample 2048  The retry of ``doppler_0975`` fills the ring to sample 4089 during    ``streams``
+(two mutants)                            refinement and sends samples 4090 to 4105 as DONE rises, while the
+                                         stream starts below sample 2048. FLAGS.OVF_IN must stay 0 and all
+                                         2,130 stream words must arrive.
+CONFIG.OUT_ENABLE never reset            Every read-write register is moved away from its reset value before   ``resets``
+                                         ``rst_n`` in mid-traffic, and all must read their reset values after.
+A reference tap shifted in cycles        After ``not_settled_settle_0``, taps 0 to 3 get full-scale values and ``refinement``
+without a take                           the snapshot is refined once at scale 1.0 with DET_THRESHOLD FFFF.
+                                         SCALE, OFFSET, both peaks and both magnitudes must match the bench's
+                                         own correlation and fit.
+======================================== ===================================================================== ==============
+
+The reference of every case starts its taper at zero, so no case could
+show a fault on the first taps. At scale 1.0 every resampled output is
+its own input sample, which lets the bench compute the correlator sums
+and the parabolic fit of the specification directly. The 16 samples past
+the case in the ring test are full-scale values, so the resampler
+saturates both ways. The bench computes those stream words with the
+specification's Farrow arithmetic, after checking its resampler against
+the model's 302 words of the case. The capture reset check depends on
+the clock phases, because the stale read pointer shows the FIFO full for
+only one or two ``adc_clk`` cycles. The run's own phases catch the
+mutant, and so did 9 of 12 other seeds.
+
+Each new check was seen to fail on the mutant that it answers (the RTL
+changed by hand in a copy, one run each), and the bench's resampler check
+failed with its rounding constant changed from 10923 to 10924.
+
+The seven survivors left cannot be seen at the pins in normal operation,
+or not at all:
+
+========================================================= ==========================================================
+Survivor                                                  Why no run sees it
+========================================================= ==========================================================
+``scan_out`` pad input stuck at 0; ``test_mode`` pin of   The chain tails are tied low in the RTL until the layout
+a scan output gate stuck at 0                             flow stitches the chains, so ``scan_out`` is 0 in every mode.
+A_REN of pool bank 7 held high                            The macro then writes through to its output during a
+                                                          write, but the bank output register loads only after a read.
+Test clock input of the ``adc_clk`` mux inverted          Seen only with ``test_mode`` high, which the bench holds
+                                                          low as :doc:`interface` requires.
+``issue`` inverted where the resampler loads its          The resampler mode changes only in cycles without an
+snapshot-stream zero flag                                 issue, so the flag holds the same value at every issue.
+Correlator clock enable with a lane's done term inverted  In a pass another term of the enable is high in every
+                                                          cycle in which a lane finishes.
+Reference fetch flag not cleared on a word load           A read is issued at every word load in both designs, and
+                                                          loads are four taps apart, longer than a read takes.
+========================================================= ==========================================================
+
+None of them is listed under ``[[mutants.keep]]``, which would exempt
+their whole modules from the draw.
+
+Code coverage
+-------------
+
+All runs together must reach 90% of the RTL's lines and of its branches.
+You run the check with::
+
+    signoff run signoff/wombat.toml --only coverage -j 4
+
+The new checks above raised both figures. Lines went from 99.0% to 99.6%,
+and branches from 98.3% to 98.9%. The saturation of the resampler's
+output and a negative gain in the scale multiplier are now reached. The
+five branches that no run reaches are listed below. No exclusion is
+configured, because the bars are met without one.
+
+============================================ ==================================================================
+Branch not reached                           Reason
+============================================ ==================================================================
+Capture FIFO full (``wombat_capture_fifo``)  The core drains a sample in a few ``clk`` cycles, and the
+                                             converter sends at most one every two ``adc_clk`` cycles.
+ARM during the datapath reset                ARM reaches the sequencer one cycle before the datapath reset
+(``wombat_sequencer``)                       starts, and the next SPI write comes long after it has ended.
+Pass counter at its limit                    A pass takes about 65,700 cycles, far below the counter's 2^20.
+(``wombat_sequencer``)
+Longest pass kept at a NO_PREAMBLE           Needs NO_PREAMBLE after a counted pass, which no case has.
+(``wombat_sequencer``)
+Read word not yet answered (``wombat_spi``)  The core answers in about 20 ``clk`` cycles of the 800 ns that
+                                             the turnaround byte leaves.
+============================================ ==================================================================
+
+Results
+~~~~~~~
+
+From ``signoff run signoff/wombat.toml --only lock,design,bench,mutants,coverage -j 4``
+on the RTL of this checkout:
+
+============================== ================ ==================
+Figure                         Before           After
+============================== ================ ==================
+Mutants, all modules           24 of 30 (80%)   26 of 30 (86.7%)
+Mutants, control logic         13 of 20 (65%)   17 of 20 (85%)
+Lines                          99.0%            99.6% (1,104 of 1,108)
+Branches                       98.3%            98.9% (460 of 465)
+Simulation time of all runs    34.7 s           38.4 s
+============================== ================ ==================
+
+The mutant and coverage figures before come from the same command with
+``--only mutants`` and ``--only coverage`` on the first bench, and the
+simulation time from ``--only lock,design,bench``. The simulation time is
+the sum of the seven runs measured by the sign-off command, against a
+budget of 40 s.
+
+Netlist and layout checks
+-------------------------
+
+The routed chip is checked by six scripts of the project besides the
+sign-off command. Each reads what ``build/flow`` holds after ``make gds
+views``: the netlist of the hand-off views, the final DEF, the SPEF and the
+flow's logs. None of them builds the layout. Each prints its progress,
+closes with ``NAME PASS`` or ``NAME FAIL`` and the reasons, and exits
+non-zero when it fails or cannot run, for example when an input is missing,
+a tool crashes or a simulation times out. The tool commands come from
+``tools/tools.mk`` (``CHECK_LAYOUT``, ``CHECK_VERILATE`` and
+``CHECK_FOUR_STATE``), and every output goes to ``build/own/``.
+
+=================== ============================= =================================================
+Target              Script                        What it checks
+=================== ============================= =================================================
+``scan-shift``      ``scripts/scan_shift.py``     every flip-flop is a scan flip-flop on one of the
+                                                  four chains, whose lengths are the stitching's
+``reset-unknowns``  ``scripts/reset_unknowns.py`` no output is unknown or away from its idle level
+                                                  after reset, on the RTL and the routed netlist
+``bank-latency``    ``scripts/bank_latency.py``   every pool bank reaches the resampler's window
+                                                  register exactly four cycles after the address
+``bank-paths``      ``scripts/bank_paths.py``     each bank's read wire and slack, written to
+                                                  :doc:`bank_paths`
+``clock-tree``      ``scripts/clock_tree.py``     insertion delay and skew of each clock, and each
+                                                  SRAM clock pin within 150 ps of its registers
+``supply-em``       ``scripts/supply_em.py``      DC current of every supply pad, the pad ring and
+                                                  each piece of the core grid against its limit
+``own-checks``      all of the above              runs every check even when one fails
+=================== ============================= =================================================
+
+A check that fails is listed in ``signoff/pending`` under its script's name
+(for example ``scan_shift``), below the line ``# Own checks``, with its
+figure, and the row is removed once the check passes.
+
+Scan shift
+~~~~~~~~~~
+
+The script counts the flip-flops of the routed netlist by the Liberty cells
+that hold one, reads the chain lengths from the stitching log
+(``Stitch: chain N, M flops``) and requires four chains that together hold
+every flip-flop. The testbench ``tests/netlist/scan_shift_tb.sv`` then
+shifts a random stream at 40 ns through all four chains at once, with
+``test_mode`` and ``scan_en`` at 1, and finds the delay at which each
+``scan_out`` repeats its ``scan_in``. That delay must equal the chain's
+stitched length. Since every flip-flop has one scan input, chains that end
+at different ports cannot share a flip-flop, so equal delays and the full
+count mean that every flip-flop is on exactly one chain. Last, it holds
+``test_mode`` at 0 and checks that ``scan_out`` stays 0.
+
+Outputs after reset
+~~~~~~~~~~~~~~~~~~~
+
+``tests/netlist/reset_unknowns_tb.sv`` runs in the four-state simulator
+from unknown registers and unknown inputs. It asserts ``rst_n`` for the
+minimum 326 ns with ``clk`` and ``adc_clk`` running and no ``spi_sck``
+edge, then samples every output at each edge of both clocks for 10 us,
+with two SPI reads of ID and STATUS in between. Every output must be known,
+and every output but ``out_clk`` must stay at its idle level 0
+(``spi_miso`` only while ``spi_cs_n`` is high). The script takes the list
+of outputs from the port table of :doc:`interface` and fails if the
+testbench does not watch one of them. The netlist runs with the kit's cell
+models.
+
+Bank read latency
+~~~~~~~~~~~~~~~~~
+
+``tests/netlist/bank_latency_tb.sv`` arms capture and issues START over
+SPI, then feeds 2,200 distinct samples at the highest rate, so that the
+first refinement pass reads the snapshot through the window path. It
+follows 2,500 window reads (about 10,000 bank reads) from the bank address
+registers through the bank output register and the select register to the
+resampler's window register, by the registers' own names in the netlist,
+and requires each word to arrive there exactly four cycles after its
+address was issued. Every bank must be read as each of the four window
+words. The two-state builds use cell models written from the kit's Liberty
+and a hand-written model of the clock gate, since the simulator cannot run
+the kit's own models of the routed netlist.
+
+Clock tree
+~~~~~~~~~~
+
+The script times the final DEF with the SPEF of the hand-off views at the
+slow corner, with propagated clocks and without the 5% derates, so that the
+figures are the tree's own. It gives each clock's least, mean and largest
+insertion delay from its port to the register clock pins, and the skew
+between them. For each SRAM it compares the clock pin with every register
+on the macro's pins, which must be within 150 ps either way, as the
+floorplan requires. The specification gives no bound on insertion delay or
+on the skew of a whole clock, so those are reported only.
+
+Supply currents
+~~~~~~~~~~~~~~~
+
+The workload run of the testbench (``+test=workload``) runs on the routed
+netlist, with ``tests/netlist/workload_activity.sv`` bound in, and writes
+the switching activity of the whole run. This takes about 12 minutes and is
+reused while it is newer than the netlist and the testbench. The script
+then reads that activity into the final DEF with its parasitics at the
+typical corner and computes:
+
+- The power of every cell. All power of the pad cells is counted on the
+  I/O supply at 3.3 V, and the rest on the core supply at 1.2 V.
+- The current in every piece of the VDD and VSS grid, solved by the
+  router's grid analysis with the straps fed where they enter the pad
+  ring. The pad cells' power is left on the core grid there, which
+  overstates its current.
+- Each wire piece against its width times the layer's DCCURRENTDENSITY in
+  the technology LEF, and each via array against its cut count times the
+  cut area times that of its cut layer, as LEF defines it for cut layers.
+  Pieces on the pad ring's rails take the rail width of the pad LEF.
+- The current of each supply pad, from a model of the pad ring's rails
+  alone: the pads hold the ring at the supply, and the straps (core
+  supplies) or the pad cells (I/O supplies) draw from it.
+
+The per-pad currents are estimates, because the ring model leaves out the
+core ring's path between straps and the resistance inside the pad cells.
+The kit documents no current rating for its supply pads, so each pad's
+rating is also an estimate: the least of its supply pin's metal at the bond
+pad and twice its ring rails (one each way), times the layers' limits.
+Grid pieces on macro pins and pad pins that the DEF does not hold are
+listed as not judged, with their largest current.
+
+Note that the TopMetal2 straps enter the pad ring only on the east and west
+sides. In the ring model the core current therefore reaches them from the
+outer VDD and VSS pads of the north and south sides, and the two inner
+pads of each of those sides carry almost none.
+
+Results
+~~~~~~~
+
+All six checks passed in one run of ``make own-checks`` (``TAPS`` = 2) on
+the layout that ``make gds views`` built from the flow files of this
+checkout, which then carried local changes not yet committed:
+
+================= ===========================================================================
+Check             Result
+================= ===========================================================================
+Scan shift        4,521 scan flip-flops, chains of 1,130, 1,130, 1,130 and 1,131, each
+                  delaying its input by exactly its length
+Outputs           27 output bits known and at their idle levels at 1,322 clock edges over
+after reset       10 us, on the RTL and on the netlist
+Bank latency      9,999 window reads, every bank as every window word, all four cycles
+Bank paths        worst setup slack 0.83 ns (DOUT to output register, bank 3) and 3.72 ns
+                  (output register to select, bank 6); see :doc:`bank_paths`
+Clock tree        ``clk`` 4,138 pins, 5.64 to 5.82 ns, skew 178 ps; ``adc_clk`` 311 pins,
+                  3.53 to 3.59 ns, skew 61 ps; ``spi_sck`` 82 pins, 4.13 to 4.17 ns, skew
+                  46 ps; SRAM clock pins −53 to +62 ps from their registers
+Supply currents   29.7 mW at the workload, 8.8 mW of it in the pads, so 17.4 mA of core
+                  current; largest use of a limit 27% (a VSS Via1 array, 0.054 mA against
+                  0.202 mA); supply pads at most 5.0 mA (``u_pad_vdd_s3``) against an
+                  estimated 747 mA, I/O pads at most 1.8 mA
+================= ===========================================================================
+
+Each check was seen to fail on a bad input:
+
+============================================================== ==============================================
+Bad input                                                      Result
+============================================================== ==============================================
+Netlist copy in which one flop of chain 1 is taken off the     chain 1 delays by 1,129 cycles, stitched with
+chain (its successor's scan input joined to its own)           1,130 flops
+Netlist copy without the reset of FLAGS.OVF_IN                 ``ovf_in`` unknown in all 1,322 samples
+Netlist copy with DOUT[0] and DOUT[1] of bank 5 swapped        1,250 reads of bank 5 never reach the window
+                                                               register with their word
+Placed DEF in place of the routed one                          1,218 read-path nets without routing
+SRAM balance bound of 40 ps in place of 150 ps                 eight SRAMs beyond it (largest +62 ps)
+Technology LEF with every current limit divided by ten         Via1 to Via4 over their limit (VSS Via1 at 266%)
+A missing SPEF                                                 ``CLOCK_TREE FAIL: missing ...``
+============================================================== ==============================================

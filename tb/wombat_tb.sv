@@ -622,15 +622,21 @@ module wombat_tb;
     realtime back_on;
     int window;
     int count;
+    int remaining;
     logic [15:0] flags;
 
-    count = params[17];
+    count = monitor.expected_count;
     if (toggle)
       monitor.mode = MODE_GAPS;
-    deadline = $realtime + (params[2] - adc.next_sample + 64) * adc.spacing * ADC_PERIOD + 400000.0;
+    remaining = adc.feeding ? adc.last_sample - adc.next_sample : 0;
+    deadline = $realtime + (remaining + 64) * adc.spacing * ADC_PERIOD + count * 4 * period_ns + 400000.0;
     while (monitor.next_index < count && $realtime < deadline) begin
       if (toggle && adc.feeding && params[2] - adc.next_sample > 400) begin
         wait_us(random_range(20, 120));
+
+        // Hold the output off only while input follows it, so that a sample after the span shows the gap
+        if (!adc.feeding || params[2] - adc.next_sample <= 400)
+          continue;
         check_pin("ovf_out while the output is enabled", ovf_out, 0);
         monitor.hold_off($realtime);
         reg_write(REG_CONFIG, 16'h0000);
@@ -1103,6 +1109,7 @@ module wombat_tb;
     end
 
     say("resets: rst_n in mid-traffic, with capture and a read frame running");
+    move_registers_from_reset();
     adc.fill_pattern(SAMPLE_DEPTH);
     command(CTRL_ARM);
     adc.feed(0, 30000, 2);
@@ -1174,6 +1181,31 @@ module wombat_tb;
     expect_refused("ARM during a capture reset (one write)");
     expect_status_bits(16'h007F, 16'h0000, "after CAP_RESET and ARM in one write");
 
+    // A few samples through the FIFO move both of its pointers. The capture reset must clear both
+    // sides, or the converter side can see a full FIFO as it is released, where samples arrive.
+    say("resets: capture resets after one to eight samples, with samples arriving as each ends, in two phases");
+    clear_flags(FLAG_OVF_IN);
+    for (int round = 0; round < 16; round++) begin
+      adc.halt();
+      command(CTRL_CAP_RESET);
+      wait_us(1.0);
+      first = adc.next_sample;
+      adc.feed(first, first + 1 + round % 8, 2);
+      adc.wait_fed();
+      wait_us(1.0);
+      command(CTRL_CAP_RESET);
+      wait_ns(round / 8 * ADC_PERIOD);
+      adc.feed(first + 1 + round % 8, 30000, 2);
+      wait_us(2.0);
+    end
+    expect_flags(FLAG_OVF_IN, 16'h0000, "after capture resets with samples arriving as they end");
+    check_pin("ovf_in after capture resets", ovf_in, 0);
+    command(CTRL_ARM);
+    expect_accepted("ARM after the capture resets");
+    wait_samples(40);
+    check_pairing(16, "after capture resets with samples arriving");
+    expect_flags(FLAG_OVF_IN, 16'h0000, "with capture armed after the capture resets");
+
     say("resets: datapath reset");
     command(CTRL_ARM);
     wait_samples(2200);
@@ -1243,6 +1275,24 @@ module wombat_tb;
 
     reset_sweeps();
     adc.halt();
+  endtask
+
+  // Give every read-write register a value other than its reset value
+  task automatic move_registers_from_reset();
+    logic [15:0] values [0:6];
+    values = '{16'h3F00, 16'h1357, 16'h0ACE, 16'hF0F0, 16'h8001, 16'h0123, 16'h7FFF};
+    reg_write(REG_CONFIG, 16'h0000);
+    expect_reg(REG_CONFIG, 16'h0000, "before rst_n");
+    reg_write(REG_IRQ_ENABLE, 16'h000E);
+    expect_reg(REG_IRQ_ENABLE, 16'h000E, "before rst_n");
+    for (int k = 0; k < 7; k++)
+      spi.tx[k] = values[k];
+    spi.write_burst(REG_SCALE_INIT_HI, 7);
+    check_settings(values, "before rst_n");
+    reg_write(REG_REF_ADDR, 16'h05A5);
+    expect_reg(REG_REF_ADDR, 16'h05A5, "before rst_n");
+    reg_write(REG_SNAP_ADDR, 16'h1234);
+    expect_reg(REG_SNAP_ADDR, 16'h1234, "before rst_n");
   endtask
 
   // Registers other than SCALE_INIT_LO at reset values
@@ -1507,13 +1557,13 @@ module wombat_tb;
   task automatic run_cases(input string names [$], input int options [$]);
     foreach (names[c]) begin
       if (names[c].len() > 6 && names[c].substr(names[c].len() - 6, names[c].len() - 1) == "_retry")
-        run_retry(names[c]);
+        run_retry(names[c], options[c]);
       else
         run_case(names[c], options[c]);
     end
   endtask
 
-  task automatic run_retry(input string name);
+  task automatic run_retry(input string name, input int options);
     logic [31:0] first [0:SAMPLE_DEPTH-1];
     string previous;
     int count;
@@ -1532,11 +1582,19 @@ module wombat_tb;
     write_settings();
     expect_status_bits(STATUS_TAIL_INTACT | STATUS_ARMED | STATUS_NO_PREAMBLE | 16'h0007,
                        STATUS_TAIL_INTACT | STATUS_ARMED | STATUS_NO_PREAMBLE, "before the retry");
+    if ((options & (OPTION_CLAMP_LOW | OPTION_CLAMP_HIGH)) != 0)
+      probe_scale_clamp((options & OPTION_CLAMP_LOW) != 0);
     clear_flags(16'h000F);
-    monitor.expect_stream(case_name, params[17], MODE_STRICT);
+    if ((options & OPTION_FILL_RING) != 0)
+      extend_stream(count);
+    else
+      monitor.expect_stream(case_name, params[17], MODE_STRICT);
     command(CTRL_START);
     expect_accepted("START of the retry");
-    adc.feed(adc.next_sample, count, params[1]);
+    if ((options & OPTION_FILL_RING) != 0)
+      fill_ring_at_done(count);
+    else
+      adc.feed(adc.next_sample, count, params[1]);
     await_done(20000.0);
     check_outcome();
     if (params[9] == OUTCOME_LOCK) begin
@@ -1544,6 +1602,242 @@ module wombat_tb;
       stop_stream();
     end else
       adc.halt();
+  endtask
+
+  // Refine the held snapshot with a coarse gain that drives the scale past one end of its range.
+  // Once pass 2 has begun, SCALE must show the bound and the result registers pass 1's figures.
+  task automatic probe_scale_clamp(input bit low);
+    logic [15:0] status;
+    logic [15:0] separation;
+    logic [31:0] want [0:3];
+    string labels [0:3];
+    longint scale;
+    longint up;
+    longint down;
+    longint error;
+    longint gain;
+    longint unclamped;
+    realtime deadline;
+
+    // Choose SEP_NOMINAL for a separation error of 40 lags, and the gain's sign for the bound
+    scale = longint'(pass_table[0]);
+    up = longint'($signed(pass_table[1]));
+    down = longint'($signed(pass_table[2]));
+    separation = 16'(((down - up) >>> 8) - 40 * 256);
+    error = (down - up) - (longint'($signed(separation)) <<< 8);
+    gain = low ? -32768 : 32767;
+    unclamped = corrected_scale(scale, error, gain);
+    want[0] = 32'(clamp_scale(unclamped));
+    want[1] = 32'((up + down) >>> 1);
+    want[2] = pass_table[1];
+    want[3] = pass_table[2];
+    check(low ? unclamped < SCALE_MIN : unclamped > SCALE_MAX,
+          $sformatf("%s: a gain of %0d takes the scale only to %08h", case_name, gain, unclamped));
+    say($sformatf("%s: pass 1 at %08h with COARSE_GAIN %0d and SEP_NOMINAL %04h corrects to %08h, clamped to %08h",
+                  case_name, scale, gain, separation, unclamped, want[0]));
+
+    reg_write(REG_SEP_NOMINAL, separation);
+    reg_write(REG_COARSE_GAIN, 16'(gain));
+    clear_flags(16'h000F);
+    command(CTRL_START);
+    expect_accepted("START of the clamp probe");
+    deadline = $realtime + 2000000.0;
+    read_status(status);
+    while (status[14:12] < 3'd2 && status[2:0] != 3'(STATE_IDLE) && $realtime < deadline) begin
+      wait_us(4.0);
+      read_status(status);
+    end
+    check_equal($sformatf("%s STATUS.STATE and PASSES in the clamp probe", case_name), status & 16'h7007,
+                16'h2000 | 16'(STATE_REFINING));
+    spi.read_burst(REG_SCALE_HI, 8);
+    labels = '{"SCALE", "OFFSET", "UP_PEAK", "DOWN_PEAK"};
+    for (int k = 0; k < 4; k++)
+      check_equal($sformatf("%s %s during pass 2 of the clamp probe", case_name, labels[k]),
+                  {spi.rx[2 * k], spi.rx[2 * k + 1]}, want[k]);
+
+    // Stop the refinement and put the case's settings back
+    command(CTRL_STOP);
+    expect_accepted("STOP of a refinement");
+    expect_status_bits(STATUS_TAIL_INTACT | STATUS_LOCK | 16'h0007, STATUS_TAIL_INTACT, "after STOP of a refinement");
+    expect_flags(FLAG_DONE, 16'h0000, "after STOP of a refinement");
+    write_settings();
+  endtask
+
+  // Samples after the case's own, at full scale so that the resampler saturates both ways
+  function automatic logic [15:0] full_scale_word();
+    case (next_random() % 3)
+      0:       return 16'h7FFF;
+      1:       return 16'h8000;
+      default: return 16'(next_random());
+    endcase
+  endfunction
+
+  localparam int FILL_FIRST = 4090;
+  localparam int FILL_END   = 4106;
+
+  // Extend the case's input to FILL_END samples and its stream to every output that they allow,
+  // computing the new words with the bench's own resampler after checking it against the model
+  task automatic extend_stream(input int count);
+    longint scale;
+    longint offset;
+    longint position;
+    longint sample;
+    int index;
+    int in_case;
+    logic [31:0] word;
+
+    for (int n = count; n < FILL_END; n++)
+      adc.samples[n] = {full_scale_word(), full_scale_word()};
+    scale = longint'(params[11]);
+    offset = longint'($signed(params[12]));
+    position = ((offset + (longint'(RING_BASE) <<< 16)) * scale) >>> 16;
+    index = 0;
+    in_case = 0;
+    while ((position >>> 30) + 3 <= FILL_END) begin
+      sample = position >>> 30;
+      word = farrow_word(adc.samples[sample - 1], adc.samples[sample], adc.samples[sample + 1], adc.samples[sample + 2],
+                         position);
+      if (sample + 3 <= count)
+        in_case++;
+      if (index < params[17])
+        check_equal($sformatf("%s stream word %0d from the bench's resampler against the model", case_name, index),
+                    word, monitor.expected[index]);
+      else
+        monitor.expected[index] = word;
+      index++;
+      position += scale;
+    end
+    check_equal($sformatf("%s stream words inside the case's samples", case_name), in_case, params[17]);
+    say($sformatf("%s: input extended to %0d samples, stream to %0d words", case_name, FILL_END, index));
+    monitor.expect_stream(case_name, index, MODE_STRICT);
+  endtask
+
+  // Fill the ring up to FILL_FIRST - 1 during the refinement, and send the rest as the stream starts.
+  // The stream begins below sample 2048 here, and the ring slots stay held until it passes 2048.
+  task automatic fill_ring_at_done(input int count);
+    say($sformatf("feed samples %0d to %0d during the refinement, %0d to %0d as DONE rises", count, FILL_FIRST - 1,
+                  FILL_FIRST, FILL_END - 1));
+    adc.feed(count, FILL_FIRST, 2);
+    fork
+      begin
+        @(posedge irq);
+        checks++;
+        if (adc.feeding || adc.next_sample != FILL_FIRST)
+          fail($sformatf("%s: only %0d samples were sent before DONE", case_name, adc.next_sample));
+        adc.feed(FILL_FIRST, FILL_END, 2);
+      end
+    join_none
+  endtask
+
+  // Refine the held snapshot once at scale 1.0 with full-scale first taps and DET_THRESHOLD at its
+  // top. At that scale every resampled output is its input sample, so the bench correlates the
+  // snapshot and fits the peaks itself.
+  task automatic check_unity_pass();
+    logic [15:0] values [0:6];
+    logic [15:0] saved [0:3];
+    logic [15:0] status;
+    logic [31:0] word;
+    logic [31:0] got [0:5];
+    logic [31:0] want [0:5];
+    string labels [0:5];
+    longint mag [0:1][0:63];
+    longint acc_real;
+    longint acc_imag;
+    longint tap_i;
+    longint tap_q;
+    longint sample_i;
+    longint sample_q;
+    longint numerator;
+    longint denominator;
+    longint delta;
+    longint peak [0:1];
+    int best [0:1];
+
+    say("refinement: one pass at scale 1.0 with full-scale first taps");
+    reg_write(REG_REF_ADDR, 16'h0000);
+    for (int k = 0; k < 4; k++) begin
+      saved[k] = loaded_reference[k];
+      loaded_reference[k] = {8'(random_range(100, 127) * (next_random() % 2 == 0 ? 1 : -1)),
+                             8'(random_range(100, 127) * (next_random() % 2 == 0 ? 1 : -1))};
+      spi.tx[k] = loaded_reference[k];
+    end
+    say($sformatf("taps 0 to 3: %04h %04h %04h %04h", loaded_reference[0], loaded_reference[1], loaded_reference[2],
+                  loaded_reference[3]));
+    spi.write_burst(REG_REF_DATA, 4);
+    expect_reg(REG_REF_ADDR, 16'h0004, "after four taps");
+    case_settings(values);
+    values[0] = 16'h4000;
+    values[1] = 16'h0000;
+    values[5] = 16'hFFFF;
+    for (int k = 0; k < 7; k++)
+      spi.tx[k] = values[k];
+    spi.write_burst(REG_SCALE_INIT_HI, 7);
+    check_settings(values, "for the pass at scale 1.0");
+
+    // Correlate and fit as the specification's Datapath arithmetic gives it
+    for (int side = 0; side < 2; side++) begin
+      for (int lag = 0; lag < 64; lag++) begin
+        acc_real = 0;
+        acc_imag = 0;
+        for (int t = 1024 * side; t < 1024 * side + 1024; t++) begin
+          word = adc.samples[lag + t];
+          sample_i = longint'($signed(word[15:0]));
+          sample_q = longint'($signed(word[31:16]));
+          tap_i = longint'($signed(loaded_reference[t][15:8]));
+          tap_q = longint'($signed(loaded_reference[t][7:0]));
+          acc_real += sample_i * tap_i + sample_q * tap_q;
+          acc_imag += sample_q * tap_i - sample_i * tap_q;
+        end
+        mag[side][lag] = (acc_real >>> 16) * (acc_real >>> 16) + (acc_imag >>> 16) * (acc_imag >>> 16);
+      end
+      best[side] = 0;
+      for (int lag = 1; lag < 64; lag++)
+        if (mag[side][lag] > mag[side][best[side]])
+          best[side] = lag;
+      peak[side] = longint'(best[side]) <<< 16;
+      if (best[side] > 0 && best[side] < 63) begin
+        numerator = mag[side][best[side] + 1] - mag[side][best[side] - 1];
+        denominator = 2 * (2 * mag[side][best[side]] - mag[side][best[side] - 1] - mag[side][best[side] + 1]);
+        delta = ((numerator < 0 ? -numerator : numerator) <<< 16) / denominator;
+        peak[side] += numerator < 0 ? -delta : delta;
+      end
+      check(!(best[side] > 0 && best[side] < 63 && mag[side][best[side]] > (64'hFFFF <<< 16)),
+            "the pass at scale 1.0 would count with DET_THRESHOLD FFFF");
+    end
+    want[0] = 32'(SCALE_ONE);
+    want[1] = 32'((peak[0] + peak[1]) >>> 1);
+    want[2] = 32'(peak[0]);
+    want[3] = 32'(peak[1]);
+    want[4] = 32'(mag[0][best[0]] >>> 24) & 32'hFFFF;
+    want[5] = 32'(mag[1][best[1]] >>> 24) & 32'hFFFF;
+    say($sformatf("bench correlation: up peak %08h at lag %0d, down peak %08h at lag %0d", want[2], best[0], want[3],
+                  best[1]));
+
+    clear_flags(16'h000F);
+    command(CTRL_START);
+    expect_accepted("START of the pass at scale 1.0");
+    await_done(2000.0);
+    read_status(status);
+    check_equal("STATUS after the pass at scale 1.0", status & 16'h77FF,
+                16'h1000 | STATUS_NO_PREAMBLE | STATUS_TAIL_INTACT | STATUS_TAIL_READY | STATUS_ARMED);
+    spi.read_burst(REG_SCALE_HI, 10);
+    labels = '{"SCALE", "OFFSET", "UP_PEAK", "DOWN_PEAK", "UP_MAG", "DOWN_MAG"};
+    for (int k = 0; k < 4; k++)
+      got[k] = {spi.rx[2 * k], spi.rx[2 * k + 1]};
+    got[4] = {16'h0000, spi.rx[8]};
+    got[5] = {16'h0000, spi.rx[9]};
+    for (int k = 0; k < 6; k++)
+      check_equal({labels[k], " after the pass at scale 1.0"}, got[k], want[k]);
+
+    // Put the taps and the case's settings back
+    reg_write(REG_REF_ADDR, 16'h0000);
+    for (int k = 0; k < 4; k++) begin
+      loaded_reference[k] = saved[k];
+      spi.tx[k] = saved[k];
+    end
+    spi.write_burst(REG_REF_DATA, 4);
+    write_settings();
+    clear_flags(FLAG_DONE);
   endtask
 
   // Startup
@@ -1641,6 +1935,7 @@ module wombat_tb;
       "refinement": begin
         run_cases('{"edge_lag_0", "edge_lag_63", "empty_snapshot", "noise_only", "not_settled_settle_0"},
                   '{0, 0, 0, 0, 0});
+        check_unity_pass();
         run_busy();
       end
       "case": begin
@@ -1651,7 +1946,8 @@ module wombat_tb;
       "streams":
         run_cases('{"stream_start_0970", "stream_start_1000", "stream_start_1030", "doppler_1025_search",
                     "doppler_1025_retry", "doppler_0975_search", "doppler_0975_retry", "slow_rate_lag_62",
-                    "ring_laps"}, '{0, 0, 0, 0, 0, 0, 0, OPTION_FAST_HEAD, OPTION_TOGGLE | OPTION_FAST_TAIL});
+                    "ring_laps"}, '{0, 0, 0, 0, OPTION_CLAMP_HIGH, 0, OPTION_CLAMP_LOW | OPTION_FILL_RING,
+                                    OPTION_FAST_HEAD, OPTION_TOGGLE | OPTION_FAST_TAIL});
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

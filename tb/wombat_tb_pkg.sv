@@ -79,6 +79,9 @@ package wombat_tb_pkg;
   localparam int OPTION_TOGGLE    = 1;
   localparam int OPTION_FAST_HEAD = 2;
   localparam int OPTION_FAST_TAIL = 4;
+  localparam int OPTION_FILL_RING = 8;
+  localparam int OPTION_CLAMP_LOW  = 16;
+  localparam int OPTION_CLAMP_HIGH = 32;
   localparam int FAST_HEAD        = 2000;
 
   // Sizes
@@ -86,6 +89,12 @@ package wombat_tb_pkg;
   localparam int REF_TAPS     = 2048;
   localparam int SNAPSHOT     = 2048;
   localparam int TAIL_SAMPLE  = 2180;
+  localparam int RING_BASE    = 2048;
+
+  // Scale range
+  localparam longint SCALE_MIN = 64'h3E14_7AE2;
+  localparam longint SCALE_MAX = 64'h41EB_851E;
+  localparam longint SCALE_ONE = 64'h4000_0000;
 
   int checks;
   int failures;
@@ -143,6 +152,60 @@ package wombat_tb_pkg;
 
   function automatic string hex_word(logic [31:0] value);
     return $sformatf("%08h", value);
+  endfunction
+
+  // Datapath arithmetic of the specification, for the checks that the bench computes itself
+
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767)
+      return 16'h7FFF;
+    if (value < -32768)
+      return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  // One part (I or Q) of the cubic Farrow resampler at phase mu
+  function automatic logic [15:0] farrow_part(input longint a, input longint b, input longint c, input longint d,
+                                              input longint mu);
+    longint k3;
+    longint k2;
+    longint k1;
+    longint h2;
+    longint h1;
+    longint h0;
+    k3 = -a + 3 * b - 3 * c + d;
+    k2 = 3 * a - 6 * b + 3 * c;
+    k1 = -2 * a - 3 * b + 6 * c - d;
+    h2 = k2 + ((k3 * mu) >>> 16);
+    h1 = k1 + ((h2 * mu) >>> 16);
+    h0 = (h1 * mu) >>> 16;
+    return sat16(b + ((h0 * 10923 + 32768) >>> 16));
+  endfunction
+
+  // Resampled word {Q, I} from the four samples around a position
+  function automatic logic [31:0] farrow_word(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                              input logic [31:0] d, input longint position);
+    longint mu;
+    mu = (position >>> 14) & 64'hFFFF;
+    return {farrow_part(longint'($signed(a[31:16])), longint'($signed(b[31:16])), longint'($signed(c[31:16])),
+                        longint'($signed(d[31:16])), mu),
+            farrow_part(longint'($signed(a[15:0])), longint'($signed(b[15:0])), longint'($signed(c[15:0])),
+                        longint'($signed(d[15:0])), mu)};
+  endfunction
+
+  // Scale after a counted pass, before and after the clamp
+  function automatic longint corrected_scale(input longint scale, input longint error, input longint gain);
+    longint correction;
+    correction = (error * gain) >>> 10;
+    return scale + ((scale * correction) >>> 30);
+  endfunction
+
+  function automatic longint clamp_scale(input longint scale);
+    if (scale < SCALE_MIN)
+      return SCALE_MIN;
+    if (scale > SCALE_MAX)
+      return SCALE_MAX;
+    return scale;
   endfunction
 
 endpackage
