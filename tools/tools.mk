@@ -21,3 +21,9 @@ picture_run = QT_QPA_PLATFORM=offscreen $(GRID_TOOL) -exit -no_init -log $(2) $(
 
 # Equivalence of a layout database with the RTL: $(1) database
 equiv_run = python3 tools/equiv.py $(1) --threads 8
+
+# Netlist and layout checks: a batch layout session, the simulator with
+# Verilator's options, and the four-state simulator
+CHECK_LAYOUT := $(PNR_TOOL) -exit -no_init
+CHECK_VERILATE := $(SIM_TOOL) verilate
+CHECK_FOUR_STATE := $(SIM_TOOL) sim
