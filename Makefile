@@ -4,6 +4,7 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 FLOW := build/flow
+SIGNOFF := build/signoff
 STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 
@@ -11,8 +12,8 @@ RTL := $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
-        detail_route eco fill gds views picture check-flow check-floorplan ci-flow \
-        clean-flow FORCE
+        detail_route eco fill gds views picture check-flow check-floorplan signoff-early ci-flow \
+        ci-model unit bench ci-function equiv ci clean-flow FORCE
 
 all: gds views
 
@@ -146,8 +147,86 @@ check-flow: $(FLOW)/6_detail_place.odb
 check-floorplan: $(FLOW)/6_detail_place.def
 	python3 scripts/check_floorplan.py $(FLOW)/6_detail_place.def
 
+# Constraints and budgets of both modes on the placed design
+signoff-early: $(FLOW)/6_detail_place.def
+	signoff run signoff/wombat.toml --early $(FLOW)/6_detail_place.def --out $(SIGNOFF)/wombat.early -j 8
+
 # Synthesis through placement and scan stitching, as CI runs it
-ci-flow: check-flow check-floorplan
+ci-flow: check-flow check-floorplan signoff-early
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+CI := build/ci
+
+# Model self-tests, and the committed cases equal to a fresh generation
+ci-model:
+	python3 -m pytest -q model
+	rm -rf $(CI)/cases
+	python3 model/generate_cases.py --output $(CI)/cases
+	diff -r tests/cases $(CI)/cases
+
+# Unit testbenches, at the chip's TAPS
+unit:
+	python3 tests/unit/run_unit.py
+	sh tests/unit/run_datapath.sh 2
+
+# Every run of the top-level testbench
+bench:
+	python3 tests/run_bench.py
+
+# Locked limits, design description, testbench and mutants on the RTL
+ci-function:
+	signoff run signoff/wombat.toml --only lock,design,bench,mutants --out $(SIGNOFF)/ci_function -j 8
+
+# Equivalence of the stitched placement with the RTL
+equiv: $(FLOW)/6_detail_place.odb
+	$(call equiv_run,$(FLOW)/6_detail_place.odb)
+
+# The test command of the README
+ci: ci-model unit ci-function ci-flow equiv
+
+# ---------------------------------------------------------------------------
+# Own checks
+
+# Each reads what build/flow holds after gds and views, and ends with a
+# PASS or FAIL line of its own
+OWN_CHECKS := scan-shift reset-unknowns bank-latency bank-paths clock-tree supply-em
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Shift through the four scan chains of the routed netlist
+scan-shift:
+	python3 scripts/scan_shift.py
+
+# Four-state outputs after reset, on the RTL and the routed netlist
+reset-unknowns:
+	python3 scripts/reset_unknowns.py
+
+# Four-cycle read latency of every pool bank on the routed netlist
+bank-latency:
+	python3 scripts/bank_latency.py
+
+# Read wire and slack of each bank, written to doc/bank_paths.rst
+bank-paths:
+	python3 scripts/bank_paths.py
+
+# Insertion delay, skew and SRAM clock balance at the slow corner
+clock-tree:
+	python3 scripts/clock_tree.py
+
+# DC current of the supply pads and the core grid at the workload
+supply-em:
+	python3 scripts/supply_em.py
+
+# Every own check, each run even when another fails
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed"
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+"""DC current of the supply pads and the power grid against the kit's limits"""
+
+import argparse
+import csv
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy
+
+import netlist_sim as sim
+from own_check import FUNC_SDC, OWN, PLATFORM, ROOT, ROUTED_DEF, ROUTED_NETLIST, ROUTED_SPEF, Check, run_layout, shown
+
+TECH_LEF = PLATFORM / "lef" / "sg13g2_tech.lef"
+PAD_LEF = PLATFORM / "lef" / "sg13g2_io.lef"
+CORNER = "typ"
+CELL_LIBERTY = PLATFORM / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+PAD_LIBERTY = PLATFORM / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"
+
+# Supply pads of each net, and the pin that carries it through the pad ring
+SUPPLY_PADS = {"VDD": ("sg13g2_IOPadVdd", "vdd"), "VSS": ("sg13g2_IOPadVss", "vss"),
+               "IOVDD": ("sg13g2_IOPadIOVdd", "iovdd"), "IOVSS": ("sg13g2_IOPadIOVss", "iovss")}
+RING_CELL = "sg13g2_IOPadIn"
+
+
+def tech_layers(lef):
+    """Type, DC current density limit, sheet resistance and cut size of each layer"""
+    layers = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", lef.read_text(), re.M | re.S):
+        kind = re.search(r"^\s*TYPE\s+(\w+)", body, re.M)
+        density = re.search(r"^\s*DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)", body, re.M)
+        sheet = re.search(r"^\s*RESISTANCE\s+RPERSQ\s+([\d.eE+-]+)", body, re.M)
+        layers[name] = {"type": kind[1] if kind else None, "density": float(density[1]) if density else None,
+                        "sheet": float(sheet[1]) if sheet else None}
+    return layers
+
+
+def macro_pins(lef, macro):
+    """Rectangles of each pin of a LEF macro, obstructions left out"""
+    body = re.search(rf"^MACRO\s+{macro}\s*\n(.*?)^END\s+{macro}", lef.read_text(), re.M | re.S)[1]
+    body = re.sub(r"^\s*OBS\b.*?^\s*END\s*$", "", body, flags=re.M | re.S)
+    size = [float(value) for value in re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups()]
+    pins = defaultdict(list)
+    for pin, text in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1", body, re.M | re.S):
+        layer = None
+        for line in text.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            layer = found[1] if found else layer
+            rect = re.match(r"\s*RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", line)
+            if rect:
+                pins[pin].append((layer, *[float(value) for value in rect.groups()]))
+    return size, pins
+
+
+def liberty_voltage(liberty, name):
+    found = re.search(rf"voltage_map\s*\(\s*{name}\s*,\s*([\d.]+)\s*\)", liberty.read_text())
+    return float(found[1]) if found else float(re.search(r"nom_voltage\s*:\s*([\d.]+)", liberty.read_text())[1])
+
+
+def read_power(path):
+    """Total power of each group of report_power, in watts"""
+    groups = {}
+    for line in path.read_text().splitlines():
+        found = re.match(r"^(\w+)\s+([\d.eE+-]+)\s+([\d.eE+-]+)\s+([\d.eE+-]+)\s+([\d.eE+-]+)", line)
+        if found:
+            groups[found[1]] = float(found[5])
+    return groups
+
+
+def read_instance_power(path):
+    power = {}
+    for line in path.read_text().splitlines():
+        found = re.match(r"^\s*[\d.eE+-]+\s+[\d.eE+-]+\s+[\d.eE+-]+\s+([\d.eE+-]+)\s+(\S+)$", line)
+        if found:
+            power[found[2]] = float(found[1])
+    return power
+
+
+def activity_run(check, args):
+    """Run the workload on the routed netlist and keep its switching activity; reused while its inputs are older"""
+    folder = args.out / "sim"
+    saif = folder / "workload.saif"
+    bench = json.loads((ROOT / "design.json").read_text())["bench"]
+    inputs = [args.netlist, sim.BENCHES / "workload_activity.sv", *[ROOT / name for name in bench["files"]]]
+    if saif.exists() and (folder / "run.log").exists() and all(saif.stat().st_mtime > path.stat().st_mtime for path in inputs) \
+            and "BENCH PASS" in (folder / "run.log").read_text():
+        check.say(f"reusing the workload activity in {shown(saif)}")
+        return saif
+    saif.unlink(missing_ok=True)
+    sources = [*sim.cell_models(folder, "liberty", check), args.netlist, *inputs[2:], inputs[1]]
+    program = sim.verilate(check, bench["top"], sources, folder, options=["--trace-saif"])
+    if program is None:
+        check.stop("the workload bench did not build")
+    check.say("running the workload on the routed netlist, which takes about 15 minutes")
+    text, code = sim.run(check, [program, "+test=workload", "+period_ns=8.333", f"+saif={saif.absolute()}"],
+                         folder / "run.log", timeout=3600)
+    if code != 0 or "BENCH PASS" not in text or not saif.exists():
+        check.stop("the workload run on the routed netlist did not pass")
+    return saif
+
+
+class Shapes:
+    """Rectangles of one net and layer, found by place"""
+
+    def __init__(self, size=25.0):
+        self.size = size
+        self.buckets = defaultdict(list)
+
+    def add(self, key, box, data):
+        for column in range(int(box[0] // self.size), int(box[2] // self.size) + 1):
+            for row in range(int(box[1] // self.size), int(box[3] // self.size) + 1):
+                self.buckets[(*key, column, row)].append((box, data))
+
+    def holding(self, key, x, y):
+        margin = 0.002
+        return [(box, data) for box, data in self.buckets.get((*key, int(x // self.size), int(y // self.size)), [])
+                if box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin]
+
+
+def perimeter(x, y, low, high):
+    """Place along a square ring, counter-clockwise from its south-west corner"""
+    side = high - low
+    distances = {"south": y - low, "east": high - x, "north": high - y, "west": x - low}
+    edge = min(distances, key=lambda name: abs(distances[name]))
+    return {"south": x - low, "east": side + y - low, "north": 2 * side + high - x, "west": 3 * side + high - y}[edge]
+
+
+def solve_ring(length, conductance_per_um, sources, sinks):
+    """Currents of a ring fed at its sources (held at 0 V) and drawn at its sinks (place, amperes)"""
+    places = sorted({round(place, 3) for place in [*sources, *[place for place, _ in sinks]]})
+    index = {place: number for number, place in enumerate(places)}
+    count = len(places)
+    matrix = numpy.zeros((count, count))
+    edges = []
+    for number in range(count):
+        following = (number + 1) % count
+        span = (places[following] - places[number]) % length or length
+        conductance = conductance_per_um / span
+        edges.append((number, following, conductance))
+        matrix[number, number] += conductance
+        matrix[following, following] += conductance
+        matrix[number, following] -= conductance
+        matrix[following, number] -= conductance
+    drawn = numpy.zeros(count)
+    for place, current in sinks:
+        drawn[index[round(place, 3)]] += current
+    fed = sorted({index[round(place, 3)] for place in sources})
+    free = [number for number in range(count) if number not in fed]
+    voltage = numpy.zeros(count)
+    voltage[free] = numpy.linalg.solve(matrix[numpy.ix_(free, free)], -drawn[free])
+    supplied = {places[number]: sum(matrix[number, other] * voltage[other] for other in range(count) if other != number)
+                + drawn[number] for number in fed}
+    segments = [abs(conductance * (voltage[first] - voltage[second])) for first, second, conductance in edges]
+    return supplied, max(segments)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="DC electromigration of the supply pads and the core grid")
+    parser.add_argument("--netlist", type=Path, default=ROUTED_NETLIST)
+    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
+    parser.add_argument("--spef", type=Path, default=ROUTED_SPEF)
+    parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
+    parser.add_argument("--tech-lef", type=Path, default=TECH_LEF)
+    parser.add_argument("--activity", type=Path, help="a SAIF file of the workload to use instead of a new run")
+    parser.add_argument("--out", type=Path, default=OWN / "supply_em")
+    args = parser.parse_args()
+    check = Check("supply_em")
+    check.need(args.netlist, args.def_path, args.spef, args.sdc, args.tech_lef, PAD_LEF)
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    # Workload activity on the routed netlist
+    if args.activity:
+        check.need(args.activity)
+        saif = args.activity
+    else:
+        saif = activity_run(check, args)
+
+    # Power, grid currents and shapes from the routed layout
+    for old in ("power.txt", "pad_power.txt", "pads.csv", "shapes.csv", "entries.csv", "em_VDD.csv", "em_VSS.csv"):
+        (args.out / old).unlink(missing_ok=True)
+    environment = {"SUPPLY_EM_OUT": str(args.out.absolute()), "SUPPLY_EM_CORNER": CORNER,
+                   "SUPPLY_EM_DEF": str(args.def_path.absolute()), "SUPPLY_EM_SDC": str(args.sdc.absolute()),
+                   "SUPPLY_EM_SPEF": str(args.spef.absolute()), "SUPPLY_EM_SAIF": str(saif.absolute()),
+                   "SUPPLY_EM_SCOPE": "wombat_tb/dut"}
+    check.say(f"solving the core grid of {shown(args.def_path)} at the {CORNER} corner with the workload's activity")
+    finished = run_layout(check, "CHECK_LAYOUT", ROOT / "scripts" / "supply_em.tcl", environment, args.out / "layout.log")
+    if not finished or not (args.out / "em_VSS.csv").exists():
+        check.stop("the layout session did not finish")
+    log = (args.out / "layout.log").read_text()
+    nets = int(re.search(r"Created (\d+) nets", log)[1])
+    annotated = re.search(r"^saif\s+(\d+)", (args.out / "activity.txt").read_text(), re.M)
+    annotated = int(annotated[1]) if annotated else 0
+    check.say(f"the workload's activity annotates {annotated} pins of {nets} signal nets")
+    if annotated < 0.9 * nets:
+        check.fail(f"the activity annotates only {annotated} pins for {nets} nets")
+
+    # Supply currents
+    core_volts = liberty_voltage(CELL_LIBERTY, "VDD")
+    io_volts = liberty_voltage(PAD_LIBERTY, "iovdd")
+    groups = read_power(args.out / "power.txt")
+    pad_power = read_instance_power(args.out / "pad_power.txt")
+    core_current = (groups["Total"] - groups["Pad"]) / core_volts
+    check.say(f"workload power {1000 * groups['Total']:.2f} mW, of which pads {1000 * groups['Pad']:.2f} mW; "
+              f"core current {1000 * core_current:.2f} mA at {core_volts} V, pad current {1000 * groups['Pad'] / io_volts:.2f} mA at {io_volts} V")
+
+    # Limits of the technology
+    layers = tech_layers(args.tech_lef)
+    report = []
+
+    # Each piece of the core grid against its layer's limit. Pieces that
+    # lie on pad pins take the pad ring's rail width; cut layers take the
+    # limit per unit of cut area, as LEF defines it.
+    (_, ring_height), ring_pins = macro_pins(PAD_LEF, RING_CELL)
+    shapes = Shapes()
+    for row in csv.DictReader(open(args.out / "shapes.csv")):
+        box = tuple(float(row[name]) for name in ("x0", "y0", "x1", "y1"))
+        if row["kind"] == "wire":
+            shapes.add((row["net"], row["layer"]), box, None)
+        else:
+            shapes.add((row["net"], row["layer"]), box, (int(row["cuts"]), row["cut_layer"], float(row["cut_width"])))
+    pad_cells = Shapes(50.0)
+    for row in csv.DictReader(open(args.out / "pads.csv")):
+        pad_cells.add(("pad",), tuple(float(row[name]) for name in ("x0", "y0", "x1", "y1")), row["master"])
+    worst = {}
+    unjudged = defaultdict(float)
+    vias = defaultdict(float)
+    for net in ("VDD", "VSS"):
+        rails = {layer: y1 - y0 for layer, x0, y0, x1, y1 in ring_pins[net.lower()] if x0 == 0.0 and x1 >= 80.0}
+        for row in csv.reader(open(args.out / f"em_{net}.csv")):
+            if row[0].startswith("Node"):
+                continue
+            first, second = row[0], row[3]
+            x0, y0, x1, y1, current = float(row[1]), float(row[2]), float(row[4]), float(row[5]), float(row[6])
+            if first != second:
+                pair = "/".join(sorted((first, second)))
+                held = [(box, data) for box, data in shapes.holding((net, pair), x0, y0) if data]
+                if held:
+                    vias[(net, pair, held[0][0])] += current
+                else:
+                    unjudged[f"{net} {pair} via"] = max(unjudged[f"{net} {pair} via"], current)
+                continue
+            if (x0, y0) == (x1, y1):
+                continue
+            across = abs(y1 - y0) < abs(x1 - x0)
+            widths = [(box[3] - box[1]) if across else (box[2] - box[0])
+                      for box, _ in shapes.holding((net, first), x0, y0)
+                      if shapes.holding((net, first), x1, y1) and box[0] - 0.002 <= x1 <= box[2] + 0.002
+                      and box[1] - 0.002 <= y1 <= box[3] + 0.002
+                      and ((box[2] - box[0]) >= (box[3] - box[1])) == across]
+            if not widths and first in rails and pad_cells.holding(("pad",), x0, y0):
+                widths = [rails[first]]
+            if not widths:
+                unjudged[f"{net} {first}"] = max(unjudged[f"{net} {first}"], current)
+                continue
+            limit = max(widths) * layers[first]["density"] / 1000.0
+            key = (net, first)
+            if key not in worst or current / limit > worst[key][0]:
+                worst[key] = (current / limit, current, max(widths), limit)
+    for (net, pair, box), current in vias.items():
+        (cuts, cut_layer, cut_width), = {data for _, data in shapes.holding((net, pair), box[0], box[1]) if data}
+        limit = cuts * cut_width ** 2 * layers[cut_layer]["density"] / 1000.0
+        key = (net, cut_layer)
+        if key not in worst or current / limit > worst[key][0]:
+            worst[key] = (current / limit, current, cuts, limit)
+
+    check.say("net  layer      worst piece, mA  its limit, mA  use of the limit")
+    for (net, layer), (ratio, current, size, limit) in sorted(worst.items()):
+        check.say(f"{net:<4} {layer:<10} {1000 * current:15.4f}  {1000 * limit:13.3f}  {100 * ratio:6.2f} %")
+        report.append(("grid", net, layer, current, limit, ratio))
+        if ratio > 1.0:
+            check.fail(f"{net} {layer} carries {1000 * current:.3f} mA against {1000 * limit:.3f} mA")
+    for name, current in sorted(unjudged.items()):
+        check.say(f"not judged: {name}, pieces on macro pins or outside the routed grid, at most {1000 * current:.4f} mA")
+    if len(worst) < 8:
+        check.fail(f"only {len(worst)} net and layer pairs could be judged")
+
+    # Current that each strap takes from the pad ring, from the solved grid
+    die = float(re.search(r"DIEAREA\s*\(\s*0\s+0\s*\)\s*\(\s*(\d+)", args.def_path.read_text(errors="replace")[:20000])[1]) / 1000.0
+    middle = die / 2
+    pads = list(csv.DictReader(open(args.out / "pads.csv")))
+    ring_outer = min(float(row["y0"]) for row in pads)
+    straps = defaultdict(list)
+    for net in ("VDD", "VSS"):
+        pieces = [row for row in csv.reader(open(args.out / f"em_{net}.csv")) if not row[0].startswith("Node")]
+        for entry in [row for row in csv.DictReader(open(args.out / "entries.csv")) if row["net"] == net]:
+            x0, y0, x1, y1 = (float(entry[name]) for name in ("x0", "y0", "x1", "y1"))
+            centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+            side = max({"east": centre[0] - middle, "west": middle - centre[0], "north": centre[1] - middle,
+                        "south": middle - centre[1]}.items(), key=lambda item: item[1])[0]
+
+            def inside(x, y):
+                return x0 <= x <= x1 and y0 <= y <= y1
+
+            def inward(x, y):
+                along = y0 <= y <= y1 if side in ("east", "west") else x0 <= x <= x1
+                return along and {"east": x < x0, "west": x > x1, "north": y < y0, "south": y > y1}[side]
+
+            taken = sum(float(row[6]) for row in pieces
+                        if (inside(float(row[1]), float(row[2])) and inward(float(row[4]), float(row[5])))
+                        or (inside(float(row[4]), float(row[5])) and inward(float(row[1]), float(row[2]))))
+            straps[net].append((centre, taken))
+        total = sum(current for _, current in straps[net])
+        check.say(f"{net}: {len(straps[net])} straps take {1000 * total:.2f} mA from the pad ring")
+        if abs(total - core_current) > 0.05 * core_current:
+            check.fail(f"{net} straps take {1000 * total:.2f} mA, not the core's {1000 * core_current:.2f} mA")
+
+    # Pad ring: the pads feed the ring, which feeds the straps (core
+    # supplies) or the pad cells (I/O supplies). Every pad cell's power is
+    # counted on the I/O supply.
+    check.say("pad                    net    current, mA  rating, mA  use")
+    for net, (master, pin) in SUPPLY_PADS.items():
+        (width, height), pins = macro_pins(PAD_LEF, master)
+        rail_layers = [(layer, y1 - y0) for layer, x0, y0, x1, y1 in ring_pins[pin] if x0 == 0.0 and x1 >= 80.0]
+        conductance = sum(size / layers[layer]["sheet"] for layer, size in rail_layers)
+        rail_limit = sum(size * layers[layer]["density"] for layer, size in rail_layers) / 1000.0
+        bond_limit = sum((x1 - x0) * layers[layer]["density"] for layer, x0, y0, x1, y1 in pins[pin] if y0 == 0.0) / 1000.0
+        rating = min(2 * rail_limit, bond_limit) if bond_limit else 2 * rail_limit
+        offset = sum((y0 + y1) / 2 for _, x0, y0, x1, y1 in ring_pins[pin] if x0 == 0.0 and x1 >= 80.0) / len(rail_layers)
+        low, high = ring_outer + offset, die - ring_outer - offset
+        length = 4 * (high - low)
+        feeding = {round(perimeter((float(row["x0"]) + float(row["x1"])) / 2, (float(row["y0"]) + float(row["y1"])) / 2, low, high), 3):
+                   row["instance"] for row in pads if row["master"] == master}
+        if net in straps:
+            sinks = [(perimeter(*centre, low, high), current) for centre, current in straps[net]]
+        else:
+            sinks = [(perimeter((float(row["x0"]) + float(row["x1"])) / 2, (float(row["y0"]) + float(row["y1"])) / 2, low, high),
+                      pad_power.get(row["instance"], 0.0) / io_volts) for row in pads if row["instance"] in pad_power]
+        if not feeding:
+            check.fail(f"no {master} pad found")
+            continue
+        supplied, segment = solve_ring(length, conductance, list(feeding), sinks)
+        for place, current in sorted(supplied.items(), key=lambda item: feeding[item[0]]):
+            name = feeding[place]
+            check.say(f"{name:<22} {net:<6} {1000 * current:11.3f}  {1000 * rating:10.0f}  {100 * current / rating:5.2f} %")
+            report.append(("pad", name, net, current, rating, current / rating))
+            if current > rating:
+                check.fail(f"{name} carries {1000 * current:.2f} mA against {1000 * rating:.0f} mA")
+        check.say(f"{net} ring rails: at most {1000 * segment:.3f} mA against {1000 * rail_limit:.0f} mA")
+        report.append(("ring", net, "rails", segment, rail_limit, segment / rail_limit))
+        if segment > rail_limit:
+            check.fail(f"{net} pad ring rail carries {1000 * segment:.2f} mA against {1000 * rail_limit:.0f} mA")
+
+    with open(args.out / "supply_em.csv", "w") as stream:
+        stream.write("kind,name,net_or_layer,current_ma,limit_ma,use\n")
+        for kind, name, place, current, limit, ratio in report:
+            stream.write(f"{kind},{name},{place},{1000 * current:.4f},{1000 * limit:.3f},{ratio:.4f}\n")
+    return check.verdict()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
