@@ -175,9 +175,9 @@ unit:
 bench:
 	python3 tests/run_bench.py
 
-# Locked limits, design description, testbench and mutants on the RTL
+# Locked limits, design description, testbench, mutants and coverage on the RTL
 ci-function:
-	signoff run signoff/wombat.toml --only lock,design,bench,mutants --out $(SIGNOFF)/ci_function -j 8
+	signoff run signoff/wombat.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF)/ci_function -j 8
 
 # Equivalence of the stitched placement with the RTL
 equiv: $(FLOW)/6_detail_place.odb
