@@ -12,8 +12,8 @@ RTL := $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
-        detail_route eco fill gds views picture check-flow check-floorplan signoff-early ci-flow \
-        ci-model unit bench ci-function equiv ci clean-flow FORCE
+        detail_route eco fill gds views picture check-flow check-floorplan check-floorplan-final \
+        signoff-early ci-flow signoff-run signoff ci-model unit bench ci-function equiv ci clean-flow FORCE
 
 all: gds views
 
@@ -52,7 +52,7 @@ INPUTS_cts := flow/cts.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/floor
 INPUTS_scan_hold := flow/scan_hold.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_cts.odb
 INPUTS_global_route := flow/global_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_scan_hold.odb
 INPUTS_detail_route := flow/detail_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/8_global_route.odb
-INPUTS_eco := flow/eco.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/9_detail_route.odb
+INPUTS_eco := flow/eco.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl $(SDC) $(FLOW)/9_detail_route.odb
 INPUTS_fill := flow/fill.tcl $(SETTINGS) flow/settings/route.tcl $(FLOW)/10_eco.odb
 INPUTS_gds := flow/gds.py $(FLOW)/11_fill.def
 INPUTS_views := flow/views.tcl $(SETTINGS) $(SDC) $(FLOW)/11_fill.odb
@@ -80,6 +80,7 @@ $(FLOW)/2_scan.odb $(FLOW)/2_scan.def &: $(STAMPS)/scan.sum
 
 $(FLOW)/3_pdn.def: $(STAMPS)/pdn.sum
 	$(call grid_run,flow/pdn.tcl,$(LOGS)/pdn.log)
+	@grep 'Grid:' $(LOGS)/pdn.log
 
 $(FLOW)/4_place.odb $(FLOW)/4_place.def &: $(STAMPS)/place.sum
 	$(call pnr_run,flow/place.tcl,$(LOGS)/place.log)
@@ -147,12 +148,28 @@ check-flow: $(FLOW)/6_detail_place.odb
 check-floorplan: $(FLOW)/6_detail_place.def
 	python3 scripts/check_floorplan.py $(FLOW)/6_detail_place.def
 
+# The same on the final layout, with the keep-out of the GDS after fill
+check-floorplan-final: $(FLOW)/final/wombat.gds
+	python3 scripts/check_floorplan.py $(FLOW)/final/wombat.def $(FLOW)/final/wombat.gds
+
 # Constraints and budgets of both modes on the placed design
 signoff-early: $(FLOW)/6_detail_place.def
 	signoff run signoff/wombat.toml --early $(FLOW)/6_detail_place.def --out $(SIGNOFF)/wombat.early -j 8
 
 # Synthesis through placement and scan stitching, as CI runs it
 ci-flow: check-flow check-floorplan signoff-early
+
+# ---------------------------------------------------------------------------
+# Sign-off of the chip
+
+# Every check of the sign-off command on the final layout
+signoff-run: $(FLOW)/final/wombat.gds
+	signoff run signoff/wombat.toml --out $(SIGNOFF)/wombat -j 8
+
+# The sign-off command and the project's own checks. Run with -k to see
+# every result when one of them fails.
+SIGNOFF_CHECKS := signoff-run check-floorplan-final own-checks
+signoff: $(SIGNOFF_CHECKS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

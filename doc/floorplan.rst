@@ -21,11 +21,11 @@ core area less the keep-out:
 ================================ ===============
 Quantity                         Value
 ================================ ===============
-Standard cells after scan        658,934 um2
+Standard cells after scan        581,851 um2
 Macros (8 x 79,720 + 2 x 93,181) 824,120 um2
-Side from the formula            1,715.2 um
-Core side, on the 3.78 um rows   1,716.12 um
-Core origin in the die           (355.68, 355.32)
+Side from the formula            1,671.5 um
+Core side, on the 3.78 um rows   1,674.54 um
+Core origin in the die           (355.20, 355.32)
 ================================ ===============
 
 The side is rounded up to a whole number of rows, and the origin is put on
@@ -46,18 +46,18 @@ ring. A pad-limited die would be
 
 with a ring interior of 1,600 um. The core needs about 35 um on each side for
 its supply ring and the pad wiring, so the die stays pad-limited only while
-C is at most 1,530 um. C is 1,716.12 um, so the die is core-limited and
-grows to C + 2 x (35 + 180 + 140), rounded up to 2,427 um. The pad-limited die
-of the requirements is therefore missed by 187 um a side.
+C is at most 1,530 um. C is 1,674.54 um, so the die is core-limited and
+grows to C + 2 x (35 + 180 + 140), rounded up to 2,385 um. The pad-limited die
+of the requirements is therefore missed by 145 um a side.
 
 ================================ ===============
 Quantity                         Value
 ================================ ===============
-Die                              2,427 x 2,427 um
-Pad row per side                 2,427 - 2 x 320 = 1,787 um
-Pad pitch                        1,787 / 20 = 89.35 um
-Gap between pads                 about 9.35 um, I/O fillers
-Core to pad row                  35.20 to 35.68 um
+Die                              2,385 x 2,385 um
+Pad row per side                 2,385 - 2 x 320 = 1,745 um
+Pad pitch                        1,745 / 20 = 87.25 um
+Gap between pads                 about 7.25 um, I/O fillers
+Core to pad row                  35.20 to 35.32 um
 ================================ ===============
 
 The pads are spread evenly in bond order, each placed at a whole micron, and
@@ -74,10 +74,12 @@ in the integration notes and in ``pad_sides`` of the settings.
 Keep-out
 --------
 
-The north-east corner of the core, 300 x 300 um, is die x 1,771.80 to
-2,071.80 and y 1,771.44 to 2,071.44. It carries a placement blockage and a
-routing blockage on each of Metal1 to Metal5, no rows, and no fill below
-TopMetal1. The TopMetal1 and TopMetal2 straps cross it.
+The north-east corner of the core, 300 x 300 um, is die x 1,729.74 to
+2,029.74 and y 1,729.86 to 2,029.86. It carries a placement blockage and a
+routing blockage on each of Metal1 to Metal5, and no rows. In the GDS it
+carries the kit's no-fill markers (datatype 23) on Activ, GatPoly and Metal1
+to Metal5, so it holds no shape on those layers, fill included. The TopMetal1
+and TopMetal2 straps and their fill cross it.
 
 ``out_data[14]`` and ``out_data[15]`` face the keep-out on the east side.
 Their wires run south of it in the 35 um gap between the core and the pads,
@@ -97,8 +99,8 @@ Pool 0, 1 (row 1)       99.84, 656.64   219.24        MX, north into channel A
 Pool 2, 3 (row 2)       99.84, 656.64   502.74        R0, south into channel A
 Pool 4, 5 (row 3)       99.84, 656.64   714.42        MX, north into channel B
 Pool 6, 7 (row 4)       99.84, 656.64   997.92        R0, south into channel B
-Reference 1             99.84           1,394.82      MX, north into the channel
-Reference 0             99.84           1,595.16      R0, south into the channel
+Reference 1             99.84           1,353.24      MX, north into the channel
+Reference 0             99.84           1,553.58      R0, south into the channel
 ======================= =============== ============= ============================
 
 The pool columns are 416.64 um wide and 140.16 um apart. The gap between them
@@ -111,10 +113,10 @@ Space                            Size
 ================================ ===============================================
 Channel A (rows 1 and 2)         410.58 to 502.74, 92.16 um
 Channel B (rows 3 and 4)         905.76 to 997.92, 92.16 um
-Reference channel                1,513.60 to 1,595.16, 81.56 um
+Reference channel                1,471.98 to 1,553.58, 81.60 um
 Backs of rows 2 and 3            694.08 to 714.42, 20.34 um, no cells
-Pool top to reference            1,189.26 to 1,394.82, 206 um
-Reference east edge to keep-out  884.32 to 1,416.12, 532 um
+Pool top to reference            1,189.26 to 1,353.24, 164 um
+Reference east edge to keep-out  884.32 to 1,374.54, 490 um
 Rows clear of a macro            6 um at its sides, 4 um above and below
 ================================ ===============================================
 
@@ -129,21 +131,44 @@ Power grid
 ----------
 
 The core ring lies on TopMetal1 and TopMetal2, 10 um wide with 2 um between
-VDD and VSS, 2 um outside the core. TopMetal2 straps join it to the rails
-inside every pad cell, so the four VDD and VSS pairs on the south and north
-sides feed it through the pad ring. Straps of 6 um at a 60 um pitch run
+VDD and VSS, 2 um outside the core. Short TopMetal2 stubs join it to the
+rails inside the pad cells on all four sides, so the four VDD and VSS pairs
+on the south and north sides feed it through the pad ring. The grid
+generator draws the south and north stubs only while the ring is also
+declared as pins, so the power grid stage declares it, then moves the VDD
+and VSS pins onto the stubs where they enter the pads (VDD 32, 40, 32 and
+40 stubs on the south, west, north and east sides, VSS 38, 39, 38 and 39).
+The stage stops if a side has none. The drop analysis of the sign-off feeds
+the grid at those pins, so the drop along the pad rails themselves is not
+included. Straps of 6 um at a 60 um pitch run
 north and south on TopMetal1 and east and west on TopMetal2 over the whole
 core, and Metal1 rails follow the rows. Over each SRAM, Metal5 straps of
 2 um at a 20 um pitch cross its Metal4 VDD!, VDDARRAY! and VSS! pins and
 join the TopMetal1 straps. VDDARRAY! is on the VDD net. IOVDD and IOVSS run
 only in the pad ring, joined by abutment.
 
+Fill
+----
+
+The GDS stage adds the seal ring and the fill after merging the cells. The
+kit's generator fills TopMetal1 and TopMetal2. Activ, GatPoly and Metal1 to
+Metal5 are filled by ``flow/gds.py`` in 240 um tiles, with the kit's spacing
+rules, because the kit's Activ fill takes hours on this die and its metal
+fill left the windows around the keep-out under the 25% density minimum.
+Activ is filled with 3.2 um squares at a 4.6 um pitch, each crossed by a
+1.6 um GatPoly bar that ends 0.25 um beyond it. Metal1 and Metal2 get
+1.8 um squares at a 2.4 um pitch, then 1.0 um squares at 1.5 um in what is
+left, and Metal3 to Metal5 get 1.4 um squares at a 2.0 um pitch, all 0.5 um
+from any drawn shape. Activ and GatPoly fill stays out of the pads and
+SRAMs, and Metal1 to Metal4 fill out of the SRAMs. The resulting densities
+are in the run record ``runs/fill_density.rst``.
+
 Clocking
 --------
 
 ``clk`` comes in on the south side. Its pad drives one unbuffered trunk to a
 root buffer (``sg13g2_buf_16``) at the nearest free site to the core centre,
-which lies on pool bank 5, so the root stands 53 um north of the centre in
+which lies on pool bank 5, so the root stands 72 um north of the centre in
 channel B. The tree builder is kept off the trunk, because it chains small
 buffers along such a wire. The trees of ``adc_clk`` and ``spi_sck`` start at
 the test clock muxes, which select ``clk`` in scan mode.
@@ -151,7 +176,9 @@ the test clock muxes, which select ``clk`` in scan mode.
 The SRAM clock pins are ordinary sinks of the register tree, so that each
 bank is balanced with the registers on its pins. After the tree, a bank whose
 clock arrives more than 100 ps ahead of its registers gets one buffer in
-front of its clock pin. The target is 150 ps either way.
+front of its clock pin. The target is 150 ps either way. The ECO stage
+measures it again on the extracted routed wires and stops the flow if any
+bank lies outside it.
 
 ``out_clk`` is ``clk`` divided by two in the output unit, forwarded through
 its pad. The constraints state the stream outputs as a two-cycle setup path

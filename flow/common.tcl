@@ -89,3 +89,32 @@ proc report_stage {stage} {
   report_design_area >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Compare each SRAM's clock pin with the registers on its pins
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+proc sram_clock_offsets {} {
+  set offsets {}
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+    set registers {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+      lappend registers {*}[get_fanout -from $pin -endpoints_only -only_cells]
+    }
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      lappend registers {*}[get_fanin -to $pin -startpoints_only -only_cells]
+    }
+    set arrivals {}
+    foreach register [lsort -unique $registers] {
+      set register_clock [get_pins -quiet [get_full_name $register]/CLK]
+      if {[llength $register_clock] == 1} {
+        lappend arrivals [clock_arrival $register_clock]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offset [expr {[clock_arrival [get_pins [get_full_name $macro]/A_CLK]] - $mean}]
+    lappend offsets [get_full_name $macro] $offset
+  }
+  return $offsets
+}

@@ -26,5 +26,13 @@ if {$setup_before < 0 || $hold_before < 0} {
 puts [format "Eco: setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_before \
   [sta::worst_slack -max -scene $setup_corner] $hold_before [sta::worst_slack -min -scene $hold_corner]]
 
+# Check each SRAM's clock pin against its registers on the routed wires
+foreach {macro offset} [sram_clock_offsets] {
+  puts [format "Eco: %s clock pin %+.0f ps from its registers" $macro [expr {1000 * $offset}]]
+  if {abs($offset) > $sram_clock_window} {
+    error "$macro clock pin is [format %.0f [expr {1000 * $offset}]] ps from its registers"
+  }
+}
+
 report_stage 10_eco
 save_stage 10_eco

@@ -125,16 +125,38 @@ foreach {side row} $rows {
   }
 }
 
-# Fill the ring and join the pad supplies by abutment
+# Fill the ring and join the pad supplies by abutment. The supplies are
+# connected first, so that the ring's rails join the core's VDD and VSS
+# rather than nets of their own that the grid would never reach.
 place_corners $io_corner
 foreach {side row} $rows {
   place_io_fill -row $row {*}$io_fillers
 }
+connect_supplies
 connect_by_abutment
 place_bondpad -bond $bond_pad -offset {5.0 -70.0} $placed_pads
-place_io_terminals */pad
 remove_io_rows
-connect_supplies
+
+# Put each signal port on its pad cell's pad pin, on the top signal layer.
+# The bond pads' own terminals would put the ports on TopMetal2, above the
+# routing layers, and give each port two pins.
+set port_layer [[$db getTech] findLayer $port_layer_name]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad] && [[$iterm getMTerm] getName] eq "pad"} {
+      set box [$iterm getBBox]
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
 
 # Place the pool banks: two columns of four, rows 1 and 3 mirrored so
 # that each pair of rows faces a shared channel

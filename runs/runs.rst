@@ -21,44 +21,48 @@ Rows 6 um clear of macros           detailed route   -1.532    -1.66     +0.092 
 Scan checks off in func mode        ECO              -0.181    -0.41     +0.090    0        0     1,552,350      ``scan_paths_in_func_mode.rst``
 Useful skew of 0.4 ns               ECO              -0.181    -0.41     +0.090    0        0     1,552,350      ``clock_trunk.rst``
 Hold repair in scan mode            ECO              -0.138    -0.38     +0.094    0        0     1,562,928      ``scan_mode_hold.rst``
+TAPS 2, first full sign-off         sign-off         +0.354    0         +0.075    0        8     1,474,955      ``signoff_full.rst``
+Own fill, supply stubs on 4 sides   sign-off         +0.354    0         +0.075    0        0     1,474,955      ``fill_density.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
-four from the second (42,239 cells) and the last from the third (42,309
-cells). The synthesis figures are the synthesis tool's own estimate, by ideal clocks and wires by
-fan-out, before any repair.
+four from the second (42,239 cells) and the next three from the third
+(42,309 cells), all at TAPS = 4. The synthesis figures are the synthesis
+tool's own estimate, by ideal clocks and wires by fan-out, before any repair.
+The sign-off rows come from the TAPS = 2 netlist (35,318 cells, 4,521
+registers) and give the sign-off's own figures, setup at the slow corner
+and hold at the fast one over both modes. Their DRC column counts the rules
+of the kit's deck that failed, and their overflow counts gcell edges without
+a free track.
 
 Current state
 -------------
 
-The current run, from the third netlist (42,309 cells, 4,810 registers),
-gives these figures by stage:
+The current build, from the TAPS = 2 netlist, gives these figures by stage
+of the flow (functional mode, slow corner for setup, fast for hold):
 
 ================== ========= ========= ========= ====================================
 Stage              WNS (ns)  TNS (ns)  Hold (ns) Note
 ================== ========= ========= ========= ====================================
-Global placement   +0.571    0         -0.217    ideal clocks
-Detailed placement +0.879    0         -0.219    ideal clocks, target -0.42
-Clock tree         +0.718    0         +0.100    latency 4.29-4.37 ns, skew 80 ps
-Scan mode hold     +7.424    0         +0.100    scan constraints, was -1.964
-Global routing     +0.769    0         +0.100    no gcell edge over its capacity
-Detailed routing   -0.449    -1.28     +0.085    0 violations, 0 antennas
-ECO                -0.138    -0.38     +0.094    0 violations, area 1,562,928 um2
+Global placement   +0.754    0         -0.216    ideal clocks
+Detailed placement +0.970    0         -0.207    ideal clocks, target -0.42
+Clock tree         +0.801    0         +0.101    SRAM clock pins -20 to +11 ps
+Scan mode hold     +7.589    0         +0.101    scan constraints, was -1.801
+Global routing     +0.855    0         +0.100    no gcell edge without a free track
+Detailed routing   -0.027    -0.04     +0.067    0 violations, 0 antennas
+ECO                +0.150    0         +0.093    0 violations, SRAM clock pins -26 to +25 ps
 ================== ========= ========= ========= ====================================
 
-Placed timing meets the target of 5% of the period (-0.42 ns) with 0.88 ns to
-spare. After extraction only the status outputs miss, against the 12 ns from
-the ``clk`` pin: ``ovf_in`` -0.138, ``ovf_out`` -0.136 and ``irq``
--0.102 ns. Their cause and the next step are in ``clock_trunk.rst``. In scan
-mode the routed design has +5.213 ns of setup and +0.058 ns of hold at the
-fast corner (+0.196 ns at the slow one). Each SRAM's clock pin lies within
-63 ps of the registers on its pins (target 150 ps), so no delay cell was
-needed in front of a bank.
+The sign-off command passed every check on the GDS of this build, in both
+modes at all three corners (``signoff_full.rst``). Its setup figure is
++0.354 ns against the flow's +0.150 ns, since it extracts with its own
+corners of the kit's rules. Each SRAM's clock pin lies within 26 ps of the
+mean of the registers on its pins on the extracted routed wires (target
+150 ps), so no delay cell was needed in front of a bank.
 
 A change to the clock tree script that left the tree as it was rewrote the
 clock tree checkpoint with the same content, and the routing stages did not
 run again: the stages follow the content of their inputs.
 
-Not run or not checked here: the sign-off command, scan mode timing after the
-tree (shift-mode hold is not repaired by the flow, which times ``func``
-only), the static drop, and the GDS under the kit's DRC and LVS decks.
+Not checked by these runs: the drop along the pad cells' own rails, and
+what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).

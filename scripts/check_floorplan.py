@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed DEF against the flow's settings."""
+"""Floorplan and scan check of a placed DEF against the flow's settings, and
+of the final GDS's fill around the keep-out."""
 
 import re
 import subprocess
@@ -9,6 +10,9 @@ from pathlib import Path
 SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
 ROW_HEIGHT = 3.78
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# Layers up to Metal5 (Activ, GatPoly, Metal1 to Metal5), drawn and fill
+KEEPOUT_LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+KEEPOUT_DATATYPES = {"drawn": 0, "fill": 22}
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -111,9 +115,32 @@ def core_box(design):
     return x0, y0, x1, y1
 
 
+def check_gds_keepout(check, path, box):
+    """Count the shapes of the final GDS that reach into the keep-out."""
+    import klayout.db as kdb
+
+    print(f"Keep-out in {path}")
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    region = kdb.DBox(*box).to_itype(layout.dbu)
+    for name, number in KEEPOUT_LAYERS.items():
+        for kind, datatype in KEEPOUT_DATATYPES.items():
+            index = layout.find_layer(number, datatype)
+            found = 0
+            if index is not None:
+                shapes = kdb.RecursiveShapeIterator(layout, top, index, region, True)
+                while not shapes.at_end():
+                    shape = shapes.shape().bbox().transformed(shapes.trans())
+                    if shape.left < region.right and shape.right > region.left and shape.bottom < region.top and shape.top > region.bottom:
+                        found += 1
+                    shapes.next()
+            check.expect(found == 0, f"no {kind} {name} in the keep-out ({found} shapes)")
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py DEF")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: check_floorplan.py DEF [GDS]")
     print(f"check_floorplan: reading {sys.argv[1]}")
     settings = read_settings()
     sizes = macro_sizes(settings)
@@ -153,6 +180,8 @@ def main():
     covered = any(b[0] <= box[0] + 0.01 and b[1] <= box[1] + 0.01 and b[2] >= box[2] - 0.01 and b[3] >= box[3] - 0.01
                   for b in design["placement_blocks"])
     check.expect(covered, "placement blockage over the keep-out")
+    if len(sys.argv) == 3:
+        check_gds_keepout(check, sys.argv[2], box)
 
     # Pads: side, bond order and names
     print("Pads")

@@ -6,6 +6,8 @@ set cts_cluster_size 8
 set cts_buffer_distance 120.0
 set cts_max_skew 0.15
 
-# SRAM clock pins earlier than this are delayed by one cell
+# SRAM clock pins must lie within this window of their registers' mean,
+# and those earlier than the next value are delayed by one cell
+set sram_clock_window 0.15
 set sram_clock_early 0.1
 set sram_clock_delay sg13g2_buf_2

@@ -49,6 +49,7 @@ set io_fillers {
 }
 set io_corner sg13g2_Corner
 set bond_pad bondpad_70x70
+set port_layer_name Metal5
 
 # Macros, in um from the core's south-west corner
 set pool_origin {100.0 220.0}
