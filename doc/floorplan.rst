@@ -31,9 +31,9 @@ Core origin in the die           (355.20, 355.32)
 The side is rounded up to a whole number of rows, and the origin is put on
 the 0.48 um site grid and the row grid, so that the cell pins meet the
 routing tracks (0.48 um vertical, 0.42 um horizontal on Metal1 to Metal5).
-While ``core_side`` is empty in the settings the flow derives the side anew
-from each netlist. Set it to the value above to freeze the outline with the
-RTL.
+The outline is frozen with the RTL: ``core_side`` in the settings holds
+1,674.54 um, the value that the formula gave for the frozen netlist. With
+it empty, the flow would derive the side anew from each netlist.
 
 Die and pad ring
 ----------------

@@ -9,19 +9,27 @@ assembly.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into
-``build/flow/views/``:
+``make views`` builds every view from a clean checkout. The GDS lies in
+``build/flow/final/`` and the rest in ``build/flow/views/``:
 
 ============== ==========================================================
 View           Contents
 ============== ==========================================================
 GDS            ``wombat.gds``, with seal ring and fill
-LEF            ``wombat.lef``, the die abstract with its bond pads
-Liberty        ``wombat_slow.lib``, ``wombat_typ.lib``, ``wombat_fast.lib``
+LEF            ``wombat.lef``, the die abstract with its pad pins
+Liberty        ``wombat_slow.lib``, ``wombat_typ.lib``, ``wombat_fast.lib``,
+               each written in a session with only its own corner loaded
 netlist        ``wombat.v``, the routed netlist with pads and scan
-SPEF           ``wombat_slow.spef``, ``wombat_typ.spef``, ``wombat_fast.spef``
+SPEF           ``wombat.spef``, extracted with the kit's nominal rules
 SDC            ``wombat_func.sdc``, ``wombat_shift.sdc``
 ============== ==========================================================
+
+The table of each pool bank's DOUT-to-crossbar distance and read-path
+slack on the routed chip is in :doc:`bank_paths`.
+
+The kit ships one set of extraction rules, so a single SPEF is written. The
+sign-off times the slow and fast corners with that capacitance scaled by
+1.12 and 0.88.
 
 Pad map and bond order
 ----------------------

@@ -3,7 +3,7 @@
 # Core and pad ring
 set core_utilization 0.52
 # Frozen core side in um. While empty, the side is derived from the netlist.
-set core_side ""
+set core_side 1674.54
 set keepout_size 300.0
 set pad_width 80.0
 set pad_depth 180.0
