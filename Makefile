@@ -166,9 +166,10 @@ ci-flow: check-flow check-floorplan signoff-early
 signoff-run: $(FLOW)/final/wombat.gds
 	signoff run signoff/wombat.toml --out $(SIGNOFF)/wombat -j 8
 
-# The sign-off command and the project's own checks. Run with -k to see
-# every result when one of them fails.
-SIGNOFF_CHECKS := signoff-run check-floorplan-final own-checks
+# The sign-off command and the project's own checks, which read the
+# hand-off views too. Run with -k to see every result when one of them
+# fails.
+SIGNOFF_CHECKS := signoff-run check-floorplan-final views own-checks
 signoff: $(SIGNOFF_CHECKS)
 
 # ---------------------------------------------------------------------------
