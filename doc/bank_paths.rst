@@ -38,5 +38,5 @@ select register, which gives 128 paths a bank.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the table.
-The table above was written at commit 834d5ed with local changes,
+The table above was written at commit ef56a4a,
 from the layout that the build folder held then.

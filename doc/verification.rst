@@ -518,8 +518,9 @@ Results
 ~~~~~~~
 
 All six checks passed in one run of ``make own-checks`` (``TAPS`` = 2) on
-the layout that ``make gds views`` built from the flow files of this
-checkout, which then carried local changes not yet committed:
+the signed-off layout, built by ``make gds views`` at commit ``ef56a4a``.
+A run on the layout before the fill and grid changes of that commit gave
+the same figures:
 
 ================= ===========================================================================
 Check             Result
