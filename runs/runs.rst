@@ -23,6 +23,7 @@ Useful skew of 0.4 ns               ECO              -0.181    -0.41     +0.090 
 Hold repair in scan mode            ECO              -0.138    -0.38     +0.094    0        0     1,562,928      ``scan_mode_hold.rst``
 TAPS 2, first full sign-off         sign-off         +0.354    0         +0.075    0        8     1,474,955      ``signoff_full.rst``
 Own fill, supply stubs on 4 sides   sign-off         +0.354    0         +0.075    0        0     1,474,955      ``fill_density.rst``
+make signoff, clean checkout        sign-off         +0.354    0         +0.075    0        0     1,474,955      ``make_signoff.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next

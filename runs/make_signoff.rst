@@ -1,0 +1,38 @@
+make signoff from a clean checkout
+==================================
+
+``make -k signoff`` ran in a fresh clone of commit ``c04c580`` (the frozen
+RTL and outline), with an empty build folder. It rebuilt the chip from
+synthesis to the filled GDS and the hand-off views, ran the whole sign-off
+and then the project's own checks. It ended with exit 0.
+
+The rebuilt final DEF has the same SHA-256 as the one of the earlier
+sign-off runs (``c55d1795...``), so the layout rebuilds exactly from the
+committed files.
+
+::
+
+    cells 35318
+    Floorplan: die 2385 x 2385 um, core 1674.54 um at (355.20, 355.32), pad pitch 87.25 um, utilization 51.8 %
+    PASS  drc          3 of 3 items passed, 2270 s
+    PASS  mutants      2 of 2 items passed, 2295 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wombat: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN_SHIFT PASS
+    RESET_UNKNOWNS PASS
+    BANK_LATENCY PASS
+    BANK_PATHS PASS
+    CLOCK_TREE PASS
+    SUPPLY_EM PASS
+    Own checks passed
+
+The sign-off figures equal those of ``runs/signoff.csv``: setup slack
++0.354 ns and hold slack +0.075 ns over both modes, 35,284 cells after
+synthesis, 27.08 mW at the workload, and a pass of 65,729 cycles at
+``TAPS`` = 2 (goal figure 32,864 of 35,000). The sign-off took about 39
+minutes on eight threads, most of it in ``drc``, ``gatesim`` and
+``mutants``. Synthesis to GDS took about four minutes.
+
+Not covered by this run: the release bars (``signoff run --release``) and
+the checks that the sign-off marks as not applicable (no ``[frozen]``
+table, no ``[[rebuilt]]`` views, no hardened partition, no project fault).
