@@ -90,3 +90,9 @@ load_ff = 10000.0
 figure = "pass_cycles_at_4_taps"
 value = "bench_pass_cycles * bench_taps_per_cycle / 4"
 max = 35000
+
+# Outline fixed at RTL freeze: a 1,674.54 um core at 52% utilization
+# in a 2,385 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 5688225
