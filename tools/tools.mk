@@ -27,3 +27,6 @@ equiv_run = python3 tools/equiv.py $(1) --threads 8
 CHECK_LAYOUT := $(PNR_TOOL) -exit -no_init
 CHECK_VERILATE := $(SIM_TOOL) verilate
 CHECK_FOUR_STATE := $(SIM_TOOL) sim
+
+# Versions of the tools, one role a line, for the hand-off manifest
+TOOL_VERSIONS := sh tools/versions.sh
