@@ -131,16 +131,23 @@ Power grid
 ----------
 
 The core ring lies on TopMetal1 and TopMetal2, 10 um wide with 2 um between
-VDD and VSS, 2 um outside the core. Short TopMetal2 stubs join it to the
-rails inside the pad cells on all four sides, so the four VDD and VSS pairs
-on the south and north sides feed it through the pad ring. The grid
-generator draws the south and north stubs only while the ring is also
-declared as pins, so the power grid stage declares it, then moves the VDD
-and VSS pins onto the stubs where they enter the pads (VDD 32, 40, 32 and
-40 stubs on the south, west, north and east sides, VSS 38, 39, 38 and 39).
-The stage stops if a side has none. The drop analysis of the sign-off feeds
-the grid at those pins, so the drop along the pad rails themselves is not
-included. Straps of 6 um at a 60 um pitch run
+VDD and VSS, 2 um outside the core, with VDD outside. On the south and north
+sides, where the four VDD and VSS pairs stand, the ring runs on TopMetal2,
+and each core supply pad has a stub of its own straight into it. A VDD
+pad's stub runs on TopMetal2 from the landing over the pad's rail into the
+VDD ring, 59 um wide. The VSS rail lies nearer the core, so a VSS pad's stub
+runs on TopMetal1 under the VDD ring and joins the VSS ring through 32
+TopVia2 cuts. It takes the widest stretch of the pad that keeps 3 um from
+the VDD straps (30 to 48 um). On the east and west sides the grid generator
+joins the ring to the rails of every pad cell with TopMetal2 stubs (39 for
+VDD and 38 for VSS on each side). It draws none on the south and north
+sides, where its stubs would end 2 um short of the ring. Declaring the ring
+as pins would keep those stubs unconnected, so it is not done. The power grid
+stage prints each supply pad's stub and stops when one would be narrower
+than 10 um or a side has no stub. It then moves the VDD and VSS pins from
+the ring onto the stubs where they enter the pad cells. The drop analysis
+of the sign-off feeds the grid at those pins, so the drop along the pad
+rails themselves is not included. Straps of 6 um at a 60 um pitch run
 north and south on TopMetal1 and east and west on TopMetal2 over the whole
 core, and Metal1 rails follow the rows. Over each SRAM, Metal5 straps of
 2 um at a 20 um pitch cross its Metal4 VDD!, VDDARRAY! and VSS! pins and

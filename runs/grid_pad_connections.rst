@@ -33,3 +33,13 @@ stage and writes a DEF that placement reads back. Both VDD and VSS then pass
 ``check_power_grid``, and the router found no violation on the pad straps.
 Not checked: the static drop at the pads, which only the sign-off's ``ir``
 check measures.
+
+Correction
+----------
+
+The north and south stubs that OpenROAD draws with this grid definition end
+2 um short of the core ring and join it nowhere, so the counts above did not
+show a connection. The stage still runs in OpenROAD, but the supply pads of
+those sides are now joined by stubs that the stage draws itself. With them
+the stage also gives the same supply pad stubs in the layout tool. The run
+record Supply pad currents gives the details.

@@ -58,3 +58,15 @@ Router violations                   0                 0
 Not included in either figure: the drop along the pad cells' own rails
 between a supply pad and the stubs, which the sign-off leaves out with the
 pads' own current.
+
+Correction
+----------
+
+The south and north stubs counted above never reached the core ring. In
+the final DEF of this layout each of them ends 2 um short of the ring and
+touches only the pad rails, so the grid analysis of the supply current
+check gives them no current. All core current still entered at the east
+and west stubs. The ``-pins`` option had only kept the unconnected stubs,
+which is also why the drop did not change. The power grid stage now draws a
+stub from every core supply pad into its ring and declares no pins on the
+ring, as the run record Supply pad currents describes.

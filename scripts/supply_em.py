@@ -25,6 +25,9 @@ SUPPLY_PADS = {"VDD": ("sg13g2_IOPadVdd", "vdd"), "VSS": ("sg13g2_IOPadVss", "vs
                "IOVDD": ("sg13g2_IOPadIOVdd", "iovdd"), "IOVSS": ("sg13g2_IOPadIOVss", "iovss")}
 RING_CELL = "sg13g2_IOPadIn"
 
+# A strap that carries less than this is taken as not joined to the core grid
+LIVE_STRAP = 1e-6
+
 
 def tech_layers(lef):
     """Type, DC current density limit, sheet resistance and cut size of each layer"""
@@ -245,13 +248,17 @@ def main():
             if (x0, y0) == (x1, y1):
                 continue
             across = abs(y1 - y0) < abs(x1 - x0)
+            boxes = [box for box, _ in shapes.holding((net, first), x0, y0)
+                     if box[0] - 0.002 <= x1 <= box[2] + 0.002 and box[1] - 0.002 <= y1 <= box[3] + 0.002]
             widths = [(box[3] - box[1]) if across else (box[2] - box[0])
-                      for box, _ in shapes.holding((net, first), x0, y0)
-                      if shapes.holding((net, first), x1, y1) and box[0] - 0.002 <= x1 <= box[2] + 0.002
-                      and box[1] - 0.002 <= y1 <= box[3] + 0.002
-                      and ((box[2] - box[0]) >= (box[3] - box[1])) == across]
+                      for box in boxes if ((box[2] - box[0]) >= (box[3] - box[1])) == across]
             if not widths and first in rails and pad_cells.holding(("pad",), x0, y0):
                 widths = [rails[first]]
+
+            # A piece that runs across a box, as in the mesh of a wide pad
+            # stub, takes the narrower side of the box
+            if not widths:
+                widths = [min(box[2] - box[0], box[3] - box[1]) for box in boxes]
             if not widths:
                 unjudged[f"{net} {first}"] = max(unjudged[f"{net} {first}"], current)
                 continue
@@ -301,16 +308,30 @@ def main():
             taken = sum(float(row[6]) for row in pieces
                         if (inside(float(row[1]), float(row[2])) and inward(float(row[4]), float(row[5])))
                         or (inside(float(row[4]), float(row[5])) and inward(float(row[1]), float(row[2]))))
-            straps[net].append((centre, taken))
-        total = sum(current for _, current in straps[net])
+            straps[net].append((centre, taken, side))
+        total = sum(current for _, current, _ in straps[net])
         check.say(f"{net}: {len(straps[net])} straps take {1000 * total:.2f} mA from the pad ring")
+        for side in ("south", "west", "north", "east"):
+            currents = [current for _, current, place in straps[net] if place == side]
+            carrying = sum(current > LIVE_STRAP for current in currents)
+            check.say(f"{net} {side:<5}: {len(currents):2} straps, {carrying:2} of them carrying, "
+                      f"{1000 * sum(currents):.2f} mA")
         if abs(total - core_current) > 0.05 * core_current:
             check.fail(f"{net} straps take {1000 * total:.2f} mA, not the core's {1000 * core_current:.2f} mA")
+
+    # Current of the straps that enter each core supply pad itself
+    own_stubs = {}
+    for row in pads:
+        for net in straps:
+            if row["master"] == SUPPLY_PADS[net][0]:
+                x0, y0, x1, y1 = (float(row[name]) for name in ("x0", "y0", "x1", "y1"))
+                own_stubs[row["instance"]] = sum(current for (x, y), current, _ in straps[net]
+                                                 if x0 <= x <= x1 and y0 <= y <= y1)
 
     # Pad ring: the pads feed the ring, which feeds the straps (core
     # supplies) or the pad cells (I/O supplies). Every pad cell's power is
     # counted on the I/O supply.
-    check.say("pad                    net    current, mA  rating, mA  use")
+    check.say("pad                    net    current, mA  rating, mA  use      own stub, mA")
     for net, (master, pin) in SUPPLY_PADS.items():
         (width, height), pins = macro_pins(PAD_LEF, master)
         rail_layers = [(layer, y1 - y0) for layer, x0, y0, x1, y1 in ring_pins[pin] if x0 == 0.0 and x1 >= 80.0]
@@ -324,7 +345,7 @@ def main():
         feeding = {round(perimeter((float(row["x0"]) + float(row["x1"])) / 2, (float(row["y0"]) + float(row["y1"])) / 2, low, high), 3):
                    row["instance"] for row in pads if row["master"] == master}
         if net in straps:
-            sinks = [(perimeter(*centre, low, high), current) for centre, current in straps[net]]
+            sinks = [(perimeter(*centre, low, high), current) for centre, current, _ in straps[net]]
         else:
             sinks = [(perimeter((float(row["x0"]) + float(row["x1"])) / 2, (float(row["y0"]) + float(row["y1"])) / 2, low, high),
                       pad_power.get(row["instance"], 0.0) / io_volts) for row in pads if row["instance"] in pad_power]
@@ -334,10 +355,14 @@ def main():
         supplied, segment = solve_ring(length, conductance, list(feeding), sinks)
         for place, current in sorted(supplied.items(), key=lambda item: feeding[item[0]]):
             name = feeding[place]
-            check.say(f"{name:<22} {net:<6} {1000 * current:11.3f}  {1000 * rating:10.0f}  {100 * current / rating:5.2f} %")
+            own = own_stubs.get(name)
+            shown_own = "" if own is None else f"{1000 * own:9.3f}"
+            check.say(f"{name:<22} {net:<6} {1000 * current:11.3f}  {1000 * rating:10.0f}  {100 * current / rating:5.2f} %  {shown_own}")
             report.append(("pad", name, net, current, rating, current / rating))
             if current > rating:
                 check.fail(f"{name} carries {1000 * current:.2f} mA against {1000 * rating:.0f} mA")
+            if own is not None and own <= LIVE_STRAP:
+                check.fail(f"{name} has no stub of its own into the core ring")
         check.say(f"{net} ring rails: at most {1000 * segment:.3f} mA against {1000 * rail_limit:.0f} mA")
         report.append(("ring", net, "rails", segment, rail_limit, segment / rail_limit))
         if segment > rail_limit:

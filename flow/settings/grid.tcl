@@ -11,3 +11,12 @@ set rail_width 0.44
 # SRAM straps on Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+
+# Stubs from the supply pads into the core ring. VDD pads carry a
+# TopMetal2 landing over their rail. The VSS rail lies nearer the core, so
+# its stubs run on TopMetal1 under the VDD ring and reach the VSS ring
+# through TopVia2.
+set pad_stub_layers {VDD TopMetal2 VSS TopMetal1}
+set pad_stub_clearance 3.0
+set pad_stub_min_width 10.0
+set pad_stub_via_enclosure 1.0
