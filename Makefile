@@ -12,7 +12,7 @@ RTL := $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
-        detail_route eco fill gds views picture check-flow check-floorplan check-floorplan-final \
+        detail_route eco scan_eco fill gds views picture check-flow check-floorplan check-floorplan-final utilization \
         signoff-early ci-flow signoff-run signoff ci-model unit bench ci-function equiv ci clean-flow FORCE
 
 all: gds views
@@ -32,6 +32,7 @@ scan_hold: $(FLOW)/7_scan_hold.odb
 global_route: $(FLOW)/8_global_route.odb
 detail_route: $(FLOW)/9_detail_route.odb
 eco: $(FLOW)/10_eco.odb
+scan_eco: $(FLOW)/10_scan_eco.odb
 fill: $(FLOW)/11_fill.odb
 gds: $(FLOW)/final/wombat.gds
 views: $(FLOW)/views/wombat.lef
@@ -53,7 +54,8 @@ INPUTS_scan_hold := flow/scan_hold.tcl $(SETTINGS) flow/settings/route.tcl $(SDC
 INPUTS_global_route := flow/global_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_scan_hold.odb
 INPUTS_detail_route := flow/detail_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/8_global_route.odb
 INPUTS_eco := flow/eco.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl $(SDC) $(FLOW)/9_detail_route.odb
-INPUTS_fill := flow/fill.tcl $(SETTINGS) flow/settings/route.tcl $(FLOW)/10_eco.odb
+INPUTS_scan_eco := flow/scan_eco.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/10_eco.odb
+INPUTS_fill := flow/fill.tcl $(SETTINGS) flow/settings/route.tcl $(FLOW)/10_scan_eco.odb
 INPUTS_gds := flow/gds.py $(FLOW)/11_fill.def
 INPUTS_views := flow/views.tcl $(SETTINGS) $(SDC) $(FLOW)/11_fill.odb
 INPUTS_picture := flow/picture.tcl $(SETTINGS) $(FLOW)/11_fill.def
@@ -114,6 +116,10 @@ $(FLOW)/10_eco.odb: $(STAMPS)/eco.sum
 	$(call pnr_run,flow/eco.tcl,$(LOGS)/eco.log)
 	@grep -E '^(10_eco|Eco):' $(LOGS)/eco.log
 
+$(FLOW)/10_scan_eco.odb: $(STAMPS)/scan_eco.sum
+	$(call pnr_run,flow/scan_eco.tcl,$(LOGS)/scan_eco.log)
+	@grep -E '^(10_scan_eco|Scan eco):' $(LOGS)/scan_eco.log
+
 $(FLOW)/11_fill.odb $(FLOW)/11_fill.def &: $(STAMPS)/fill.sum
 	$(call pnr_run,flow/fill.tcl,$(LOGS)/fill.log)
 
@@ -152,6 +158,10 @@ check-floorplan: $(FLOW)/6_detail_place.def
 check-floorplan-final: $(FLOW)/final/wombat.gds
 	python3 scripts/check_floorplan.py $(FLOW)/final/wombat.def $(FLOW)/final/wombat.gds
 
+# Core utilization and standard-cell density of the final layout
+utilization: $(FLOW)/final/wombat.gds
+	python3 scripts/utilization.py $(FLOW)/final/wombat.def
+
 # Constraints and budgets of both modes on the placed design
 signoff-early: $(FLOW)/6_detail_place.def
 	signoff run signoff/wombat.toml --early $(FLOW)/6_detail_place.def --out $(SIGNOFF)/wombat.early -j 8
@@ -162,8 +172,9 @@ ci-flow: check-flow check-floorplan signoff-early
 # ---------------------------------------------------------------------------
 # Sign-off of the chip
 
-# Every check of the sign-off command on the final layout
-signoff-run: $(FLOW)/final/wombat.gds
+# Every check of the sign-off command on the final layout, which compares
+# the committed hand-off files with a fresh package
+signoff-run: $(FLOW)/final/wombat.gds handoff-build
 	signoff run signoff/wombat.toml --out $(SIGNOFF)/wombat -j 8
 
 # The sign-off command and the project's own checks, which read the
@@ -245,6 +256,74 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed"
+
+# ---------------------------------------------------------------------------
+# Hand-off
+
+HANDOFF := build/handoff
+REPORTS := $(FLOW)/reports
+PIN_TIMING := $(FLOW)/pin_timing
+
+.PHONY: handoff handoff-build handoff-doc pad-map pin-timing
+
+pad-map: $(REPORTS)/pad_map.csv
+pin-timing: $(REPORTS)/pin_timing.rpt
+
+# Files that the GDS and views stages write beside their targets
+$(FLOW)/final/wombat.def: $(FLOW)/final/wombat.gds ;
+$(addprefix $(FLOW)/views/,wombat.v wombat.spef wombat_slow.lib wombat_typ.lib wombat_fast.lib \
+  wombat_func.sdc wombat_shift.sdc): $(FLOW)/views/wombat.lef ;
+
+INPUTS_pad_map := scripts/pad_map.py scripts/own_check.py $(FLOW)/final/wombat.def
+INPUTS_pin_timing := scripts/pin_timing.tcl $(SETTINGS) $(SDC) $(FLOW)/final/wombat.def $(FLOW)/views/wombat.spef
+INPUTS_bank_table := scripts/bank_paths.py scripts/bank_paths.tcl scripts/own_check.py $(SETTINGS) $(SDC) \
+  $(FLOW)/final/wombat.def $(FLOW)/views/wombat.spef
+
+# Pads in bond order, with their cells, nets and bond pad centres
+$(REPORTS)/pad_map.csv: $(STAMPS)/pad_map.sum
+	python3 scripts/pad_map.py --def $(FLOW)/final/wombat.def --out $@
+
+# Worst path through each group of pins, one session for each mode and corner
+$(REPORTS)/pin_timing.rpt $(REPORTS)/pin_timing.csv &: $(STAMPS)/pin_timing.sum
+	rm -rf $(PIN_TIMING)
+	mkdir -p $(PIN_TIMING) $(REPORTS)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(LOGS)/pin_timing_$${mode}_$$corner.log; \
+	    PIN_TIMING_MODE=$$mode PIN_TIMING_CORNER=$$corner PIN_TIMING_OUT=$(PIN_TIMING) \
+	      PIN_TIMING_DEF=$(FLOW)/final/wombat.def PIN_TIMING_SPEF=$(FLOW)/views/wombat.spef \
+	      $(CHECK_LAYOUT) -log $$log scripts/pin_timing.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^Pin timing' $$log; \
+	  done; \
+	done
+	cat $(PIN_TIMING)/{func,shift}_{slow,fast}.rpt > $(REPORTS)/pin_timing.rpt
+	{ head -n 1 $(PIN_TIMING)/func_slow.csv; tail -q -n +2 $(PIN_TIMING)/{func,shift}_{slow,fast}.csv; } \
+	  > $(REPORTS)/pin_timing.csv
+
+# The bank table is written by the bank path check. A failed run must not
+# leave the last layout's table behind, so the old one goes first.
+$(FLOW)/views/bank_paths.csv: $(STAMPS)/bank_table.sum
+	rm -f $@
+	$(MAKE) --no-print-directory bank-paths
+	@test -f $@ || { echo "make bank-paths wrote no $@"; exit 1; }
+
+# The package is collected on every call, because its files name the
+# commit. The sign-off compares the committed handoff/ with this build, so
+# it must run handoff-build, which leaves the checkout alone.
+handoff-build: $(FLOW)/final/wombat.gds $(FLOW)/views/wombat.lef $(REPORTS)/pad_map.csv $(REPORTS)/pin_timing.rpt \
+    $(FLOW)/views/bank_paths.csv
+	python3 scripts/handoff.py package --flow $(FLOW) --out $(HANDOFF)
+
+# Copy the package into the checkout, for the next commit
+handoff: handoff-build
+	cp $(HANDOFF)/* handoff/
+
+# Generated tables of the integration notes, from the package and the own
+# checks' last results. DOC_SKIP names tables to leave as they are, such as
+# spares while the layout has none.
+DOC_SKIP ?=
+handoff-doc: handoff-build
+	python3 scripts/handoff.py doc --flow $(FLOW) --package $(HANDOFF) --skip $(DOC_SKIP)
 
 clean-flow:
 	rm -rf $(FLOW)

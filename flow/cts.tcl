@@ -34,9 +34,12 @@ set_cts_config -skip_nets [[[$root findITerm A] getNet] getName]
 # Build the trees with the SRAM clock pins as ordinary sinks, so that
 # each bank is balanced with the registers it talks to
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew
+set cts_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {$cts_buffer_distance ne ""} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
+clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Read the constraints again now that the tree is built, so that port

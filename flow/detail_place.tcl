@@ -6,6 +6,9 @@ load_stage 5_stitch
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Add the spare groups ahead of legalization
+source flow/spares.tcl
+
 # Legalize, then buffer the scan nets that stitching added
 estimate_parasitics -placement
 repair_design

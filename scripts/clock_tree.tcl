@@ -20,7 +20,34 @@ set_propagated_clock [all_clocks]
 # every arrival and widen the spread by a tenth of the latency
 unset_timing_derate
 read_spef $::env(CLOCK_TREE_SPEF)
-report_parasitic_annotation -report_unannotated > $out_dir/unannotated.txt
+
+# Leave out drivers without a net, such as the spare cells' outputs, which
+# have no wire to annotate
+proc loaded_unannotated {report} {
+  set missing {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend missing $name
+  }
+  return $missing
+}
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.txt
+set stream [open $out_dir/annotation.txt]
+set missing [loaded_unannotated [read $stream]]
+close $stream
+set stream [open $out_dir/unannotated.txt w]
+puts $stream "Found [llength $missing] unannotated drivers."
+foreach name $missing {
+  puts $stream " $name"
+}
+close $stream
 
 # Latest rising arrival of each clock that reaches a pin, derates and
 # parasitics included. all_registers ignores case analysis, so the clocks
