@@ -43,6 +43,14 @@ def view(kind, macro):
     sys.exit(f"gds: no {kind} view of {macro}")
 
 
+def save(layout, gds_file):
+    """Write without time stamps, so that the same layout gives the same bytes"""
+    options = kdb.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(gds_file, options)
+
+
 def merge(def_file, gds_file):
     """Stream the DEF with every cell's own layout in place of its abstract."""
     print(f"gds: merging {def_file}")
@@ -61,7 +69,7 @@ def merge(def_file, gds_file):
     top = layout.top_cell()
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
     print(f"gds: top {top.name}, {layout.cells()} cells, {len(empty)} without layout")
-    layout.write(gds_file)
+    save(layout, gds_file)
     return top.name
 
 
@@ -73,7 +81,7 @@ def mark_keepout(gds_file, box):
     corner = kdb.DBox(*box)
     for number, datatype in NO_FILL_LAYERS:
         top.shapes(layout.layer(number, datatype)).insert(corner)
-    layout.write(gds_file)
+    save(layout, gds_file)
     print(f"gds: no-fill markers over the keep-out on {len(NO_FILL_LAYERS)} layers")
 
 
@@ -168,7 +176,7 @@ def fill(gds_file, top_name):
                             kdb.Vector(0, um(pitch)), origin, left, kdb.Vector(um(METAL_SPACE), um(METAL_SPACE)), None)
             free = left
         print(f"gds: layer {number} fill in {metal_free[number].area() * layout.dbu ** 2 / 1e6:.3f} mm2")
-    layout.write(gds_file)
+    save(layout, gds_file)
 
 
 def outline(def_file):
