@@ -1,18 +1,27 @@
 #!/usr/bin/env python3
-"""Wire and slack of each pool bank's read path, from the routed chip"""
+"""Wire and slack of each pool bank's read path"""
 
 import argparse
 import csv
 import heapq
+import math
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-from own_check import FUNC_SDC, OWN, ROOT, ROUTED_DEF, ROUTED_SPEF, Check, git_state, run_layout, shown
+from own_check import FLOW, FUNC_SDC, OWN, ROOT, ROUTED_DEF, ROUTED_SPEF, Check, git_state, run_layout, shown
 
 STAGES = {"address": "address register to bank", "dout": "DOUT to bank output register",
-          "select": "bank output register to select register"}
+          "select": "bank output register to select register", "window": "select register to window register"}
+BIT_PATHS = {"address": 9, "dout": 32, "select": 128}
+WINDOW_PATHS = 128
+WINDOW_REGISTERS = "u_core.u_resampler.window_*"
+NAN = float("nan")
+
+DISTANCES = ["dout_x_um", "dout_y_um", "select_distance_um", "address_distance_um"]
+WIRES = ["address_wire_um", "dout_wire_um", "select_wire_um", "window_wire_um", "dout_to_select_wire_um", "read_wire_um"]
+SLACKS = [f"{stage}_slack_ns" for stage in STAGES]
 
 
 def routed_wires(def_path, wanted):
@@ -82,66 +91,93 @@ def manhattan(first, second):
     return abs((first[0] + first[2] - second[0] - second[2]) / 2) + abs((first[1] + first[3] - second[1] - second[3]) / 2)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Table of each bank's read wire and slack")
-    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
-    parser.add_argument("--spef", type=Path, default=ROUTED_SPEF)
-    parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
-    parser.add_argument("--out", type=Path, default=OWN / "bank_paths")
-    parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "bank_paths.rst")
-    args = parser.parse_args()
-    check = Check("bank_paths")
-    check.need(args.def_path, args.spef, args.sdc)
-    args.out.mkdir(parents=True, exist_ok=True)
-    for old in ("points.csv", "slacks.csv", "unannotated.txt"):
-        (args.out / old).unlink(missing_ok=True)
+def most(values):
+    """The largest value, or NaN when there is none or one is missing"""
+    values = list(values)
+    if not values or any(math.isnan(value) for value in values):
+        return NAN
+    return max(values)
 
-    # Trace the read paths and time them at the slow corner
-    check.say(f"tracing read paths in {shown(args.def_path)} with {shown(args.spef)}")
-    environment = {"BANK_PATHS_OUT": str(args.out.absolute()), "BANK_PATHS_DEF": str(args.def_path.absolute()),
-                   "BANK_PATHS_SPEF": str(args.spef.absolute()), "BANK_PATHS_SDC": str(args.sdc.absolute())}
-    finished = run_layout(check, "CHECK_LAYOUT", ROOT / "scripts" / "bank_paths.tcl", environment, args.out / "layout.log")
-    if not finished or not (args.out / "slacks.csv").exists():
+
+def figure(name, value):
+    return f"{value:.3f}" if name.endswith("_ns") else f"{value:.0f}"
+
+
+def trace(check, out, environment):
+    """Slacks by stage and bank, and path points by bit, from a layout session"""
+    for old in ("points.csv", "slacks.csv", "unannotated.txt"):
+        (out / old).unlink(missing_ok=True)
+    finished = run_layout(check, "CHECK_LAYOUT", ROOT / "scripts" / "bank_paths.tcl", environment, out / "layout.log")
+    if not finished or not (out / "slacks.csv").exists() or not (out / "points.csv").exists():
         check.stop("the layout session did not finish")
-    for line in (args.out / "layout.log").read_text().splitlines():
+    for line in (out / "layout.log").read_text().splitlines():
         if line.startswith("Bank "):
             check.say(line)
 
-    slacks = {(row["stage"], int(row["bank"])): row for row in csv.DictReader(open(args.out / "slacks.csv"))}
+    slacks = {}
+    for row in csv.DictReader(open(out / "slacks.csv")):
+        try:
+            slacks[(row["stage"], int(row["bank"]))] = NAN if row["slack"] == "none" else float(row["slack"])
+        except ValueError:
+            check.stop(f"unparsed slack line {row}")
     points = defaultdict(list)
-    for row in csv.DictReader(open(args.out / "points.csv")):
-        key = (row["stage"], int(row["bank"]), int(row["bit"]), int(row["position"]))
+    for row in csv.DictReader(open(out / "points.csv")):
+        bank = None if row["bank"] == "all" else int(row["bank"])
         box = tuple(float(row[name]) / 1000.0 for name in ("x0", "y0", "x1", "y1"))
-        points[key].append((int(row["index"]), row["pin"], row["net"], box))
+        points[(row["stage"], bank, int(row["bit"]), int(row["position"]))].append((int(row["index"]), row["pin"], row["net"], box))
+    for path in points.values():
+        path.sort()
+    return slacks, points
 
-    # Every net on the read paths must carry the extraction's parasitics
-    unannotated = set(line.strip() for line in (args.out / "unannotated.txt").read_text().splitlines()[1:])
-    bare = sorted({pin for path in points.values() for _, pin, _, _ in path if pin in unannotated})
-    if bare:
-        check.fail(f"{len(bare)} driver pins on the read paths have no parasitics, first {bare[0]} "
-                   f"(is {shown(args.spef)} this layout's?)")
 
-    # Every stage of every bank is timed
+def check_figures(check, slacks, points):
+    """Whether every stage was timed and every bit path traced, with misses for those and for negative slack"""
+    complete = True
+    window = len([key for key in points if key[0] == "window"])
+    if window != WINDOW_PATHS:
+        check.fail(f"{window} of {WINDOW_PATHS} select registers traced to a window register")
+        complete = False
     for bank in range(8):
+        for stage, count in BIT_PATHS.items():
+            traced = len([key for key in points if key[0] == stage and key[1] == bank])
+            if traced != count:
+                check.fail(f"bank {bank}: {traced} of {count} bit paths traced from {STAGES[stage]}")
+                complete = False
         for stage in STAGES:
-            row = slacks.get((stage, bank))
-            if row is None or row["slack"] == "none":
+            slack = slacks.get((stage, bank), NAN)
+            if math.isnan(slack):
                 check.fail(f"bank {bank}: no {STAGES[stage]} path")
-            elif float(row["slack"]) < 0:
-                check.fail(f"bank {bank}: {STAGES[stage]} slack {float(row['slack']):.3f} ns")
-        traced = [key for key in points if key[1] == bank]
-        if len([key for key in traced if key[0] == "dout"]) != 32 or len([key for key in traced if key[0] == "select"]) != 128:
-            check.fail(f"bank {bank}: {len(traced)} of 160 bit paths traced")
+                complete = False
+            elif slack < 0:
+                check.fail(f"bank {bank}: {STAGES[stage]} slack {slack:.3f} ns")
+    return complete
 
-    # Follow each path's wires in the routed DEF
+
+def placement(points, bank):
+    """Mean place of a bank's DOUT pins, and the farthest select and address registers"""
+    pins = {bit: path[0][3] for (stage, number, bit, _), path in points.items() if stage == "dout" and number == bank}
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in pins.values()]
+    row = {"dout_x_um": sum(x for x, _ in centres) / len(centres) if centres else NAN,
+           "dout_y_um": sum(y for _, y in centres) / len(centres) if centres else NAN}
+    row["select_distance_um"] = most(manhattan(pins[bit], path[-1][3]) for (stage, number, bit, _), path in points.items()
+                                     if stage == "select" and number == bank and bit in pins)
+    row["address_distance_um"] = most(manhattan(path[0][3], path[-1][3]) for (stage, number, _, _), path in points.items()
+                                      if stage == "address" and number == bank)
+    return row
+
+
+def stage_slacks(slacks, bank):
+    return {f"{stage}_slack_ns": slacks.get((stage, bank), NAN) for stage in STAGES}
+
+
+def wire_lengths(check, def_path, points):
+    """Routed wire of every traced bit path, followed along the DEF's segments"""
     nets = {net for path in points.values() for _, _, net, _ in path}
-    check.say(f"reading the routing of {len(nets)} nets from {shown(args.def_path)}")
-    wires = routed_wires(args.def_path, nets)
-    graphs = {net: wire_graph(segments) for net, segments in wires.items()}
+    check.say(f"reading the routing of {len(nets)} nets from {shown(def_path)}")
+    graphs = {net: wire_graph(segments) for net, segments in routed_wires(def_path, nets).items()}
     lengths = {}
     unrouted = set()
     for key, path in points.items():
-        path.sort()
         total = 0.0
         for (_, _, net, box), (_, _, following_net, following_box) in zip(path, path[1:]):
             if net != following_net:
@@ -157,79 +193,246 @@ def main():
         lengths[key] = total
     if unrouted:
         check.fail(f"{len(unrouted)} nets on the read paths have no connected routing, first {sorted(unrouted)[0]}")
+    return lengths, not unrouted
+
+
+def bank_wires(lengths, bank):
+    """Longest wire of each stage of a bank, and of the whole read"""
+    words = [(bit, position) for bit in range(32) for position in range(4)]
+    row = {"address_wire_um": most(lengths.get(("address", bank, bit, 0), NAN) for bit in range(BIT_PATHS["address"])),
+           "dout_wire_um": most(lengths.get(("dout", bank, bit, 0), NAN) for bit in range(32)),
+           "select_wire_um": most(lengths.get(("select", bank, bit, position), NAN) for bit, position in words),
+           "window_wire_um": most(lengths.get(("window", None, bit, position), NAN) for bit, position in words)}
+    crossbar = {word: lengths.get(("dout", bank, word[0], 0), NAN) + lengths.get(("select", bank, *word), NAN) for word in words}
+    row["dout_to_select_wire_um"] = most(crossbar.values())
+    row["read_wire_um"] = row["address_wire_um"] + most(crossbar[word] + lengths.get(("window", None, *word), NAN) for word in words)
+    return row
+
+
+def write_csv(path, rows, columns):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as stream:
+        stream.write(",".join(["bank", *columns]) + "\n")
+        for bank, row in enumerate(rows):
+            stream.write(",".join([str(bank), *(figure(name, row[name]) for name in columns)]) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Wire and slack of each bank's read, from the routed chip or a placed database")
+    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
+    parser.add_argument("--spef", type=Path, default=ROUTED_SPEF)
+    parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
+    parser.add_argument("--out", type=Path, help="work folder (build/own/bank_paths, or bank_paths_judge/STAGE)")
+    parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "bank_paths.rst")
+    parser.add_argument("--csv", type=Path, help="table for the hand-off (build/flow/views/bank_paths.csv)")
+    parser.add_argument("--window-registers", default=WINDOW_REGISTERS, help="cells of the resampler's window register")
+    parser.add_argument("--judge", type=Path, metavar="ODB", help="time a placed or globally routed database instead")
+    parser.add_argument("--parasitics", choices=("placement", "global_routing"),
+                        help="wire estimate of the judged database (from its stage name by default)")
+    args = parser.parse_args()
+    check = Check("bank_paths")
+    environment = {"BANK_PATHS_SDC": str(args.sdc.absolute()), "BANK_PATHS_WINDOW": args.window_registers}
+    if args.judge:
+        return judge(check, args, environment)
+
+    # Trace the read paths and time them at the slow corner
+    check.need(args.def_path, args.spef, args.sdc)
+    out = args.out or OWN / "bank_paths"
+    out.mkdir(parents=True, exist_ok=True)
+    check.say(f"tracing read paths in {shown(args.def_path)} with {shown(args.spef)}")
+    environment.update({"BANK_PATHS_OUT": str(out.absolute()), "BANK_PATHS_DEF": str(args.def_path.absolute()),
+                        "BANK_PATHS_SPEF": str(args.spef.absolute())})
+    slacks, points = trace(check, out, environment)
+    complete = check_figures(check, slacks, points)
+
+    # Every net on the read paths must carry the extraction's parasitics
+    unannotated = set(line.strip() for line in (out / "unannotated.txt").read_text().splitlines()[1:])
+    bare = sorted({pin for path in points.values() for _, pin, _, _ in path if pin in unannotated})
+    if bare:
+        check.fail(f"{len(bare)} driver pins on the read paths have no parasitics, first {bare[0]} "
+                   f"(is {shown(args.spef)} this layout's?)")
+
+    # Follow each path's wires in the routed DEF
+    lengths, routed = wire_lengths(check, args.def_path, points)
 
     # One row a bank
     rows = []
     for bank in range(8):
-        dout = [lengths.get(("dout", bank, bit, 0), 0.0) for bit in range(32)]
-        whole = [dout[bit] + lengths.get(("select", bank, bit, position), 0.0) for bit in range(32) for position in range(4)]
-        pins = {bit: path[0][3] for (stage, number, bit, _), path in points.items() if stage == "dout" and number == bank}
-        centre = (sum((box[0] + box[2]) / 2 for box in pins.values()) / max(len(pins), 1),
-                  sum((box[1] + box[3]) / 2 for box in pins.values()) / max(len(pins), 1))
-        straight = max((manhattan(pins[bit], path[-1][3]) for (stage, number, bit, _), path in points.items()
-                        if stage == "select" and number == bank and bit in pins), default=0.0)
-        figures = {stage: float(slacks[(stage, bank)]["slack"]) if (stage, bank) in slacks and slacks[(stage, bank)]["slack"] != "none"
-                   else float("nan") for stage in STAGES}
-        rows.append((bank, centre, max(dout), straight, max(whole), sum(whole) / len(whole), figures))
-        check.say(f"bank {bank}: DOUT at ({centre[0]:.0f}, {centre[1]:.0f}) um, wire to the output register {max(dout):.0f} um, "
-                  f"select registers up to {straight:.0f} um away by {max(whole):.0f} um of wire (mean {sum(whole) / len(whole):.0f}), "
-                  "slack " + ", ".join(f"{stage} {figures[stage]:.3f}" for stage in STAGES) + " ns")
-    with open(args.out / "bank_paths.csv", "w") as stream:
-        stream.write("bank,dout_x_um,dout_y_um,dout_to_output_register_um,select_distance_um,dout_to_select_max_um,"
-                     "dout_to_select_mean_um," + ",".join(f"{stage}_slack_ns" for stage in STAGES) + "\n")
-        for bank, centre, dout, straight, most, mean, figures in rows:
-            stream.write(f"{bank},{centre[0]:.1f},{centre[1]:.1f},{dout:.1f},{straight:.1f},{most:.1f},{mean:.1f},"
-                         + ",".join(f"{figures[stage]:.3f}" for stage in STAGES) + "\n")
+        row = {**placement(points, bank), **bank_wires(lengths, bank), **stage_slacks(slacks, bank)}
+        rows.append(row)
+        check.say(f"bank {bank}: DOUT at ({row['dout_x_um']:.0f}, {row['dout_y_um']:.0f}) um, select registers up to "
+                  f"{row['select_distance_um']:.0f} um away, address registers up to {row['address_distance_um']:.0f} um; wire "
+                  + ", ".join(f"{name[:-8].replace('_', ' ')} {row[name]:.0f}" for name in WIRES) + " um; slack "
+                  + ", ".join(f"{stage} {row[stage + '_slack_ns']:.3f}" for stage in STAGES) + " ns")
+        missing = [name for name, value in row.items() if math.isnan(value)]
+        if missing and complete:
+            check.fail(f"bank {bank}: no figure for {', '.join(missing)}")
+            complete = False
 
-    # The page is written only from a complete trace, so that it never shows a partial table
-    if not bare and not unrouted and all(len([key for key in points if key[1] == bank]) == 160 for bank in range(8)):
-        write_page(args.doc, rows, git_state())
+    # The page and the hand-off table are written only from a complete trace,
+    # so that neither ever shows a partial table
+    if complete and routed and not bare:
+        commit = git_state()
+        write_page(args.doc, rows, commit)
         check.say(f"wrote {shown(args.doc)}")
+        table = args.csv or FLOW / "views" / "bank_paths.csv"
+        write_csv(table, rows, [*DISTANCES, *WIRES, *SLACKS])
+        check.say(f"wrote {shown(table)}")
+    else:
+        check.say("page and table left as they were, since the trace is incomplete")
+    return check.verdict()
+
+
+def judge(check, args, environment):
+    """Slacks and register distances of a database before routing"""
+    check.need(args.judge, args.sdc)
+    database = args.judge.stem
+    parasitics = args.parasitics
+    if parasitics is None:
+        parasitics = "global_routing" if "global_route" in database else "placement" if "place" in database else None
+    if parasitics is None:
+        check.stop(f"no wire estimate known for {database}, give --parasitics")
+    out = args.out or OWN / "bank_paths_judge" / database
+    out.mkdir(parents=True, exist_ok=True)
+    check.say(f"judging {shown(args.judge)} with wires estimated from {parasitics.replace('_', ' ')}, at commit {git_state()}")
+    environment.update({"BANK_PATHS_OUT": str(out.absolute()), "BANK_PATHS_ODB": str(args.judge.absolute()),
+                        "BANK_PATHS_PARASITICS": parasitics})
+    slacks, points = trace(check, out, environment)
+    complete = check_figures(check, slacks, points)
+
+    # One line a bank
+    rows = [{**placement(points, bank), **stage_slacks(slacks, bank)} for bank in range(8)]
+    columns = ["select_distance_um", "address_distance_um", *SLACKS]
+    print(f"{'':<6}{'distance, um':^22}{'worst setup slack, ns':^44}".rstrip(), flush=True)
+    print(f"{'bank':<6}{'select':>11}{'address':>11}" + "".join(f"{stage:>11}" for stage in STAGES), flush=True)
+    for bank, row in enumerate(rows):
+        print(f"{bank:<6}" + "".join(f"{figure(name, row[name]):>11}" for name in columns), flush=True)
+        missing = [name for name, value in row.items() if math.isnan(value)]
+        if missing and complete:
+            check.fail(f"bank {bank}: no figure for {', '.join(missing)}")
+            complete = False
+    if complete:
+        write_csv(out / "bank_paths.csv", rows, [*DISTANCES, *SLACKS])
+        check.say(f"wrote {shown(out / 'bank_paths.csv')}")
     return check.verdict()
 
 
 def write_page(path, rows, commit):
-    rule = "==== ============ ========= ========= ========= ========= ========= ========= ========="
+    place_rule = "==== ============ ============ ============"
+    wire_rule = "==== ========= ========= ========= ========= ========= ========="
+    slack_rule = "==== ============ ============ ============ ============"
     lines = [
         "Pool bank read paths",
         "====================",
         "",
-        "Every pool bank is read through the same four registers: the crossbar's",
-        "address register, the bank output register beside the DOUT pins, the",
-        "crossbar's eight-way select register and the resampler's window register.",
-        "Each stage has one clock cycle, so a read takes four cycles from every",
-        "bank, and the farthest bank sets the wire that the select stage must",
-        "cross. The table gives, for each bank of the routed chip, where its DOUT",
-        "pins lie, how far the select registers that they feed are placed, the",
-        "routed wire between them, and the worst setup slack of each stage at the",
-        "slow corner (1.08 V, 125 C) with the extracted parasitics and the 5%",
-        "derates of the functional constraints.",
+        "Every pool bank is read along the same chain: the crossbar's address",
+        "register, the SRAM, the bank output register beside the DOUT pins, the",
+        "crossbar's eight-way select register and the resampler's window",
+        "register. Each of the four stages of the chain takes one clock cycle, so",
+        "a word from any bank reaches the window register four cycles after its",
+        "address is issued. The farthest bank sets the wire that the select stage",
+        "must cross. The tables below give, for each bank of the routed chip,",
+        "where its DOUT pins lie, how far the crossbar registers on its read are",
+        "placed, the routed wire of each stage and the worst setup slack of each",
+        "stage. Timing is at the slow corner (1.08 V, 125 C), with the extracted",
+        "parasitics and the 5% derates of the functional constraints.",
         "",
-        rule,
-        "Bank DOUT pins    Wire to   Select    Wire to   Wire to   Slack     Slack     Slack",
-        "     (x, y) um    output    registers select,   select,   address   DOUT to   output",
-        "                  register, at most,  at most,  mean, um  to bank,  output,   register to",
-        "                  um        um        um                  ns        ns        select, ns",
-        rule,
+        "Placement",
+        "---------",
+        "",
+        "All figures are in um.",
+        "",
+        place_rule,
+        "Bank DOUT pins    Select       Address",
+        "     (x, y)       registers    registers",
+        "                  from DOUT,   from A_ADDR,",
+        "                  at most      at most",
+        place_rule,
     ]
-    for bank, centre, dout, straight, most, mean, figures in rows:
-        place = f"{centre[0]:.0f}, {centre[1]:.0f}"
-        lines.append(f"{bank:<4} {place:<12} {dout:<9.0f} {straight:<9.0f} {most:<9.0f} {mean:<9.0f} "
-                     f"{figures['address']:<9.3f} {figures['dout']:<9.3f} {figures['select']:<9.3f}".rstrip())
+    for bank, row in enumerate(rows):
+        place = f"{row['dout_x_um']:.0f}, {row['dout_y_um']:.0f}"
+        lines.append(f"{bank:<4} {place:<12} " + " ".join(f"{figure(name, row[name]):<12}"
+                                                      for name in ("select_distance_um", "address_distance_um")).rstrip())
     lines += [
-        rule,
+        place_rule,
         "",
-        "Places are die coordinates of the mean of the bank's 32 DOUT pins. The",
-        "select distance is measured in x plus y from a DOUT pin to the select",
-        "register of each of the four window words that its bit feeds. The wire",
-        "is followed along the routed segments of each net on the worst path of",
-        "every bit, from the DOUT pin through the bank output register to each",
-        "select register, which gives 128 paths a bank.",
+        "Places are die coordinates of the mean of the bank's 32 DOUT pins.",
+        "Distances are measured in x plus y between pin centres: from each DOUT",
+        "pin to the select register of each of the four window words that its",
+        "bit feeds, and from each of the bank's nine address registers to its",
+        "A_ADDR pin.",
+        "",
+        "Wire",
+        "----",
+        "",
+        "All figures are in um.",
+        "",
+        wire_rule,
+        "Bank Address   DOUT to   Output    Select    DOUT to   Whole",
+        "     register  output    register  register  select    read",
+        "     to A_ADDR register  to        to",
+        "                         select    window",
+        wire_rule,
+    ]
+    for bank, row in enumerate(rows):
+        lines.append(f"{bank:<4} " + " ".join(f"{figure(name, row[name]):<9}" for name in WIRES).rstrip())
+    lines += [
+        wire_rule,
+        "",
+        "Wire is followed along the routed segments of each net on the worst",
+        "path of every bit, and each column gives the longest of the bank's bit",
+        "paths: 9 address bits, 32 DOUT bits and 128 select and window paths",
+        "(each DOUT bit to each window word). DOUT to select is the longest chain",
+        "from a DOUT pin through the output register to a select register. The",
+        "whole read adds the longest address wire to the longest chain from a",
+        "DOUT pin on to the window register.",
+        "",
+        "Setup slack",
+        "-----------",
+        "",
+        "All figures are in ns.",
+        "",
+        slack_rule,
+        "Bank Address      DOUT to      Output       Select",
+        "     registers to output       register to  register to",
+        "     bank         register     select       window",
+        slack_rule,
+    ]
+    for bank, row in enumerate(rows):
+        lines.append(f"{bank:<4} " + " ".join(f"{figure(name, row[name]):<12}" for name in SLACKS).rstrip())
+    lines += [
+        slack_rule,
+        "",
+        "The address stage starts at the bank's enable, write and address",
+        "registers. The select registers serve every bank, so the window stage",
+        "gives the same figure in every row. The check passes when every stage of",
+        "every bank has a slack of 0 ns or more and every figure of the three",
+        "tables was found.",
+        "",
+        "The same figures, one row a bank with the units in the column names,",
+        "are written to ``bank_paths.csv`` beside the hand-off views in",
+        "``build/flow/views``.",
+        "",
+        "Judging a placement",
+        "-------------------",
+        "",
+        "You can time the four stages before routing, on the database of",
+        "detailed placement or of global routing::",
+        "",
+        "    python3 scripts/bank_paths.py --judge build/flow/6_detail_place.odb",
+        "    python3 scripts/bank_paths.py --judge build/flow/8_global_route.odb",
+        "",
+        "Wires are estimated from the placement (clocks ideal, as the clock tree",
+        "is not yet built) or from the global routes (clocks propagated), with the",
+        "wire resistance and capacitance that the flow uses. The script prints the",
+        "four slacks and both distances of each bank, and writes them to",
+        "``build/own/bank_paths_judge/STAGE/bank_paths.csv``. It traces no wire",
+        "and leaves this page as it is.",
         "",
         "This page is written by ``scripts/bank_paths.py`` (``make bank-paths``)",
         "from the final DEF and the SPEF of the hand-off views, so run the target",
-        "again after every new layout rather than editing the table.",
-        f"The table above was written at commit {commit},",
+        "again after every new layout rather than editing the tables.",
+        f"The tables above were written at commit {commit},",
         "from the layout that the build folder held then.",
         "",
     ]
