@@ -65,6 +65,28 @@ name = [
 ]
 reason = "Every output pad drives 10 pF on the board, above the pad's Liberty limit but inside its delay tables"
 
+# Hand-off files that an integrator reads, committed under handoff/ and
+# packaged again by make handoff-build
+[[rebuilt]]
+committed = "handoff/wombat.lef"
+built = "build/handoff/wombat.lef"
+
+[[rebuilt]]
+committed = "handoff/wombat_*.lib"
+built = "build/handoff/wombat_*.lib"
+
+[[rebuilt]]
+committed = "handoff/wombat_*.sdc"
+built = "build/handoff/wombat_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.csv"
+built = "build/handoff/*.csv"
+
+[[rebuilt]]
+committed = "handoff/MANIFEST"
+built = "build/handoff/MANIFEST"
+
 # Scan is stitched after the floorplan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -145,3 +167,78 @@ reason = "Held in spi_sck from the request toggle until the next word, at least 
 scheme = "qualified"
 from = ["u_core.u_regs.spi_read_data", "u_core.u_regs.spi_read_advance"]
 reason = "Held in clk from the acknowledge toggle until the next request, and loaded in spi_sck only once the synchronized acknowledge matches the request"
+
+# Own checks, planted at every release
+[[fault]]
+name = "scan_flop_bypassed"
+patch = "tests/faults/scan_flop_bypassed.patch"
+build = "python3 tests/faults/scan_flop_bypassed.py"
+command = "make scan-shift"
+says = "SCAN_SHIFT FAIL: the shift bench failed"
+needs = ["build/flow/views/wombat.v"]
+release = true
+
+[[fault]]
+name = "ovf_flag_without_reset"
+patch = "tests/faults/ovf_flag_without_reset.patch"
+build = "python3 tests/faults/ovf_flag_without_reset.py"
+command = "make reset-unknowns"
+says = "RESET_UNKNOWNS FAIL: netlist: outputs unknown or wrong after reset"
+needs = ["build/flow/views/wombat.v"]
+release = true
+
+[[fault]]
+name = "bank_dout_swapped"
+patch = "tests/faults/bank_dout_swapped.patch"
+build = "python3 tests/faults/bank_dout_swapped.py"
+command = "make bank-latency"
+says = "BANK_LATENCY FAIL: netlist: a read missed the four-cycle latency"
+needs = ["build/flow/views/wombat.v"]
+release = true
+
+[[fault]]
+name = "bank_dout_unrouted"
+patch = "tests/faults/bank_dout_unrouted.patch"
+build = "python3 tests/faults/bank_dout_unrouted.py"
+command = "make bank-paths"
+says = "nets on the read paths have no connected routing"
+needs = ["build/flow/final/wombat.def", "build/flow/views/wombat.spef"]
+release = true
+
+[[fault]]
+name = "sram_clock_resistive"
+patch = "tests/faults/sram_clock_resistive.patch"
+build = "python3 tests/faults/sram_clock_resistive.py"
+command = "make clock-tree"
+says = "ps from a register on its pins, beyond 150 ps"
+needs = ["build/flow/final/wombat.def", "build/flow/views/wombat.spef"]
+release = true
+
+# The workload runs on the routed netlist in both copies, about 13 minutes each
+[[fault]]
+name = "grid_via1_single_cut"
+patch = "tests/faults/grid_via1_single_cut.patch"
+build = "python3 tests/faults/grid_via1_single_cut.py"
+command = "make supply-em"
+says = "Via1 carries"
+needs = ["build/flow/views/wombat.v", "build/flow/final/wombat.def", "build/flow/views/wombat.spef"]
+release = true
+
+# make -o keeps the copied layout file as it is, so that the flow never runs
+# again in the copy
+[[fault]]
+name = "keepout_fill_square"
+patch = "tests/faults/keepout_fill_square.patch"
+build = "python3 tests/faults/keepout_fill_square.py"
+command = "make -o build/flow/final/wombat.gds check-floorplan-final"
+says = "FAIL  no fill Metal3 in the keep-out (1 shapes)"
+needs = ["build/flow/final/wombat.def", "build/flow/final/wombat.gds"]
+release = true
+
+[[fault]]
+name = "pool_bank_mirrored"
+patch = "tests/faults/pool_bank_mirrored.patch"
+build = "python3 tests/faults/pool_bank_mirrored.py"
+command = "make -o build/flow/6_detail_place.def check-floorplan"
+says = "FAIL  u_core.u_pool.g_bank[2].u_bank.u_sram"
+needs = ["build/flow/6_detail_place.def"]
