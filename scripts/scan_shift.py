@@ -40,11 +40,27 @@ def main():
     check = Check("scan_shift")
     check.need(args.netlist, args.stitch_log, sim.CELL_LIBERTY)
 
-    # Count the flops of the netlist by cell
+    # Count the flops of the netlist by cell. A flop whose clock is tied to
+    # a constant is a spare, which no chain holds.
     flops, scan = flop_cells(sim.CELL_LIBERTY)
-    cells = Counter(re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\(", args.netlist.read_text(), re.M))
-    placed = {cell: count for cell, count in cells.items() if cell in flops}
+    text = args.netlist.read_text()
+    instances = re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S)
+    constants = {net for cell, _, pins in instances if cell.startswith("sg13g2_tie")
+                 for net in re.findall(r"\.L_(?:LO|HI)\(([^)]*)\)", pins)}
+    cells = Counter()
+    spares = 0
+    for cell, _, pins in instances:
+        if cell not in flops:
+            continue
+        clock = re.search(r"\.CLK\(([^)]*)\)", pins)
+        if clock and clock.group(1).strip() in constants:
+            spares += 1
+        else:
+            cells[cell] += 1
+    placed = dict(cells)
     total = sum(placed.values())
+    if spares:
+        check.say(f"{spares} spare flops with a tied clock are left out")
     plain = {cell: count for cell, count in placed.items() if cell not in scan}
     check.say(f"{shown(args.netlist)} holds {total} flops: "
               + ", ".join(f"{count} {cell}" for cell, count in sorted(placed.items())))
