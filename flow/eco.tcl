@@ -11,18 +11,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage 10_eco_before
 
-# Mend what the extraction shows, then route the touched nets again
+# Mend what the extraction shows, then route the touched nets again.
+# Slew and load get margins, since the sign-off's slow corner scales the
+# extracted capacitance by 1.12.
 set setup_before [sta::worst_slack -max -scene $setup_corner]
 set hold_before [sta::worst_slack -min -scene $hold_corner]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {$setup_before < 0 || $hold_before < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin 0.02
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $rcx_rules -for_timing
 }
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 puts [format "Eco: setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_before \
   [sta::worst_slack -max -scene $setup_corner] $hold_before [sta::worst_slack -min -scene $hold_corner]]
 

@@ -149,6 +149,12 @@ foreach inst [$block getInsts] {
     }
     lassign [widest_gap [expr {max([lindex $landing 0], [$ring xMin]) + $clearance}] \
       [expr {min([lindex $landing 2], [$ring xMax]) - $clearance}] $blocked] left right
+    # Keep the stub narrower than the widest top metal that needs no slits
+    set widest [expr {round($pad_stub_max_width * $dbu)}]
+    if {$right - $left > $widest} {
+      set left [expr {($left + $right - $widest) / 20 * 10}]
+      set right [expr {$left + $widest}]
+    }
     if {$right - $left < round($pad_stub_min_width * $dbu)} {
       error "[$inst getName] leaves [expr {($right - $left) / double($dbu)}] um for its $net_name stub"
     }

@@ -312,8 +312,14 @@ def main():
             check.expect(last is not None and not re.fullmatch(settings["sync_first_stage"].replace("*", ".*"), last),
                          f"chain {index}: {length} flops, ends on {last}")
         check.expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1, f"{chains} chains of equal length {lengths}")
-        flops = sum(1 for master, *_ in components.values() if re.match(r"sg13g2_sdf", master))
-        check.expect(sum(lengths) == flops, f"every scan flop on a chain ({sum(lengths)} of {flops})")
+        # A scan flop whose clock is a tie cell's net is a spare, on no chain
+        tied = {net for net, pins in design["nets"].items()
+                if any(re.match(r"sg13g2_tie", components.get(inst, ("",))[0]) for inst, _ in pins)}
+        scan_flops = [inst for inst, (master, *_) in components.items() if re.match(r"sg13g2_sdf", master)]
+        spares = [inst for inst in scan_flops if net_of.get((inst, "CLK")) in tied]
+        flops = len(scan_flops) - len(spares)
+        check.expect(sum(lengths) == flops,
+                     f"every scan flop on a chain ({sum(lengths)} of {flops}, {len(spares)} spares with a tied clock)")
 
     print(f"check_floorplan: {check.failures} failures")
     sys.exit(1 if check.failures else 0)

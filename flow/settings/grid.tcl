@@ -19,4 +19,6 @@ set macro_strap_pitch 20.0
 set pad_stub_layers {VDD TopMetal2 VSS TopMetal1}
 set pad_stub_clearance 3.0
 set pad_stub_min_width 10.0
+# TopMetal1 and TopMetal2 wider than 30 um need slits (Slt.c)
+set pad_stub_max_width 28.0
 set pad_stub_via_enclosure 1.0
