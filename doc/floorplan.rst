@@ -35,6 +35,34 @@ The outline is frozen with the RTL: ``core_side`` in the settings holds
 1,674.54 um, the value that the formula gave for the frozen netlist. With
 it empty, the flow would derive the side anew from each netlist.
 
+Utilization
+~~~~~~~~~~~
+
+You will meet two figures for the same layout. The core utilization counts
+the standard cells and the macros over the core less the keep-out, which is
+how the outline is sized. The standard-cell density counts the standard
+cells over the rows, which leave out the macros with their halos, the
+blockages and the keep-out. Fill and decoupling cells count in neither.
+``make utilization`` prints both from the final DEF.
+
+=================================== ============ ============
+Figure                              Sizing       Final layout
+=================================== ============ ============
+Standard cells, um2                 581,851      641,292
+Macros, um2                         824,120      824,120
+Core less the keep-out, um2         2,714,084    2,714,084
+Core utilization                    52%          54.0%
+Rows, um2                                        1,895,025
+Standard-cell density                            33.8%
+=================================== ============ ============
+
+The final cells include the clock tree, the repair and hold buffers, the tie
+cells and 6,274 um2 of spare cells, so they are 10% above the sized netlist.
+The final column is ``make utilization`` on the layout of commit d6803d5,
+which ``runs/signoff_full.rst`` signs off. The pad-limited die stays out of
+reach, as shown below, and is listed as open rather than met by a smaller
+core.
+
 Die and pad ring
 ----------------
 
@@ -127,6 +155,45 @@ planned. The reference channel is 80 um rather than the plan's 60 um, to keep
 that rule. The gap between the backs of rows 2 and 3 has no pins to serve and
 only narrow ends, so it carries a placement blockage.
 
+Crossbar placement
+------------------
+
+The plan puts the crossbar's eight-way select registers in the spine
+between the pool columns, between channels A and B, so that no DOUT pin is
+more than about 800 um of wire from them. The placer, left free, puts them
+next to the resampler's window registers instead, east of the spine. The
+flow can hold the select and address registers in a region of the spine
+(``crossbar_in_spine`` in the placement settings, a band 320 um high around
+the middle of the pool), and both layouts were judged with
+``scripts/bank_paths.py --judge`` at detailed placement and at global route,
+with the same spares, grid and clock tree settings. Slack is the worst
+setup slack of the stage over all banks at the slow corner, and distance is
+the longest x plus y distance over all banks.
+
+=============================== =============== ===============
+Figure at global route          Free placement  Spine region
+=============================== =============== ===============
+Address stage slack, ns         6.43            3.39
+DOUT to bank output, ns         0.90            0.91
+Bank output to select, ns       4.52            2.42
+Select to window, ns            6.12            4.94
+DOUT to select distance, um     1,576           911
+Address to bank distance, um    630             685
+=============================== =============== ===============
+
+The binding stage of every bank, DOUT into the bank output register, is the
+same in both. The region shortens the longest select wire by 42% but takes
+2 ns from the other stages. Both were also routed with three clock tree
+settings. With the region, the crossbar's registers came out among the
+latest sinks of ``clk`` (up to 0.9 ns after the earliest), and the pool
+SRAMs' clock pins lay 250 to 690 ps from registers on their pins, against
+the 150 ps window. Without it, every bank stayed within 103 ps. The free
+placement is therefore kept, and the region is off. The select registers sit up to
+1,576 um (x plus y) from a DOUT pin, so the stage carries about twice the
+plan's 800 um of wire, and it still has more than 4 ns of its 8.33 ns
+cycle. :doc:`bank_paths` gives the routed figures of every bank. The run
+record is ``runs/crossbar_spine.rst``.
+
 Power grid
 ----------
 
@@ -135,10 +202,11 @@ VDD and VSS, 2 um outside the core, with VDD outside. On the south and north
 sides, where the four VDD and VSS pairs stand, the ring runs on TopMetal2,
 and each core supply pad has a stub of its own straight into it. A VDD
 pad's stub runs on TopMetal2 from the landing over the pad's rail into the
-VDD ring, 59 um wide. The VSS rail lies nearer the core, so a VSS pad's stub
-runs on TopMetal1 under the VDD ring and joins the VSS ring through 32
-TopVia2 cuts. It takes the widest stretch of the pad that keeps 3 um from
-the VDD straps (30 to 48 um). On the east and west sides the grid generator
+VDD ring. The VSS rail lies nearer the core, so a VSS pad's stub runs on
+TopMetal1 under the VDD ring and joins the VSS ring through an array of
+TopVia2 cuts. Each stub is 28 um wide, centred in the widest stretch of the
+pad that keeps 3 um from the other supply, because TopMetal1 and TopMetal2
+wider than 30 um need slits. On the east and west sides the grid generator
 joins the ring to the rails of every pad cell with TopMetal2 stubs (39 for
 VDD and 38 for VSS on each side). It draws none on the south and north
 sides, where its stubs would end 2 um short of the ring. Declaring the ring
@@ -153,6 +221,42 @@ core, and Metal1 rails follow the rows. Over each SRAM, Metal5 straps of
 2 um at a 20 um pitch cross its Metal4 VDD!, VDDARRAY! and VSS! pins and
 join the TopMetal1 straps. VDDARRAY! is on the VDD net. IOVDD and IOVSS run
 only in the pad ring, joined by abutment.
+
+Spare cells
+-----------
+
+Later metal-only changes draw on 26 groups of spare cells, 338 cells and
+6,274 um2 in all, about 1% of the standard-cell area. Each group holds:
+
+==================== ====== =====================================
+Cell                 Count  Use
+==================== ====== =====================================
+``sg13g2_inv_2``     2      inversion, small delays
+``sg13g2_nand2_2``   2      logic
+``sg13g2_nor2_2``    2      logic
+``sg13g2_mux2_2``    1      selects, a feedback hold
+``sg13g2_buf_4``     1      a new or rebuffered net
+``sg13g2_sdfrbpq_1`` 2      a register, with scan and reset
+``sg13g2_tielo``     3      tie cells for the inputs above
+==================== ====== =====================================
+
+Every input, the flip-flops' clock and reset included, is tied low through
+the group's tie cells (eight pins at most a tie cell), and every output is
+left open. The flip-flops are not stitched into the scan chains and have no
+clock. The detailed placement stage adds the groups after global placement
+and before legalization, with dont_touch, so that repair neither sizes nor
+removes them. Six groups sit at the mean place of a unit's registers
+(sequencer and register file, resampler, correlator and peak unit, output,
+capture and its FIFO, crossbar), and 20 on the free points of a 6 x 6
+lattice over the core. A group keeps 20 um from the core edge and any
+blockage, and 20 um in x and 50 um in y from a macro, which keeps it out of
+the channels and the keep-out. The fill stage writes every spare with its
+place and group to ``reports/spares.rpt``, and the integration notes give
+the places.
+
+The sign-off's structure and equivalence checks pass with the spares in
+the netlist and ask for no entry, and the project's own equivalence proof
+of the placed netlist still passes.
 
 Fill
 ----
@@ -177,8 +281,29 @@ Clocking
 root buffer (``sg13g2_buf_16``) at the nearest free site to the core centre,
 which lies on pool bank 5, so the root stands 72 um north of the centre in
 channel B. The tree builder is kept off the trunk, because it chains small
-buffers along such a wire. The trees of ``adc_clk`` and ``spi_sck`` start at
-the test clock muxes, which select ``clk`` in scan mode.
+buffers along such a wire. It spaces the tree's buffers by load rather than
+at a fixed distance, which keeps ``clk`` to 8 levels. The trees of
+``adc_clk`` and ``spi_sck`` start at the test clock muxes, which select
+``clk`` in scan mode.
+
+``clk`` reaches its 4,138 register clock pins 3.79 to 3.93 ns after the pin
+at the slow corner, with 138 ps of skew (``make clock-tree``). The delay
+builds up as follows:
+
+=============================================== ==============
+Part                                            Delay, ns
+=============================================== ==============
+Board driver (``sg13g2_buf_4``) into the pad    2.00
+Pad input cell                                  0.28
+Trunk to the core centre and root buffer        0.38
+Tree, 5 or 6 levels with a clock gate           1.08 to 1.22
+=============================================== ==============
+
+The board driver is the one the limits prescribe for every input, and most
+of its delay charges the pad and its bond pad. A fixed buffer distance of
+120 um gave 26 levels and 5.64 to 5.82 ns, and a root nearer the pad would
+only move the same delay into the branches. ``runs/clock_insertion.rst``
+gives the comparison.
 
 The SRAM clock pins are ordinary sinks of the register tree, so that each
 bank is balanced with the registers on its pins. After the tree, a bank whose

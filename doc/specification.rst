@@ -223,6 +223,14 @@ window register at the one after. A read therefore reaches the resampler
 exactly four cycles after the address issue, from every bank, one cycle
 inside the five that the requirements allow.
 
+Each stage must close in one cycle over the wire the layout gives it. The
+stage from a bank output register to the select registers carries the
+longest wire, up to 1,600 um (x plus y) from the farthest DOUT pin, because
+the select registers are placed beside the resampler's window registers
+rather than in the spine between the pool columns. The layout keeps at
+least 4 ns of setup slack on that stage at the slow corner. The
+floorplan's section Crossbar placement gives the reason and the figures.
+
 A capture write of sample *n* (*n* ≥ 2048) goes ahead only while
 (*n* − ``release_ptr``) mod 2^16 < 2048. During a stream the resampler
 issues output *k* only when ``cap_count`` shows sample *i* + 2 written,

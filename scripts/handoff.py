@@ -261,13 +261,25 @@ def spares_block(args):
         groups[group].append((master, float(x), float(y)))
     if not groups:
         stop(f"{shown(path)} lists no spare cell")
+    # Name the kinds once when every group holds the same
+    contents = {group: ", ".join(f"``{master}`` x {count}" for master, count in
+                                 sorted(Counter(master for master, _, _ in cells).items()))
+                for group, cells in groups.items()}
+    shared = len(set(contents.values())) == 1
     body = []
     for group, cells in sorted(groups.items()):
-        kinds = ", ".join(f"{master} x {count}" for master, count in sorted(Counter(master for master, _, _ in cells).items()))
         xs = [x for _, x, _ in cells]
         ys = [y for _, _, y in cells]
-        body.append([group, len(cells), kinds, f"{min(xs):.0f} to {max(xs):.0f}", f"{min(ys):.0f} to {max(ys):.0f}"])
-    lines = table(["Group", "Cells", "Kinds", "x, um", "y, um"], body)
+        row = [group, len(cells), f"{min(xs):.0f} to {max(xs):.0f}", f"{min(ys):.0f} to {max(ys):.0f}"]
+        if not shared:
+            row.insert(2, contents[group])
+        body.append(row)
+    header = ["Group", "Cells", "x, um", "y, um"] if shared else ["Group", "Cells", "Kinds", "x, um", "y, um"]
+    lines = []
+    if shared:
+        total = sum(len(cells) for cells in groups.values())
+        lines = [f"{len(groups)} groups, {total} cells. Every group holds {next(iter(contents.values()))}.", ""]
+    lines += table(header, body)
     return lines, "the layout flow's spare cell report (``build/flow/reports/spares.rpt``)"
 
 
