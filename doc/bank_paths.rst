@@ -1,42 +1,122 @@
 Pool bank read paths
 ====================
 
-Every pool bank is read through the same four registers: the crossbar's
-address register, the bank output register beside the DOUT pins, the
-crossbar's eight-way select register and the resampler's window register.
-Each stage has one clock cycle, so a read takes four cycles from every
-bank, and the farthest bank sets the wire that the select stage must
-cross. The table gives, for each bank of the routed chip, where its DOUT
-pins lie, how far the select registers that they feed are placed, the
-routed wire between them, and the worst setup slack of each stage at the
-slow corner (1.08 V, 125 C) with the extracted parasitics and the 5%
-derates of the functional constraints.
+Every pool bank is read along the same chain: the crossbar's address
+register, the SRAM, the bank output register beside the DOUT pins, the
+crossbar's eight-way select register and the resampler's window
+register. Each of the four stages of the chain takes one clock cycle, so
+a word from any bank reaches the window register four cycles after its
+address is issued. The farthest bank sets the wire that the select stage
+must cross. The tables below give, for each bank of the routed chip,
+where its DOUT pins lie, how far the crossbar registers on its read are
+placed, the routed wire of each stage and the worst setup slack of each
+stage. Timing is at the slow corner (1.08 V, 125 C), with the extracted
+parasitics and the 5% derates of the functional constraints.
 
-==== ============ ========= ========= ========= ========= ========= ========= =========
-Bank DOUT pins    Wire to   Select    Wire to   Wire to   Slack     Slack     Slack
-     (x, y) um    output    registers select,   select,   address   DOUT to   output
-                  register, at most,  at most,  mean, um  to bank,  output,   register to
-                  um        um        um                  ns        ns        select, ns
-==== ============ ========= ========= ========= ========= ========= ========= =========
-0    663, 766     123       1011      1480      854       6.024     0.977     4.315
-1    1220, 766    46        454       663       243       6.522     0.847     4.939
-2    663, 858     124       1081      1367      860       6.350     0.907     4.467
-3    1220, 858    52        524       663       243       6.571     0.828     5.015
-4    663, 1261    131       1484      1690      1301      6.374     0.946     3.779
-5    1220, 1261   64        927       1270      919       6.419     0.989     4.156
-6    663, 1353    122       1576      1904      1394      6.538     0.956     3.720
-7    1220, 1353   50        1020      1459      1005      6.377     0.973     4.128
-==== ============ ========= ========= ========= ========= ========= ========= =========
+Placement
+---------
 
-Places are die coordinates of the mean of the bank's 32 DOUT pins. The
-select distance is measured in x plus y from a DOUT pin to the select
-register of each of the four window words that its bit feeds. The wire
-is followed along the routed segments of each net on the worst path of
-every bit, from the DOUT pin through the bank output register to each
-select register, which gives 128 paths a bank.
+All figures are in um.
+
+==== ============ ============ ============
+Bank DOUT pins    Select       Address
+     (x, y)       registers    registers
+                  from DOUT,   from A_ADDR,
+                  at most      at most
+==== ============ ============ ============
+0    663, 766     1011         242
+1    1220, 766    454          351
+2    663, 858     1081         221
+3    1220, 858    524          277
+4    663, 1261    1484         515
+5    1220, 1261   927          51
+6    663, 1353    1576         630
+7    1220, 1353   1020         514
+==== ============ ============ ============
+
+Places are die coordinates of the mean of the bank's 32 DOUT pins.
+Distances are measured in x plus y between pin centres: from each DOUT
+pin to the select register of each of the four window words that its
+bit feeds, and from each of the bank's nine address registers to its
+A_ADDR pin.
+
+Wire
+----
+
+All figures are in um.
+
+==== ========= ========= ========= ========= ========= =========
+Bank Address   DOUT to   Output    Select    DOUT to   Whole
+     register  output    register  register  select    read
+     to A_ADDR register  to        to
+                         select    window
+==== ========= ========= ========= ========= ========= =========
+0    245       123       1391      562       1454      1737
+1    382       46        652       562       695       1119
+2    241       124       1161      562       1216      1498
+3    322       52        655       562       679       1046
+4    996       130       1616      562       1699      2747
+5    97        63        1284      562       1309      1504
+6    664       122       1960      562       1993      2968
+7    516       49        1398      562       1447      2033
+==== ========= ========= ========= ========= ========= =========
+
+Wire is followed along the routed segments of each net on the worst
+path of every bit, and each column gives the longest of the bank's bit
+paths: 9 address bits, 32 DOUT bits and 128 select and window paths
+(each DOUT bit to each window word). DOUT to select is the longest chain
+from a DOUT pin through the output register to a select register. The
+whole read adds the longest address wire to the longest chain from a
+DOUT pin on to the window register.
+
+Setup slack
+-----------
+
+All figures are in ns.
+
+==== ============ ============ ============ ============
+Bank Address      DOUT to      Output       Select
+     registers to output       register to  register to
+     bank         register     select       window
+==== ============ ============ ============ ============
+0    6.552        1.009        4.846        5.898
+1    6.617        1.017        5.420        5.898
+2    6.673        0.991        5.041        5.898
+3    6.554        0.991        5.505        5.898
+4    6.349        0.899        4.249        5.898
+5    6.408        0.896        4.757        5.898
+6    6.497        0.894        4.091        5.898
+7    6.434        0.911        4.759        5.898
+==== ============ ============ ============ ============
+
+The address stage starts at the bank's enable, write and address
+registers. The select registers serve every bank, so the window stage
+gives the same figure in every row. The check passes when every stage of
+every bank has a slack of 0 ns or more and every figure of the three
+tables was found.
+
+The same figures, one row a bank with the units in the column names,
+are written to ``bank_paths.csv`` beside the hand-off views in
+``build/flow/views``.
+
+Judging a placement
+-------------------
+
+You can time the four stages before routing, on the database of
+detailed placement or of global routing::
+
+    python3 scripts/bank_paths.py --judge build/flow/6_detail_place.odb
+    python3 scripts/bank_paths.py --judge build/flow/8_global_route.odb
+
+Wires are estimated from the placement (clocks ideal, as the clock tree
+is not yet built) or from the global routes (clocks propagated), with the
+wire resistance and capacitance that the flow uses. The script prints the
+four slacks and both distances of each bank, and writes them to
+``build/own/bank_paths_judge/STAGE/bank_paths.csv``. It traces no wire
+and leaves this page as it is.
 
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths``)
 from the final DEF and the SPEF of the hand-off views, so run the target
-again after every new layout rather than editing the table.
-The table above was written at commit ef56a4a,
+again after every new layout rather than editing the tables.
+The tables above were written at commit b17319c with local changes,
 from the layout that the build folder held then.

@@ -225,7 +225,8 @@ inside the five that the requirements allow.
 
 Each stage must close in one cycle over the wire the layout gives it. The
 stage from a bank output register to the select registers carries the
-longest wire, up to 1,600 um (x plus y) from the farthest DOUT pin, because
+longest wire, up to 1,600 um (x plus y) from the farthest DOUT pin and
+about 2,000 um of routed wire, because
 the select registers are placed beside the resampler's window registers
 rather than in the spine between the pool columns. The layout keeps at
 least 4 ns of setup slack on that stage at the slow corner. The

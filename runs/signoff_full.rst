@@ -1,6 +1,10 @@
 Full sign-off of the routed chip
 ================================
 
+The sections First run and Final run below are the first sign-off, on the
+layout of commit ef56a4a. The section Layout of 2defa07 is the sign-off of
+the layout after the spare cells, the supply stubs and the new clock tree.
+
 ``signoff run signoff/wombat.toml --out build/signoff/wombat -j 8`` ran on
 the routed, filled GDS of the TAPS = 2 netlist (35,318 cells, 4,521 flops),
 in both modes at the slow, typical and fast corners. A whole run took 34 to
@@ -122,3 +126,79 @@ Left out or only noted
 - Seven mutants survived (scan output gates, a clock mux input, bank 7's
   write enable and three control conditions). They belong to the
   testbench's coverage and are listed in the run's notes.
+
+Layout of 2defa07
+-----------------
+
+The spare cells, the stubs from every core supply pad and the clock tree
+without a fixed buffer distance (commit ``d6803d5``) were signed off first
+at commit ``e180aad``. Every timing, logic and layout check passed, and
+three failed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 120 s
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_crossbar.snap_data[25]$_DFF_P_/D 2.643 ns (at most 2.507)
+    FAIL  drc          3 of 5 items passed, 1880 s
+        fail rule/Slt.c.TM1: 8 of 'Max. TopMetal1 width without requiring a slit = 30.00' at (434.10, 326.66) ...
+        fail rule/Slt.c.TM2: 8 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (364.00, 311.41) ...
+    ERROR faults       0 of 1 items passed, 4 s
+        error pool_bank_mirrored: the command fails without the fault: make: *** [Makefile:155: check-floorplan] Error 1
+
+The causes and fixes, all in commit ``2defa07``:
+
+- The flow read that net's slew on the nominal extraction, under its
+  limit. The routed ECO now repairs slew and load with 15% margins, which
+  resized one cell and added one buffer there.
+- The supply stubs were 30 to 59 um wide. They are now 28 um, under the
+  width at which the top metals need slits.
+- The floorplan check counted the 52 spare flip-flops as flip-flops left
+  off the scan chains. It now leaves out those whose clock is tied.
+
+``signoff run signoff/wombat.toml --record --out build/signoff/wombat -j 8``
+at commit ``b17319c`` (layout of ``2defa07``, hand-off views committed)
+then ended:
+
+::
+
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 87 s
+    PASS  slack        39 of 39 items passed, 89 s
+    PASS  lvs          23 of 23 items passed, 1339 s
+    PASS  ir           2 of 2 items passed, 1740 s
+    PASS  mutants      2 of 2 items passed, 1940 s
+    PASS  drc          3 of 3 items passed, 1987 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 5 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wombat: 31 passed; not applicable: frozen, levels, record
+
+======================= ===================== ===================== ======================
+Figure                  Slow (1.08 V, 125 C)  Typical (1.2 V, 25 C) Fast (1.32 V, -40 C)
+======================= ===================== ===================== ======================
+func setup WNS          +0.838 ns             +3.624 ns             +5.184 ns
+func hold WNS           +0.210 ns             +0.116 ns             +0.071 ns
+shift setup WNS         +9.768 ns             +12.140 ns            +13.500 ns
+shift hold WNS          +0.210 ns             +0.116 ns             +0.062 ns
+======================= ===================== ===================== ======================
+
+================================= ========================================
+Other figure                      Value
+================================= ========================================
+Static IR drop                    VDD 0.052% (0.62 mV), VSS 0.047%
+Power at the workload (typical)   24.74 mW, 7.70 mW of it in the pads
+Clock latency, skew (typical)     2.15 ns, 221 ps
+Port skew                         130 ps
+Cells (standard, um2)             641,323
+Wire length                       2,124,595 um
+Mutants                           26 of 30, 17 of 20 in control logic
+Coverage                          99.6% of lines, 98.9% of branches
+================================= ========================================
+
+The sign-off's power is lower than the 27.08 mW of the first sign-off
+because the new tree has fewer and smaller clock buffers. Its clock latency
+is a typical-corner figure, where ``make clock-tree`` gives 3.79 to 3.93 ns
+at the slow corner.
+
+Not covered by this run: the release bars and the project's faults that
+run only at a release (``runs/release.rst``).

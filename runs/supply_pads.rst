@@ -56,11 +56,11 @@ The power grid stage no longer declares pins on the ring. After the
 generator has run, it draws a stub from every core supply pad into its ring:
 
 - VDD, on TopMetal2 from the pad's landing over its rail into the VDD ring,
-  59 um wide.
+  59 um wide at first.
 - VSS, on TopMetal1 from the pad's VSS rail, which lies nearer the core,
   under the VDD ring to the VSS ring, joined by 32 TopVia2 cuts. The stub
   takes the widest stretch of the pad that keeps 3 um from the VDD straps,
-  30.2 to 48.0 um.
+  30.2 to 48.0 um at first.
 
 Without ``-pins`` the generator also ends every strap at its own ring, where
 the VSS straps used to run on across the VDD ring, and the stubs that ended
@@ -88,6 +88,47 @@ signed-off layout it fails all 16 of them:
 The grid stage stops when a stub would be narrower than 10 um (seen with a
 limit of 100 um: ``u_pad_vdd_n0.u_cell leaves 59.0 um for its VDD stub``) or
 when a pad has no pin on the stub's layer (seen with VSS on TopMetal2).
+
+Routed layout
+-------------
+
+The first sign-off of the routed layout with these stubs (commit
+``e180aad``) failed the kit's rules Slt.c.TM1 and Slt.c.TM2 at all 16
+stubs: TopMetal1 and TopMetal2 wider than 30 um need slits. The stage now
+centres each stub in its stretch and caps it at 28 um
+(``pad_stub_max_width``). ``make supply-em`` on the routed layout of commit
+``2defa07`` then gave:
+
+::
+
+    supply_em: workload power 27.17 mW, of which pads 8.78 mW; core current 15.33 mA at 1.2 V, pad current 2.66 mA
+    supply_em: VDD south:  4 straps,  4 of them carrying, 4.00 mA
+    supply_em: VDD north:  4 straps,  4 of them carrying, 3.23 mA
+    supply_em: VSS south:  4 straps,  4 of them carrying, 2.99 mA
+    supply_em: VSS north:  4 straps,  4 of them carrying, 2.27 mA
+    supply_em: VSS  Via1                0.0400          0.202   19.79 %
+    SUPPLY_EM PASS
+
+================= =========== ============= ================= =========== =============
+Pad               Total, mA   Own stub, mA  Pad               Total, mA   Own stub, mA
+================= =========== ============= ================= =========== =============
+``u_pad_vdd_s0``  2.228       0.444         ``u_pad_vss_s0``  2.795       0.448
+``u_pad_vdd_s1``  1.285       1.285         ``u_pad_vss_s1``  0.992       1.000
+``u_pad_vdd_s2``  1.481       1.481         ``u_pad_vss_s2``  1.057       1.076
+``u_pad_vdd_s3``  3.294       0.788         ``u_pad_vss_s3``  3.461       0.467
+``u_pad_vdd_n0``  2.092       0.443         ``u_pad_vss_n0``  2.607       0.426
+``u_pad_vdd_n1``  1.346       1.346         ``u_pad_vss_n1``  0.966       0.973
+``u_pad_vdd_n2``  0.965       0.965         ``u_pad_vss_n2``  0.531       0.583
+``u_pad_vdd_n3``  2.639       0.476         ``u_pad_vss_n3``  2.920       0.293
+================= =========== ============= ================= =========== =============
+
+Every core supply pad now feeds the core ring through its own stub. The
+largest pad current is 3.46 mA against the estimated 747 mA rating, and
+the largest use of any limit is 19.8% (a VSS Via1 array), where the
+signed-off layout of ``ef56a4a`` had 26.6%. The core current is lower than
+above (15.3 mA against 17.4 mA) because the new clock tree of the same
+commit has 1.9 ns less insertion delay and fewer buffers. These figures
+are estimates, as above.
 
 Currents
 --------
@@ -174,9 +215,9 @@ the grid stage's copy of the build are in ``build/supply_work``:
 Not checked
 -----------
 
-The layout was not placed, routed or signed off with the new grid, so the
-drop and the router's and the kit's DRC on the stubs wait for the next
-layout run. A scratch check of the south and north pad rows, with the pad
+The section Routed layout gives the run on the routed layout, whose
+sign-off is in ``runs/signoff_full.rst``. Before it, the layout was not
+placed or routed with the new grid. A scratch check of the south and north pad rows, with the pad
 cells of the GDS and the grid of the new stage, found no width, spacing or
 TopVia2 enclosure fault on TopMetal1, TopVia2 and TopMetal2 away from the
 edges of its windows, and no stub touching a pad pin of another supply.
