@@ -76,7 +76,8 @@
       "+test=spi",
       "+test=refinement",
       "+test=streams",
-      "+test=case +case=not_settled_steady_input"
+      "+test=case +case=not_settled_steady_input",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -152,7 +152,7 @@ module wombat_tb;
   end
 
   always @(scan_out) begin
-    if (pins_checked) begin
+    if (pins_checked && test_mode === 1'b0) begin
       checks++;
       if (scan_out !== 4'b0000)
         fail($sformatf("scan_out is %b with test_mode low", scan_out));
@@ -1840,6 +1840,130 @@ module wombat_tb;
     clear_flags(FLAG_DONE);
   endtask
 
+  // Test mode with scan_en low
+
+  // Hold a word on the sample input only around the rising edge of clk, with
+  // its complement and adc_strobe low in the other half of the period
+  task automatic test_mode_word(input logic [15:0] word, input logic strobe);
+    @(negedge clk);
+    #1.0;
+    adc.adc_data = word;
+    adc.adc_strobe = strobe;
+    @(posedge clk);
+    #1.0;
+    adc.adc_data = ~word;
+    adc.adc_strobe = 0;
+  endtask
+
+  task automatic test_mode_feed(input int first, input int count);
+    for (int n = first; n < first + count; n++) begin
+      test_mode_word(adc.samples[n][15:0], 1);
+      test_mode_word(adc.samples[n][31:16], 0);
+    end
+  endtask
+
+  // Release rst_n and shift a write frame at clk, one bit a cycle from the
+  // first rising edge on, with spi_cs_n high. Each bit is held only around its
+  // rising edge, like the sample words.
+  task automatic test_mode_write_frame(input bit [6:0] address, input int words);
+    logic [7:0] command;
+    logic value;
+
+    command = {1'b0, address};
+    @(negedge clk);
+    #1.0;
+    spi.spi_mosi = command[7];
+    rst_n = 1;
+    rst_rise = $realtime;
+    for (int b = 1; b <= 8 + 16 * words; b++) begin
+      @(posedge clk);
+      #1.0;
+      spi.spi_mosi = ~spi.spi_mosi;
+      @(negedge clk);
+      checks++;
+      if (spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is %b at bit %0d of a write frame in test mode", spi_miso, b));
+      #1.0;
+      if (b < 8)
+        value = command[7 - b];
+      else if (b < 8 + 16 * words)
+        value = spi.tx[(b - 8) / 16][15 - (b - 8) % 16];
+      else
+        value = 0;
+      spi.spi_mosi = value;
+    end
+  endtask
+
+  task automatic run_test_mode();
+    int latency;
+
+    say("test mode: enter with rst_n low, adc_clk and spi_sck stopped, spi_cs_n high");
+    clear_of_edges();
+    rst_n = 0;
+    wait_ns(20.0);
+    test_mode = 1;
+    adc_clock_on = 0;
+    wait_ns(RESET_MIN);
+
+    // ARM, then the registers up to SETTLE at their reset values but IRQ_ENABLE
+    say("test mode: a write frame from the first clk edge after rst_n: ARM, IRQ_ENABLE.OVF_IN");
+    spi.tx[0] = CTRL_ARM;
+    spi.tx[1] = 16'h0001;
+    spi.tx[2] = FLAG_OVF_IN;
+    for (int k = 3; k < 6; k++)
+      spi.tx[k] = 16'h0000;
+    for (int k = 0; k < 7; k++)
+      spi.tx[6 + k] = reset_value(7'(REG_SCALE_INIT_HI + k));
+    test_mode_write_frame(REG_CTRL, 13);
+
+    // Fill the snapshot and the ring, one sample every two cycles
+    say("test mode: 4096 samples, one every two clk cycles");
+    adc.fill_pattern(SAMPLE_DEPTH);
+    test_mode_feed(0, 4096);
+    repeat (20) @(posedge clk);
+    #1.0;
+    check_pin("ovf_in with 4096 samples in 4096 slots", ovf_in, 0);
+    check_pin("irq with 4096 samples in 4096 slots", irq, 0);
+    test_mode_feed(4096, 1);
+    latency = 0;
+    while (ovf_in !== 1'b1 && latency < 20) begin
+      @(posedge clk);
+      #1.0;
+      latency++;
+    end
+    check_pin("ovf_in 20 cycles after sample 4096 found the ring full", ovf_in, 1);
+    check_pin("irq with OVF_IN set and enabled", irq, 1);
+    say($sformatf("test mode: ovf_in and irq high %0d cycles after sample 4096", latency));
+
+    // Leave under reset, and read what was captured in normal operation
+    say("test mode: leave with rst_n low");
+    clear_of_edges();
+    rst_n = 0;
+    #1.0;
+    check_pin("ovf_in with rst_n low", ovf_in, 0);
+    check_pin("irq with rst_n low", irq, 0);
+    wait_ns(20.0);
+    test_mode = 0;
+    adc_clock_on = 1;
+    adc.adc_data = 0;
+    adc.adc_strobe = 0;
+    spi.spi_mosi = 0;
+    fork
+      pulse_reset(RESET_MIN);
+      spi.idle_clocks(2);
+    join
+    expect_reg(REG_ID, 16'h57DA, "after test mode");
+    expect_status_bits(16'hFFFF, 16'h0000, "after test mode");
+    expect_flags(16'h000F, 16'h0000, "after test mode");
+    check_pairing(16, "as captured in test mode", 0);
+    dump_slots(2048, 1);
+    check_equal("I word of ring slot 2048 (sample 4096 dropped)", spi.rx[0], 16'h1000 + 16'd2048);
+    check_equal("Q word of ring slot 2048 (sample 4096 dropped)", spi.rx[1], 16'h5000 + 16'd2048);
+    dump_slots(4095, 1);
+    check_equal("I word of sample 4095", spi.rx[0], 16'h1000 + 16'd4095);
+    check_equal("Q word of sample 4095", spi.rx[1], 16'h5000 + 16'd4095);
+  endtask
+
   // Startup
   initial begin
     int limit_ms;
@@ -1932,6 +2056,7 @@ module wombat_tb;
       "registers": run_registers();
       "resets":    run_resets();
       "spi":       run_spi();
+      "test_mode": run_test_mode();
       "refinement": begin
         run_cases('{"edge_lag_0", "edge_lag_63", "empty_snapshot", "noise_only", "not_settled_settle_0"},
                   '{0, 0, 0, 0, 0});
