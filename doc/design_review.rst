@@ -6,7 +6,8 @@ by working concrete cases through it. A second set of cases came from a
 later reading of the plan and the requirements. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Bench runs are named by their
-plusargs (``test=NAME``) and listed in :doc:`verification`.
+plusargs (``test=NAME``) and listed in :doc:`verification`. A third set
+came from a reading of the signed-off layout of commit ef56a4a.
 
 First review
 ------------
@@ -158,7 +159,7 @@ Second review
      - medium
      - No-fill shapes cover the keep-out before fill; the final GDS is
        checked for shapes there.
-     - fill stage and keep-out check on the GDS (not built yet)
+     - fill stage; ``make check-floorplan-final`` on the final GDS
    * - 19
      - The lossless refinement rate of 1.17 MS/s ignored the 133 ring
        slots already used when pass 1 starts.
@@ -167,3 +168,74 @@ Second review
        547 kS/s at ``TAPS`` = 2.
      - ``test=case +case=not_settled_steady_input`` (six passes at
        512 kS/s without an input overflow)
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The south and north stubs of the grid end 2 um short of the core
+       ring, so the 16 core supply pads reach the core only through the
+       pad rails, and the inner four of each side carry no current. The
+       floorplan said otherwise.
+     - medium
+     - The grid stage draws a stub from every core supply pad into its
+       ring, and the supply check fails a pad whose own stub carries
+       nothing.
+     - ``make supply-em`` (``runs/supply_pads.rst``); sign-off ``grid``
+       and ``ir``
+   * - 21
+     - The bank path table stops at the select register, so it does not
+       cover the read from address issue to window register, and the
+       select registers lie up to 1,576 um from a DOUT pin, outside the
+       spine of the plan.
+     - low
+     - The table covers all four stages and the address wire. A spine
+       region was tried against free placement; free placement is kept,
+       since the region broke the SRAM clock balance, and the
+       specification states the select wire with its slack.
+     - ``make bank-paths`` (:doc:`bank_paths`);
+       ``runs/crossbar_spine.rst``
+   * - 22
+     - Seven mutants survive on an argument that no pin shows them.
+     - medium
+     - A run in test mode with ``scan_en`` at 0 catches the inverted test
+       clock of the ``adc_clk`` mux. A model of the pool SRAM checks at
+       its pins that A_REN is high exactly for a read, which catches A_REN
+       of bank 7 held high. The two scan-output mutants are proved equal to
+       the RTL. Three mutants (resampler zero flag, correlator clock
+       enable, reference fetch flag) give no proof and stay listed as
+       weaknesses.
+     - ``test=test_mode``; bank check of ``tb/wombat_pool_sram_model.sv``;
+       ``runs/mutant_proofs.rst``; sign-off ``mutants``
+   * - 23
+     - The base layers hold no spare cells for a metal-only change.
+     - medium
+     - 26 spare groups (338 cells, 1% of the cell area), one on each
+       unit's registers and 20 over a lattice, inputs tied, outputs open.
+     - sign-off ``structure`` and ``equiv``; ``make equiv``;
+       ``reports/spares.rpt``
+   * - 24
+     - Only the sizing utilization is given, which an integrator cannot
+       compare with the row density.
+     - low
+     - The floorplan gives both, 54.0% over the core less the keep-out
+       and 33.8% of the rows.
+     - ``make utilization``
+   * - 25
+     - ``clk`` reaches its registers 5.64 to 5.82 ns after the pin, with
+       26 tree levels, which costs the status outputs their 12 ns
+       clock-to-out margin.
+     - medium
+     - The tree builder spaces buffers by load: 8 levels, 3.79 to
+       3.93 ns, 138 ps of skew. The board driver's 2.0 ns stays.
+     - ``make clock-tree`` (``runs/clock_insertion.rst``); sign-off
+       ``clocks`` and ``slack``

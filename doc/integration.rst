@@ -1,71 +1,548 @@
 Integration notes
 =================
 
-Wombat-DSA is delivered as one flat chip: the core, ten SRAM macros and an
-80-pad ring with seal ring and fill. This page lists what you need to place
-it in a QFN-80 package and to add the process monitor and supply clamp at
-assembly.
+Wombat-DSA is delivered as one flat chip in IHP SG13G2: a 120 MHz core
+around ten SRAM macros, inside a ring of 80 pads with their bond pads, the
+seal ring and fill. It goes into a QFN-80 package, 20 pads a side, and a
+process monitor and supply clamp are added in the north-east corner of the
+core at assembly. This page gives what you need for that: the hand-off
+files, the pad map and bond order, the timing at the pins, the clocks and
+supplies, the reset, SPI and scan sequences, and the keep-out.
 
-Hand-off views
---------------
+Every table that ends with a "From" line is written from the build by
+``make handoff-doc``, and that line names the make target or run behind
+the figures and the commit of the layout's sources. The target reads the
+last results of the own checks, so run ``make own-checks`` first after a
+new layout. The build behind this version of the page holds the layout of
+commit ``7c0f18e`` (the last commit that changes its sources), which
+``runs/signoff_full.rst`` signs off.
 
-``make views`` builds every view from a clean checkout. The GDS lies in
-``build/flow/final/`` and the rest in ``build/flow/views/``:
+Hand-off package
+----------------
 
-============== ==========================================================
-View           Contents
-============== ==========================================================
-GDS            ``wombat.gds``, with seal ring and fill
-LEF            ``wombat.lef``, the die abstract with its pad pins
-Liberty        ``wombat_slow.lib``, ``wombat_typ.lib``, ``wombat_fast.lib``,
-               each written in a session with only its own corner loaded
-netlist        ``wombat.v``, the routed netlist with pads and scan
-SPEF           ``wombat.spef``, extracted with the kit's nominal rules
-SDC            ``wombat_func.sdc``, ``wombat_shift.sdc``
-============== ==========================================================
+``make handoff`` builds the package from a clean checkout. It runs the
+flow to the filled GDS and the views if they are not built yet, the pad
+map, the pin timing and the bank path check, then collects the files in
+``build/handoff/`` and copies them into ``handoff/``. ``make
+handoff-build`` stops before the copy and leaves the checkout alone, so
+that the committed ``handoff/`` can be compared with a fresh build.
 
-The table of each pool bank's DOUT-to-crossbar distance and read-path
-slack on the routed chip is in :doc:`bank_paths`.
+=================== ========================================================== ======
+File                Contents                                                   In git
+=================== ========================================================== ======
+``wombat.gds``      layout with seal ring and fill                             no
+``wombat.v``        routed netlist with pads, scan and any spare cells         no
+``wombat.spef``     parasitics, extracted with the kit's nominal rules         no
+``wombat.lef``      die abstract with the pad pins                             yes
+``wombat_*.lib``    timing model at the slow, typical and fast corners         yes
+``wombat_*.sdc``    constraints of the functional and shift modes              yes
+``pad_map.csv``     every pad in bond order, see below                         yes
+``pin_timing.csv``  worst path through each group of pins, see below           yes
+``bank_paths.csv``  each pool bank's read wire and slack (:doc:`bank_paths`)   yes
+``MANIFEST``        commit, tool versions, and each file's size and SHA-256    yes
+=================== ========================================================== ======
 
-The kit ships one set of extraction rules, so a single SPEF is written. The
-sign-off times the slow and fast corners with that capacitance scaled by
+The netlist, GDS and SPEF are never committed (``handoff/.gitignore``), but
+``MANIFEST`` holds their sizes and SHA-256 sums, so that you can tell
+whether a file you received is the one that was handed off. The GDS is
+written without time stamps, and two writes of the same layout give the
+same bytes.
+
+``MANIFEST`` names the last commit that changed a source of the layout
+(``rtl/``, ``constraints/``, ``flow/`` or ``tools/``), marked "with local
+changes" when the checkout differs from it there. The first line of the
+LEF and Liberty views names the same commit. Committing the package itself
+leaves that commit unchanged, so the committed files stay equal to a
+rebuild. The tool versions are listed by
+role: synthesis, layout, simulation, equivalence, the power grid (``grid``)
+and the GDS stage. ``tools/README.rst`` says which tool fills each role.
+
+Each Liberty view is written in a session that loads only its own corner.
+The kit ships one set of extraction rules, so a single SPEF is written, and
+the sign-off times the slow and fast corners with its capacitance scaled by
 1.12 and 0.88.
 
-Pad map and bond order
-----------------------
+Pads and bond order
+-------------------
 
-Twenty pads stand on each side. Each side is listed in its own direction,
-which the table gives, so the order is not one continuous turn round the
-die. Pad cells are 80 by 180 um with 180 um corners, and each has a 70 um
-bond pad outside it.
+Bond positions are counted counter-clockwise as seen from above, starting
+at the north-west corner. Position 1 is the northernmost pad of the west
+side. The count runs south along the west side, east along the south side,
+north along the east side and west along the north side, so positions 1 to
+20 are on the west side and 61 to 80 on the north side. This is the usual
+numbering of a QFN package with pin 1 in its north-west corner, so bond
+position *n* can go to package pin *n*.
 
-===================== ================================================================================
-Side                  Pads in bond order
-===================== ================================================================================
-West, north to south  IOVDD, ``adc_data[15:8]``, ``adc_clk``, ``adc_strobe``, ``adc_data[7:0]``, IOVSS
-South, west to east   VDD, VSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS, IOVDD,
-                      ``clk``, ``rst_n``, IOVSS, VDD, VSS, ``irq``, ``lock``, ``ovf_in``, ``ovf_out``,
-                      VDD, VSS
-East, south to north  ``out_data[0:7]``, ``out_clk``, ``out_strobe``, ``out_data[8:15]``, IOVSS, IOVDD
-North, west to east   VDD, VSS, ``scan_in[0:3]``, VDD, VSS, IOVDD, ``test_mode``, ``scan_en``, IOVSS,
-                      ``scan_out[0:3]``, VDD, VSS, VDD, VSS
-===================== ================================================================================
+Coordinates are die coordinates in um, from the south-west corner of the
+die, and give the centre of each 70 um bond pad. The direction is the pad
+cell's: ``input`` and ``output`` for signal pads, ``power`` and ``ground``
+for supply pads. The drive is the output pad's rated current, and the load
+limit the largest load of its Liberty view. VDD and VSS are the 1.2 V core
+supply, IOVDD and IOVSS the 3.3 V I/O supply.
 
-The core supply (VDD, VSS) is 1.2 V nominal, and the I/O supply (IOVDD,
-IOVSS) is 3.3 V nominal. Every output pad is rated for 10 pF on the board.
+.. generated pads
 
-Process monitor corner
-----------------------
+==== ===== ================ ========= ========= ============== =================== ===================
+Pos. Side  Pin or supply    Direction Drive, mA Load limit, pF Pad cell            Bond pad centre, um
+==== ===== ================ ========= ========= ============== =================== ===================
+1    west  ``IOVDD``        power                              sg13g2_IOPadIOVdd   105.0, 2021.0
+2    west  ``adc_data[15]`` input                              sg13g2_IOPadIn      105.0, 1934.0
+3    west  ``adc_data[14]`` input                              sg13g2_IOPadIn      105.0, 1847.0
+4    west  ``adc_data[13]`` input                              sg13g2_IOPadIn      105.0, 1760.0
+5    west  ``adc_data[12]`` input                              sg13g2_IOPadIn      105.0, 1672.0
+6    west  ``adc_data[11]`` input                              sg13g2_IOPadIn      105.0, 1585.0
+7    west  ``adc_data[10]`` input                              sg13g2_IOPadIn      105.0, 1498.0
+8    west  ``adc_data[9]``  input                              sg13g2_IOPadIn      105.0, 1411.0
+9    west  ``adc_data[8]``  input                              sg13g2_IOPadIn      105.0, 1323.0
+10   west  ``adc_clk``      input                              sg13g2_IOPadIn      105.0, 1236.0
+11   west  ``adc_strobe``   input                              sg13g2_IOPadIn      105.0, 1149.0
+12   west  ``adc_data[7]``  input                              sg13g2_IOPadIn      105.0, 1062.0
+13   west  ``adc_data[6]``  input                              sg13g2_IOPadIn      105.0, 974.0
+14   west  ``adc_data[5]``  input                              sg13g2_IOPadIn      105.0, 887.0
+15   west  ``adc_data[4]``  input                              sg13g2_IOPadIn      105.0, 800.0
+16   west  ``adc_data[3]``  input                              sg13g2_IOPadIn      105.0, 713.0
+17   west  ``adc_data[2]``  input                              sg13g2_IOPadIn      105.0, 625.0
+18   west  ``adc_data[1]``  input                              sg13g2_IOPadIn      105.0, 538.0
+19   west  ``adc_data[0]``  input                              sg13g2_IOPadIn      105.0, 451.0
+20   west  ``IOVSS``        ground                             sg13g2_IOPadIOVss   105.0, 364.0
+21   south ``VDD``          power                              sg13g2_IOPadVdd     364.0, 105.0
+22   south ``VSS``          ground                             sg13g2_IOPadVss     451.0, 105.0
+23   south ``spi_sck``      input                              sg13g2_IOPadIn      538.0, 105.0
+24   south ``spi_cs_n``     input                              sg13g2_IOPadIn      625.0, 105.0
+25   south ``spi_mosi``     input                              sg13g2_IOPadIn      713.0, 105.0
+26   south ``spi_miso``     output    16        4.21           sg13g2_IOPadOut16mA 800.0, 105.0
+27   south ``VDD``          power                              sg13g2_IOPadVdd     887.0, 105.0
+28   south ``VSS``          ground                             sg13g2_IOPadVss     974.0, 105.0
+29   south ``IOVDD``        power                              sg13g2_IOPadIOVdd   1062.0, 105.0
+30   south ``clk``          input                              sg13g2_IOPadIn      1149.0, 105.0
+31   south ``rst_n``        input                              sg13g2_IOPadIn      1236.0, 105.0
+32   south ``IOVSS``        ground                             sg13g2_IOPadIOVss   1323.0, 105.0
+33   south ``VDD``          power                              sg13g2_IOPadVdd     1411.0, 105.0
+34   south ``VSS``          ground                             sg13g2_IOPadVss     1498.0, 105.0
+35   south ``irq``          output    30        4.53           sg13g2_IOPadOut30mA 1585.0, 105.0
+36   south ``lock``         output    30        4.53           sg13g2_IOPadOut30mA 1672.0, 105.0
+37   south ``ovf_in``       output    30        4.53           sg13g2_IOPadOut30mA 1760.0, 105.0
+38   south ``ovf_out``      output    30        4.53           sg13g2_IOPadOut30mA 1847.0, 105.0
+39   south ``VDD``          power                              sg13g2_IOPadVdd     1934.0, 105.0
+40   south ``VSS``          ground                             sg13g2_IOPadVss     2021.0, 105.0
+41   east  ``out_data[0]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 364.0
+42   east  ``out_data[1]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 451.0
+43   east  ``out_data[2]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 538.0
+44   east  ``out_data[3]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 625.0
+45   east  ``out_data[4]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 713.0
+46   east  ``out_data[5]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 800.0
+47   east  ``out_data[6]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 887.0
+48   east  ``out_data[7]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 974.0
+49   east  ``out_clk``      output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1062.0
+50   east  ``out_strobe``   output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1149.0
+51   east  ``out_data[8]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1236.0
+52   east  ``out_data[9]``  output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1323.0
+53   east  ``out_data[10]`` output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1411.0
+54   east  ``out_data[11]`` output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1498.0
+55   east  ``out_data[12]`` output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1585.0
+56   east  ``out_data[13]`` output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1672.0
+57   east  ``out_data[14]`` output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1760.0
+58   east  ``out_data[15]`` output    16        4.21           sg13g2_IOPadOut16mA 2280.0, 1847.0
+59   east  ``IOVSS``        ground                             sg13g2_IOPadIOVss   2280.0, 1934.0
+60   east  ``IOVDD``        power                              sg13g2_IOPadIOVdd   2280.0, 2021.0
+61   north ``VSS``          ground                             sg13g2_IOPadVss     2021.0, 2280.0
+62   north ``VDD``          power                              sg13g2_IOPadVdd     1934.0, 2280.0
+63   north ``VSS``          ground                             sg13g2_IOPadVss     1847.0, 2280.0
+64   north ``VDD``          power                              sg13g2_IOPadVdd     1760.0, 2280.0
+65   north ``scan_out[3]``  output    16        4.21           sg13g2_IOPadOut16mA 1672.0, 2280.0
+66   north ``scan_out[2]``  output    16        4.21           sg13g2_IOPadOut16mA 1585.0, 2280.0
+67   north ``scan_out[1]``  output    16        4.21           sg13g2_IOPadOut16mA 1498.0, 2280.0
+68   north ``scan_out[0]``  output    16        4.21           sg13g2_IOPadOut16mA 1411.0, 2280.0
+69   north ``IOVSS``        ground                             sg13g2_IOPadIOVss   1323.0, 2280.0
+70   north ``scan_en``      input                              sg13g2_IOPadIn      1236.0, 2280.0
+71   north ``test_mode``    input                              sg13g2_IOPadIn      1149.0, 2280.0
+72   north ``IOVDD``        power                              sg13g2_IOPadIOVdd   1062.0, 2280.0
+73   north ``VSS``          ground                             sg13g2_IOPadVss     974.0, 2280.0
+74   north ``VDD``          power                              sg13g2_IOPadVdd     887.0, 2280.0
+75   north ``scan_in[3]``   input                              sg13g2_IOPadIn      800.0, 2280.0
+76   north ``scan_in[2]``   input                              sg13g2_IOPadIn      713.0, 2280.0
+77   north ``scan_in[1]``   input                              sg13g2_IOPadIn      625.0, 2280.0
+78   north ``scan_in[0]``   input                              sg13g2_IOPadIn      538.0, 2280.0
+79   north ``VSS``          ground                             sg13g2_IOPadVss     451.0, 2280.0
+80   north ``VDD``          power                              sg13g2_IOPadVdd     364.0, 2280.0
+==== ===== ================ ========= ========= ============== =================== ===================
 
-The north-east corner of the core, 300 by 300 um, is empty on every layer
-up to Metal5, fill included. The TopMetal1 and TopMetal2 supply grid runs
-over it, so the monitor and clamp can reach VDD and VSS from above.
+From ``make pad-map`` (``pad_map.csv`` of the hand-off, 80 pads), at commit 7c0f18e.
 
-Clocks and test
----------------
+.. end of generated pads
 
-Drive ``clk`` from a 120 MHz source with the 250 ps uncertainty that the
-timing budget assumes. ``adc_clk`` comes from the converter and ``spi_sck``
-from the host. For scan, hold ``test_mode`` at 1, shift with ``scan_en`` at
-1 on ``clk`` at up to 25 MHz, and capture with ``scan_en`` at 0. The four
-chains run from ``scan_in[k]`` to ``scan_out[k]``.
+Every signal port has a pad of its own. Inputs use ``sg13g2_IOPadIn``. The
+status outputs (``irq``, ``lock``, ``ovf_in``, ``ovf_out``) use the 30 mA
+output pad, and the other outputs the 16 mA one. Every output is timed into
+10 pF on the board. That is above the load limit of its pad's Liberty view,
+but inside the range of the pad's delay tables.
+
+Timing at the pins
+------------------
+
+The constraints state the board's side of every interface. Inputs are
+driven by an ``sg13g2_buf_4`` and outputs load 10 pF. Port delays count
+from the clock's edge at its own pin.
+
+=============================== =========================================================
+Pins                            Budget
+=============================== =========================================================
+``adc_data``, ``adc_strobe``    change 0 to 32 ns after the rising edge of ``adc_clk``
+``spi_mosi``, ``spi_cs_n``      change 0 to 45 ns (45% of the period) after ``spi_sck`` rises
+``spi_miso``                    needed by the host 45 ns before the next rising edge of
+                                ``spi_sck``
+``irq``, ``lock``, ``ovf_in``,  valid within 12 ns of the rising edge of ``clk``
+``ovf_out``
+``out_data``, ``out_strobe``    needed 7.5 ns before the rising edge of ``out_clk`` that
+                                samples them, into 10 pF. Each word is launched two ``clk``
+                                cycles earlier.
+``scan_en``, ``scan_in``,       16 ns each way at the 40 ns scan clock (shift mode)
+``scan_out``
+=============================== =========================================================
+
+The margin in the table below is the slack of the worst path through each
+group at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with
+the clocks propagated through the routed tree, 5% derates and the setup
+uncertainty of 250 ps. A positive setup margin is the time by which the
+board may be later than its budget, and a positive hold margin the time by
+which it may be earlier.
+
+.. generated timing
+
+========================================== ===== ===== ======== ======== ================
+Pins                                       Mode  Check Slow, ns Fast, ns Worst pin, slow
+========================================== ===== ===== ======== ======== ================
+``adc_data[*]``, ``adc_strobe``            func  setup +43.855  +47.095  ``adc_data[11]``
+``adc_data[*]``, ``adc_strobe``            func  hold  +1.555   +0.681   ``adc_data[15]``
+``spi_mosi``, ``spi_cs_n``                 func  setup +48.900  +52.601  ``spi_mosi``
+``spi_mosi``, ``spi_cs_n``                 func  hold  +2.253   +0.799   ``spi_mosi``
+``spi_miso``                               func  setup +44.952  +50.894  ``spi_miso``
+``spi_miso``                               func  hold  +8.172   +2.986   ``spi_miso``
+``irq``, ``lock``, ``ovf_in``, ``ovf_out`` func  setup +0.507   +7.371   ``ovf_out``
+``irq``, ``lock``, ``ovf_in``, ``ovf_out`` func  hold  +8.671   +3.168   ``irq``
+``out_data[*]``, ``out_strobe``            func  setup +3.642   +6.547   ``out_data[10]``
+``out_data[*]``, ``out_strobe``            func  hold  +2.755   +0.950   ``out_data[0]``
+``scan_en``, ``scan_in[*]``                shift setup +11.173  +19.166  ``scan_en``
+``scan_en``, ``scan_in[*]``                shift hold  +0.256   +0.141   ``scan_in[1]``
+``scan_out[*]``                            shift setup +12.537  +19.365  ``scan_out[3]``
+``scan_out[*]``                            shift hold  +8.923   +3.296   ``scan_out[2]``
+========================================== ===== ===== ======== ======== ================
+
+No margin is negative.
+
+The status outputs' clock-to-out from the ``clk`` pin, against 12 ns:
+
+====== =============== ====================
+Corner Earliest, ns    Latest, ns
+====== =============== ====================
+slow   8.721 (``irq``) 11.243 (``ovf_out``)
+fast   3.218 (``irq``) 4.379 (``ovf_out``)
+====== =============== ====================
+
+From ``make pin-timing`` (``pin_timing.csv`` of the hand-off, ``build/flow/reports/pin_timing.rpt``), at commit 7c0f18e.
+
+.. end of generated timing
+
+The figures come from ``scripts/pin_timing.tcl``, one session for each mode
+and corner, on the final DEF with the SPEF of the package. The slow and
+fast corners scale the SPEF's capacitance by 1.12 and 0.88, as the sign-off
+does. The full paths are in ``build/flow/pin_timing/``.
+
+Note that this SPEF gives every port net the metal of its bond pad and of
+the pad cell's pad pin, over 1 pF at nominal. The board driver of the
+constraints (``sg13g2_buf_4``) charges that slowly, and the time it takes
+at the ``clk`` pin delays every launch from ``clk``. The clock-to-out
+figures include it, so they are pessimistic for a board that drives
+``clk`` harder. The sign-off extracts the layout afresh and passes every
+path under the same constraints, so a negative margin here is this
+analysis's figure, to be weighed against your own board's clock driver.
+
+Clocks
+------
+
+Drive ``clk`` from a 120 MHz source. The timing budget assumes 250 ps of
+setup uncertainty and 50 ps of hold uncertainty on every clock.
+``adc_clk`` (12.288 MHz) comes from the converter with its data, and
+``spi_sck`` (at most 10 MHz) from the host. Both are asynchronous to
+``clk``. ``out_clk`` is ``clk`` divided by two and leaves through its own
+pad, so the receiver samples ``out_data`` and ``out_strobe`` on it.
+
+The insertion delay below runs from each clock pin to the clock pins of the
+registers and SRAMs that it reaches, at the slow corner with the extracted
+wires and without derates. The skew is the spread of those arrivals.
+
+.. generated clocks
+
+=========== ========== ========= ======== ======== ========
+Clock       Clock pins Least, ns Mean, ns Most, ns Skew, ps
+=========== ========== ========= ======== ======== ========
+``clk``     4138       3.787     3.847    3.925    138
+``adc_clk`` 311        3.232     3.289    3.313    81
+``spi_sck`` 82         3.290     3.307    3.326    35
+=========== ========== ========= ======== ======== ========
+
+From ``make clock-tree`` (``build/own/clock_tree/clock_tree.csv``, slow corner), at commit 7c0f18e.
+
+.. end of generated clocks
+
+Supplies and power
+------------------
+
+The core supply enters through four VDD and four VSS pads on each of the
+south and north sides, and the I/O supply through one IOVDD and one IOVSS
+pad on each side. The supply pads' rails join by abutment around the ring,
+and the core ring on TopMetal1 and TopMetal2 is tied into the pad rails on
+all four sides.
+
+The currents below are the DC currents of each supply pad at the workload,
+typical corner. They are estimates: the grid is solved with the pad ring as
+ideal sources, and the kit gives no current rating for its supply pads, so
+the limit is derived from the pad's LEF metal. In that model the core
+current reaches the grid from the pads nearest the straps' entries into the
+ring, so some core pads carry almost none (:doc:`verification`, Supply
+currents).
+
+.. generated supply
+
+==== ========= ===================== =========== ========= ======
+Pos. Net       Pad                   Current, mA Limit, mA Use, %
+==== ========= ===================== =========== ========= ======
+1    ``IOVDD`` u_pad_iovdd_w0.u_cell 0.00        2730      0.00
+20   ``IOVSS`` u_pad_iovss_w0.u_cell 0.00        2730      0.00
+21   ``VDD``   u_pad_vdd_s0.u_cell   2.19        747       0.29
+22   ``VSS``   u_pad_vss_s0.u_cell   2.72        747       0.36
+27   ``VDD``   u_pad_vdd_s1.u_cell   1.32        747       0.18
+28   ``VSS``   u_pad_vss_s1.u_cell   1.07        747       0.14
+29   ``IOVDD`` u_pad_iovdd_s0.u_cell 0.89        2730      0.03
+32   ``IOVSS`` u_pad_iovss_s0.u_cell 0.90        2730      0.03
+33   ``VDD``   u_pad_vdd_s2.u_cell   1.53        747       0.20
+34   ``VSS``   u_pad_vss_s2.u_cell   1.15        747       0.15
+39   ``VDD``   u_pad_vdd_s3.u_cell   3.26        747       0.44
+40   ``VSS``   u_pad_vss_s3.u_cell   3.38        747       0.45
+59   ``IOVSS`` u_pad_iovss_e0.u_cell 1.76        2730      0.06
+60   ``IOVDD`` u_pad_iovdd_e0.u_cell 1.77        2730      0.06
+61   ``VSS``   u_pad_vss_n3.u_cell   2.86        747       0.38
+62   ``VDD``   u_pad_vdd_n3.u_cell   2.58        747       0.35
+63   ``VSS``   u_pad_vss_n2.u_cell   0.55        747       0.07
+64   ``VDD``   u_pad_vdd_n2.u_cell   1.01        747       0.14
+69   ``IOVSS`` u_pad_iovss_n0.u_cell 0.00        2730      0.00
+72   ``IOVDD`` u_pad_iovdd_n0.u_cell 0.00        2730      0.00
+73   ``VSS``   u_pad_vss_n1.u_cell   1.06        747       0.14
+74   ``VDD``   u_pad_vdd_n1.u_cell   1.39        747       0.19
+79   ``VSS``   u_pad_vss_n0.u_cell   2.54        747       0.34
+80   ``VDD``   u_pad_vdd_n0.u_cell   2.06        747       0.28
+==== ========= ===================== =========== ========= ======
+
+From ``make supply-em`` (``build/own/supply_em/supply_em.csv``, estimates at the typical corner), at commit 7c0f18e.
+
+.. end of generated supply
+
+The power at the sustained workload of the top-level testbench comes from
+the sign-off's power check, at the typical corner with the activity of the
+routed netlist:
+
+.. generated power
+
+===================== ======= =======
+Figure                Corner  Value
+===================== ======= =======
+Power at the workload typical 27.1 mW
+===================== ======= =======
+
+From the sign-off's ``power`` check, recorded in ``runs/signoff.csv``, at commit 7c0f18e.
+
+.. end of generated power
+
+Reset sequence
+--------------
+
+The resets are specified in :doc:`interface` (Resets). At power-up:
+
+1. Hold ``rst_n`` low for at least 326 ns (four ``adc_clk`` periods) with
+   ``clk`` and ``adc_clk`` running. Hold ``test_mode``, ``scan_en`` and
+   ``scan_in`` low.
+2. Release ``rst_n``. It is synchronized into ``clk`` and ``adc_clk``
+   inside the chip, so its release needs no timing against either clock.
+3. Hold ``spi_cs_n`` high for at least 100 ns. The SPI framing stays in
+   reset until the core has seen ``spi_cs_n`` high, and a frame that
+   starts 100 ns or more after ``rst_n`` rises is decoded.
+4. Load the reference chirp and the configuration over SPI, then arm the
+   capture with CTRL.ARM.
+
+The first strobe on ``adc_strobe`` three ``adc_clk`` edges after ``rst_n``
+rises is taken as an I word. The capture and datapath resets (CTRL.CAP_RESET
+and CTRL.DP_RESET) are timed by the chip itself and need nothing at the
+pins.
+
+SPI
+---
+
+The register port is SPI mode 0: ``spi_sck`` idles low, and both sides
+sample on its rising edge, most significant bit first. A frame starts when
+``spi_cs_n`` falls and ends when it rises. Its first byte is the command,
+with bit 7 set for a read and the register address in bits 6 to 0. A write
+frame carries 16-bit words straight after the command. A read frame has
+one turnaround byte, after which the chip sends 16-bit words for as long as
+the frame lasts. The address advances after each word, except at REF_DATA
+and SNAP_DATA. ``spi_sck`` runs at up to 10 MHz. :doc:`interface` (SPI,
+Registers) gives the frame timing, the registers and the ordering rules.
+
+Scan
+----
+
+For scan, hold ``test_mode`` at 1, which gives every clock domain ``clk``
+and bypasses the reset synchronizers. Shift with ``scan_en`` at 1 and
+``clk`` at up to 25 MHz, and capture with ``scan_en`` at 0. Each chain runs
+from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held at 0 while
+``test_mode`` is 0. In scan mode ``rst_n`` and ``spi_cs_n`` still clear
+registers asynchronously, so the tester must hold them still around the
+clock edges. The chains measured by the scan shift simulation on the routed
+netlist are:
+
+.. generated scan
+
+============== =============== ==========
+Input          Output          Flip-flops
+============== =============== ==========
+``scan_in[0]`` ``scan_out[0]`` 1130
+``scan_in[1]`` ``scan_out[1]`` 1130
+``scan_in[2]`` ``scan_out[2]`` 1130
+``scan_in[3]`` ``scan_out[3]`` 1131
+============== =============== ==========
+
+From ``make scan-shift`` (``build/own/scan_shift/run.log``), at commit 7c0f18e.
+
+.. end of generated scan
+
+Keep-out for the process monitor
+--------------------------------
+
+The north-east corner of the core is kept free for the process monitor and
+supply clamp. It holds no cell and no shape on Activ, GatPoly or Metal1 to
+Metal5, fill included: the layout carries routing blockages on Metal1 to
+Metal5 there, and the GDS the kit's no-fill markers (datatype 23) on
+Activ, GatPoly and Metal1 to Metal5. TopMetal1 and TopMetal2 are not free.
+The core grid's straps cross the corner on both, together with the kit's
+TopMetal fill, so the monitor and clamp can take VDD and VSS from the
+TopMetal1 straps through TopVia1. Remove the TopMetal fill over the
+corner where your cells need the space, and keep the straps.
+
+.. generated keepout
+
+================== ======================================
+Item               Value
+================== ======================================
+Die                2,385.00 x 2,385.00 um
+Keep-out, x        1,729.74 to 2,029.74 um
+Keep-out, y        1,729.86 to 2,029.86 um
+Routing blockages  Metal1, Metal2, Metal3, Metal4, Metal5
+Placement blockage yes
+================== ======================================
+
+Supply straps across the keep-out, by their centre lines (x for north-south, y for east-west):
+
+========= ======= =========== ========= ================================================
+Layer     Net     Runs        Width, um Centres, um
+========= ======= =========== ========= ================================================
+TopMetal1 ``VDD`` north-south 6         1,780.20, 1,840.20, 1,900.20, 1,960.20, 2,020.20
+TopMetal1 ``VSS`` north-south 6         1,750.20, 1,810.20, 1,870.20, 1,930.20, 1,990.20
+TopMetal2 ``VDD`` east-west   6         1,780.32, 1,840.32, 1,900.32, 1,960.32, 2,020.32
+TopMetal2 ``VSS`` east-west   6         1,750.32, 1,810.32, 1,870.32, 1,930.32, 1,990.32
+========= ======= =========== ========= ================================================
+
+From the final DEF (``build/flow/final/wombat.def``), at commit 7c0f18e.
+
+.. end of generated keepout
+
+``out_data[14]`` and ``out_data[15]`` face the keep-out on the east side.
+Their wires run south of it, in the gap between the core and the pads.
+
+Spare cells
+-----------
+
+The spare cells for metal-only changes are listed by the layout flow in
+``build/flow/reports/spares.rpt``, one line a cell: ``spare``, the
+instance, its master, its x and y in um and its group. ``make handoff-doc``
+writes the table below from that report, with the count, kinds and extent
+of each group, in die coordinates. Six groups sit on the registers of a
+unit (named after it) and 20 on a lattice over the core (``grid_column_row``,
+counted from the south-west). Every input, the flip-flops' clock and reset
+included, is tied low through the group's ``sg13g2_tielo`` cells, and every
+output is open, so a change reconnects only metal: cut the tie net at the
+pins it uses and route the new nets on Metal2 and above. The spare
+flip-flops are in no scan chain. :doc:`floorplan` (Spare cells) gives the
+rules that place them.
+
+.. generated spares
+
+26 groups, 338 cells. Every group holds ``sg13g2_buf_4`` x 1, ``sg13g2_inv_2`` x 2, ``sg13g2_mux2_2`` x 1, ``sg13g2_nand2_2`` x 2, ``sg13g2_nor2_2`` x 2, ``sg13g2_sdfrbpq_1`` x 2, ``sg13g2_tielo`` x 3.
+
+========== ===== ============ ============
+Group      Cells x, um        y, um
+========== ===== ============ ============
+capture    13    385 to 447   673 to 680
+correlator 13    1015 to 1077 1652 to 1659
+crossbar   13    945 to 1004  862 to 866
+grid_0_0   13    495 to 557   495 to 495
+grid_0_4   13    494 to 558   1610 to 1622
+grid_1_0   13    775 to 837   495 to 495
+grid_1_4   13    775 to 839   1610 to 1618
+grid_2_0   13    1055 to 1117 495 to 495
+grid_2_4   13    1055 to 1117 1610 to 1618
+grid_3_0   13    1335 to 1397 495 to 495
+grid_3_4   13    1335 to 1398 1610 to 1618
+grid_3_5   13    1334 to 1397 1879 to 1890
+grid_4_0   13    1615 to 1677 495 to 495
+grid_4_1   13    1615 to 1677 771 to 779
+grid_4_2   13    1613 to 1677 1051 to 1058
+grid_4_3   13    1615 to 1677 1334 to 1334
+grid_4_4   13    1613 to 1678 1610 to 1618
+grid_4_5   13    1615 to 1677 1886 to 1886
+grid_5_0   13    1885 to 1947 495 to 495
+grid_5_1   13    1885 to 1949 771 to 779
+grid_5_2   13    1885 to 1956 1051 to 1058
+grid_5_3   13    1885 to 1947 1334 to 1338
+grid_5_4   13    1885 to 1947 1614 to 1614
+output     13    1837 to 1897 1391 to 1402
+resampler  13    1485 to 1547 1002 to 1005
+sequencer  13    932 to 997   1489 to 1501
+========== ===== ============ ============
+
+From the layout flow's spare cell report (``build/flow/reports/spares.rpt``), at commit 7c0f18e.
+
+.. end of generated spares
+
+Not checked
+-----------
+
+The sign-off passes on this layout, with one open item of the floorplan,
+listed in ``signoff/pending``:
+
+- The die is core-limited, 2,385 um against the pad-limited 2,240 um of
+  the requirements, because a 52% core around the ten SRAMs needs
+  1,674.54 um and the pad ring leaves room for 1,530 um.
+
+The crossbar's select registers stand beside the resampler rather than in
+the spine of the plan, so the longest DOUT-to-select wire is about twice the
+plan's 800 um. The specification takes that wire, and the stage keeps more
+than 4 ns of slack (:doc:`bank_paths`, :doc:`floorplan` Crossbar
+placement).
+
+The following are not covered by any check:
+
+- The drop along the pad cells' own rails. The supply pad currents and
+  their limits are estimates, since the kit gives no rating.
+- Inside the pad cells, SRAMs and I/O fillers, which DRC and LVS read as
+  the kit's black boxes, and antenna rules on the inputs of the output
+  pads and bond pads, whose LEF has no gate area.
+- Any extraction corner of its own. The slow and fast corners scale the
+  nominal capacitance by 1.12 and 0.88.
+- Glitches on clocks and resets in the equivalence proofs, which hold
+  ``scan_en`` and ``test_mode`` at 0. Three mutants of the sign-off's draw
+  survive with neither a catching run nor a proof (:doc:`verification`,
+  Proofs and weaknesses).
+- The pin timing above, which is this page's own analysis and not part of
+  the sign-off. Where it shows a negative margin, the pin misses its budget
+  in that analysis.
+- The package, the bond wires and the board. Every figure stops at the bond
+  pad.

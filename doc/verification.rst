@@ -25,6 +25,9 @@ File                         Contents
                              junk data between samples
 ``tb/wombat_out_monitor.sv`` output receiver: word protocol, change timing, comparison with
                              the expected stream
+``tb/wombat_pool_sram_model.sv`` model of the pool SRAM with its pins, which checks that A_REN
+                             is high exactly for a read and that A_DOUT holds the last word
+                             read; the bench and the sign-off use it for the eight pool banks
 ============================ ================================================================
 
 The clocks run at the specified periods. ``clk`` takes its period from
@@ -68,7 +71,10 @@ The checks below are active in every run, whatever it does:
   frames and while ``spi_cs_n`` is high.
 - ``irq``, ``lock``, ``ovf_in`` and ``ovf_out`` change only at a rising
   edge of ``clk`` and are never unknown after reset, and ``scan_out`` stays
-  0.
+  0 while ``test_mode`` is 0.
+- In every access of a pool bank (A_MEN high), A_REN is high exactly when
+  the bank reads (A_WEN low), and A_DOUT holds the word last written to
+  the address read until the next read.
 - Every output is known and at its reset level 60 ns after the first
   reset ends.
 
@@ -110,6 +116,10 @@ Run                      What it does
                          ``doppler_0975_search``/``_retry``, ``slow_rate_lag_62`` and ``ring_laps``.
 ``+test=case``           Case ``not_settled_steady_input``: six passes without settling while samples
 ``+case=...``            arrive at 512 kS/s, the lossless rate at ``TAPS`` = 2, with no sample lost.
+``+test=test_mode``      Test mode with ``scan_en`` at 0: every domain on ``clk``, ``rst_n`` on every
+                         reset. A write on ``clk`` arms capture and enables the OVF_IN interrupt,
+                         4,096 samples arrive, and ``ovf_in`` and ``irq`` must rise within 20 cycles
+                         of the last. Back in normal mode the ring slots are read and checked.
 ======================== =============================================================================
 
 Coverage of the verification items
@@ -312,28 +322,156 @@ Each new check was seen to fail on the mutant that it answers (the RTL
 changed by hand in a copy, one run each), and the bench's resampler check
 failed with its rounding constant changed from 10923 to 10924.
 
-The seven survivors left cannot be seen at the pins in normal operation,
-or not at all:
+Seven mutants survived those checks. Two of them now fail a check of their
+own, two are proved equal to the RTL, and three are neither caught nor
+proved. The numbers are those of the sign-off's mutant list
+(``mutants/mutants.csv`` in its run folder).
 
-========================================================= ==========================================================
-Survivor                                                  Why no run sees it
-========================================================= ==========================================================
-``scan_out`` pad input stuck at 0; ``test_mode`` pin of   The chain tails are tied low in the RTL until the layout
-a scan output gate stuck at 0                             flow stitches the chains, so ``scan_out`` is 0 in every mode.
-A_REN of pool bank 7 held high                            The macro then writes through to its output during a
-                                                          write, but the bank output register loads only after a read.
-Test clock input of the ``adc_clk`` mux inverted          Seen only with ``test_mode`` high, which the bench holds
-                                                          low as :doc:`interface` requires.
-``issue`` inverted where the resampler loads its          The resampler mode changes only in cycles without an
-snapshot-stream zero flag                                 issue, so the flag holds the same value at every issue.
-Correlator clock enable with a lane's done term inverted  In a pass another term of the enable is high in every
-                                                          cycle in which a lane finishes.
-Reference fetch flag not cleared on a word load           A read is issued at every word load in both designs, and
-                                                          loads are four taps apart, longer than a read takes.
-========================================================= ==========================================================
+====== ========================================================= =====================================
+Number Mutant                                                    Answer
+====== ========================================================= =====================================
+14     ``scan_out`` pad input of chain 2 stuck at 0              proved equal to the RTL
+15     A_REN of pool bank 7 held high                            check in the pool SRAM model
+19     Test clock input of the ``adc_clk`` mux inverted          run ``test=test_mode``
+20     ``test_mode`` pin of the scan output gate of chain 1      proved equal to the RTL
+       stuck at 0
+96     ``issue`` inverted where the resampler loads its          weakness, neither caught nor proved
+       snapshot-stream zero flag
+100    Correlator clock enable with a lane's done term inverted  weakness, neither caught nor proved
+103    Reference fetch flag not cleared on a word load           weakness, neither caught nor proved
+====== ========================================================= =====================================
 
 None of them is listed under ``[[mutants.keep]]``, which would exempt
 their whole modules from the draw.
+
+Test mode run
+~~~~~~~~~~~~~
+
+:doc:`interface` gives test mode only as the levels of ``test_mode`` and
+``scan_en`` and says that ``scan_out`` is 0 while ``test_mode`` is 0.
+:doc:`specification` adds that in test mode the clock muxes give the
+``adc_clk`` and ``spi_sck`` domains the core clock and that ``rst_n``
+drives every reset, bypassing the synchronizers. The run ``test=test_mode``
+checks these statements with ``scan_en`` at 0, the capture state of a scan
+test, in which the chip works as in normal operation with every domain on
+``clk``:
+
+1. It enters test mode with ``rst_n`` low, stops ``adc_clk`` and
+   ``spi_sck``, and holds ``spi_cs_n`` high.
+2. From the first rising edge of ``clk`` after ``rst_n`` rises, it shifts a
+   write frame on ``spi_mosi``, one bit a cycle: ARM, CONFIG,
+   IRQ_ENABLE.OVF_IN, and the settings at their reset values. In test mode
+   the SPI framing leaves reset with ``rst_n``, so the frame runs on from
+   there. ``spi_miso`` must stay 0.
+3. It feeds 4,096 pattern samples, one every two ``clk`` cycles. Each word
+   and each SPI bit is held only around the rising edge of ``clk``, with its
+   complement and ``adc_strobe`` low in the other half of the period, so a
+   domain clocked on the falling edge takes none of them.
+4. ``ovf_in`` and ``irq`` must stay low while the samples fill the snapshot
+   and the ring, and both must rise within 20 cycles of sample 4,096, which
+   finds the ring full. They rise after 7 cycles.
+5. It leaves test mode with ``rst_n`` low and, in normal operation, reads
+   slots 0 to 15, ring slot 2048 and slot 4095 over SPI. Because ``rst_n``
+   leaves the pool as it was, they must hold the samples captured in test
+   mode, and slot 2048 must still hold sample 2048.
+
+Two things are not checked in this mode. The scan chains exist only in the
+netlist and the RTL ties their tails low, so ``scan_out`` is not judged
+while ``test_mode`` is 1 (the check that it stays 0 applies while
+``test_mode`` is 0). Registers are not read in test mode, because the SPI
+domain then runs on ``clk`` and the turnaround byte leaves 8 cycles where a
+read needs about 20. The run takes about 0.2 s. With mutant 19 no sample
+is captured, and the run fails because ``ovf_in`` is still 0 20 cycles
+after sample 4,096.
+
+Bank check
+~~~~~~~~~~
+
+The pool banks simulate with a model of their own,
+``tb/wombat_pool_sram_model.sv``, in place of the kit's model of
+``RM_IHPSG13_1P_512x32_c2_bm_bist``. It has the macro's pins and function
+(masked write, read, and write-through when A_REN is high in a write), and
+it checks the pins, so the check runs in every run, on the RTL and on the
+netlists, without the bench reaching into the design. A bench module bound
+to the macro would do the same, but the sign-off's design check counts a
+``bind`` as reaching inside the design. ``tests/run_bench.py`` takes the
+model, and the pool macro's ``[[macro]]`` entry in ``signoff/wombat.toml``
+names it as its ``model``, so the sign-off's bench, mutant and gate-level
+runs use it too.
+
+The checks follow :doc:`units`: a read has A_REN high and A_WEN low, a
+write the opposite, and the bank holds the last word read. At each rising
+edge of A_CLK at which the bank takes an address (A_MEN high) the model
+checks that:
+
+- A_REN is high exactly when the access is a read, that is when A_WEN is
+  low. The macro ignores A_REN while A_MEN is low, so A_REN is judged only
+  in an access.
+- From the edge after a read until the next read, A_DOUT holds the word
+  last written to that address in the run. Addresses not yet written are
+  not compared, because the pool keeps its contents through every reset.
+
+With mutant 15 the first capture write into bank 7 fails the first check,
+in every run but ``spi``, which captures nothing. With the first check taken
+out of a copy of the model, the workload run fails the second check at
+3.7 ms, where a written word has passed through to A_DOUT. A failed check
+prints ``BENCH FAIL`` with the bank's instance and ends the run.
+
+Proofs and weaknesses
+~~~~~~~~~~~~~~~~~~~~~
+
+``tools/mutant_proofs.py`` writes a mutant's change into a copy of the RTL
+and proves the synthesized netlist of the unchanged RTL equal to that copy,
+at the pins and at the SRAM pins, with ``test_mode`` and ``scan_en`` held
+at 0 as in the proof of the placed netlist. Its first proof ties the
+netlist to the unchanged RTL. The record is in ``runs/mutant_proofs.rst``.
+Mutants 14 and 20 are proved, because the chain tails that they would gate
+are tied low in the RTL. Mutant 15, which changes a macro pin, fails the
+proof, which shows the script failing.
+
+Mutants 96, 100 and 103 give no answer (exit 2), also when both designs
+start from ``rst_n`` low. In each a register's next state differs, but
+only in states that the design never reaches, and the checker finds no
+relation between the registers of the two designs:
+
+- 96 loads the flag in the cycles without an issue. Every mode change is
+  followed by cycles without an issue in the new mode, so the flag holds
+  the same value at every issue.
+- 100 also clocks the correlator in idle cycles, which loads its data
+  registers while their valid bits are low. In a pass another term of the
+  enable is high in every cycle in which a lane finishes.
+- 103 leaves the fetch flag set after a word load. A read is issued at
+  every word load in both designs, and loads are four taps apart, longer
+  than a read takes.
+
+No run can catch them, because none changes what the pins or the SRAM pins
+show. They stay as known weaknesses of the mutant check.
+
+Mutant results
+~~~~~~~~~~~~~~
+
+From ``signoff run signoff/wombat.toml --only bench,mutants,coverage -j 8``
+on commit ``16f3820`` with the changes above (run
+``build/sig_mut_final``), and from the same command with a copy of the
+configuration whose pool macro entry names the model (run
+``build/mut_work/sig_model``, ``--only design,bench,mutants``):
+
+=============================== ================ ================= ==================
+Figure                          Before           Kit's SRAM model  Pool SRAM model
+=============================== ================ ================= ==================
+Mutants, all modules            26 of 30 (86.7%) 27 of 30 (90%)    28 of 30 (93.3%)
+Mutants, control logic          17 of 20 (85%)   17 of 20 (85%)    17 of 20 (85%)
+Lines                           99.6%            99.6%             not run
+Branches                        98.9%            98.9%             not run
+Simulation time of all runs     38.4 s           44.3 s            38.6 s
+=============================== ================ ================= ==================
+
+The simulation time varies with the load of the machine far more than the
+eighth run adds to it. That run takes 0.1 to 0.2 s. Two pairs of ``--only
+bench`` runs at a load of 0.1 to 3.4 gave 35.5 and 39.6 s with the kit's
+model and 35.7 and 36.3 s with the pool SRAM model, against the 40 s
+budget. The run ``build/sig_mut_final`` took 44.3 s while other jobs loaded
+the machine, and the sign-off noted that it was over 40 s.
 
 Code coverage
 -------------
@@ -380,6 +518,11 @@ Branches                       98.3%            98.9% (460 of 465)
 Simulation time of all runs    34.7 s           38.4 s
 ============================== ================ ==================
 
+With the run ``test=test_mode`` and the pool SRAM model, the release run
+(``runs/release.rst``) caught 28 of 30 mutants over all modules and 17 of
+20 in control logic, at the same coverage. The eight runs took 36 to 40 s
+when the machine was lightly loaded.
+
 The mutant and coverage figures before come from the same command with
 ``--only mutants`` and ``--only coverage`` on the first bench, and the
 simulation time from ``--only lock,design,bench``. The simulation time is
@@ -413,7 +556,8 @@ Target              Script                        What it checks
 ``clock-tree``      ``scripts/clock_tree.py``     insertion delay and skew of each clock, and each
                                                   SRAM clock pin within 150 ps of its registers
 ``supply-em``       ``scripts/supply_em.py``      DC current of every supply pad, the pad ring and
-                                                  each piece of the core grid against its limit
+                                                  each piece of the core grid against its limit,
+                                                  and a stub of its own at every core supply pad
 ``own-checks``      all of the above              runs every check even when one fails
 =================== ============================= =================================================
 
@@ -434,7 +578,9 @@ shifts a random stream at 40 ns through all four chains at once, with
 stitched length. Since every flip-flop has one scan input, chains that end
 at different ports cannot share a flip-flop, so equal delays and the full
 count mean that every flip-flop is on exactly one chain. Last, it holds
-``test_mode`` at 0 and checks that ``scan_out`` stays 0.
+``test_mode`` at 0 and checks that ``scan_out`` stays 0. A flip-flop whose
+clock pin is tied to a tie cell is a spare (see :doc:`floorplan`, Spare
+cells). It is counted apart and left out of the comparison with the chains.
 
 Outputs after reset
 ~~~~~~~~~~~~~~~~~~~
@@ -475,7 +621,9 @@ insertion delay from its port to the register clock pins, and the skew
 between them. For each SRAM it compares the clock pin with every register
 on the macro's pins, which must be within 150 ps either way, as the
 floorplan requires. The specification gives no bound on insertion delay or
-on the skew of a whole clock, so those are reported only.
+on the skew of a whole clock, so those are reported only. Every driver
+with a net must carry parasitics from the SPEF. A driver without a net, such
+as a spare cell's output, has no wire and is not counted.
 
 Supply currents
 ~~~~~~~~~~~~~~~
@@ -509,37 +657,49 @@ pad and twice its ring rails (one each way), times the layers' limits.
 Grid pieces on macro pins and pad pins that the DEF does not hold are
 listed as not judged, with their largest current.
 
-Note that the TopMetal2 straps enter the pad ring only on the east and west
-sides. In the ring model the core current therefore reaches them from the
-outer VDD and VSS pads of the north and south sides, and the two inner
-pads of each of those sides carry almost none.
+The script also prints, for each side, the straps that enter the pad ring
+and how many of them carry current, and for each core supply pad the
+current of its own stub into the core ring. A core supply pad whose own
+stub carries nothing fails the check, because the grid must join every
+one of them to the core ring directly (see :doc:`floorplan`, Power grid).
+
+The signed-off layout of commit ``ef56a4a`` fails that rule on all 16 core
+supply pads. Its south and north stubs end 2 um short of the core ring, so
+the straps enter the pad ring only on the east and west sides. In the ring
+model the core current then reaches them from the outer VDD and VSS pads of
+the north and south sides, and the two inner pads of each of those sides
+carry none. The power grid stage has been changed since, and the run record
+Supply pad currents gives the currents of both layouts.
 
 Results
 ~~~~~~~
 
 All six checks passed in one run of ``make own-checks`` (``TAPS`` = 2) on
-the signed-off layout, built by ``make gds views`` at commit ``ef56a4a``.
-A run on the layout before the fill and grid changes of that commit gave
-the same figures:
+the layout of commit ``2defa07``, built by ``make gds views``:
 
 ================= ===========================================================================
 Check             Result
 ================= ===========================================================================
 Scan shift        4,521 scan flip-flops, chains of 1,130, 1,130, 1,130 and 1,131, each
-                  delaying its input by exactly its length
+                  delaying its input by exactly its length; 52 spare flip-flops left out
 Outputs           27 output bits known and at their idle levels at 1,322 clock edges over
 after reset       10 us, on the RTL and on the netlist
 Bank latency      9,999 window reads, every bank as every window word, all four cycles
-Bank paths        worst setup slack 0.83 ns (DOUT to output register, bank 3) and 3.72 ns
-                  (output register to select, bank 6); see :doc:`bank_paths`
-Clock tree        ``clk`` 4,138 pins, 5.64 to 5.82 ns, skew 178 ps; ``adc_clk`` 311 pins,
-                  3.53 to 3.59 ns, skew 61 ps; ``spi_sck`` 82 pins, 4.13 to 4.17 ns, skew
-                  46 ps; SRAM clock pins −53 to +62 ps from their registers
-Supply currents   29.7 mW at the workload, 8.8 mW of it in the pads, so 17.4 mA of core
-                  current; largest use of a limit 27% (a VSS Via1 array, 0.054 mA against
-                  0.202 mA); supply pads at most 5.0 mA (``u_pad_vdd_s3``) against an
-                  estimated 747 mA, I/O pads at most 1.8 mA
+Bank paths        worst setup slack 0.894 ns (DOUT to output register, bank 6), 4.091 ns
+                  (output register to select, bank 6) and 5.898 ns (select to window);
+                  see :doc:`bank_paths`
+Clock tree        ``clk`` 4,138 pins, 3.79 to 3.93 ns, skew 140 ps; ``adc_clk`` 311 pins,
+                  3.23 to 3.31 ns, skew 81 ps; ``spi_sck`` 82 pins, 3.29 to 3.33 ns, skew
+                  35 ps; SRAM clock pins −85 to +19 ps from their registers
+Supply currents   27.2 mW at the workload, 8.8 mW of it in the pads, so 15.3 mA of core
+                  current; largest use of a limit 19.8% (a VSS Via1 array); supply pads at
+                  most 3.46 mA (``u_pad_vss_s3``) against an estimated 747 mA, every core
+                  supply pad carrying current through its own stub
 ================= ===========================================================================
+
+On the signed-off layout of commit ``ef56a4a`` the same run gave 5.64 to
+5.82 ns and 178 ps for ``clk``, a worst use of 26.6%, and 16 core supply
+pads without a stub of their own.
 
 Each check was seen to fail on a bad input:
 
@@ -552,7 +712,56 @@ Netlist copy without the reset of FLAGS.OVF_IN                 ``ovf_in`` unknow
 Netlist copy with DOUT[0] and DOUT[1] of bank 5 swapped        1,250 reads of bank 5 never reach the window
                                                                register with their word
 Placed DEF in place of the routed one                          1,218 read-path nets without routing
+Window register pattern that matches no cell                   no select-to-window path in any bank, 0 of 128
+(``--window-registers``)                                       select registers traced
 SRAM balance bound of 40 ps in place of 150 ps                 eight SRAMs beyond it (largest +62 ps)
 Technology LEF with every current limit divided by ten         Via1 to Via4 over their limit (VSS Via1 at 266%)
+Signed-off layout of ``ef56a4a``, whose south and north stubs  16 core supply pads without a stub of their own
+end short of the core ring                                     into the core ring
 A missing SPEF                                                 ``CLOCK_TREE FAIL: missing ...``
+SPEF copy without the parasitics of one clock leaf net, with   ``Found 1 unannotated drivers``; the spare
+the spares' open outputs in the netlist                        cells' open outputs are not counted
+Netlist copy with one spare flop clocked by a leaf net of      4,522 flops against 4,521 in the chains, 51
+``clk``                                                        spares left out
 ============================================================== ==============================================
+
+These checks are now planted again by the sign-off. Each has a
+``[[fault]]`` entry in ``signoff/wombat.toml`` whose patch in
+``tests/faults/`` adds a short script. The script damages the copy of the
+built file that the check reads, and the check must pass on a clean copy of
+the checkout and its build and fail with the fault. The fault on the placed
+DEF runs in every whole sign-off run. The others need the routed chip, so
+they run only when you release (``signoff run signoff/wombat.toml
+--release``). Where the bad input above is an option or a file outside the
+build, a fault of the layout takes its place.
+
+========================== ========================= ==================================== ===============================
+Fault                      Target                    Damage                               Result
+========================== ========================= ==================================== ===============================
+``scan_flop_bypassed``     ``scan-shift``            a scan flop taken off its chain in   chain 0 delays by 1,129 cycles
+                                                     the netlist
+``ovf_flag_without_reset`` ``reset-unknowns``        reset pin of FLAGS.OVF_IN tied high  ``ovf_in`` unknown in 1,322
+                                                     in the netlist                       samples
+``bank_dout_swapped``      ``bank-latency``          DOUT[0] and DOUT[1] of bank 5        reads of bank 5 miss the four
+                                                     swapped in the netlist               cycles
+``bank_dout_unrouted``     ``bank-paths``            read data nets of bank 5 unrouted in 32 nets without routing
+                                                     the final DEF
+``sram_clock_resistive``   ``clock-tree``            100 kohm at the clock pin of bank 1  clock pin +494 ps from its
+                                                     in the SPEF                          registers
+``grid_via1_single_cut``   ``supply-em``             every Via1 array of the grid cut to  Via1 at 198% (VDD) and 338%
+                                                     one cut in the final DEF             (VSS) of its limit
+``keepout_fill_square``    ``check-floorplan-final`` a 2 um Metal3 fill square in the     one fill shape in the keep-out
+                                                     keep-out of the final GDS
+``pool_bank_mirrored``     ``check-floorplan``       pool bank 2 mirrored in the placed   pins face north, channel of
+                                                     DEF                                  20.3 um
+========================== ========================= ==================================== ===============================
+
+The figures come from ``signoff run --only faults`` on the signed-off
+layout of ``ef56a4a``, with the release flags taken out of a copy of the
+configuration, because a release run cannot be limited to one check. Seven
+faults were caught. The supply currents fault was not judged, since the
+check failed on the clean copy as well. It now also requires a stub of its
+own for every core supply pad, which that layout lacks. Its figures come
+from a run of the same fault by hand in a scratch copy, with the check as
+it was before that change. The workload simulation of this fault takes
+about 13 minutes in each copy.

@@ -1,5 +1,41 @@
-make signoff from a clean checkout
+Make signoff from a clean checkout
 ==================================
+
+Release 1.0
+-----------
+
+``make -k signoff`` ran in a fresh clone of commit ``22cabcc`` with an empty
+build folder. It rebuilt the chip from synthesis to the filled GDS and the
+hand-off package, ran the whole sign-off and then the project's own checks,
+the bank latency test on the routed netlist among them. It ended with exit
+0, and its final DEF is the one of the build that ``runs/signoff_full.rst``
+signs off (SHA-256 ``726e6e58...``):
+
+::
+
+    cells 35318
+    Floorplan: die 2385 x 2385 um, core 1674.54 um at (355.20, 355.32), pad pitch 87.25 um, utilization 51.8 %
+    HANDOFF PASS
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1943 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wombat: 32 passed; not applicable: frozen, levels
+    check_floorplan: 0 failures
+    SCAN_SHIFT PASS
+    RESET_UNKNOWNS PASS
+    BANK_LATENCY PASS
+    BANK_PATHS PASS
+    CLOCK_TREE PASS
+    SUPPLY_EM PASS
+    Own checks passed
+
+The sign-off figures equal those of ``runs/signoff.csv``: setup +0.838 ns,
+hold +0.062 ns over both modes, 24.74 mW at the workload. The release
+faults are not planted by this run (``runs/release.rst``).
+
+First sign-off
+--------------
+
 
 ``make -k signoff`` ran in a fresh clone of commit ``c04c580`` (the frozen
 RTL and outline), with an empty build folder. It rebuilt the chip from

@@ -24,6 +24,11 @@ Hold repair in scan mode            ECO              -0.138    -0.38     +0.094 
 TAPS 2, first full sign-off         sign-off         +0.354    0         +0.075    0        8     1,474,955      ``signoff_full.rst``
 Own fill, supply stubs on 4 sides   sign-off         +0.354    0         +0.075    0        0     1,474,955      ``fill_density.rst``
 make signoff, clean checkout        sign-off         +0.354    0         +0.075    0        0     1,474,955      ``make_signoff.rst``
+Spine region, 120 um buffers        ECO              +0.233    0         +0.112    0        0     --             ``crossbar_spine.rst``
+Spine region, no buffer distance    ECO              +0.432    0         +0.114    0        0     --             ``crossbar_spine.rst``
+Free, 120 um buffers                ECO              +0.047    0         +0.082    0        0     --             ``clock_insertion.rst``
+Free, 240 um buffers                ECO              +0.277    0         +0.090    0        0     --             ``clock_insertion.rst``
+Spares, 28 um stubs, no distance    sign-off         +0.838    0         +0.062    0        0     1,465,443      ``signoff_full.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -39,31 +44,26 @@ a free track.
 Current state
 -------------
 
-The current build, from the TAPS = 2 netlist, gives these figures by stage
-of the flow (functional mode, slow corner for setup, fast for hold):
+The current build, the layout of commit ``2defa07`` from the TAPS = 2
+netlist, gives these figures by stage of the flow (functional mode, slow
+corner for setup, fast for hold):
 
 ================== ========= ========= ========= ====================================
 Stage              WNS (ns)  TNS (ns)  Hold (ns) Note
 ================== ========= ========= ========= ====================================
 Global placement   +0.754    0         -0.216    ideal clocks
-Detailed placement +0.970    0         -0.207    ideal clocks, target -0.42
-Clock tree         +0.801    0         +0.101    SRAM clock pins -20 to +11 ps
-Scan mode hold     +7.589    0         +0.101    scan constraints, was -1.801
-Global routing     +0.855    0         +0.100    no gcell edge without a free track
-Detailed routing   -0.027    -0.04     +0.067    0 violations, 0 antennas
-ECO                +0.150    0         +0.093    0 violations, SRAM clock pins -26 to +25 ps
+Detailed placement +0.970    0         -0.207    ideal clocks, 26 spare groups added
+Clock tree         +0.854    0         +0.101    8 levels on ``clk``
+Scan mode hold     +9.606    0         +0.101    scan constraints, was -1.049
+Global routing     +0.829    0         +0.101
+Detailed routing   +0.894    0         +0.072    0 violations, 0 antennas
+ECO                +0.894    0         +0.072    one slew repair, SRAM pins -58 to -13 ps
+Scan-mode ECO      +6.857    0         +0.072    scan constraints, no hold repair needed
 ================== ========= ========= ========= ====================================
 
 The sign-off command passed every check on the GDS of this build, in both
-modes at all three corners (``signoff_full.rst``). Its setup figure is
-+0.354 ns against the flow's +0.150 ns, since it extracts with its own
-corners of the kit's rules. Each SRAM's clock pin lies within 26 ps of the
-mean of the registers on its pins on the extracted routed wires (target
-150 ps), so no delay cell was needed in front of a bank.
-
-A change to the clock tree script that left the tree as it was rewrote the
-clock tree checkpoint with the same content, and the routing stages did not
-run again: the stages follow the content of their inputs.
+modes at all three corners (``signoff_full.rst``), with a setup figure of
++0.838 ns and a hold figure of +0.062 ns (shift mode, fast corner).
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).

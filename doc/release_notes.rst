@@ -1,0 +1,116 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Wombat-DSA is the commit tagged ``v1.0``. It is the base
+layer for later metal-only changes. Its layout is built from the sources of
+commit ``2defa07`` (``rtl/``, ``constraints/``, ``flow/`` and the
+synthesis script), which no later commit changes, and the RTL is frozen at
+commit ``1941a59`` with ``TAPS`` = 2. The release run and the clean rebuild
+ran at commit ``22cabcc``; later commits change only documents and run
+records.
+
+Package
+~~~~~~~
+
+``make handoff`` builds the package from a clean checkout, and
+:doc:`integration` describes each file. The netlist, GDS and SPEF stay out
+of git, and ``handoff/MANIFEST`` holds their sizes and SHA-256 sums. The
+release record ``runs/release.rst`` shows a clean rebuild giving the same
+sums.
+
+=================== =========== ==================================================================
+File                Bytes       SHA-256
+=================== =========== ==================================================================
+``wombat.gds``      101,416,232 ``0290a994cd036821081df983cd72ce922cc80b447ea518644c3af48d50288cec``
+``wombat.v``        8,655,265   ``34c18f86d7214effbc9edbe420f9053c8b381409bba2923b0fcf8b3321cde80e``
+``wombat.spef``     60,839,837  ``e9325b7f69b018eadc049b322ef9e91501eaed970992218b37e434609ace3511``
+``wombat.lef``      42,080      ``1e5e321c670382a09ca711ac05e66328f108879923b3a7fe0cb5b9c31fb2a8fa``
+``wombat_slow.lib`` 112,807     ``a36ccb9fa72838608899fd7639c260534ba4ac82cc78597a4197560e6c7a36ee``
+``wombat_typ.lib``  110,251     ``a4437b53be3702e8f555b503efb00b117ce544be526c244ca1b1e32599547cc4``
+``wombat_fast.lib`` 110,374     ``7698ed89e06ebf8b47cd30ebbaa40d032dde1325fe1fdb54fd4ad281960c1d3f``
+``wombat_func.sdc`` 4,985       ``667a1bc88be20e09a797f9385be48ebcb554cdac8f4e9aec4f46b1910ad18cd6``
+``wombat_shift.sdc`` 1,652      ``e154aa88e3605a6b67183df5eea014ea0e01bad9d565962491edb8b2b7d0208b``
+``pad_map.csv``     6,945       ``323fc466efc2000ad1323007e70b79f26a22606d87821f0cb9cc48c7114ea3d3``
+``pin_timing.csv``  3,762       ``c8b512a89d8805d3c8fdf3ca79721ecd36b1fc4ad508eca1e7617d64b34d1571``
+``bank_paths.csv``  777         ``940e77e492381d5fc423b1616a95dbf1fbbf8fe428a38ee214d4f4db26d40618``
+=================== =========== ==================================================================
+
+Figures against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures come from ``runs/signoff_full.rst`` (section Layout of
+2defa07) and the release run ``runs/release.rst``, the others from ``make
+own-checks`` on the same layout. Setup is at the slow corner, hold at the
+fast corner.
+
+=============================================== ===================================== ===========
+Requirement                                     Release 1.0                           Met
+=============================================== ===================================== ===========
+120 MHz core, both modes signed off flat        func setup +0.838 ns, hold +0.071 ns; yes
+                                                shift setup +9.768 ns, hold +0.062 ns
+Refinement pass within 35,000 x 4 / TAPS        65,729 cycles at TAPS = 2 (70,000)    yes
+About 32,000 cells                              35,284 after synthesis (limit 96,000) yes
+Ten SRAM macros, fixed four-cycle read          every bank 4 cycles, 9,999 reads on   yes
+                                                the routed netlist
+80-pad ring, bond order, pad map                80 pads, ``pad_map.csv``              yes
+Pad-limited die                                 2,385 um core-limited (2,240 um)      no, open
+Die at most 5,688,225 um2 (locked goal)         5,688,225 um2                         yes
+Square core at 52% utilization                  1,674.54 um; 54.0% final, 33.8% rows  yes
+North-east keep-out, no fill                    0 shapes up to Metal5                 yes
+Static IR drop at most 3%                       VDD 0.052%, VSS 0.047%                yes
+DRC and LVS of the filled GDS                   0 markers, LVS clean                  yes
+Status outputs within 12 ns of ``clk``          +0.507 ns (``ovf_out``, slow,         yes
+                                                ``make pin-timing``)
+Stream outputs 7.5 ns before ``out_clk``,       +3.642 ns (``out_data[10]``, slow)    yes
+10 pF
+Scan, four equal chains                         1,130 to 1,131, all shift             yes
+Mutants 85% of 30 and 70% of 20                 28 of 30, 17 of 20                    yes
+Coverage 90% of lines and branches              99.6% of lines, 98.9% of branches     yes
+Workload power (reported)                       24.74 mW (typical)                    --
+=============================================== ===================================== ===========
+
+Open items
+~~~~~~~~~~
+
+Each is a row of ``signoff/pending``:
+
+- ``pad_limited_die``: the 1,674.54 um core at 52% needs a 2,385 um die,
+  against the pad-limited 2,240 um. A 52% core fits the pad ring only up to
+  1,530 um (``runs/rtl_freeze.rst``).
+
+The release run failed no release bar, so no other row was added.
+
+Weaknesses that no check covers are listed in the README.
+
+Changes since the first sign-off
+--------------------------------
+
+The first sign-off was the layout of commit ``ef56a4a``, rebuilt from a
+clean checkout of ``c04c580``. Since then:
+
+- Every core supply pad feeds the core ring through a stub of its own,
+  28 um wide. Before, the south and north stubs ended 2 um short of the
+  ring, and eight supply pads carried no current (``runs/supply_pads.rst``).
+- 26 groups of spare cells, 338 cells and 1% of the cell area, for
+  metal-only changes (:doc:`floorplan`, Spare cells).
+- The clock tree builder spaces buffers by load. ``clk`` has 8 levels
+  instead of 26 and 3.79 to 3.93 ns of insertion delay instead of 5.64 to
+  5.82 ns (``runs/clock_insertion.rst``).
+- A scan-mode hold ECO and slew repair with margins on the routed wires.
+- A spine region for the crossbar's registers was tried and left off; the
+  specification states the select wire (``runs/crossbar_spine.rst``).
+- The bank path table covers the whole read, from address issue to the
+  window register, and is written as CSV too.
+- The hand-off package, with a byte-exact GDS, and the committed views that
+  every sign-off run compares with a fresh build.
+- Each own check's fault is planted by the sign-off at every release.
+- A test-mode run and a check at the pool SRAM pins catch two more
+  mutants, and two are proved equal to the RTL (``runs/mutant_proofs.rst``).
+- The locked die-area goal.
+
+The setup slack at the slow corner rose from +0.354 to +0.838 ns, the
+hold slack fell from +0.075 to +0.062 ns, and the workload power fell from
+27.08 to 24.74 mW.
