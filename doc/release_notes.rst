@@ -21,22 +21,22 @@ of git, and ``handoff/MANIFEST`` holds their sizes and SHA-256 sums. The
 release record ``runs/release.rst`` shows a clean rebuild giving the same
 sums.
 
-=================== =========== ==================================================================
-File                Bytes       SHA-256
-=================== =========== ==================================================================
-``wombat.gds``      101,416,232 ``0290a994cd036821081df983cd72ce922cc80b447ea518644c3af48d50288cec``
-``wombat.v``        8,655,265   ``34c18f86d7214effbc9edbe420f9053c8b381409bba2923b0fcf8b3321cde80e``
-``wombat.spef``     60,839,837  ``e9325b7f69b018eadc049b322ef9e91501eaed970992218b37e434609ace3511``
-``wombat.lef``      42,080      ``1e5e321c670382a09ca711ac05e66328f108879923b3a7fe0cb5b9c31fb2a8fa``
-``wombat_slow.lib`` 112,807     ``a36ccb9fa72838608899fd7639c260534ba4ac82cc78597a4197560e6c7a36ee``
-``wombat_typ.lib``  110,251     ``a4437b53be3702e8f555b503efb00b117ce544be526c244ca1b1e32599547cc4``
-``wombat_fast.lib`` 110,374     ``7698ed89e06ebf8b47cd30ebbaa40d032dde1325fe1fdb54fd4ad281960c1d3f``
-``wombat_func.sdc`` 4,985       ``667a1bc88be20e09a797f9385be48ebcb554cdac8f4e9aec4f46b1910ad18cd6``
-``wombat_shift.sdc`` 1,652      ``e154aa88e3605a6b67183df5eea014ea0e01bad9d565962491edb8b2b7d0208b``
-``pad_map.csv``     6,945       ``323fc466efc2000ad1323007e70b79f26a22606d87821f0cb9cc48c7114ea3d3``
-``pin_timing.csv``  3,762       ``c8b512a89d8805d3c8fdf3ca79721ecd36b1fc4ad508eca1e7617d64b34d1571``
-``bank_paths.csv``  777         ``940e77e492381d5fc423b1616a95dbf1fbbf8fe428a38ee214d4f4db26d40618``
-=================== =========== ==================================================================
+==================== =========== ==================================================================
+File                 Bytes       SHA-256
+==================== =========== ==================================================================
+``wombat.gds``       101,416,232 ``0290a994cd036821081df983cd72ce922cc80b447ea518644c3af48d50288cec``
+``wombat.v``         8,655,265   ``34c18f86d7214effbc9edbe420f9053c8b381409bba2923b0fcf8b3321cde80e``
+``wombat.spef``      60,839,837  ``e9325b7f69b018eadc049b322ef9e91501eaed970992218b37e434609ace3511``
+``wombat.lef``       42,080      ``1e5e321c670382a09ca711ac05e66328f108879923b3a7fe0cb5b9c31fb2a8fa``
+``wombat_slow.lib``  112,807     ``a36ccb9fa72838608899fd7639c260534ba4ac82cc78597a4197560e6c7a36ee``
+``wombat_typ.lib``   110,251     ``a4437b53be3702e8f555b503efb00b117ce544be526c244ca1b1e32599547cc4``
+``wombat_fast.lib``  110,374     ``7698ed89e06ebf8b47cd30ebbaa40d032dde1325fe1fdb54fd4ad281960c1d3f``
+``wombat_func.sdc``  4,985       ``667a1bc88be20e09a797f9385be48ebcb554cdac8f4e9aec4f46b1910ad18cd6``
+``wombat_shift.sdc`` 1,652       ``e154aa88e3605a6b67183df5eea014ea0e01bad9d565962491edb8b2b7d0208b``
+``pad_map.csv``      6,945       ``323fc466efc2000ad1323007e70b79f26a22606d87821f0cb9cc48c7114ea3d3``
+``pin_timing.csv``   3,762       ``c8b512a89d8805d3c8fdf3ca79721ecd36b1fc4ad508eca1e7617d64b34d1571``
+``bank_paths.csv``   777         ``940e77e492381d5fc423b1616a95dbf1fbbf8fe428a38ee214d4f4db26d40618``
+==================== =========== ==================================================================
 
 Figures against the requirements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

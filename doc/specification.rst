@@ -193,27 +193,27 @@ The signals below cross between the datapath units (resampler, reference,
 correlator, peak, sequencer) and the rest. All are on ``clk`` and
 registered at their source unless stated.
 
-========================== ===================== =======================================================
-Signal                     From, to              Meaning
-========================== ===================== =======================================================
-``win_req``                resampler, crossbar   read a window this cycle
-``win_slot[0..3]`` (12 b)  resampler, crossbar   slots of samples i−1 .. i+2
-``win_zero``               resampler, crossbar   sample i−1 is sample −1, read as zero
-``win_data[0..3]`` (32 b)  crossbar, resampler   window words; valid at the crossbar's output 4 cycles
-                                                 after ``win_req``, in the resampler's window register
-                                                 at the 5th edge
-``cap_count`` (16 b)       crossbar, datapath    samples written since ARM, modulo 2^16
-``cap_tail_ready``         crossbar, sequencer   sample 2180 written since ARM
-``release_ptr`` (16 b)     resampler, crossbar   oldest sample still held, modulo 2^16; 2048 after ARM
-``out_valid``, ``out_sample`` resampler, output  one sample {Q, I} for the output FIFO
-``out_pop``                output, resampler     one sample left the FIFO (sent or discarded): a credit
-``seq_*`` status, results  sequencer, regs       STATE, LOCK, NO_PREAMBLE, NOT_SETTLED, PASSES, DONE
-                                                 pulse, SCALE, OFFSET, peaks, magnitudes, PASS_CYCLES
-``cmd_*`` (pulses)         regs, sequencer       ARM, START, STOP, SNAP_STREAM, already checked
-``cfg_*``                  regs, sequencer       SCALE_INIT, gains, SEP_NOMINAL, DET_THRESHOLD, SETTLE
-``ref_wr``, address, tap   regs, reference       one host tap write
-``dp_rst``                 reset, datapath       datapath reset, 8 cycles, synchronous
-========================== ===================== =======================================================
+============================== ===================== =======================================================
+Signal                         From, to              Meaning
+============================== ===================== =======================================================
+``win_req``                    resampler, crossbar   read a window this cycle
+``win_slot[0..3]`` (12 b)      resampler, crossbar   slots of samples i−1 .. i+2
+``win_zero``                   resampler, crossbar   sample i−1 is sample −1, read as zero
+``win_data[0..3]`` (32 b)      crossbar, resampler   window words; valid at the crossbar's output 4 cycles
+                                                     after ``win_req``, in the resampler's window register
+                                                     at the 5th edge
+``cap_count`` (16 b)           crossbar, datapath    samples written since ARM, modulo 2^16
+``cap_tail_ready``             crossbar, sequencer   sample 2180 written since ARM
+``release_ptr`` (16 b)         resampler, crossbar   oldest sample still held, modulo 2^16; 2048 after ARM
+``out_valid``, ``out_sample``  resampler, output     one sample {Q, I} for the output FIFO
+``out_pop``                    output, resampler     one sample left the FIFO (sent or discarded): a credit
+``seq_*`` status, results      sequencer, regs       STATE, LOCK, NO_PREAMBLE, NOT_SETTLED, PASSES, DONE
+                                                     pulse, SCALE, OFFSET, peaks, magnitudes, PASS_CYCLES
+``cmd_*`` (pulses)             regs, sequencer       ARM, START, STOP, SNAP_STREAM, already checked
+``cfg_*``                      regs, sequencer       SCALE_INIT, gains, SEP_NOMINAL, DET_THRESHOLD, SETTLE
+``ref_wr``, address, tap       regs, reference       one host tap write
+``dp_rst``                     reset, datapath       datapath reset, 8 cycles, synchronous
+============================== ===================== =======================================================
 
 The crossbar's bank address registers (the address issue) load at the edge
 after ``win_req``. The bank takes the address at the next edge, the bank

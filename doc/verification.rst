@@ -12,23 +12,23 @@ the RTL and the gate-level netlists.
 Testbench
 ---------
 
-============================ ================================================================
-File                         Contents
-============================ ================================================================
-``tb/wombat_tb.sv``          top module ``wombat_tb``: clocks, reset, the design as ``dut``,
-                             register helpers, the runs
-``tb/wombat_tb_pkg.sv``      register map, check counters, ``BENCH FAIL`` reporting, a seeded
-                             random generator that gives the same numbers in every simulator
-``tb/wombat_spi_master.sv``  SPI host in mode 0: frames, bursts, words cut short, ``spi_miso``
-                             checks
-``tb/wombat_adc_source.sv``  converter: I word with ``adc_strobe``, Q word on the next edge,
-                             junk data between samples
-``tb/wombat_out_monitor.sv`` output receiver: word protocol, change timing, comparison with
-                             the expected stream
+================================ ================================================================
+File                             Contents
+================================ ================================================================
+``tb/wombat_tb.sv``              top module ``wombat_tb``: clocks, reset, the design as ``dut``,
+                                 register helpers, the runs
+``tb/wombat_tb_pkg.sv``          register map, check counters, ``BENCH FAIL`` reporting, a seeded
+                                 random generator that gives the same numbers in every simulator
+``tb/wombat_spi_master.sv``      SPI host in mode 0: frames, bursts, words cut short, ``spi_miso``
+                                 checks
+``tb/wombat_adc_source.sv``      converter: I word with ``adc_strobe``, Q word on the next edge,
+                                 junk data between samples
+``tb/wombat_out_monitor.sv``     output receiver: word protocol, change timing, comparison with
+                                 the expected stream
 ``tb/wombat_pool_sram_model.sv`` model of the pool SRAM with its pins, which checks that A_REN
-                             is high exactly for a read and that A_DOUT holds the last word
-                             read; the bench and the sign-off use it for the eight pool banks
-============================ ================================================================
+                                 is high exactly for a read and that A_DOUT holds the last word
+                                 read; the bench and the sign-off use it for the eight pool banks
+================================ ================================================================
 
 The clocks run at the specified periods. ``clk`` takes its period from
 ``+period_ns``, ``adc_clk`` runs at 81.38 ns and ``spi_sck`` at 100 ns
@@ -723,6 +723,9 @@ SPEF copy without the parasitics of one clock leaf net, with   ``Found 1 unannot
 the spares' open outputs in the netlist                        cells' open outputs are not counted
 Netlist copy with one spare flop clocked by a leaf net of      4,522 flops against 4,521 in the chains, 51
 ``clk``                                                        spares left out
+Placement check (``make check-flow``) told that the spares'    52 spare clock pins ``timed in no mode``;
+tie cell is ``sg13g2_tiehi``                                   with the right cell they are left out and the
+                                                               check passes
 ============================================================== ==============================================
 
 These checks are now planted again by the sign-off. Each has a

@@ -94,6 +94,27 @@ set untimed_file [open $build_dir/reports/untimed_$mode.txt w]
 puts $untimed_file [join $untimed \n]
 close $untimed_file
 
+# Whether a pin is the clock pin of a spare cell, on a net driven by a tie cell
+proc tied_spare_clock {name} {
+  if {![regexp {^(spare_[^/]+)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::spare_tie && [$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A mode may leave an endpoint to another: fail only those that no mode
 # times, once every mode has been checked
 if {$mode eq [lindex [dict keys $mode_sdc] end]} {
@@ -103,9 +124,18 @@ if {$mode eq [lindex [dict keys $mode_sdc] end]} {
     close $other_file
     set untimed [lmap name $untimed { expr {$name in $other_untimed ? $name : [continue]} }]
   }
+  # A spare flip-flop's clock pin sits on a tie cell's net (flow/spares.tcl):
+  # it has no clock by design and no mode times it.  Only such pins are left
+  # out; a spare whose clock is not tied still fails.
+  set spare_clocks 0
   foreach name $untimed {
-    fail "$name is timed in no mode"
+    if {[tied_spare_clock $name]} {
+      incr spare_clocks
+    } else {
+      fail "$name is timed in no mode"
+    }
   }
+  puts "Check: $spare_clocks spare flip-flop clock pins tied low, untimed by design"
 }
 
 # Macros must lie in the core, on the grid, clear of each other, and
