@@ -533,8 +533,11 @@ The following are not covered by any check:
 - The drop along the pad cells' own rails. The supply pad currents and
   their limits are estimates, since the kit gives no rating.
 - Inside the pad cells, SRAMs and I/O fillers, which DRC and LVS read as
-  the kit's black boxes, and antenna rules on the inputs of the output
-  pads and bond pads, whose LEF has no gate area.
+  the kit's black boxes, and the sign-off's antenna rules on the inputs of
+  the output pads and bond pads, whose LEF has no gate area. A single
+  probe run of the kit's antenna deck, read more strictly, found no
+  violation on the whole GDS (``runs/antenna_strict.rst``); it is not
+  repeated by any check.
 - Any extraction corner of its own. The slow and fast corners scale the
   nominal capacitance by 1.12 and 0.88.
 - Glitches on clocks and resets in the equivalence proofs, which hold

@@ -29,6 +29,7 @@ Spine region, no buffer distance    ECO              +0.432    0         +0.114 
 Free, 120 um buffers                ECO              +0.047    0         +0.082    0        0     --             ``clock_insertion.rst``
 Free, 240 um buffers                ECO              +0.277    0         +0.090    0        0     --             ``clock_insertion.rst``
 Spares, 28 um stubs, no distance    sign-off         +0.838    0         +0.062    0        0     1,465,443      ``signoff_full.rst``
+Stricter antenna reading            GDS probe        --        --        --        --       0     --             ``antenna_strict.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
