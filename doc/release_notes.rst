@@ -7,7 +7,8 @@ Release 1.0
 Release 1.0 of Wombat-DSA is the commit tagged ``v1.0``. It is the base
 layer for later metal-only changes. Its layout is built from the sources of
 commit ``2defa07`` (``rtl/``, ``constraints/``, ``flow/`` and the
-synthesis script), which no later commit changes, and the RTL is frozen at
+synthesis script), which no later commit changes but for the placement
+check ``flow/check.tcl``, which builds nothing, and the RTL is frozen at
 commit ``1941a59`` with ``TAPS`` = 2. The release run and the clean rebuild
 ran at commit ``22cabcc``; later commits change only documents and run
 records.

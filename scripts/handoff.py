@@ -30,7 +30,9 @@ PACKAGE = {
     "bank_paths.csv": "views/bank_paths.csv",
 }
 HEADED = {".lef": ("# ", ""), ".lib": ("/* ", " */")}
-SOURCES = ["rtl", "constraints", "flow", "tools/synth.tcl", "tools/tools.mk"]
+# What the package is built from. The placement check (flow/check.tcl) reads
+# the placed design and writes only its own report, so it is left out.
+SOURCES = ["rtl", "constraints", "flow", ":(exclude)flow/check.tcl", "tools/synth.tcl", "tools/tools.mk"]
 TOOL_NAMES = ["SYNTH_TOOL", "PNR_TOOL", "SIM_TOOL", "EQUIV_TOOL"]
 IGNORE = ROOT / "handoff" / ".gitignore"
 
