@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above were written at commit b17319c with local changes,
+The tables above were written at commit cfea061,
 from the layout that the build folder held then.

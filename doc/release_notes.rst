@@ -10,8 +10,8 @@ commit ``2defa07`` (``rtl/``, ``constraints/``, ``flow/`` and the
 synthesis script), which no later commit changes but for the placement
 check ``flow/check.tcl``, which builds nothing, and the RTL is frozen at
 commit ``1941a59`` with ``TAPS`` = 2. The release run and the clean rebuild
-ran at commit ``22cabcc``; later commits change only documents and run
-records.
+ran at commit ``cfea061`` (``runs/release.rst``); later commits change only
+documents and run records.
 
 Package
 ~~~~~~~

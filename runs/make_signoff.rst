@@ -1,8 +1,44 @@
 Make signoff from a clean checkout
 ==================================
 
-Release 1.0
------------
+Release 1.0 at cfea061
+----------------------
+
+``make -k signoff`` ran in a fresh clone of commit ``cfea061`` with an empty
+build folder and an empty HOME. It rebuilt the chip from synthesis to the
+filled GDS and the hand-off package, ran the whole sign-off and then the
+project's own checks, the bank latency test on the routed netlist among
+them, in 49 minutes. It ended with exit 0. Its final DEF is again the
+signed-off one (SHA-256 ``726e6e58...``) and its package equals the
+committed one:
+
+::
+
+    cells 35318
+    Floorplan: die 2385 x 2385 um, core 1674.54 um at (355.20, 355.32), pad pitch 87.25 um, utilization 51.8 %
+    HANDOFF PASS
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1931 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS wombat: 32 passed; not applicable: frozen, levels
+    check_floorplan: 0 failures
+    SCAN_SHIFT PASS
+    RESET_UNKNOWNS PASS
+    BANK_LATENCY PASS
+    BANK_PATHS PASS
+    CLOCK_TREE PASS
+    BENCH PASS
+    SUPPLY_EM PASS
+    Own checks passed
+
+An earlier clean rebuild at ``70de41e`` passed every check but ``rebuilt``
+(8 of 10): the views and ``MANIFEST`` named commit ``b37de4b``, the last
+one to touch ``flow/``, where the committed package names ``2defa07``.
+Only the placement check had changed there; ``cfea061`` leaves it out of
+the package's stamp.
+
+Release 1.0 at 22cabcc
+----------------------
 
 ``make -k signoff`` ran in a fresh clone of commit ``22cabcc`` with an empty
 build folder. It rebuilt the chip from synthesis to the filled GDS and the
