@@ -56,8 +56,17 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of ``b37de4b`` with an empty HOME ended with
-exit 0 after 8 minutes 18 seconds, against CI's limit of 180 minutes. The
-run on the tagged commit is in the section below.
+exit 0 after 8 minutes 18 seconds, against CI's limit of 180 minutes. On
+the tagged commit ``2dd85b5`` (``v1.0``), in a fresh clone with an empty
+HOME and a bare environment, it ended with exit 0 after 7 minutes 58
+seconds; its placement check printed:
+
+::
+
+    Check: func mode, 10 macros, 0 failures
+    Check: 52 spare flip-flop clock pins tied low, untimed by design
+    Check: shift mode, 10 macros, 0 failures
+    EQUIV PASS
 
 First release run at 22cabcc
 ----------------------------
