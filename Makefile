@@ -218,35 +218,46 @@ ci: ci-model unit ci-function ci-flow equiv
 # ---------------------------------------------------------------------------
 # Own checks
 
-# Each reads what build/flow holds after gds and views, and ends with a
-# PASS or FAIL line of its own
+# Each reads what the flow folder holds after gds and views, and ends with
+# a PASS or FAIL line of its own
 OWN_CHECKS := scan-shift reset-unknowns bank-latency bank-paths clock-tree supply-em
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-# Shift through the four scan chains of the routed netlist
+# Revision 2 is laid out in build/eco and checked with FLOW=build/eco,
+# against the RTL and benches that make rev2-sources patches. Its results,
+# package and bank page are kept beside those of release 1.0, under the
+# same names with _rev2 added.
+REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,1)
+REVISION_SUFFIX := $(if $(filter-out 1,$(REVISION)),_rev$(REVISION))
+OWN := build/own$(REVISION_SUFFIX)
+BANK_PAGE := doc/bank_paths$(REVISION_SUFFIX).rst
+OWN_OPTIONS := --flow $(FLOW) --revision $(REVISION) --own $(OWN)
+
+# Shift through the four scan chains of the routed netlist, each as long
+# as the netlist's own scan connections make it
 scan-shift:
-	python3 scripts/scan_shift.py
+	python3 scripts/scan_shift.py $(OWN_OPTIONS)
 
 # Four-state outputs after reset, on the RTL and the routed netlist
 reset-unknowns:
-	python3 scripts/reset_unknowns.py
+	python3 scripts/reset_unknowns.py $(OWN_OPTIONS)
 
 # Four-cycle read latency of every pool bank on the routed netlist
 bank-latency:
-	python3 scripts/bank_latency.py
+	python3 scripts/bank_latency.py $(OWN_OPTIONS)
 
-# Read wire and slack of each bank, written to doc/bank_paths.rst
+# Read wire and slack of each bank, written to the bank page
 bank-paths:
-	python3 scripts/bank_paths.py
+	python3 scripts/bank_paths.py $(OWN_OPTIONS) --doc $(BANK_PAGE)
 
 # Insertion delay, skew and SRAM clock balance at the slow corner
 clock-tree:
-	python3 scripts/clock_tree.py
+	python3 scripts/clock_tree.py $(OWN_OPTIONS)
 
 # DC current of the supply pads and the core grid at the workload
 supply-em:
-	python3 scripts/supply_em.py
+	python3 scripts/supply_em.py $(OWN_OPTIONS)
 
 # Every own check, each run even when another fails
 own-checks:
@@ -260,7 +271,8 @@ own-checks:
 # ---------------------------------------------------------------------------
 # Hand-off
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(REVISION_SUFFIX)
+COMMITTED_HANDOFF := handoff$(if $(REVISION_SUFFIX),/rev$(REVISION))
 REPORTS := $(FLOW)/reports
 PIN_TIMING := $(FLOW)/pin_timing
 
@@ -312,20 +324,22 @@ $(FLOW)/views/bank_paths.csv: $(STAMPS)/bank_table.sum
 # it must run handoff-build, which leaves the checkout alone.
 handoff-build: $(FLOW)/final/wombat.gds $(FLOW)/views/wombat.lef $(REPORTS)/pad_map.csv $(REPORTS)/pin_timing.rpt \
     $(FLOW)/views/bank_paths.csv
-	python3 scripts/handoff.py package --flow $(FLOW) --out $(HANDOFF)
+	python3 scripts/handoff.py package --flow $(FLOW) --revision $(REVISION) --out $(HANDOFF)
 
 # Copy the package into the checkout, for the next commit
 handoff: handoff-build
-	cp $(HANDOFF)/* handoff/
+	mkdir -p $(COMMITTED_HANDOFF)
+	cp $(HANDOFF)/* $(COMMITTED_HANDOFF)/
 
 # Generated tables of the integration notes, from the package and the own
 # checks' last results. DOC_SKIP names tables to leave as they are, such as
 # spares while the layout has none.
 DOC_SKIP ?=
 handoff-doc: handoff-build
-	python3 scripts/handoff.py doc --flow $(FLOW) --package $(HANDOFF) --skip $(DOC_SKIP)
+	python3 scripts/handoff.py doc --flow $(FLOW) --revision $(REVISION) --package $(HANDOFF) --own $(OWN) --skip $(DOC_SKIP)
 
 clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+

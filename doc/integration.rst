@@ -167,7 +167,7 @@ Pos. Side  Pin or supply    Direction Drive, mA Load limit, pF Pad cell         
 80   north ``VDD``          power                              sg13g2_IOPadVdd     364.0, 2280.0
 ==== ===== ================ ========= ========= ============== =================== ===================
 
-From ``make pad-map`` (``pad_map.csv`` of the hand-off, 80 pads), at commit 7c0f18e.
+From ``make pad-map`` (``pad_map.csv`` of the hand-off, 80 pads), for the layout of commit 2defa07.
 
 .. end of generated pads
 
@@ -224,8 +224,8 @@ Pins                                       Mode  Check Slow, ns Fast, ns Worst p
 ``out_data[*]``, ``out_strobe``            func  hold  +2.755   +0.950   ``out_data[0]``
 ``scan_en``, ``scan_in[*]``                shift setup +11.173  +19.166  ``scan_en``
 ``scan_en``, ``scan_in[*]``                shift hold  +0.256   +0.141   ``scan_in[1]``
-``scan_out[*]``                            shift setup +12.537  +19.365  ``scan_out[3]``
-``scan_out[*]``                            shift hold  +8.923   +3.296   ``scan_out[2]``
+``scan_out[*]``                            shift setup +12.537  +19.366  ``scan_out[3]``
+``scan_out[*]``                            shift hold  +8.922   +3.295   ``scan_out[2]``
 ========================================== ===== ===== ======== ======== ================
 
 No margin is negative.
@@ -239,7 +239,7 @@ slow   8.721 (``irq``) 11.243 (``ovf_out``)
 fast   3.218 (``irq``) 4.379 (``ovf_out``)
 ====== =============== ====================
 
-From ``make pin-timing`` (``pin_timing.csv`` of the hand-off, ``build/flow/reports/pin_timing.rpt``), at commit 7c0f18e.
+From ``make pin-timing`` (``pin_timing.csv`` of the hand-off, ``build/flow/reports/pin_timing.rpt``), for the layout of commit 2defa07.
 
 .. end of generated timing
 
@@ -276,12 +276,12 @@ wires and without derates. The skew is the spread of those arrivals.
 =========== ========== ========= ======== ======== ========
 Clock       Clock pins Least, ns Mean, ns Most, ns Skew, ps
 =========== ========== ========= ======== ======== ========
-``clk``     4138       3.787     3.847    3.925    138
+``clk``     4138       3.786     3.847    3.926    140
 ``adc_clk`` 311        3.232     3.289    3.313    81
 ``spi_sck`` 82         3.290     3.307    3.326    35
 =========== ========== ========= ======== ======== ========
 
-From ``make clock-tree`` (``build/own/clock_tree/clock_tree.csv``, slow corner), at commit 7c0f18e.
+From ``make clock-tree`` (``build/own/clock_tree/clock_tree.csv``, slow corner), for the layout of commit 2defa07.
 
 .. end of generated clocks
 
@@ -309,31 +309,31 @@ Pos. Net       Pad                   Current, mA Limit, mA Use, %
 ==== ========= ===================== =========== ========= ======
 1    ``IOVDD`` u_pad_iovdd_w0.u_cell 0.00        2730      0.00
 20   ``IOVSS`` u_pad_iovss_w0.u_cell 0.00        2730      0.00
-21   ``VDD``   u_pad_vdd_s0.u_cell   2.19        747       0.29
-22   ``VSS``   u_pad_vss_s0.u_cell   2.72        747       0.36
-27   ``VDD``   u_pad_vdd_s1.u_cell   1.32        747       0.18
-28   ``VSS``   u_pad_vss_s1.u_cell   1.07        747       0.14
+21   ``VDD``   u_pad_vdd_s0.u_cell   2.23        747       0.30
+22   ``VSS``   u_pad_vss_s0.u_cell   2.80        747       0.37
+27   ``VDD``   u_pad_vdd_s1.u_cell   1.28        747       0.17
+28   ``VSS``   u_pad_vss_s1.u_cell   0.99        747       0.13
 29   ``IOVDD`` u_pad_iovdd_s0.u_cell 0.89        2730      0.03
 32   ``IOVSS`` u_pad_iovss_s0.u_cell 0.90        2730      0.03
-33   ``VDD``   u_pad_vdd_s2.u_cell   1.53        747       0.20
-34   ``VSS``   u_pad_vss_s2.u_cell   1.15        747       0.15
-39   ``VDD``   u_pad_vdd_s3.u_cell   3.26        747       0.44
-40   ``VSS``   u_pad_vss_s3.u_cell   3.38        747       0.45
+33   ``VDD``   u_pad_vdd_s2.u_cell   1.48        747       0.20
+34   ``VSS``   u_pad_vss_s2.u_cell   1.06        747       0.14
+39   ``VDD``   u_pad_vdd_s3.u_cell   3.29        747       0.44
+40   ``VSS``   u_pad_vss_s3.u_cell   3.46        747       0.46
 59   ``IOVSS`` u_pad_iovss_e0.u_cell 1.76        2730      0.06
 60   ``IOVDD`` u_pad_iovdd_e0.u_cell 1.77        2730      0.06
-61   ``VSS``   u_pad_vss_n3.u_cell   2.86        747       0.38
-62   ``VDD``   u_pad_vdd_n3.u_cell   2.58        747       0.35
-63   ``VSS``   u_pad_vss_n2.u_cell   0.55        747       0.07
-64   ``VDD``   u_pad_vdd_n2.u_cell   1.01        747       0.14
+61   ``VSS``   u_pad_vss_n3.u_cell   2.92        747       0.39
+62   ``VDD``   u_pad_vdd_n3.u_cell   2.64        747       0.35
+63   ``VSS``   u_pad_vss_n2.u_cell   0.53        747       0.07
+64   ``VDD``   u_pad_vdd_n2.u_cell   0.97        747       0.13
 69   ``IOVSS`` u_pad_iovss_n0.u_cell 0.00        2730      0.00
 72   ``IOVDD`` u_pad_iovdd_n0.u_cell 0.00        2730      0.00
-73   ``VSS``   u_pad_vss_n1.u_cell   1.06        747       0.14
-74   ``VDD``   u_pad_vdd_n1.u_cell   1.39        747       0.19
-79   ``VSS``   u_pad_vss_n0.u_cell   2.54        747       0.34
-80   ``VDD``   u_pad_vdd_n0.u_cell   2.06        747       0.28
+73   ``VSS``   u_pad_vss_n1.u_cell   0.97        747       0.13
+74   ``VDD``   u_pad_vdd_n1.u_cell   1.35        747       0.18
+79   ``VSS``   u_pad_vss_n0.u_cell   2.61        747       0.35
+80   ``VDD``   u_pad_vdd_n0.u_cell   2.09        747       0.28
 ==== ========= ===================== =========== ========= ======
 
-From ``make supply-em`` (``build/own/supply_em/supply_em.csv``, estimates at the typical corner), at commit 7c0f18e.
+From ``make supply-em`` (``build/own/supply_em/supply_em.csv``, estimates at the typical corner), for the layout of commit 2defa07.
 
 .. end of generated supply
 
@@ -346,10 +346,10 @@ routed netlist:
 ===================== ======= =======
 Figure                Corner  Value
 ===================== ======= =======
-Power at the workload typical 27.1 mW
+Power at the workload typical 24.7 mW
 ===================== ======= =======
 
-From the sign-off's ``power`` check, recorded in ``runs/signoff.csv``, at commit 7c0f18e.
+From the sign-off's ``power`` check, recorded in ``runs/signoff.csv``, for the layout of commit 2defa07.
 
 .. end of generated power
 
@@ -410,7 +410,7 @@ Input          Output          Flip-flops
 ``scan_in[3]`` ``scan_out[3]`` 1131
 ============== =============== ==========
 
-From ``make scan-shift`` (``build/own/scan_shift/run.log``), at commit 7c0f18e.
+From ``make scan-shift`` (``build/own/scan_shift/run.log``), for the layout of commit 2defa07.
 
 .. end of generated scan
 
@@ -450,7 +450,7 @@ TopMetal2 ``VDD`` east-west   6         1,780.32, 1,840.32, 1,900.32, 1,960.32, 
 TopMetal2 ``VSS`` east-west   6         1,750.32, 1,810.32, 1,870.32, 1,930.32, 1,990.32
 ========= ======= =========== ========= ================================================
 
-From the final DEF (``build/flow/final/wombat.def``), at commit 7c0f18e.
+From the final DEF (``build/flow/final/wombat.def``), for the layout of commit 2defa07.
 
 .. end of generated keepout
 
@@ -508,7 +508,7 @@ resampler  13    1485 to 1547 1002 to 1005
 sequencer  13    932 to 997   1489 to 1501
 ========== ===== ============ ============
 
-From the layout flow's spare cell report (``build/flow/reports/spares.rpt``), at commit 7c0f18e.
+From the layout flow's spare cell report (``build/flow/reports/spares.rpt``), for the layout of commit 2defa07.
 
 .. end of generated spares
 

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 import netlist_sim as sim
-from own_check import OWN, ROUTED_NETLIST, Check
+from own_check import Check, layout_arguments, parse_layout
 
 CORE = "u_core"
 
@@ -42,13 +42,16 @@ def netlist_probes(netlist):
 
 def main():
     parser = argparse.ArgumentParser(description="Read every pool bank through the window path and time each read")
-    parser.add_argument("--netlist", type=Path, default=ROUTED_NETLIST)
+    layout_arguments(parser)
+    parser.add_argument("--netlist", type=Path, help="routed netlist (views/wombat.v of the flow folder)")
     parser.add_argument("--levels", nargs="+", choices=["rtl", "netlist"], default=["rtl", "netlist"])
-    parser.add_argument("--out", type=Path, default=OWN / "bank_latency")
-    args = parser.parse_args()
+    parser.add_argument("--out", type=Path, help="work folder (bank_latency in the results folder)")
+    args = parse_layout(parser)
+    args.netlist = args.netlist or args.flow / "views" / "wombat.v"
+    args.out = args.out or args.own / "bank_latency"
     check = Check("bank_latency")
-    if "netlist" in args.levels:
-        check.need(args.netlist)
+    check.need(sim.bench(args.checkout, "bank_latency_tb.sv"), *([args.netlist] if "netlist" in args.levels else []),
+               *([args.checkout / "rtl" / "files.f"] if "rtl" in args.levels else []))
     models = sim.cell_models(args.out, "liberty", check)
 
     for level in args.levels:
@@ -58,7 +61,7 @@ def main():
         # Name the read path's registers for this level
         if level == "rtl":
             probes, missing = RTL_PROBES, []
-            design = sim.rtl_files()
+            design = sim.rtl_files(args.checkout)
         else:
             probes, missing = netlist_probes(args.netlist)
             design = [args.netlist]
@@ -69,7 +72,7 @@ def main():
         check.say(f"{level}: {probes.count('assign')} probes on the read path")
 
         # Build and run the bench
-        sources = [*models, *design, sim.BENCHES / "bank_latency_tb.sv"]
+        sources = [*models, *design, sim.bench(args.checkout, "bank_latency_tb.sv")]
         program = sim.verilate(check, "bank_latency_tb", sources, folder, options=[f"-I{folder.absolute()}"])
         if program is None:
             check.fail(f"{level}: the bench did not build")

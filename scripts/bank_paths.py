@@ -10,7 +10,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from own_check import FLOW, FUNC_SDC, OWN, ROOT, ROUTED_DEF, ROUTED_SPEF, Check, git_state, run_layout, shown
+from own_check import (FUNC_SDC, ROOT, Check, git_state, layout_arguments, layout_stamp, parse_layout, revised,
+                       run_layout, shown)
 
 STAGES = {"address": "address register to bank", "dout": "DOUT to bank output register",
           "select": "bank output register to select register", "window": "select register to window register"}
@@ -219,25 +220,36 @@ def write_csv(path, rows, columns):
 
 def main():
     parser = argparse.ArgumentParser(description="Wire and slack of each bank's read, from the routed chip or a placed database")
-    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
-    parser.add_argument("--spef", type=Path, default=ROUTED_SPEF)
+    layout_arguments(parser)
+    parser.add_argument("--def", dest="def_path", type=Path, help="final DEF (final/wombat.def of the flow folder)")
+    parser.add_argument("--spef", type=Path, help="parasitics (views/wombat.spef of the flow folder)")
     parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
-    parser.add_argument("--out", type=Path, help="work folder (build/own/bank_paths, or bank_paths_judge/STAGE)")
-    parser.add_argument("--doc", type=Path, default=ROOT / "doc" / "bank_paths.rst")
-    parser.add_argument("--csv", type=Path, help="table for the hand-off (build/flow/views/bank_paths.csv)")
+    parser.add_argument("--out", type=Path, help="work folder (bank_paths, or bank_paths_judge/STAGE, in the results folder)")
+    parser.add_argument("--doc", type=Path, help="page of the tables (doc/bank_paths.rst, doc/bank_paths_rev2.rst for revision 2)")
+    parser.add_argument("--csv", type=Path, help="table for the hand-off (views/bank_paths.csv of the flow folder)")
     parser.add_argument("--window-registers", default=WINDOW_REGISTERS, help="cells of the resampler's window register")
     parser.add_argument("--judge", type=Path, metavar="ODB", help="time a placed or globally routed database instead")
     parser.add_argument("--parasitics", choices=("placement", "global_routing"),
                         help="wire estimate of the judged database (from its stage name by default)")
-    args = parser.parse_args()
+    args = parse_layout(parser)
+    args.def_path = args.def_path or args.flow / "final" / "wombat.def"
+    args.spef = args.spef or args.flow / "views" / "wombat.spef"
+    args.doc = args.doc or revised(ROOT / "doc" / "bank_paths.rst", args.revision)
+    args.csv = args.csv or args.flow / "views" / "bank_paths.csv"
     check = Check("bank_paths")
     environment = {"BANK_PATHS_SDC": str(args.sdc.absolute()), "BANK_PATHS_WINDOW": args.window_registers}
     if args.judge:
         return judge(check, args, environment)
 
+    # The page names the layout's commit, as the hand-off package does
+    try:
+        commit = layout_stamp(args.revision)
+    except RuntimeError as error:
+        check.stop(f"no commit for the layout: {error}")
+
     # Trace the read paths and time them at the slow corner
     check.need(args.def_path, args.spef, args.sdc)
-    out = args.out or OWN / "bank_paths"
+    out = args.out or args.own / "bank_paths"
     out.mkdir(parents=True, exist_ok=True)
     check.say(f"tracing read paths in {shown(args.def_path)} with {shown(args.spef)}")
     environment.update({"BANK_PATHS_OUT": str(out.absolute()), "BANK_PATHS_DEF": str(args.def_path.absolute()),
@@ -272,12 +284,10 @@ def main():
     # The page and the hand-off table are written only from a complete trace,
     # so that neither ever shows a partial table
     if complete and routed and not bare:
-        commit = git_state()
-        write_page(args.doc, rows, commit)
-        check.say(f"wrote {shown(args.doc)}")
-        table = args.csv or FLOW / "views" / "bank_paths.csv"
-        write_csv(table, rows, [*DISTANCES, *WIRES, *SLACKS])
-        check.say(f"wrote {shown(table)}")
+        write_page(args, rows, commit)
+        check.say(f"wrote {shown(args.doc)} for the layout of commit {commit}")
+        write_csv(args.csv, rows, [*DISTANCES, *WIRES, *SLACKS])
+        check.say(f"wrote {shown(args.csv)}")
     else:
         check.say("page and table left as they were, since the trace is incomplete")
     return check.verdict()
@@ -292,7 +302,7 @@ def judge(check, args, environment):
         parasitics = "global_routing" if "global_route" in database else "placement" if "place" in database else None
     if parasitics is None:
         check.stop(f"no wire estimate known for {database}, give --parasitics")
-    out = args.out or OWN / "bank_paths_judge" / database
+    out = args.out or args.own / "bank_paths_judge" / database
     out.mkdir(parents=True, exist_ok=True)
     check.say(f"judging {shown(args.judge)} with wires estimated from {parasitics.replace('_', ' ')}, at commit {git_state()}")
     environment.update({"BANK_PATHS_OUT": str(out.absolute()), "BANK_PATHS_ODB": str(args.judge.absolute()),
@@ -317,13 +327,17 @@ def judge(check, args, environment):
     return check.verdict()
 
 
-def write_page(path, rows, commit):
+def write_page(args, rows, commit):
+    title = "Pool bank read paths" + ("" if args.revision == 1 else f" of revision {args.revision}")
+    flow = shown(args.flow)
+    command = "make bank-paths" + ("" if args.revision == 1 else f" FLOW={flow}")
+    judge = "python3 scripts/bank_paths.py" + ("" if args.revision == 1 else f" --flow {flow}")
     place_rule = "==== ============ ============ ============"
     wire_rule = "==== ========= ========= ========= ========= ========= ========="
     slack_rule = "==== ============ ============ ============ ============"
     lines = [
-        "Pool bank read paths",
-        "====================",
+        title,
+        "=" * len(title),
         "",
         "Every pool bank is read along the same chain: the crossbar's address",
         "register, the SRAM, the bank output register beside the DOUT pins, the",
@@ -411,7 +425,7 @@ def write_page(path, rows, commit):
         "",
         "The same figures, one row a bank with the units in the column names,",
         "are written to ``bank_paths.csv`` beside the hand-off views in",
-        "``build/flow/views``.",
+        f"``{flow}/views``.",
         "",
         "Judging a placement",
         "-------------------",
@@ -419,24 +433,24 @@ def write_page(path, rows, commit):
         "You can time the four stages before routing, on the database of",
         "detailed placement or of global routing::",
         "",
-        "    python3 scripts/bank_paths.py --judge build/flow/6_detail_place.odb",
-        "    python3 scripts/bank_paths.py --judge build/flow/8_global_route.odb",
+        f"    {judge} --judge {flow}/6_detail_place.odb",
+        f"    {judge} --judge {flow}/8_global_route.odb",
         "",
         "Wires are estimated from the placement (clocks ideal, as the clock tree",
         "is not yet built) or from the global routes (clocks propagated), with the",
         "wire resistance and capacitance that the flow uses. The script prints the",
         "four slacks and both distances of each bank, and writes them to",
-        "``build/own/bank_paths_judge/STAGE/bank_paths.csv``. It traces no wire",
+        f"``{shown(args.own)}/bank_paths_judge/STAGE/bank_paths.csv``. It traces no wire",
         "and leaves this page as it is.",
         "",
-        "This page is written by ``scripts/bank_paths.py`` (``make bank-paths``)",
+        f"This page is written by ``scripts/bank_paths.py`` (``{command}``)",
         "from the final DEF and the SPEF of the hand-off views, so run the target",
         "again after every new layout rather than editing the tables.",
-        f"The tables above were written at commit {commit},",
-        "from the layout that the build folder held then.",
+        f"The tables above are those of the layout of commit {commit},",
+        "the commit that its hand-off package names.",
         "",
     ]
-    path.write_text("\n".join(lines))
+    args.doc.write_text("\n".join(lines))
 
 
 if __name__ == "__main__":

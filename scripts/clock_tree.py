@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from own_check import FUNC_SDC, OWN, ROOT, ROUTED_DEF, ROUTED_SPEF, Check, run_layout, shown
+from own_check import FUNC_SDC, ROOT, Check, layout_arguments, parse_layout, run_layout, shown
 
 # Clocks that drive registers in the functional mode; out_clk is forwarded only
 REGISTER_CLOCKS = ["clk", "adc_clk", "spi_sck"]
@@ -15,13 +15,17 @@ REGISTER_CLOCKS = ["clk", "adc_clk", "spi_sck"]
 
 def main():
     parser = argparse.ArgumentParser(description="Clock arrivals of the routed chip at the slow corner")
-    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
-    parser.add_argument("--spef", type=Path, default=ROUTED_SPEF)
+    layout_arguments(parser)
+    parser.add_argument("--def", dest="def_path", type=Path, help="final DEF (final/wombat.def of the flow folder)")
+    parser.add_argument("--spef", type=Path, help="parasitics (views/wombat.spef of the flow folder)")
     parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
     parser.add_argument("--balance-ps", type=float, default=150.0,
                         help="largest offset between an SRAM's clock pin and each register on its pins")
-    parser.add_argument("--out", type=Path, default=OWN / "clock_tree")
-    args = parser.parse_args()
+    parser.add_argument("--out", type=Path, help="work folder (clock_tree in the results folder)")
+    args = parse_layout(parser)
+    args.def_path = args.def_path or args.flow / "final" / "wombat.def"
+    args.spef = args.spef or args.flow / "views" / "wombat.spef"
+    args.out = args.out or args.own / "clock_tree"
     check = Check("clock_tree")
     check.need(args.def_path, args.spef, args.sdc)
     args.out.mkdir(parents=True, exist_ok=True)

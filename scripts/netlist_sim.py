@@ -25,9 +25,14 @@ BOND_PAD_LEF = PLATFORM / "lef" / "bondpad_70x70.lef"
 QUIET = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-Wno-SPECIFYIGN", "-Wno-ZERODLY"]
 
 
-def rtl_files():
-    lines = (ROOT / "rtl" / "files.f").read_text().splitlines()
-    return [ROOT / line.strip() for line in lines if line.strip() and not line.strip().startswith(("//", "#"))]
+def rtl_files(checkout=ROOT):
+    lines = (checkout / "rtl" / "files.f").read_text().splitlines()
+    return [checkout / line.strip() for line in lines if line.strip() and not line.strip().startswith(("//", "#"))]
+
+
+def bench(checkout, name):
+    """A netlist bench of the checkout or of a revision's patched copy"""
+    return checkout / "tests" / "netlist" / name
 
 
 def bond_pad_models(folder):

@@ -10,12 +10,20 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 OWN = ROOT / "build" / "own"
 FLOW = ROOT / "build" / "flow"
+ECO_FLOW = ROOT / "build" / "eco"
 TOOLS = ROOT / "tools" / "tools.mk"
-ROUTED_NETLIST = FLOW / "views" / "wombat.v"
-ROUTED_DEF = FLOW / "final" / "wombat.def"
-ROUTED_SPEF = FLOW / "views" / "wombat.spef"
 FUNC_SDC = ROOT / "constraints" / "wombat_func.sdc"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+
+# What the layout of each revision is built from. The placement check
+# (flow/check.tcl) reads the placed design and writes only its own report,
+# so it is left out. Revision 2 is release 1.0 with the change in eco/.
+SOURCES = ["rtl", "constraints", "flow", ":(exclude)flow/check.tcl", "tools/synth.tcl", "tools/tools.mk"]
+REVISION_SOURCES = {1: SOURCES, 2: [*SOURCES, "eco"]}
+
+# Revision 2's RTL and benches are release 1.0's with the patches of eco/
+# applied, in a copy that make rev2-sources writes
+PATCHED_CHECKOUT = {2: ROOT / "build" / "rev2" / "src"}
 
 
 class Check:
@@ -94,6 +102,58 @@ def run_layout(check, variable, script, environment, log, timeout=1800):
     ending = f"timed out after {timeout} s" if code is None else f"ended with code {code}"
     check.say(f"layout session {ending} in {time.monotonic() - started:.0f} s, log {shown(log)}")
     return code == 0 and not errors
+
+
+def layout_arguments(parser):
+    """Options that choose the flow folder, its revision and the folder of the own checks' results"""
+    parser.add_argument("--flow", type=Path, default=FLOW, help="flow folder of the layout (build/eco for revision 2)")
+    parser.add_argument("--revision", type=int, choices=sorted(REVISION_SOURCES),
+                        help="revision that the flow folder holds (2 for build/eco, else 1)")
+    parser.add_argument("--own", type=Path, help="results of the own checks (build/own, build/own_rev2 for revision 2)")
+    parser.add_argument("--checkout", type=Path,
+                        help="checkout whose RTL and benches are run (build/rev2/src, the patched copy, for revision 2)")
+
+
+def parse_layout(parser):
+    """Arguments with the revision and the results folder filled in from the flow folder"""
+    args = parser.parse_args()
+    if args.revision is None:
+        args.revision = revision_of(args.flow)
+    if args.own is None:
+        args.own = revised(OWN, args.revision)
+    if args.checkout is None:
+        args.checkout = PATCHED_CHECKOUT.get(args.revision, ROOT)
+    return args
+
+
+def revision_of(flow):
+    """Revision 2 is laid out in build/eco, and every other flow folder holds release 1.0"""
+    return 2 if Path(flow).resolve() == ECO_FLOW.resolve() else 1
+
+
+def revised(path, revision):
+    """The revision's own copy of a release 1.0 file or folder (build/own_rev2, doc/bank_paths_rev2.rst)"""
+    path = Path(path)
+    return path if revision == 1 else path.with_name(f"{path.stem}_rev{revision}{path.suffix}")
+
+
+def layout_stamp(revision):
+    """Last commit that changed the revision's layout sources, marked when they have local changes.
+
+    Committing the package or a generated page leaves this unchanged, so
+    the committed copies stay equal to a rebuild of the same sources.
+    """
+    sources = REVISION_SOURCES[revision]
+    words = []
+    for command in (["log", "-1", "--format=%h", "--", *sources], ["status", "--porcelain", "--", *sources]):
+        result = subprocess.run(["git", *command], cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"git {command[0]}: {result.stderr.strip()}")
+        words.append(result.stdout.strip())
+    commit, changed = words
+    if not commit:
+        raise RuntimeError(f"no commit changed {' '.join(sources)}")
+    return commit + (" with local changes" if changed else "")
 
 
 def git_state():

@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from own_check import PLATFORM, ROOT, ROUTED_DEF, shown
+from own_check import FLOW, PLATFORM, ROOT, shown
 
 PAD_LEFS = [PLATFORM / "lef" / "sg13g2_io.lef", PLATFORM / "lef" / "bondpad_70x70.lef"]
 PAD_LIBERTY = PLATFORM / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"
@@ -135,7 +135,7 @@ def gap(first, second):
 
 def main():
     parser = argparse.ArgumentParser(description="Pad map with bond order, from the routed DEF")
-    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
+    parser.add_argument("--def", dest="def_path", type=Path, default=FLOW / "final" / "wombat.def")
     parser.add_argument("--liberty", type=Path, default=PAD_LIBERTY)
     parser.add_argument("--lef", type=Path, action="append", help="LEF of the pad and bond pad cells")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff" / "pad_map.csv")

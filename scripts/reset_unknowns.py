@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 import netlist_sim as sim
-from own_check import OWN, ROOT, ROUTED_NETLIST, Check, shown
+from own_check import ROOT, Check, layout_arguments, parse_layout, shown
 
 INTERFACE = ROOT / "doc" / "interface.rst"
 
@@ -22,12 +22,16 @@ def interface_outputs(page):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state run from an unknown start through reset")
-    parser.add_argument("--netlist", type=Path, default=ROUTED_NETLIST)
+    layout_arguments(parser)
+    parser.add_argument("--netlist", type=Path, help="routed netlist (views/wombat.v of the flow folder)")
     parser.add_argument("--levels", nargs="+", choices=["rtl", "netlist"], default=["rtl", "netlist"])
-    parser.add_argument("--out", type=Path, default=OWN / "reset_unknowns")
-    args = parser.parse_args()
+    parser.add_argument("--out", type=Path, help="work folder (reset_unknowns in the results folder)")
+    args = parse_layout(parser)
+    args.netlist = args.netlist or args.flow / "views" / "wombat.v"
+    args.out = args.out or args.own / "reset_unknowns"
     check = Check("reset_unknowns")
-    check.need(INTERFACE, *([args.netlist] if "netlist" in args.levels else []))
+    check.need(INTERFACE, sim.bench(args.checkout, "reset_unknowns_tb.sv"), *([args.netlist] if "netlist" in args.levels else []),
+               *([args.checkout / "rtl" / "files.f"] if "rtl" in args.levels else []))
 
     outputs = interface_outputs(INTERFACE)
     check.say(f"{shown(INTERFACE)} lists {len(outputs)} output bits")
@@ -37,9 +41,9 @@ def main():
 
     # Run the same bench on each level, the netlist with the kit's cell models
     for level in args.levels:
-        design = sim.rtl_files() if level == "rtl" else [args.netlist]
+        design = sim.rtl_files(args.checkout) if level == "rtl" else [args.netlist]
         check.say(f"{level}: {len(design)} design files, four states from X")
-        text, code = sim.four_state(check, "reset_unknowns_tb", [*models, *design, sim.BENCHES / "reset_unknowns_tb.sv"],
+        text, code = sim.four_state(check, "reset_unknowns_tb", [*models, *design, sim.bench(args.checkout, "reset_unknowns_tb.sv")],
                                     args.out / f"{level}.f", args.out / f"{level}.log")
         watched = re.search(r"^reset_unknowns: watching (.*)$", text, re.M)
         watched = set(watched[1].split()) if watched else set()

@@ -4,13 +4,15 @@
 import argparse
 import re
 import sys
-from collections import Counter
+from collections import Counter, defaultdict
 from pathlib import Path
 
 import netlist_sim as sim
-from own_check import FLOW, OWN, ROUTED_NETLIST, Check, shown
+from own_check import Check, layout_arguments, parse_layout, shown
 
 CHAINS = 4
+# Cells that repair may put between two flops of a chain, and their outputs
+PASSING = re.compile(r"sg13g2_(buf|dlygate|inv)")
 
 
 def flop_cells(liberty):
@@ -24,21 +26,54 @@ def flop_cells(liberty):
     return flops, scan
 
 
-def stitched_lengths(log):
-    """Chain lengths as the stitching stage wrote them"""
-    found = re.findall(r"^Stitch: chain (\d+), (\d+) flops", log.read_text(), re.M)
-    return {int(chain): int(count) for chain, count in found}
+def traced_chains(instances):
+    """Flops reached from each scan_in pad through scan inputs, in the order found.
+
+    A net that feeds two scan inputs counts both flops, so that a bypassed
+    flop still counts towards its chain and the shift comes out short.
+    """
+    loads, outputs, starts = defaultdict(list), {}, {}
+    for cell, name, pins in instances:
+        name = name.lstrip("\\")
+        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+        for pin, net in connections.items():
+            loads[net].append((name, cell, pin))
+        outputs[name] = connections
+        found = re.fullmatch(r"u_pad_scan_in_(\d+)\.u_cell", name)
+        if found and "p2c" in connections:
+            starts[int(found[1])] = connections["p2c"]
+    chains = {}
+    for chain, start in sorted(starts.items()):
+        flops, nets, seen = [], [start], set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, cell, pin in loads[net]:
+                following = None
+                if pin == "SCD":
+                    flops.append(name)
+                    following = outputs[name].get("Q")
+                elif pin == "A" and PASSING.match(cell):
+                    following = outputs[name].get("Y" if "_inv" in cell else "X")
+                if following:
+                    nets.append(following)
+        chains[chain] = flops
+    return chains
 
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a random stream through each scan chain of the routed netlist")
-    parser.add_argument("--netlist", type=Path, default=ROUTED_NETLIST)
-    parser.add_argument("--stitch-log", type=Path, default=FLOW / "logs" / "stitch.log")
-    parser.add_argument("--out", type=Path, default=OWN / "scan_shift")
+    layout_arguments(parser)
+    parser.add_argument("--netlist", type=Path, help="routed netlist (views/wombat.v of the flow folder)")
+    parser.add_argument("--out", type=Path, help="work folder (scan_shift in the results folder)")
     parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
+    args = parse_layout(parser)
+    args.netlist = args.netlist or args.flow / "views" / "wombat.v"
+    args.out = args.out or args.own / "scan_shift"
     check = Check("scan_shift")
-    check.need(args.netlist, args.stitch_log, sim.CELL_LIBERTY)
+    check.need(args.netlist, sim.CELL_LIBERTY, sim.bench(args.checkout, "scan_shift_tb.sv"))
 
     # Count the flops of the netlist by cell. A flop whose clock is tied to
     # a constant is a spare, which no chain holds.
@@ -69,23 +104,25 @@ def main():
     if plain:
         check.fail(f"{sum(plain.values())} flops without a scan input ({', '.join(sorted(plain))})")
 
-    # Compare the stitching's chains with the flops
-    lengths = stitched_lengths(args.stitch_log)
-    check.say(f"{shown(args.stitch_log)} gives chains of " + ", ".join(f"{length}" for _, length in sorted(lengths.items())))
-    if sorted(lengths) != list(range(CHAINS)):
-        check.stop(f"the stitching gives chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
+    # Take each chain's length from the netlist's own scan connections
+    chains = traced_chains(instances)
+    if sorted(chains) != list(range(CHAINS)):
+        check.stop(f"scan inputs found on chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    for chain, members in chains.items():
+        if not members:
+            check.stop(f"scan_in[{chain}] reaches no scan input")
+        check.say(f"chain {chain}: {len(members)} flops, from {members[0]} to {members[-1]}")
+    lengths = {chain: len(members) for chain, members in chains.items()}
     if sum(lengths.values()) != total:
         check.fail(f"the chains hold {sum(lengths.values())} flops and the netlist {total}")
-    if max(lengths.values()) - min(lengths.values()) > 1:
-        check.fail(f"chain lengths differ by {max(lengths.values()) - min(lengths.values())}")
 
     # Build the bench around the netlist
-    sources = [*sim.cell_models(args.out, "liberty", check), args.netlist, sim.BENCHES / "scan_shift_tb.sv"]
+    sources = [*sim.cell_models(args.out, "liberty", check), args.netlist, sim.bench(args.checkout, "scan_shift_tb.sv")]
     program = sim.verilate(check, "scan_shift_tb", sources, args.out)
     if program is None:
         check.stop("the bench did not build")
 
-    # Shift and compare: each chain must delay its input by exactly its stitched length
+    # Shift and compare: each chain must delay its input by exactly its length
     plusargs = [f"+chain{chain}={length}" for chain, length in sorted(lengths.items())]
     text, code = sim.run(check, [program, *plusargs, f"+seed={args.seed}"], args.out / "run.log")
     if code != 0 or "scan_shift: result pass" not in text:

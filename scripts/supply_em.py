@@ -12,7 +12,7 @@ from pathlib import Path
 import numpy
 
 import netlist_sim as sim
-from own_check import FUNC_SDC, OWN, PLATFORM, ROOT, ROUTED_DEF, ROUTED_NETLIST, ROUTED_SPEF, Check, run_layout, shown
+from own_check import FUNC_SDC, PLATFORM, ROOT, Check, layout_arguments, parse_layout, run_layout, shown
 
 TECH_LEF = PLATFORM / "lef" / "sg13g2_tech.lef"
 PAD_LEF = PLATFORM / "lef" / "sg13g2_io.lef"
@@ -86,8 +86,8 @@ def activity_run(check, args):
     """Run the workload on the routed netlist and keep its switching activity; reused while its inputs are older"""
     folder = args.out / "sim"
     saif = folder / "workload.saif"
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
-    inputs = [args.netlist, sim.BENCHES / "workload_activity.sv", *[ROOT / name for name in bench["files"]]]
+    bench = json.loads((args.checkout / "design.json").read_text())["bench"]
+    inputs = [args.netlist, sim.bench(args.checkout, "workload_activity.sv"), *[args.checkout / name for name in bench["files"]]]
     if saif.exists() and (folder / "run.log").exists() and all(saif.stat().st_mtime > path.stat().st_mtime for path in inputs) \
             and "BENCH PASS" in (folder / "run.log").read_text():
         check.say(f"reusing the workload activity in {shown(saif)}")
@@ -162,16 +162,21 @@ def solve_ring(length, conductance_per_um, sources, sinks):
 
 def main():
     parser = argparse.ArgumentParser(description="DC electromigration of the supply pads and the core grid")
-    parser.add_argument("--netlist", type=Path, default=ROUTED_NETLIST)
-    parser.add_argument("--def", dest="def_path", type=Path, default=ROUTED_DEF)
-    parser.add_argument("--spef", type=Path, default=ROUTED_SPEF)
+    layout_arguments(parser)
+    parser.add_argument("--netlist", type=Path, help="routed netlist (views/wombat.v of the flow folder)")
+    parser.add_argument("--def", dest="def_path", type=Path, help="final DEF (final/wombat.def of the flow folder)")
+    parser.add_argument("--spef", type=Path, help="parasitics (views/wombat.spef of the flow folder)")
     parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
     parser.add_argument("--tech-lef", type=Path, default=TECH_LEF)
     parser.add_argument("--activity", type=Path, help="a SAIF file of the workload to use instead of a new run")
-    parser.add_argument("--out", type=Path, default=OWN / "supply_em")
-    args = parser.parse_args()
+    parser.add_argument("--out", type=Path, help="work folder (supply_em in the results folder)")
+    args = parse_layout(parser)
+    args.netlist = args.netlist or args.flow / "views" / "wombat.v"
+    args.def_path = args.def_path or args.flow / "final" / "wombat.def"
+    args.spef = args.spef or args.flow / "views" / "wombat.spef"
+    args.out = args.out or args.own / "supply_em"
     check = Check("supply_em")
-    check.need(args.netlist, args.def_path, args.spef, args.sdc, args.tech_lef, PAD_LEF)
+    check.need(args.netlist, args.def_path, args.spef, args.sdc, args.tech_lef, PAD_LEF, args.checkout / "design.json")
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Workload activity on the routed netlist
