@@ -48,9 +48,9 @@ def say(text):
     print(f"equiv: {text}", flush=True)
 
 
-def rtl_sources():
-    lines = (ROOT / "rtl" / "files.f").read_text().splitlines()
-    return [str(ROOT / line.strip()) for line in lines if line.strip() and not line.strip().startswith(("//", "#"))]
+def rtl_sources(source_root):
+    lines = (source_root / "rtl" / "files.f").read_text().splitlines()
+    return [str(source_root / line.strip()) for line in lines if line.strip() and not line.strip().startswith(("//", "#"))]
 
 
 def write_netlist(database, raw, log):
@@ -82,6 +82,9 @@ def main():
     parser = argparse.ArgumentParser(description="Prove a layout database's netlist equal to the RTL")
     parser.add_argument("database", type=Path, help="an .odb of the flow, with the scan chains stitched")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "equiv")
+    parser.add_argument("--sources", type=Path, default=ROOT, help="folder whose rtl/files.f gives the RTL")
+    parser.add_argument("--register-map", type=Path,
+                        help="lines 'INSTANCE REGISTER': spare flops of an ECO and the RTL registers that they hold")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1800, help="seconds before the proof counts as undecided")
     parser.add_argument("--plant-fault", action="store_true", help="turn one NAND gate of the netlist into a NOR, to see the check fail")
@@ -106,7 +109,7 @@ def main():
     say("writing the reference from the RTL")
     libs = [word for lib in [CELL_LIB, *SRAM_LIBS] for word in ("--lib", str(lib))]
     result = subprocess.run(["gatesyn", "ref", "--top", "wombat", *libs, "--all-boxes", "-o", str(inputs / "ref.v"),
-                             "--findings", str(inputs / "ref.findings"), str(pads), *rtl_sources()],
+                             "--findings", str(inputs / "ref.findings"), str(pads), *rtl_sources(args.sources.resolve())],
                             capture_output=True, text=True)
     (work / "ref.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -130,6 +133,23 @@ def main():
         return 1
     dropped = strip_physical(work / "net_raw.v", inputs / "net.v")
     say(f"netlist written, {dropped} pad-ring and filler instances dropped")
+
+    # Give each ECO flop the name of its RTL register, so the proof pairs them
+    if args.register_map:
+        netlist = inputs / "net.v"
+        text = netlist.read_text()
+        for line in args.register_map.read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            instance, register = line.split()
+            pattern = re.compile(r"(\n\s*\w+\s+)" + re.escape(instance) + r"(\s*\()")
+            text, count = pattern.subn(lambda match: match.group(1) + "\\" + register + " " + match.group(2), text)
+            if count != 1:
+                say(f"{instance} of the register map found {count} times")
+                print("EQUIV FAIL: register map does not match the netlist")
+                return 1
+            say(f"{instance} holds {register}")
+        netlist.write_text(text)
     if args.plant_fault:
         netlist = inputs / "net.v"
         text = netlist.read_text()
