@@ -7,7 +7,9 @@ later reading of the plan and the requirements. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) and listed in :doc:`verification`. A third set
-came from a reading of the signed-off layout of commit ef56a4a.
+came from a reading of the signed-off layout of commit ef56a4a. A fourth
+set came from a reading of the plan for revision 2, the snapshot interrupt
+by a metal-only change, against the requirements.
 
 First review
 ------------
@@ -239,3 +241,71 @@ Layout review
        3.93 ns, 138 ps of skew. The board driver's 2.0 ns stays.
      - ``make clock-tree`` (``runs/clock_insertion.rst``); sign-off
        ``clocks`` and ``slack``
+
+Revision 2 review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The plan described no spare cells, so a rebuild from its text gives
+       the change nothing to connect, and its three flip-flops and about 20
+       gates need three to five groups.
+     - high
+     - The specification states the 26 groups of release 1.0 and how they
+       are tied. The groups within reach of the register file are counted
+       against the logic before the change is called metal-only.
+     - spare inventory near the register file in ``runs/eco_spares.rst``
+   * - 27
+     - A new flip-flop clocked from a leaf under an idle unit's clock gate
+       never sees TAIL_READY rise, so SNAP is never set or never clears. A
+       reset taken before the test-mode bypass toggles during shift.
+     - high
+     - Clock and reset come from the nets of FLAGS bits 0 to 3, found by
+       query, with the reset after the test-mode bypass.
+     - ``test=snap`` on the ECO's routed netlist (flag set and cleared with
+       the sequencer and peak unit idle); ``make scan-shift
+       FLOW=build/eco``
+   * - 28
+     - Stitching the new flip-flops at a chain end on the north side makes
+       two scan nets of 1.3 to 1.6 mm on single-strength outputs that also
+       drive functional logic.
+     - medium
+     - The flip-flops are inserted where a chain passes through the
+       register file, between two neighbouring flip-flops.
+     - ``make scan-shift FLOW=build/eco`` with the new chain lengths; the
+       ECO's timing in ``runs/eco.rst``
+   * - 29
+     - The ``[frozen]`` table compares the ECO with a rebuild of release
+       1.0, which need not be the released layout once a tool or setting
+       has changed.
+     - high
+     - The ECO stage checks the rebuilt base against the release's SHA-256
+       sums and per-layer digests of the base layers and stops on a
+       difference. ``[frozen]`` keeps cells, placement, base layers, pins
+       and outline, and accepts changes on metal, via and fill.
+     - base digest check of the ECO stage against the sums in
+       ``handoff/MANIFEST`` and the committed per-layer digests, which must
+       fail with the sign-off fault ``eco_base_changed``; the ``[frozen]``
+       table of ``signoff/wombat_rev2.toml``
+   * - 30
+     - A host that arms again without clearing SNAP sees its wait end at
+       once and reads a snapshot mixed from two captures.
+     - high
+     - An accepted ARM clears SNAP, and wins over a set in the same cycle.
+     - ``test=snap`` (ARM twice without a W1C, SNAP stays 0 until the
+       second capture's TAIL_READY)
+   * - 31
+     - The plan left open whether SNAP rises with TAIL_READY or one cycle
+       later, so a test cannot check the set cycle exactly.
+     - medium
+     - The specification sets SNAP exactly one cycle after TAIL_READY
+       rises.
+     - ``test=snap`` (exact set cycle)

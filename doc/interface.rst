@@ -6,7 +6,9 @@ Doppler scale and timing of a chirp preamble, and then streams the payload
 resampled at that scale. You control it over SPI, load the reference chirp
 through the same port and read its results from registers. This page gives
 everything that is visible at the pins and in the registers, in enough
-detail to verify the chip from it.
+detail to verify the chip from it. It describes revision 2, which adds the
+snapshot flag (FLAGS.SNAP) to revision 1, release 1.0. The section
+Serving both revisions gives the differences.
 
 Ports
 -----
@@ -139,16 +141,16 @@ Registers
 Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes. A
 field marked W1C is cleared by writing 1 to it.
 
-======= =============== ====== ========== ===================================================
+======= =============== ====== ========== ==========================================================
 Address Name            Access Reset      Contents
-======= =============== ====== ========== ===================================================
+======= =============== ====== ========== ==========================================================
 0x00    ID              RO     0x57DA     chip identifier
-0x01    VERSION         RO     0x01NN     version 1 in bits 15:8, correlator taps per cycle in 7:0
+0x01    VERSION         RO     0x02NN     revision 2 in bits 15:8, correlator taps per cycle in 7:0
 0x02    CTRL            WO     --         commands, see below; reads 0
 0x03    CONFIG          RW     0x0001     bit 0 OUT_ENABLE
-0x04    IRQ_ENABLE      RW     0x0000     bits 3:0 enable the FLAGS bits of the same position
+0x04    IRQ_ENABLE      RW     0x0000     bits 4:0 enable the FLAGS bits of the same position
 0x05    STATUS          RO     0x0000     see below
-0x06    FLAGS           W1C    0x0000     bit 0 DONE, 1 OVF_IN, 2 OVF_OUT, 3 REFUSED
+0x06    FLAGS           W1C    0x0000     bit 0 DONE, 1 OVF_IN, 2 OVF_OUT, 3 REFUSED, 4 SNAP
 0x08    SCALE_INIT_HI   RW     0x4000     initial scale, bits 31:16
 0x09    SCALE_INIT_LO   RW     0x0000     initial scale, bits 15:0
 0x0A    COARSE_GAIN     RW     0x0000     gain after pass 1, signed
@@ -172,9 +174,10 @@ Address Name            Access Reset      Contents
 0x21    REF_DATA        WO     --         reference tap {I[7:0], Q[7:0]}; reads 0
 0x22    SNAP_ADDR       RW     0x0000     snapshot word pointer: slot in bits 12:1, Q word when bit 0 is 1
 0x23    SNAP_DATA       RO     --         pool word at SNAP_ADDR
-======= =============== ====== ========== ===================================================
+======= =============== ====== ========== ==========================================================
 
-VERSION bits 7:0 give ``TAPS``, the number of correlator lanes.
+VERSION bits 7:0 give ``TAPS``, the number of correlator lanes. Bits 15:5
+of FLAGS and IRQ_ENABLE read 0 and ignore writes.
 
 CTRL bits (write 1 to issue; several in one write act in the order listed):
 
@@ -267,6 +270,42 @@ at input rates up to 1.09 MS/s × ``TAPS`` / 4. This chip has ``TAPS`` = 2,
 so the bound is 547 kS/s, or 583 kS/s at its measured pass time of about
 65,700 cycles. Faster input drops samples once refinement runs long.
 
+Snapshot flag
+-------------
+
+FLAGS.SNAP tells you that the snapshot of the last ARM is complete, so you
+need not poll STATUS.TAIL_READY. TAIL_READY rises once after each ARM, when
+sample 2180 has been written, and SNAP is set one ``clk`` cycle later. If
+TAIL_READY goes from 0 to 1 at rising edge *N* of ``clk``, SNAP goes to 1
+at edge *N* + 1, and ``irq`` rises at the same edge *N* + 1 when
+IRQ_ENABLE bit 4 is 1. A register read taken between the two edges
+therefore finds TAIL_READY at 1 and SNAP still at 0.
+
+SNAP is cleared at the ``clk`` edge that takes either of these writes:
+
+- a write of FLAGS with bit 4 at 1
+- a CTRL write whose ARM is accepted
+
+A refused ARM sets FLAGS.REFUSED as before and leaves SNAP as it is.
+Because an accepted ARM clears the flag, a SNAP left from one capture never
+ends the wait for the next.
+
+A capture with the interrupt runs as follows:
+
+1. Write CTRL with ARM.
+2. Write IRQ_ENABLE with bit 4 set, together with the other enables you use.
+3. Wait for ``irq``.
+4. Read STATUS and FLAGS. TAIL_READY and SNAP read 1.
+5. Write 0x0010 to FLAGS to clear SNAP. ``irq`` falls at the same edge
+   unless another enabled flag is set.
+6. Read the snapshot through SNAP_ADDR and SNAP_DATA, or write CTRL with
+   SNAP_STREAM to send it.
+
+No event is lost when the capture completes before step 2, since SNAP is
+already set and ``irq`` rises at the edge that takes the IRQ_ENABLE write.
+If you enable bit 4 before the ARM instead, clear SNAP first, or ``irq``
+stays high from the previous capture until the ARM is taken.
+
 Contention and ordering
 -----------------------
 
@@ -288,7 +327,9 @@ window read against capture write       the window wins; the write waits at most
 window read against snapshot read       cannot meet: snapshot reads are refused while busy
 ring full                               the new sample is dropped and OVF_IN set (see Sample input)
 output disabled                         samples discarded, OVF_OUT set
-flag set and W1C write in one cycle     the flag stays set
+flag set and W1C write in one cycle     the flag stays set, SNAP included
+SNAP set and accepted ARM in one cycle  SNAP is cleared, because the set belongs to the capture that
+                                        the ARM starts to overwrite
 ======================================= ===========================================================
 
 Resets
@@ -298,23 +339,36 @@ Each reset below has a minimum length that covers every clock, pipeline and
 handshake behind it. No port accepts a transfer while the logic behind it
 is in reset.
 
-================ ==================================== =========================================== ===============================
-Reset            Clears                               Minimum length                              First access after it
-================ ==================================== =========================================== ===============================
-``rst_n`` low    everything, registers to reset       326 ns (four ``adc_clk`` periods) with      a frame that starts 100 ns or
-                 values, pool and reference contents  ``clk`` and ``adc_clk`` running             more after ``rst_n`` rises is
-                 are left as they were                                                            decoded; the first strobe 3
-                                                                                                  ``adc_clk`` edges after it is an I word
-``spi_cs_n``     the SPI bit counter and frame state  100 ns                                      a frame starting at once is decoded
-high             only
-capture reset    capture pairing, both sides of the   set by the chip: from the CTRL write until  ARM and the first strobe after
-(CTRL.CAP_RESET) capture FIFO, ARMED, TAIL_READY,     CAP_RESET_BUSY clears, at most five         CAP_RESET_BUSY clears are taken
-                 the sample count; not the pool       ``adc_clk`` periods plus ten ``clk`` cycles
-datapath reset   resampler, correlator, peak unit,    set by the chip: 8 ``clk`` cycles           START in the first cycle after
-(CTRL.DP_RESET)  sequencer, output FIFO; not the      (DP_RESET_BUSY)                             DP_RESET_BUSY clears is taken
-                 registers, reference, capture or
-                 pool
-================ ==================================== =========================================== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - First access after it
+   * - ``rst_n`` low
+     - everything, registers to reset values, but pool and reference contents
+       are left as they were
+     - 326 ns (four ``adc_clk`` periods) with ``clk`` and ``adc_clk``
+       running
+     - a frame that starts 100 ns or more after ``rst_n`` rises is
+       decoded; the first strobe 3 ``adc_clk`` edges after it is an I word
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and frame state only
+     - 100 ns
+     - a frame starting at once is decoded
+   * - capture reset (CTRL.CAP_RESET)
+     - capture pairing, both sides of the capture FIFO, ARMED, TAIL_READY,
+       the sample count; not the pool or FLAGS (SNAP included)
+     - set by the chip: from the CTRL write until CAP_RESET_BUSY clears, at
+       most five ``adc_clk`` periods plus ten ``clk`` cycles
+     - ARM and the first strobe after CAP_RESET_BUSY clears are taken
+   * - datapath reset (CTRL.DP_RESET)
+     - resampler, correlator, peak unit, sequencer, output FIFO; not the
+       registers, reference, capture or pool
+     - set by the chip: 8 ``clk`` cycles (DP_RESET_BUSY)
+     - START in the first cycle after DP_RESET_BUSY clears is taken
 
 After ``rst_n`` the SPI framing stays in reset until the core has seen
 ``spi_cs_n`` high, so a frame that was open when ``rst_n`` fell is ignored
@@ -331,7 +385,28 @@ is accepted while it runs.
 Interrupt and status pins
 -------------------------
 
-``irq`` is high while any FLAGS bit is set whose IRQ_ENABLE bit is 1.
+``irq`` is high while any FLAGS bit (0 to 4) is set whose IRQ_ENABLE bit
+is 1. It changes at the same ``clk`` edge as the flag or enable that
+drives it.
 ``ovf_in`` and ``ovf_out`` show FLAGS.OVF_IN and FLAGS.OVF_OUT. ``lock``
 shows STATUS.LOCK. All four change within 12 ns of the rising edge of
 ``clk``.
+
+Serving both revisions
+----------------------
+
+A chip of revision 1 differs from revision 2 only in these fields:
+
+================== ============================= =================================
+Field              Revision 1                    Revision 2
+================== ============================= =================================
+VERSION bits 15:8  0x01                          0x02
+FLAGS bit 4        reads 0, writes ignored       SNAP
+IRQ_ENABLE bit 4   reads 0, writes ignored       enables SNAP onto ``irq``
+================== ============================= =================================
+
+Host software that reads VERSION first can therefore serve both. On
+revision 2 it waits for ``irq`` as described under Snapshot flag. On
+revision 1 it polls STATUS until TAIL_READY reads 1 and then reads or sends
+the snapshot. The enable and W1C writes of bit 4 are harmless on
+revision 1, so only the wait itself needs to depend on the version.

@@ -8,7 +8,9 @@ one flat chip in IHP SG13G2: a core at 120 MHz around ten SRAM macros, in an
 ``wombat``; ``wombat_core`` is everything inside the pads. What the host
 sees at the pins and registers is in :doc:`interface`. This document gives
 the arithmetic, the units and their boundaries, the clocks, resets and
-modes, the floorplan and the budgets.
+modes, the floorplan and the budgets. It describes revision 2, which adds a
+snapshot flag and its interrupt to release 1.0 (revision 1) by a change of
+the metal and via layers alone. Revision 2 implementation gives that change.
 
 Data flow
 ---------
@@ -239,6 +241,37 @@ that is (``cap_count`` − *i* − 3) mod 2^16 < 2^15, and when it holds a
 credit. It then sets ``release_ptr`` to *i* − 1 if that is 2048 or more.
 The snapshot stream does not move ``release_ptr``.
 
+Flags and interrupt
+~~~~~~~~~~~~~~~~~~~
+
+The register file holds FLAGS, IRQ_ENABLE and the ``irq`` register. Each
+flag is set by a one-cycle term from its source and cleared by a W1C write
+of FLAGS, and a set wins over a clear in the same cycle. ``irq`` is loaded
+from the flags and enables as they will be after the edge, so it changes at
+the same edge as the flag or enable that drives it.
+
+Revision 2 adds SNAP as FLAGS bit 4 and its enable as IRQ_ENABLE bit 4,
+and VERSION reads 0x02 in bits 15:8. SNAP marks the rise of TAIL_READY,
+which is the crossbar's register ``cap_tail_ready`` on ``clk`` and already
+reaches the register file for STATUS bit 4, so no new crossing or unit
+boundary signal is needed. The register file keeps a copy of
+``cap_tail_ready`` delayed by one cycle (``tail_ready_seen``), and SNAP is
+set from the rise that the two show:
+
+::
+
+    snap_set         = cap_tail_ready & ~tail_ready_seen
+    snap_write_clear = FLAGS written this cycle with bit 4 at 1
+    snap_next        = ~arm_ok & (snap_set | (snap_flag & ~snap_write_clear))
+    irq_next         = |(flags_next & irq_enable_next) | (snap_next & snap_enable_next)
+
+``arm_ok`` is the CTRL write whose ARM passes its checks, in the cycle the
+write is taken. SNAP therefore reads 1 one cycle after TAIL_READY, a set
+meeting a W1C write stays, and an accepted ARM clears SNAP even in the cycle
+of a set, because that set belongs to the capture the ARM restarts. The
+three registers are cleared by ``rst_n`` alone, like FLAGS bits 0 to 3, and
+the capture and datapath resets leave them as they are.
+
 Clocks
 ------
 
@@ -319,3 +352,93 @@ four chains of equal length, from ``scan_in[3:0]`` to ``scan_out[3:0]``. No
 chain ends on the first stage of a synchronizer. ``scan_out`` is gated by
 ``test_mode``. Every unit with an idle state has its clock gated through a
 gate wrapper whose test enable is ``scan_en``.
+
+Revision 2 implementation
+-------------------------
+
+Release 1.0 is the base of revision 2. Every transistor, cell place and
+fill shape on Activ and GatPoly stays as released, and only the metal and
+via layers change, using spare cells that the base layers already carry.
+The RTL, constraints and flow scripts of release 1.0 stay as they are, so
+the build still makes the released database. Revision 2 is a script on that
+routed database, and its RTL, model and testbench changes are patches in
+``eco/`` that the build applies to a copy. The RTL change is written to
+match the netlist change register for register, so the equivalence of the
+ECO netlist with the resynthesized RTL is a full proof.
+
+Logic
+~~~~~
+
+The change needs three flip-flops (SNAP, its enable and
+``tail_ready_seen``) and gates for the W1C and ARM clear of SNAP, the
+``irq`` term, bit 4 of the read data at 0x04 and 0x06, and bits 8 and 9 of
+VERSION. This comes to about 20 gates where the address decodes of 0x01,
+0x04 and 0x06 exist as nets in the released netlist, and about 30 where
+they must be rebuilt. The set is taken from TAIL_READY and its delayed copy
+inside the register file rather than from the crossbar's own set term, so
+the change adds no net from the crossbar. The exact count of cells used is
+(figure from the ECO run).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 carries 26 spare groups (:doc:`floorplan`, Spare cells). Each
+holds two inverters, two NAND2, two NOR2, a MUX2, a BUF4 and two scan
+flip-flops with reset. Every input, clock and reset included, is tied low
+and every output is open, and the flip-flops are in no scan chain. A group
+gives eight logic cells and two flip-flops, so the three flip-flops take two
+groups and 20 to 30 gates, once mapped onto these cells, take three to five.
+One group sits on the registers of the sequencer and register file, and
+:doc:`integration` (Spare cells) gives the place of every group. The first
+step of the change lists the groups within reach of the register file and
+counts their cells against the logic (``runs/eco_spares.rst``). The groups
+used are (figure from the ECO run).
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new flip-flop takes its clock from the net that clocks FLAGS bits 0 to
+3, behind the same clock gate or none, and its reset from the reset net of
+those bits after the test-mode bypass. Both nets are found by query on
+those registers and never by distance. A leaf under the clock gate of an
+idle unit would stop the flag, and a reset taken before the bypass would
+toggle during shift.
+
+The new flip-flops join the scan chain where it already passes through the
+register file, each between two neighbouring flip-flops, so every new scan
+net is short. A chain end lies on the north side, more than a millimetre
+away, and is not used. The new chain lengths are the scan target of
+revision 2 and are (figure from the ECO run).
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+The tie nets are cut at the spare pins that the change uses, and the new
+nets are routed by the router's incremental mode on the released routed
+database, which may also move neighbouring wires. Antenna rules are met by
+layer changes on the new wires, since no diode can be added in the base
+layers. The metal fill is redrawn around the new wires. Activ and GatPoly
+fill are drawn from the cell outlines and stay as released. The masks that
+change are (figure from the ECO run).
+
+Base check and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The base must be the released layout, not a rebuild that merely agrees with
+itself. The ECO build therefore first compares the rebuilt base with the
+SHA-256 sums of the release package (``handoff/MANIFEST``) and with the
+per-layer digests of the base layers committed with revision 2, and stops
+on any difference. The sign-off configuration of revision 2
+(``signoff/wombat_rev2.toml``) has the same limits as release 1.0 and a
+``[frozen]`` table against the released layout. It keeps cells, placement,
+base layers, pins and outline, and accepts changes on metal, via and metal
+fill. Its own goals hold cells added, removed and moved at zero.
+
+Fallback
+~~~~~~~~
+
+If the groups within reach of the register file cannot carry the logic,
+revision 2 is made with new cells in free rows instead, with every existing
+cell kept in place. The base layers then change, so that revision is a new
+mask set and is stated as such. When the spare count falls short, revision
+2 is planned this way from the start.
