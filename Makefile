@@ -343,3 +343,30 @@ clean-flow:
 
 FORCE:
 
+# ---------------------------------------------------------------------------
+# Revision 2
+
+.PHONY: rev2-sources rev2-bench ci-rev2 rev2-mutants rev2-netlist-snap
+
+# Release 1.0 sources with the patches of eco/ applied, in build/rev2/src
+rev2-sources:
+	python3 eco/sources.py
+
+# Every run of the top-level testbench on revision 2
+rev2-bench: rev2-sources
+	python3 eco/sources.py bench
+
+# The short runs of revision 2, then its sign-off of the function
+REV2_CONFIG ?= signoff/wombat_rev2.toml
+REV2_SIGNOFF ?= $(SIGNOFF)/ci_rev2
+ci-rev2: rev2-sources
+	python3 eco/sources.py bench --only workload registers resets spi test_mode snap
+	signoff run $(REV2_CONFIG) --only design,bench,mutants,coverage --out $(REV2_SIGNOFF) -j 8
+
+# Hand-made mutants of the new flag, each of which the snap test must catch
+rev2-mutants:
+	python3 eco/mutants/run.py
+
+# The snap test on the routed netlist of the ECO
+rev2-netlist-snap: rev2-sources
+	python3 eco/netlist_snap.py --netlist build/eco/views/wombat.v
