@@ -11,6 +11,13 @@ LOGS := $(FLOW)/logs
 RTL := $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
 SDC := $(wildcard constraints/*.sdc)
 
+# Revision 2 is laid out in build/eco and checked with FLOW=build/eco,
+# against the RTL and benches that make rev2-sources patches. Its results,
+# package and bank page are kept beside those of release 1.0, under the
+# same names with _rev2 added.
+REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,1)
+REVISION_SUFFIX := $(if $(filter-out 1,$(REVISION)),_rev$(REVISION))
+
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
         detail_route eco scan_eco fill gds views picture check-flow check-floorplan check-floorplan-final utilization \
         signoff-early ci-flow signoff-run signoff ci-model unit bench ci-function equiv ci clean-flow FORCE
@@ -67,6 +74,8 @@ $(STAMPS)/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D) $(LOGS)
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifeq ($(REVISION),1)
 
 $(FLOW)/synth/wombat.v: $(STAMPS)/synth.sum
 	$(call synth_run,$(FLOW)/synth,$(LOGS)/synth.log)
@@ -139,6 +148,96 @@ $(FLOW)/views/wombat.lef: $(STAMPS)/views.sum
 
 $(FLOW)/wombat.png: $(STAMPS)/picture.sum
 	$(call picture_run,flow/picture.tcl,$(LOGS)/picture.log)
+
+else
+
+# Revision 2: a metal-only change on the released routed database. Every
+# stage reads release 1.0 in build/flow, which the base check first builds
+# and compares with the released package and base layer digests.
+RELEASE := build/flow
+INPUTS_eco_nets := eco/find_nets.py eco/targets.json $(RELEASE)/views/wombat.v $(FLOW)/base_check.log
+INPUTS_eco_patch := eco/patch.tcl eco/settings.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) \
+  $(FLOW)/nets.tcl $(RELEASE)/11_fill.odb
+INPUTS_eco_gds := eco/gds.py flow/gds.py eco/base_check.py eco/base_layers.txt $(RELEASE)/final/wombat.gds \
+  $(FLOW)/11_fill.def
+INPUTS_eco_views := flow/views.tcl $(SETTINGS) $(SDC) $(FLOW)/11_fill.odb
+INPUTS_eco_synth := tools/synth.tcl $(SETTINGS) $(SDC) $(wildcard build/rev2/src/rtl/*)
+INPUTS_eco_picture := flow/picture.tcl $(SETTINGS) $(FLOW)/11_fill.def
+LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Release stages run from a folder whose build/flow is this one, so that
+# they read and write the revision 2 databases
+ROOT_LINKS := flow constraints tools scripts
+$(FLOW)/root/.made:
+	mkdir -p $(FLOW)/root/build
+	for name in $(ROOT_LINKS); do ln -sfn $(CURDIR)/$$name $(FLOW)/root/$$name; done
+	ln -sfn $(abspath $(FLOW)) $(FLOW)/root/build/flow
+	ln -sfn $(abspath build/rev2/src/rtl) $(FLOW)/root/rtl
+	touch $@
+in_root = (cd $(FLOW)/root && $(1))
+
+# Rebuild release 1.0 and stop unless it is the released one
+.PHONY: eco-release
+eco-release:
+	$(MAKE) --no-print-directory FLOW=$(RELEASE) handoff-build
+
+$(FLOW)/base_check.log: eco-release
+	@mkdir -p $(@D) $(LOGS)
+	python3 eco/base_check.py --gds $(RELEASE)/final/wombat.gds --manifest handoff/MANIFEST \
+	  --package build/handoff > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@tail -1 $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Nets of the release that the change reads, found by their function
+$(FLOW)/nets.tcl: $(STAMPS)/eco_nets.sum
+	python3 eco/find_nets.py --netlist $(RELEASE)/views/wombat.v --liberty $(LIBERTY_SLOW) \
+	  --targets eco/targets.json --hold scan_en=0 test_mode=0 \
+	  --bias u_core.u_spi.write_address=0,1,2,3,4,5,6,7,0x0c,0x0e,0x14,0x16,0x41,0x44,0x46 \
+	  u_core.u_spi.read_address=0,1,2,3,4,5,6,7,9,0x0c,0x0e,0x11,0x14,0x16,0x21,0x24,0x26,0x41,0x44,0x46 \
+	  --out $(FLOW)/nets.json --tcl $@ > $(LOGS)/eco_nets.log 2>&1 || { tail -20 $(LOGS)/eco_nets.log; exit 1; }
+	@grep 'find_nets: [a-z_0-9]*:' $(LOGS)/eco_nets.log
+
+# Connect the spares, join them to the scan chains and route what changed
+$(FLOW)/2_route.odb $(FLOW)/2_route.def $(FLOW)/register_map.txt &: $(STAMPS)/eco_patch.sum
+	$(call pnr_run,eco/patch.tcl,$(LOGS)/eco_patch.log)
+	@grep -E '^Eco patch: (cells|scan|nets rerouted|antenna|[0-9]+ spare)' $(LOGS)/eco_patch.log
+
+# Fillers and every other cell stay as released, so the routed database is
+# the final one
+$(FLOW)/11_fill.odb $(FLOW)/11_fill.def &: $(FLOW)/2_route.odb $(FLOW)/2_route.def
+	cp $(FLOW)/2_route.odb $(FLOW)/11_fill.odb
+	cp $(FLOW)/2_route.def $(FLOW)/11_fill.def
+
+# The released GDS with the changed wiring and its fill, and its base
+# layers checked against the release's
+$(FLOW)/final/wombat.gds: $(STAMPS)/eco_gds.sum
+	mkdir -p $(@D)
+	cp $(FLOW)/11_fill.def $(FLOW)/final/wombat.def
+	python3 eco/gds.py --release $(RELEASE)/final/wombat.gds --def $(FLOW)/11_fill.def --out $@.new \
+	  --report $(FLOW)/reports/gds.rpt > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	python3 eco/base_check.py --gds $@.new > $(LOGS)/gds_base_check.log 2>&1 || { cat $(LOGS)/gds_base_check.log; exit 1; }
+	@cat $(FLOW)/reports/gds.rpt
+	@tail -1 $(LOGS)/gds_base_check.log
+	mv $@.new $@
+
+$(FLOW)/views/wombat.lef: $(STAMPS)/eco_views.sum $(FLOW)/root/.made
+	$(call in_root,$(call pnr_run,flow/views.tcl,build/flow/logs/views.log))
+	for corner in slow typ fast; do \
+	  $(call in_root,VIEW_CORNER=$$corner $(call pnr_run,flow/views.tcl,build/flow/logs/views_$$corner.log)); \
+	done
+	cat constraints/wombat_environment.sdc constraints/wombat_func.sdc | grep -v '^source' > $(FLOW)/views/wombat_func.sdc
+	cat constraints/wombat_environment.sdc constraints/wombat_shift.sdc | grep -v '^source' > $(FLOW)/views/wombat_shift.sdc
+
+# The revision 2 RTL synthesized, which the sign-off's equivalence check
+# compares with the ECO netlist
+$(FLOW)/synth/wombat.v: $(STAMPS)/eco_synth.sum $(FLOW)/root/.made
+	$(call in_root,$(call synth_run,build/flow/synth,build/flow/logs/synth.log))
+	@grep -E '^(cells|registers|area|worst slack)' $(FLOW)/synth/results.rpt
+
+$(FLOW)/wombat.png: $(STAMPS)/eco_picture.sum $(FLOW)/root/.made
+	$(call in_root,$(call picture_run,flow/picture.tcl,build/flow/logs/picture.log))
+
+endif
 
 # ---------------------------------------------------------------------------
 # Checks of the flow
@@ -224,12 +323,6 @@ OWN_CHECKS := scan-shift reset-unknowns bank-latency bank-paths clock-tree suppl
 
 .PHONY: own-checks $(OWN_CHECKS)
 
-# Revision 2 is laid out in build/eco and checked with FLOW=build/eco,
-# against the RTL and benches that make rev2-sources patches. Its results,
-# package and bank page are kept beside those of release 1.0, under the
-# same names with _rev2 added.
-REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,1)
-REVISION_SUFFIX := $(if $(filter-out 1,$(REVISION)),_rev$(REVISION))
 OWN := build/own$(REVISION_SUFFIX)
 BANK_PAGE := doc/bank_paths$(REVISION_SUFFIX).rst
 OWN_OPTIONS := --flow $(FLOW) --revision $(REVISION) --own $(OWN)
@@ -346,7 +439,11 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Revision 2
 
-.PHONY: rev2-sources rev2-bench ci-rev2 rev2-mutants rev2-netlist-snap
+.PHONY: rev2-sources rev2-bench ci-rev2 rev2-mutants rev2-netlist-snap eco
+
+# The revision 2 layout on release 1.0, with its views and resynthesized RTL
+eco: rev2-sources
+	$(MAKE) --no-print-directory FLOW=build/eco gds views synth picture
 
 # Release 1.0 sources with the patches of eco/ applied, in build/rev2/src
 rev2-sources:

@@ -1,0 +1,431 @@
+# Snapshot flag from spare cells
+
+source flow/settings.tcl
+source flow/common.tcl
+source eco/settings.tcl
+set_thread_count $flow_threads
+read_lef_views
+read_liberty_views
+read_db build/flow/11_fill.odb
+read_sdc [dict get $mode_sdc func]
+source $layer_rc
+source $eco_dir/nets.tcl
+
+# Start incremental routing before any edit, so the router sees each one
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fanout_limit 8
+
+# Move a pin to another net, and note both nets for rerouting
+set touched {}
+set lost_pins {}
+proc rewire {iterm net} {
+  global touched lost_pins
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched $old
+    lappend lost_pins $old
+    $iterm disconnect
+  }
+  lappend touched $net
+  $iterm connect $net
+}
+
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc find_register {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc centre {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [micron [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set sum_y [expr {$sum_y + [micron [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Find the FLAGS registers and their clock and reset nets
+set flags {}
+foreach bit {0 1 2 3} {
+  lappend flags [find_register "u_core.u_regs.flags\\\[$bit\\\]\$_DFF_PN0_"]
+}
+set reports [open $eco_dir/reports/patch.rpt w]
+proc say {text} {
+  global reports
+  puts "Eco patch: $text"
+  puts $reports $text
+}
+foreach inst $flags {
+  say [format "%s clock %s (%d loads) reset %s (%d loads)" [$inst getName] [[pin_net $inst CLK] getName] \
+    [fanout [pin_net $inst CLK]] [[pin_net $inst RESET_B] getName] [fanout [pin_net $inst RESET_B]]]
+}
+
+# The bits on the clock net of FLAGS bit 0 are the register file's
+# anchor, and the read data bits 4, 8 and 9 the second one
+set clock_a [pin_net [lindex $flags 0] CLK]
+set anchor_flags [centre [lmap inst $flags { expr {[pin_net $inst CLK] eq $clock_a ? $inst : [continue]} }]]
+set read_data {}
+foreach bit {4 8 9} {
+  set inst [find_register "u_core.u_regs.spi_read_data\\\[$bit\\\]\$_DFFE_PP_"]
+  lappend read_data $inst
+  set old_data($bit) [pin_net $inst D]
+}
+set anchor_read [centre $read_data]
+set irq_register [find_register "u_core.u_regs.irq\$_DFF_PN0_"]
+set irq_old [pin_net $irq_register D]
+say [format "anchor FLAGS (%.1f, %.1f), anchor read data (%.1f, %.1f)" {*}$anchor_flags {*}$anchor_read]
+
+# A new flop goes on a FLAGS clock net with room under the fanout limit
+proc net_with_room {nets needed} {
+  global fanout_limit
+  foreach net $nets {
+    if {[fanout $net] + $needed <= $fanout_limit} {
+      return $net
+    }
+  }
+  error "no net among [lmap net $nets {$net getName}] has room for $needed more loads"
+}
+set clock_flags [net_with_room [list $clock_a] 2]
+set clock_read [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] ne $clock_a ? [pin_net $inst CLK] : [continue]} }] 1]
+set reset_flags [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] eq $clock_a ? [pin_net $inst RESET_B] : [continue]} }] 1]
+set reset_read [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] eq $clock_read ? [pin_net $inst RESET_B] : [continue]} }] 1]
+say "clock [$clock_flags getName] and reset [$reset_flags getName] for SNAP and its enable"
+say "clock [$clock_read getName] and reset [$reset_read getName] for the copy of TAIL_READY"
+
+# Nets of the release found by function. Of equal nets, a gate takes the
+# one whose driver is nearest to its anchor and has room for the load.
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [centre [list [$iterm getInst]]]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+proc choose_net {key anchor} {
+  global eco_net fanout_limit
+  set block [ord::get_db_block]
+  set best ""
+  foreach name $eco_net($key) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name for $key"
+    }
+    if {[fanout $net] + 2 > $fanout_limit} {
+      continue
+    }
+    set length [distance [driver_place $net] $anchor]
+    if {$best eq "" || $length < $best_distance} {
+      set best $net
+      set best_distance $length
+    }
+  }
+  if {$best eq ""} {
+    error "no net for $key with room for two more loads"
+  }
+  say [format "net %s is %s, driven %.0f um from its anchor" $key [$best getName] $best_distance]
+  return $best
+}
+
+set found(tail_ready) [pin_net [find_register "u_core.u_crossbar.cap_tail_ready\$_DFFE_PN0P_"] Q]
+set found(arm_ok) [pin_net [find_register "u_core.u_regs.cmd_arm\$_DFF_PN0_"] D]
+set found(write_data_4) [pin_net [find_register "u_core.u_spi.write_data\\\[4\\\]\$_DFFE_PP_"] Q]
+set found(read_address_0) [pin_net [find_register "u_core.u_spi.read_address\\\[0\\\]\$_DFFE_PP_"] Q]
+set found(data4_old) $old_data(4)
+set found(data8_old) $old_data(8)
+set found(data9_old) $old_data(9)
+set found(irq_old) $irq_old
+set found(clock_flags) $clock_flags
+set found(clock_read) $clock_read
+set found(reset_flags) $reset_flags
+set found(reset_read) $reset_read
+
+# List the spare groups by distance from FLAGS
+set groups {}
+foreach inst [$block getInsts] {
+  set kind [string map {sg13g2_ {}} [[$inst getMaster] getName]]
+  if {[regexp "^spare_(.+)_${kind}_\\d+\$" [$inst getName] -> group]} {
+    lappend members($group) $inst
+    if {[lsearch $groups $group] < 0} {
+      lappend groups $group
+    }
+  }
+}
+set inventory [open $eco_dir/reports/spares.rpt w]
+puts $inventory "group x y from_flags_um from_read_data_um inv_2 nand2_2 nor2_2 mux2_2 buf_4 sdfrbpq_1"
+set by_distance {}
+foreach group $groups {
+  set logic [lmap inst $members($group) { expr {[string match *tielo* [[$inst getMaster] getName]] ? [continue] : $inst} }]
+  set place [centre $logic]
+  set counts {}
+  foreach kind {inv_2 nand2_2 nor2_2 mux2_2 buf_4 sdfrbpq_1} {
+    lappend counts [llength [lsearch -all [lmap inst $logic {[$inst getMaster] getName}] sg13g2_$kind]]
+  }
+  set group_place($group) $place
+  lappend by_distance [list $group [distance $place $anchor_flags]]
+  puts $inventory [format "%s %.1f %.1f %.0f %.0f %s" $group {*}$place [distance $place $anchor_flags] \
+    [distance $place $anchor_read] $counts]
+}
+close $inventory
+
+# The change, a gate a line: name, cell, anchor, inputs, output pin, output
+# net. The new flops' outputs take their RTL registers' names, as synthesis
+# gives every other register's output. A mux input left out stays tied low,
+# and a NOR2 with both inputs on one net serves as an inverter.
+set gates {
+  tail_ready_seen sdfrbpq_1 read  {D tail_ready CLK clock_read RESET_B reset_read} Q u_core.u_regs.tail_ready_seen
+  snap_set        mux2_2    read  {S u_core.u_regs.tail_ready_seen A0 tail_ready} X eco_snap_set
+  reset_buffer    buf_4     flags {A reset_flags} X eco_snap_reset
+  snap_flag       sdfrbpq_1 flags {D eco_snap_next CLK clock_flags RESET_B eco_snap_reset} Q u_core.u_regs.snap_flag
+  snap_enable     sdfrbpq_1 flags {D eco_snap_enable_next CLK clock_flags RESET_B eco_snap_reset} Q u_core.u_regs.snap_enable
+  write_clear_n   nand2_2   flags {A write_06 B write_data_4} Y eco_write_clear_n
+  snap_keep_n     nand2_2   flags {A u_core.u_regs.snap_flag B eco_write_clear_n} Y eco_snap_keep_n
+  snap_hold_n     mux2_2    flags {S eco_snap_set A0 eco_snap_keep_n} X eco_snap_hold_n
+  snap_next       nor2_2    flags {A eco_snap_hold_n B arm_ok} Y eco_snap_next
+  enable_next     mux2_2    flags {S write_04 A0 u_core.u_regs.snap_enable A1 write_data_4} X eco_snap_enable_next
+  irq_snap_n      nand2_2   flags {A eco_snap_next B eco_snap_enable_next} Y eco_irq_snap_n
+  irq_old_n       inv_2     flags {A irq_old} Y eco_irq_old_n
+  irq_next        nand2_2   flags {A eco_irq_old_n B eco_irq_snap_n} Y eco_irq_next
+  enable_read_n   nand2_2   flags {A read_is_04 B u_core.u_regs.snap_enable} Y eco_enable_read_n
+  snap_read_n     nand2_2   flags {A read_is_06 B u_core.u_regs.snap_flag} Y eco_snap_read_n
+  bit4_read_n     mux2_2    flags {S eco_enable_read_n A0 eco_enable_read_n A1 eco_snap_read_n} X eco_bit4_read_n
+  bit4_read       nor2_2    flags {A read_event_n B eco_bit4_read_n} Y eco_bit4_read
+  version_select  nor2_2    flags {A read_low_n B read_event_n} Y eco_version_select
+  version_read_n  nand2_2   flags {A eco_version_select B read_address_0} Y eco_version_read_n
+  data8_n         nand2_2   read  {A data8_old B eco_version_read_n} Y eco_data8_n
+  data8           nor2_2    read  {A eco_data8_n B eco_data8_n} Y eco_data8
+  data9_old_n     inv_2     read  {A data9_old} Y eco_data9_old_n
+  data9           nand2_2   read  {A eco_data9_old_n B eco_version_read_n} Y eco_data9
+  data4_n         nor2_2    read  {A data4_old B eco_bit4_read} Y eco_data4_n
+  data4           inv_2     read  {A eco_data4_n} Y eco_data4
+}
+set endpoints {
+  data4 "u_core.u_regs.spi_read_data\\\[4\\\]\$_DFFE_PP_"
+  data8 "u_core.u_regs.spi_read_data\\\[8\\\]\$_DFFE_PP_"
+  data9 "u_core.u_regs.spi_read_data\\\[9\\\]\$_DFFE_PP_"
+  irq_next "u_core.u_regs.irq\$_DFF_PN0_"
+}
+
+# Pick the nets found by function for the gates that use them
+set anchors [dict create flags $anchor_flags read $anchor_read]
+foreach {name cell anchor inputs pin net} $gates {
+  foreach {input source} $inputs {
+    if {[info exists eco_net($source)] && ![info exists found($source)]} {
+      set found($source) [choose_net $source [dict get $anchors $anchor]]
+    }
+  }
+}
+
+# Count the change against the spares
+foreach {name cell anchor inputs pin net} $gates {
+  incr needed($cell)
+}
+say "cells needed: [lmap cell [lsort [array names needed]] { format {%s %d} $cell $needed($cell) }]"
+
+# Take each gate from the nearest group with that cell free
+foreach {name cell anchor inputs pin net} $gates {
+  set best ""
+  set best_distance 0
+  foreach group $groups {
+    foreach inst $members($group) {
+      if {[[$inst getMaster] getName] ne "sg13g2_$cell" || [info exists used([$inst getName])]} {
+        continue
+      }
+      set length [distance $group_place($group) [dict get $anchors $anchor]]
+      if {$best eq "" || $length < $best_distance} {
+        set best $inst
+        set best_distance $length
+      }
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no spare $cell left for $name"
+  }
+  set used([$best getName]) $name
+  set cell_of($name) $best
+  say [format "%-16s %-22s %6.0f um from its anchor" $name [$best getName] $best_distance]
+}
+
+# Spares are kept from repair by dont_touch, which also bars new wiring:
+# lift it on the cells taken, and on the tie nets that they leave
+foreach {name cell anchor inputs pin net} $gates {
+  $cell_of($name) setDoNotTouch 0
+  foreach iterm [$cell_of($name) getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+
+# Give every new output its net
+foreach {name cell anchor inputs pin net} $gates {
+  set iterm [$cell_of($name) findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "[$cell_of($name) getName]/$pin is already connected"
+  }
+  set found($net) [odb::dbNet_create $block $net]
+  rewire $iterm $found($net)
+}
+
+# Connect the inputs. An input left out of the list keeps its tie.
+foreach {name cell anchor inputs pin net} $gates {
+  foreach {input source} $inputs {
+    rewire [$cell_of($name) findITerm $input] $found($source)
+  }
+}
+
+# Move the changed registers onto the new logic
+foreach {net register} $endpoints {
+  rewire [[find_register $register] findITerm D] $found(eco_$net)
+}
+
+# Join the new flops to the chain where it passes between two register
+# file flops near them. The scan enable comes from the nearest scan
+# enable net with room, since the links' own nets are at the fanout limit.
+proc splice_scan {flops} {
+  global fanout_limit
+  set block [ord::get_db_block]
+  set here [centre [list [lindex $flops 0]]]
+  set best ""
+  set best_enable ""
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] eq "NULL" || [[$inst findITerm SCE] getNet] eq "NULL" || \
+        [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    set length [distance [centre [list $inst]] $here]
+    if {[fanout $enable] + [llength $flops] <= $fanout_limit && \
+        ($best_enable eq "" || $length < $best_enable_distance)} {
+      set best_enable $enable
+      set best_enable_distance $length
+    }
+    if {![string match "u_core.u_regs.*" [$inst getName]] || [$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set link [[$inst findITerm SCD] getNet]
+    set driver ""
+    foreach iterm [$link getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "u_core.u_regs.*" [$driver getName]] || [$driver findITerm SCD] eq "NULL"} {
+      continue
+    }
+    set length [expr {[distance [centre [list $driver]] $here] + [distance [centre [list $inst]] $here]}]
+    if {$best eq "" || $length < $best_distance} {
+      set best $inst
+      set best_distance $length
+      set best_link $link
+      set best_driver $driver
+    }
+  }
+  if {$best eq "" || $best_enable eq ""} {
+    error "no chain link between register file flops, or no scan enable net with room"
+  }
+  set previous $best_link
+  foreach flop $flops {
+    rewire [$flop findITerm SCD] $previous
+    rewire [$flop findITerm SCE] $best_enable
+    set previous [[$flop findITerm Q] getNet]
+  }
+  rewire [$best findITerm SCD] $previous
+  return [list [$best_driver getName] [$best getName] [$best_enable getName] \
+    [format %.0f $best_distance] [format %.0f $best_enable_distance]]
+}
+lassign [splice_scan [list $cell_of(snap_flag) $cell_of(snap_enable)]] from to enable length enable_length
+say "scan: snap_flag and snap_enable between $from and $to ($length um), enable $enable ($enable_length um)"
+lassign [splice_scan [list $cell_of(tail_ready_seen)]] from to enable length enable_length
+say "scan: tail_ready_seen between $from and $to ($length um), enable $enable ($enable_length um)"
+
+# Check the fanout of every touched net
+foreach {name cell anchor inputs pin net} $gates {
+  foreach {input source} $inputs {
+    if {[fanout $found($source)] > $fanout_limit} {
+      error "$source drives [fanout $found($source)] loads"
+    }
+  }
+}
+
+# Keep the taken cells out of later repair, as the free spares are
+foreach {name cell anchor inputs pin net} $gates {
+  $cell_of($name) setDoNotTouch 1
+}
+
+puts "Eco patch: [llength [array names used]] spare cells connected"
+
+# Name the RTL register that each new flop holds, for the proofs
+set register_map [open $eco_dir/register_map.txt w]
+foreach name {snap_flag snap_enable tail_ready_seen} {
+  puts $register_map "[$cell_of($name) getName] u_core.u_regs.$name\$_DFF_PN0_"
+}
+close $register_map
+write_verilog $eco_dir/1_patch.v
+
+# Route every touched net again, and only those
+set touched [lsort -unique $touched]
+say "nets rerouted: [llength $touched]"
+# A net that only gained loads keeps its wires, and the router adds the
+# branch to each new pin. One that lost a pin is routed anew, since its
+# old wire still runs to that pin.
+set lost_pins [lsort -unique $lost_pins]
+foreach net $touched {
+  if {[lsearch -exact $lost_pins $net] >= 0 && [$net getWire] ne "NULL"} {
+    say "  [$net getName] routed anew"
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    say "  [$net getName]"
+  }
+}
+
+# Keep the new wires below the layers that the change leaves alone
+set_net_routing -layers $eco_route_layers [lmap net $touched {$net getName}]
+global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion.rpt
+detailed_route -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
+
+check_antennas -report_file $eco_dir/reports/antenna.rpt
+say "antenna violations: [ant::antenna_violation_count]"
+close $reports
+
+write_db $eco_dir/2_route.odb
+write_def $eco_dir/2_route.def
