@@ -323,8 +323,9 @@ changed by hand in a copy, one run each), and the bench's resampler check
 failed with its rounding constant changed from 10923 to 10924.
 
 Seven mutants survived those checks. Two of them now fail a check of their
-own, two are proved equal to the RTL, and three are neither caught nor
-proved. The numbers are those of the sign-off's mutant list
+own, two are proved equal to the RTL, two are proved equal within their
+unit under a stated condition on the unit's inputs, and one is neither
+caught nor proved. The numbers are those of the sign-off's mutant list
 (``mutants/mutants.csv`` in its run folder).
 
 ====== ========================================================= =====================================
@@ -335,10 +336,11 @@ Number Mutant                                                    Answer
 19     Test clock input of the ``adc_clk`` mux inverted          run ``test=test_mode``
 20     ``test_mode`` pin of the scan output gate of chain 1      proved equal to the RTL
        stuck at 0
-96     ``issue`` inverted where the resampler loads its          weakness, neither caught nor proved
-       snapshot-stream zero flag
+96     ``issue`` inverted where the resampler loads its          weakness, proved in the resampler under
+       snapshot-stream zero flag                                 a condition that is not proved
 100    Correlator clock enable with a lane's done term inverted  weakness, neither caught nor proved
-103    Reference fetch flag not cleared on a word load           weakness, neither caught nor proved
+103    Reference fetch flag not cleared on a word load           weakness, proved in the reference unit
+                                                                 under a condition that is not proved
 ====== ========================================================= =====================================
 
 None of them is listed under ``[[mutants.keep]]``, which would exempt
@@ -445,7 +447,46 @@ relation between the registers of the two designs:
   than a read takes.
 
 No run can catch them, because none changes what the pins or the SRAM pins
-show. They stay as known weaknesses of the mutant check.
+show.
+
+``scripts/mutant_sequential.py`` then compares the original unit and the
+mutated unit side by side on the same inputs, from ``rst_n`` low, with
+every input free and ``rst_n`` free after the first two cycles. Both units
+power up alike, and the SRAM read data is one free input shared by both.
+The unit's own concurrent assertions are left out, and its gated flops
+become flops on ``clk`` with the gate's enable, which is what the clock
+gate does for signals that change on ``clk``. Yosys builds the model and
+SymbiYosys proves it by k-induction with Yosys-SMTBMC and Yices. The
+induction is made to close by helper invariants, which are proved along
+with the comparison. Each proof holds only for inputs that meet one
+condition, the unit's contract. The contract is a property of the rest of
+the core, and none of them is proved, so no mutant is proved equal to the
+RTL and all three stay listed as weaknesses.
+
+======= ================================================ ==================================== ============
+Mutant  Contract on the unit's inputs                    Compared                             Result
+======= ================================================ ==================================== ============
+96      ``pass_start`` is never high while the           every output but the two samples,    proved
+        resampler streams the snapshot                   and the window of every valid sample
+100     a take of tap 1023 or 2047 is followed by a      ``tap_take``, and every result that  undecided
+        take in the next cycle, unless ``run_stop``,     the peak unit collects
+        ``dp_rst`` or ``pass_start`` is high
+103     a tap is taken only when one is ready            every output, with ``tap_data``      proved
+        (the unit's own ``assert_tap_ready_on_take``)    where ``tap_ready`` is high, and the
+                                                         reference bank pins
+======= ================================================ ==================================== ============
+
+For 96, the Farrow stages behind the window registers are not compared.
+They are the same code in both units, each stage depends only on the one
+before, and the correlator and the output FIFO load a sample only with its
+valid bit. The proofs of 96 and 103 failed without their contract or
+helpers, as ``runs/mutant_proofs.rst`` shows. For 100 neither the base case
+nor the induction step finished in 900 s, so it has no answer.
+
+The contracts follow from how the sequencer, the resampler, the reference
+unit and the peak unit share a pass. Proving them needs invariants that
+count the samples of a pass across those four units, which were not
+written.
 
 Mutant results
 ~~~~~~~~~~~~~~
@@ -465,6 +506,15 @@ Lines                           99.6%            99.6%             not run
 Branches                        98.9%            98.9%             not run
 Simulation time of all runs     38.4 s           44.3 s            38.6 s
 =============================== ================ ================= ==================
+
+The mutant check was run again with ``signoff run signoff/wombat.toml
+--only mutants -j 4`` on the working tree on top of commit ``6746a17``,
+whose RTL and bench are unchanged from the release (run
+``build/mutants2/sig``, 511 s). It gave the same figures as the pool SRAM
+model column: 28 of 30 (93.3%) over all modules with 14 and 20 surviving,
+and 17 of 20 (85%) in the control logic with two more proved equivalent by
+the sign-off and 96, 100 and 103 surviving. The bench was not changed, so
+no run was added and the simulation time was not measured again.
 
 The simulation time varies with the load of the machine far more than the
 eighth run adds to it. That run takes 0.1 to 0.2 s. Two pairs of ``--only

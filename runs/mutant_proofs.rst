@@ -95,3 +95,87 @@ Mutant 19 was not given to the checker. With ``test_mode`` held at 0 its
 change cannot show, so a proof would say nothing, and the test mode run
 catches it. The proofs of 14 and 20 hold ``test_mode`` at 0 as well, and
 were not run with it free.
+
+Sequential proofs of 96, 100 and 103
+------------------------------------
+
+The mutant check was repeated first, to take the three mutants' text from
+the sign-off's own list. ``signoff run signoff/wombat.toml --only mutants
+-j 4 --out build/mutants2/sig`` ran on the working tree on top of commit
+``6746a17`` (RTL and bench as released) and gave the same survivors:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 511 s
+      survivor 96 (control): rtl/wombat_resampler.sv:311: u_core.u_resampler.issue inverted as the
+        condition of 'if (issue) begin', in the logic of u_core.u_resampler.read_zero_outer
+      survivor 100 (control): rtl/wombat_correlator.sv:61: '|sum_done' inverted in 'res_valid |
+        step_valid | (|product_valid) | (|sum_done)', in the logic of u_core.u_correlator.clock_enable
+      survivor 103 (control): rtl/wombat_reference.sv:147: u_core.u_reference.load_word stuck at 0
+        in 'load_word & fetched', in the logic of u_core.u_reference.fetched
+
+None of the three can be seen at the pins in a reachable run, so no bench
+check was written. 96 needs a pass to start while the snapshot streams,
+which the sequencer never does, because it starts a pass only from its
+wait and apply phases. 100 differs in the cycles where the correlator's
+clocks differ, and there only data registers whose valid bits are low
+change, except after a STOP that lands just after the last tap of a half,
+when the peak unit has already stopped collecting. 103 needs a tap taken
+within two cycles of a word load, or while the first word is fetched, and
+the resampler gives no output in the first 12 cycles of a pass.
+
+``scripts/mutant_sequential.py`` compares the original unit with the
+mutated one, side by side on the same free inputs, from ``rst_n`` low.
+Both power up alike, the SRAM read data is shared, and each gated flop is
+modelled as a flop on ``clk`` with the gate's enable. Yosys builds the
+model and SymbiYosys proves it by k-induction (Yosys-SMTBMC with Yices).
+The proofs ran on the same tree, with two processes at a time. Each proof
+assumes a contract on the unit's inputs, and the helper
+invariants that close the induction are proved with it. A first try with
+ABC's PDR on a model with the clock gates as latches (103 only) had not
+converged after 15 minutes at frame 282 and was stopped.
+
+::
+
+    python3 scripts/mutant_sequential.py 103 96 --work build/mutants2/seq_final --depth 3 --wall 500
+    mutant sequential: mutant 103: PASS after 1 s, 12 registers a unit
+    mutant sequential: mutant 96: PASS after 8 s, 61 registers a unit
+    MUTANT SEQUENTIAL PASS: 103, 96
+    python3 scripts/mutant_sequential.py 100 --work build/mutants2/seq --depth 6 --wall 900
+    mutant sequential: mutant 100: TIMEOUT after 902 s, 25 registers a unit
+
+The script was seen to fail on bad inputs:
+
+- 103 without its contract and helpers fails at step 8. The mutated unit's
+  ``tap_data`` differs while ``tap_ready`` is high, after taps were taken
+  while the first word was fetched.
+- 96 without its contract fails at step 4, where a pass starts during the
+  snapshot stream and the mutated flag is 1 at the first issue of the pass.
+- 103 with the contract but without helpers gives no answer at depth 12
+  (the induction step fails on a state that is not reached).
+
+The first version of 96 also compared the Farrow stages and the output
+samples. Its induction step ran out of the 1,200 s budget on the Farrow
+multipliers, so the proof now stops at the window registers. The first
+version of 100 failed its induction step on a state with the last tap held
+in lane 0 across idle cycles, which no pass reaches. A helper now ties
+that tap to the take in the cycle before, after which neither the base
+case nor the induction step finished in 900 s.
+
+======= ================================================ ============ ===================
+Mutant  Contract                                         Result       Answer
+======= ================================================ ============ ===================
+96      no ``pass_start`` while the snapshot streams     PASS, 8 s    weakness
+100     the take after tap 1023 or 2047 is in the next   TIMEOUT      weakness
+        cycle unless the pass is stopped or reset
+103     a tap is taken only when one is ready            PASS, 1 s    weakness
+======= ================================================ ============ ===================
+
+The three stay listed as weaknesses. The proofs of 96 and 103 rest on
+contracts that are not proved, and 100 has no answer. A proof of the
+contracts needs invariants that count a pass's samples across the
+sequencer, the resampler, the reference unit and the peak unit. They were
+not written. 103's contract is the reference unit's own assertion, which
+every bench run checks in simulation. The contracts of 96 and 100 are not
+asserted in the RTL, so no run checks them. Bounded checks from reset
+cannot reach them either, because a pass takes about 65,700 cycles.
