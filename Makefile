@@ -179,7 +179,11 @@ in_root = (cd $(FLOW)/root && $(1))
 # Rebuild release 1.0 and stop unless it is the released one
 .PHONY: eco-release
 eco-release:
+ifeq ($(RELEASE_BUILT),1)
+	@echo "eco: release 1.0 is built by the calling make"
+else
 	$(MAKE) --no-print-directory FLOW=$(RELEASE) handoff-build
+endif
 
 $(FLOW)/base_check.log: eco-release
 	@mkdir -p $(@D) $(LOGS)
@@ -216,6 +220,7 @@ $(FLOW)/final/wombat.gds: $(STAMPS)/eco_gds.sum
 	python3 eco/gds.py --release $(RELEASE)/final/wombat.gds --def $(FLOW)/11_fill.def --out $@.new \
 	  --report $(FLOW)/reports/gds.rpt > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	python3 eco/base_check.py --gds $@.new > $(LOGS)/gds_base_check.log 2>&1 || { cat $(LOGS)/gds_base_check.log; exit 1; }
+	python3 eco/base_check.py --gds $@.new --write --digests $(FLOW)/reports/base_layers.txt > /dev/null
 	@cat $(FLOW)/reports/gds.rpt
 	@tail -1 $(LOGS)/gds_base_check.log
 	mv $@.new $@
@@ -272,15 +277,23 @@ ci-flow: check-flow check-floorplan signoff-early
 # Sign-off of the chip
 
 # Every check of the sign-off command on the final layout, which compares
-# the committed hand-off files with a fresh package
-signoff-run: $(FLOW)/final/wombat.gds handoff-build
-	signoff run signoff/wombat.toml --out $(SIGNOFF)/wombat -j 8
+# the committed hand-off files with a fresh package. Revision 2 has a
+# configuration of its own, with the resynthesized RTL as its netlist.
+SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,wombat)
+signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION)),synth)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF)/$(SIGNOFF_CONFIG) -j 8
 
 # The sign-off command and the project's own checks, which read the
-# hand-off views too. Run with -k to see every result when one of them
-# fails.
+# hand-off views too, on release 1.0 and then on revision 2. Run with -k
+# to see every result when one of them fails.
 SIGNOFF_CHECKS := signoff-run check-floorplan-final views own-checks
-signoff: $(SIGNOFF_CHECKS)
+.PHONY: signoff-release signoff-rev2
+signoff-release: $(SIGNOFF_CHECKS)
+signoff-rev2: rev2-sources handoff-build
+	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 $(SIGNOFF_CHECKS)
+
+# With -j 2 both run side by side once release 1.0 is packaged
+signoff: signoff-release signoff-rev2
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -311,8 +324,8 @@ ci-function:
 equiv: $(FLOW)/6_detail_place.odb
 	$(call equiv_run,$(FLOW)/6_detail_place.odb)
 
-# The test command of the README
-ci: ci-model unit ci-function ci-flow equiv
+# The test command of the README, on release 1.0 and the revision 2 RTL
+ci: ci-model unit ci-function ci-flow equiv ci-rev2
 
 # ---------------------------------------------------------------------------
 # Own checks

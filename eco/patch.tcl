@@ -209,7 +209,9 @@ close $inventory
 # The change, a gate a line: name, cell, anchor, inputs, output pin, output
 # net. The new flops' outputs take their RTL registers' names, as synthesis
 # gives every other register's output. A mux input left out stays tied low,
-# and a NOR2 with both inputs on one net serves as an inverter.
+# and a NOR2 with both inputs on one net serves as an inverter. The read
+# event is inverted locally: its inverted nets in the release drive the
+# read data paths from a weak gate, which long new wires would slow.
 set gates {
   tail_ready_seen sdfrbpq_1 read  {D tail_ready CLK clock_read RESET_B reset_read} Q u_core.u_regs.tail_ready_seen
   snap_set        mux2_2    read  {S u_core.u_regs.tail_ready_seen A0 tail_ready} X eco_snap_set
@@ -227,8 +229,9 @@ set gates {
   enable_read_n   nand2_2   flags {A read_is_04 B u_core.u_regs.snap_enable} Y eco_enable_read_n
   snap_read_n     nand2_2   flags {A read_is_06 B u_core.u_regs.snap_flag} Y eco_snap_read_n
   bit4_read_n     mux2_2    flags {S eco_enable_read_n A0 eco_enable_read_n A1 eco_snap_read_n} X eco_bit4_read_n
-  bit4_read       nor2_2    flags {A read_event_n B eco_bit4_read_n} Y eco_bit4_read
-  version_select  nor2_2    flags {A read_low_n B read_event_n} Y eco_version_select
+  read_event_n    inv_2     flags {A read_event} Y eco_read_event_n
+  bit4_read       nor2_2    flags {A eco_read_event_n B eco_bit4_read_n} Y eco_bit4_read
+  version_select  nor2_2    flags {A read_low_n B eco_read_event_n} Y eco_version_select
   version_read_n  nand2_2   flags {A eco_version_select B read_address_0} Y eco_version_read_n
   data8_n         nand2_2   read  {A data8_old B eco_version_read_n} Y eco_data8_n
   data8           nor2_2    read  {A eco_data8_n B eco_data8_n} Y eco_data8
@@ -402,8 +405,24 @@ foreach name {snap_flag snap_enable tail_ready_seen} {
 close $register_map
 write_verilog $eco_dir/1_patch.v
 
-# Route every touched net again, and only those
+# A tie cell whose spares are all taken is left with its output open, as
+# the spares' own outputs are, since a net without loads has no wire
 set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[fanout $net] == 0} {
+    say "[$net getName] has no loads left and is taken out"
+    foreach iterm [$net getITerms] {
+      set tie [$iterm getInst]
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch 1
+    }
+    set touched [lsearch -all -inline -not -exact $touched $net]
+    odb::dbNet_destroy $net
+  }
+}
+
+# Route every touched net again, and only those
 say "nets rerouted: [llength $touched]"
 # A net that only gained loads keeps its wires, and the router adds the
 # branch to each new pin. One that lost a pin is routed anew, since its

@@ -29,6 +29,9 @@ PACKAGE = {
     "pin_timing.csv": "reports/pin_timing.csv",
     "bank_paths.csv": "views/bank_paths.csv",
 }
+# A revision on the released base also carries the digests of its base
+# layers, which must equal the release's
+BASE_DIGESTS = {"base_layers.txt": "reports/base_layers.txt"}
 HEADED = {".lef": ("# ", ""), ".lib": ("/* ", " */")}
 HANDOFF = ROOT / "build" / "handoff"
 TITLE = "Wombat-DSA hand-off"
@@ -93,17 +96,18 @@ def package(args):
         if revision != args.revision and args.out.resolve() == revised(HANDOFF, revision).resolve():
             stop(f"{shown(args.out)} holds the package of revision {revision}, not {args.revision}")
 
+    files = dict(PACKAGE, **(BASE_DIGESTS if args.revision != 1 else {}))
     commit = source_commit(args.revision)
     say(f"packaging revision {args.revision} from {shown(args.flow)} at commit {commit}")
-    missing = [str(shown(args.flow / source)) for source in PACKAGE.values() if not (args.flow / source).exists()]
+    missing = [str(shown(args.flow / source)) for source in files.values() if not (args.flow / source).exists()]
     if missing:
         stop(f"missing {', '.join(missing)}")
     args.out.mkdir(parents=True, exist_ok=True)
-    for name in [*PACKAGE, "MANIFEST"]:
+    for name in [*files, "MANIFEST"]:
         (args.out / name).unlink(missing_ok=True)
 
     # Copy the views, with a neutral first line in place of the writer's own
-    for name, source in PACKAGE.items():
+    for name, source in files.items():
         target = args.out / name
         if target.suffix in HEADED:
             opening, closing = HEADED[target.suffix]
@@ -125,14 +129,14 @@ def package(args):
     lines = [title(args.revision), "", f"commit {commit}", ""]
     lines += [f"{role:<12} {version}" for role, version in (line.split(" ", 1) for line in versions)]
     lines += ["", f"{'bytes':>10}  {'sha256':<64}  file"]
-    for name in sorted(PACKAGE):
+    for name in sorted(files):
         path = args.out / name
         lines.append(f"{path.stat().st_size:>10}  {sha256(path)}  {name}")
     (args.out / "MANIFEST").write_text("\n".join(lines) + "\n")
 
     # Committed files must not name the tools
     tools = [tool_command(variable)[0] for variable in TOOL_NAMES]
-    for name in [*PACKAGE, "MANIFEST"]:
+    for name in [*files, "MANIFEST"]:
         if uncommitted(name):
             continue
         text = (args.out / name).read_text(errors="replace")
@@ -144,7 +148,7 @@ def package(args):
     for line in lines[2:]:
         if line:
             say(line)
-    say(f"wrote {len(PACKAGE) + 1} files to {shown(args.out)}")
+    say(f"wrote {len(files) + 1} files to {shown(args.out)}")
     print("HANDOFF PASS", flush=True)
     return 0
 

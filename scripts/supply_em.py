@@ -87,7 +87,9 @@ def activity_run(check, args):
     folder = args.out / "sim"
     saif = folder / "workload.saif"
     bench = json.loads((args.checkout / "design.json").read_text())["bench"]
-    inputs = [args.netlist, sim.bench(args.checkout, "workload_activity.sv"), *[args.checkout / name for name in bench["files"]]]
+    # The design description's paths count from the project's root, the
+    # patched copy's too
+    inputs = [args.netlist, sim.bench(args.checkout, "workload_activity.sv"), *[ROOT / name for name in bench["files"]]]
     if saif.exists() and (folder / "run.log").exists() and all(saif.stat().st_mtime > path.stat().st_mtime for path in inputs) \
             and "BENCH PASS" in (folder / "run.log").read_text():
         check.say(f"reusing the workload activity in {shown(saif)}")
