@@ -155,6 +155,9 @@ else
 # stage reads release 1.0 in build/flow, which the base check first builds
 # and compares with the released package and base layer digests.
 RELEASE := build/flow
+# Scan chain lengths after the change: chain 0 gains the copy of
+# TAIL_READY, chain 2 SNAP and its enable
+CHAIN_LENGTHS := 1131,1130,1132,1131
 INPUTS_eco_nets := eco/find_nets.py eco/targets.json $(RELEASE)/views/wombat.v $(FLOW)/base_check.log
 INPUTS_eco_patch := eco/patch.tcl eco/settings.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) \
   $(FLOW)/nets.tcl $(RELEASE)/11_fill.odb
@@ -260,7 +263,7 @@ check-floorplan: $(FLOW)/6_detail_place.def
 
 # The same on the final layout, with the keep-out of the GDS after fill
 check-floorplan-final: $(FLOW)/final/wombat.gds
-	python3 scripts/check_floorplan.py $(FLOW)/final/wombat.def $(FLOW)/final/wombat.gds
+	CHAIN_LENGTHS=$(CHAIN_LENGTHS) python3 scripts/check_floorplan.py $(FLOW)/final/wombat.def $(FLOW)/final/wombat.gds
 
 # Core utilization and standard-cell density of the final layout
 utilization: $(FLOW)/final/wombat.gds
@@ -343,7 +346,7 @@ OWN_OPTIONS := --flow $(FLOW) --revision $(REVISION) --own $(OWN)
 # Shift through the four scan chains of the routed netlist, each as long
 # as the netlist's own scan connections make it
 scan-shift:
-	python3 scripts/scan_shift.py $(OWN_OPTIONS)
+	CHAIN_LENGTHS=$(CHAIN_LENGTHS) python3 scripts/scan_shift.py $(OWN_OPTIONS)
 
 # Four-state outputs after reset, on the RTL and the routed netlist
 reset-unknowns:

@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed DEF against the flow's settings, and
 of the final GDS's fill around the keep-out."""
 
+import os
 import re
 import subprocess
 import sys
@@ -311,7 +312,14 @@ def main():
                          f"chain {index} ends at the gate of scan_out[{index}]")
             check.expect(last is not None and not re.fullmatch(settings["sync_first_stage"].replace("*", ".*"), last),
                          f"chain {index}: {length} flops, ends on {last}")
-        check.expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1, f"{chains} chains of equal length {lengths}")
+        # A change on the released layout states its own chain lengths
+        target = os.environ.get("CHAIN_LENGTHS")
+        if target:
+            expected = [int(length) for length in target.split(",")]
+            check.expect(lengths == expected, f"chain lengths {lengths}, as the change states {expected}")
+        else:
+            check.expect(len(lengths) == chains and max(lengths) - min(lengths) <= 1,
+                         f"{chains} chains of equal length {lengths}")
         # A scan flop whose clock is a tie cell's net is a spare, on no chain
         tied = {net for net, pins in design["nets"].items()
                 if any(re.match(r"sg13g2_tie", components.get(inst, ("",))[0]) for inst, _ in pins)}

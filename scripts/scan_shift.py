@@ -2,6 +2,7 @@
 """Scan shift through every chain of the routed netlist"""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -115,6 +116,15 @@ def main():
     lengths = {chain: len(members) for chain, members in chains.items()}
     if sum(lengths.values()) != total:
         check.fail(f"the chains hold {sum(lengths.values())} flops and the netlist {total}")
+
+    # A change on the released layout states its own chain lengths
+    target = os.environ.get("CHAIN_LENGTHS")
+    if target:
+        expected = [int(length) for length in target.split(",")]
+        if [lengths[chain] for chain in sorted(lengths)] != expected:
+            check.fail(f"chain lengths {[lengths[chain] for chain in sorted(lengths)]}, the change states {expected}")
+        else:
+            check.say(f"chain lengths as the change states: {expected}")
 
     # Build the bench around the netlist
     sources = [*sim.cell_models(args.out, "liberty", check), args.netlist, sim.bench(args.checkout, "scan_shift_tb.sv")]
