@@ -16,3 +16,19 @@ wombat,setup_slack_ns,0.838202
 wombat,synth_cells,35284
 wombat,timed_endpoints,21686
 wombat,wire_length_um,2.1246e+06
+wombat_rev2,bench_pass_cycles,65729
+wombat_rev2,bench_taps_per_cycle,2
+wombat_rev2,cell_area_um2,641323
+wombat_rev2,core_area_um2,2.80358e+06
+wombat_rev2,die_area_um2,5.68822e+06
+wombat_rev2,excepted_endpoints,2914
+wombat_rev2,exceptions,21
+wombat_rev2,hold_slack_ns,0.062117
+wombat_rev2,max_delays_ns,77.666
+wombat_rev2,multicycles,3
+wombat_rev2,period_ns,8.333
+wombat_rev2,power_mw,24.7729
+wombat_rev2,setup_slack_ns,0.496886
+wombat_rev2,synth_cells,36073
+wombat_rev2,timed_endpoints,21704
+wombat_rev2,wire_length_um,2.13308e+06
