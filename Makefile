@@ -179,7 +179,10 @@ $(FLOW)/root/.made:
 	touch $@
 in_root = (cd $(FLOW)/root && $(1))
 
-# Rebuild release 1.0 and stop unless it is the released one
+# Rebuild release 1.0 and stop unless it is the released one: the GDS,
+# netlist and parasitics as the package copies them, and the base layers
+RELEASE_FILES := wombat.gds=$(RELEASE)/final/wombat.gds wombat.v=$(RELEASE)/views/wombat.v \
+  wombat.spef=$(RELEASE)/views/wombat.spef
 .PHONY: eco-release
 eco-release:
 ifeq ($(RELEASE_BUILT),1)
@@ -191,7 +194,7 @@ endif
 $(FLOW)/base_check.log: eco-release
 	@mkdir -p $(@D) $(LOGS)
 	python3 eco/base_check.py --gds $(RELEASE)/final/wombat.gds --manifest handoff/MANIFEST \
-	  --package build/handoff > $@.new 2>&1 || { cat $@.new; exit 1; }
+	  --files $(RELEASE_FILES) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@tail -1 $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -292,11 +295,17 @@ signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION))
 SIGNOFF_CHECKS := signoff-run check-floorplan-final views own-checks
 .PHONY: signoff-release signoff-rev2
 signoff-release: $(SIGNOFF_CHECKS)
-signoff-rev2: rev2-sources handoff-build
-	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 $(SIGNOFF_CHECKS)
+signoff-rev2: rev2-sources
+	$(MAKE) --no-print-directory FLOW=build/eco $(SIGNOFF_CHECKS)
 
-# With -j 2 both run side by side once release 1.0 is packaged
-signoff: signoff-release signoff-rev2
+# Both side by side once release 1.0 is built, each of them in order
+signoff: rev2-sources
+	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory signoff-release & release=$$!; \
+	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 $(SIGNOFF_CHECKS); revision2=$$?; \
+	wait $$release; release=$$?; \
+	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2"; \
+	test $$release -eq 0 -a $$revision2 -eq 0
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It adds revision 2 of the chip,
+the snapshot interrupt, as a metal-only change on the base layers of
+release 1.0, which stays buildable exactly as it was: ``make signoff``
+rebuilds release 1.0 bit for bit, signs it off, builds the change on it and
+signs that off too. The layout of revision 2 is built from the sources of
+commit ``f7de19f`` (release 1.0's sources and ``eco/``), and its package is
+``handoff/rev2``.
+
+The change
+~~~~~~~~~~
+
+FLAGS bit 4 (SNAP) is set one ``clk`` cycle after STATUS.TAIL_READY rises,
+and cleared by a W1C write, by an accepted ARM and by ``rst_n``.
+IRQ_ENABLE bit 4 puts it on ``irq``, and VERSION reads 0x02 in bits 15:8
+(:doc:`interface`, Snapshot flag). A host that reads VERSION first can serve
+both revisions.
+
+The change takes 26 spare cells from five of the 26 spare groups (the
+crossbar group and grid_2_4, grid_3_4, correlator and sequencer): 3
+flip-flops, 9 NAND2, 5 NOR2, 4 MUX2, 4 inverters and a BUF4. Left are 17
+logic cells and 7 flip-flops in those five groups and the 21 other groups
+whole (``runs/eco_spares.rst``). No cell is added, removed, resized or
+moved, which the sign-off's goals hold at 0.
+
+Changed masks
+~~~~~~~~~~~~~
+
+=============================================== ===============================================
+Masks                                           Revision 2
+=============================================== ===============================================
+Metal1, Via1, Metal2, Via2, Metal3              changed: the new wiring and its fill
+Via3, Metal4, Via4, Metal5                      changed: neighbouring wires moved by the router
+TopVia1, TopMetal1, TopVia2, TopMetal2          as released (sign-off ``frozen``)
+Every layer below Metal1, Cont included, and    as released (base check against
+every other non-wiring layer                    ``eco/base_layers.txt``, sign-off ``frozen``)
+=============================================== ===============================================
+
+The new wiring needs only Metal1 to Metal3. Keeping Via3 to Metal5 as
+released is an open item (``runs/eco.rst``).
+
+Package
+~~~~~~~
+
+``make handoff FLOW=build/eco`` writes ``handoff/rev2``: the same files as
+release 1.0 and ``base_layers.txt``, the digests of the base layers, which
+equal release 1.0's. Its MANIFEST names commit ``f7de19f``.
+
+==================== =========== ==================================================================
+File                 Bytes       SHA-256
+==================== =========== ==================================================================
+``wombat.gds``       101,557,492 ``4a2c9dcf7bc4c19abd230d894ecf2c5c6fa94a60e78645500b191c0c7a9ca97e``
+``wombat.v``         8,656,148   ``5adf702b57254e0453319271e05167ffd15d73e50f18adff9edb06ee549dc63b``
+``wombat.spef``      61,155,570  ``2f49fb9dcf56cb9050431c03148e940d6193107ab32fcb36134a0fad72453806``
+``base_layers.txt``  1,694       ``f81cbcd4ae2c9e0739b019071a6c20c484ba48f49f145f6a7646ded267b3a44b``
+==================== =========== ==================================================================
+
+Figures against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off of revision 2 (``runs/release_rev2.rst``), the record
+run of ``signoff/wombat_rev2.toml`` and ``make own-checks FLOW=build/eco``
+(``runs/eco.rst``). Requirements that the change cannot move (die, core,
+keep-out, pads, bank latency by construction) were checked again all the
+same.
+
+=============================================== ===================================== ===========
+Requirement                                     Revision 2                            Met
+=============================================== ===================================== ===========
+120 MHz core, both modes signed off flat        setup +0.497 ns, hold +0.062 ns       yes
+                                                (worst of both modes)
+Refinement pass within 35,000 x 4 / TAPS        65,729 cycles at TAPS = 2 (70,000)    yes
+About 32,000 cells                              36,073 after synthesis of revision 2  yes
+Ten SRAM macros, fixed four-cycle read          every bank 4 cycles on the routed     yes
+                                                netlist
+80-pad ring, bond order, pad map                80 pads, ``pad_map.csv`` unchanged    yes
+Pad-limited die                                 2,385 um core-limited (2,240 um)      no, open
+Die at most 5,688,225 um2 (locked goal)         5,688,225 um2                         yes
+North-east keep-out, no fill                    0 shapes up to Metal5                 yes
+Status outputs within 12 ns of ``clk``          ``irq`` 10.175 ns slow, 4.031 ns fast yes
+                                                (unchanged)
+Scan chains                                     1,131, 1,130, 1,132, 1,131, all shift yes
+SNAP, IRQ_ENABLE bit 4, VERSION                 ``test=snap`` on the RTL and on the   yes
+                                                routed ECO netlist
+Workload power (reported)                       24.77 mW (typical)                    --
+=============================================== ===================================== ===========
+
+Open items
+~~~~~~~~~~
+
+- ``pad_limited_die``, as in release 1.0.
+- Via3, Metal4, Via4 and Metal5 change although the new wiring does not
+  need them, because the router moved 37 neighbouring nets on Metal4 and
+  Metal5. Holding every other net as fixed wiring was not done.
+- ``test=snap`` runs on the routed netlist without delays, as the sign-off's
+  gate-level simulation does; no run with delays from the extraction was
+  made. An ARM accepted in the very cycle of a set is not tested.
+- The bench's runs take 47 to 52 s on a loaded machine against the
+  design description's guidance of 40 s.
+- Mutants 96, 100 and 103 stay weaknesses; 96 and 103 are proved equal
+  within their units under an input condition that is not itself proved
+  (``runs/mutant_proofs.rst``).
+
 Release 1.0
 -----------
 

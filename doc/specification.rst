@@ -376,8 +376,11 @@ VERSION. This comes to about 20 gates where the address decodes of 0x01,
 0x04 and 0x06 exist as nets in the released netlist, and about 30 where
 they must be rebuilt. The set is taken from TAIL_READY and its delayed copy
 inside the register file rather than from the crossbar's own set term, so
-the change adds no net from the crossbar. The exact count of cells used is
-(figure from the ECO run).
+the change adds no net from the crossbar. The release has the write
+decodes of 0x04 and 0x06 and the read decodes of 0x04 and 0x06 as nets, and
+of 0x01 only the read address being 0 or 1, so the change takes 23 gates
+and 3 flip-flops: 9 NAND2, 5 NOR2, 4 MUX2, 4 inverters and a BUF4 that
+buffers the reset of the two flip-flops near FLAGS.
 
 Spare cells
 ~~~~~~~~~~~
@@ -391,8 +394,11 @@ groups and 20 to 30 gates, once mapped onto these cells, take three to five.
 One group sits on the registers of the sequencer and register file, and
 :doc:`integration` (Spare cells) gives the place of every group. The first
 step of the change lists the groups within reach of the register file and
-counts their cells against the logic (``runs/eco_spares.rst``). The groups
-used are (figure from the ECO run).
+counts their cells against the logic (``runs/eco_spares.rst``). Five groups
+carry the change: the crossbar group, 86 um from the read data registers,
+takes the read data gates and the copy of TAIL_READY, and the groups
+grid_2_4, grid_3_4, correlator and sequencer, 173 to 301 um from FLAGS, take
+the rest. Twenty-one groups are left untouched.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -408,7 +414,8 @@ The new flip-flops join the scan chain where it already passes through the
 register file, each between two neighbouring flip-flops, so every new scan
 net is short. A chain end lies on the north side, more than a millimetre
 away, and is not used. The new chain lengths are the scan target of
-revision 2 and are (figure from the ECO run).
+revision 2: 1131, 1130, 1132 and 1131 flip-flops on chains 0 to 3, against
+1130, 1130, 1130 and 1131 in release 1.0.
 
 Routing and fill
 ~~~~~~~~~~~~~~~~
@@ -419,7 +426,9 @@ database, which may also move neighbouring wires. Antenna rules are met by
 layer changes on the new wires, since no diode can be added in the base
 layers. The metal fill is redrawn around the new wires. Activ and GatPoly
 fill are drawn from the cell outlines and stay as released. The masks that
-change are (figure from the ECO run).
+change are Metal1 to Metal5 and Via1 to Via4, because the router also moved
+neighbouring wires on Metal4 and Metal5. TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every layer below Metal1 are unchanged.
 
 Base check and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~

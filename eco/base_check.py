@@ -50,26 +50,28 @@ def layer_digests(gds):
     return digests
 
 
-def package_sums(manifest, package):
-    """Files of the package whose size or SHA-256 differ from the manifest"""
-    wrong = []
-    rows = 0
+def package_sums(manifest, files):
+    """Files whose size or SHA-256 differ from their rows of the manifest"""
+    rows = {}
     for line in manifest.read_text().splitlines():
         words = line.split()
-        if len(words) != 3 or not words[0].isdigit():
+        if len(words) == 3 and words[0].isdigit():
+            rows[words[2]] = (int(words[0]), words[1])
+    wrong = []
+    for item in files:
+        name, path = item.split("=")
+        path = Path(path)
+        if name not in rows:
+            wrong.append(f"{name} has no row in {manifest}")
             continue
-        rows += 1
-        size, expected, name = int(words[0]), words[1], words[2]
-        path = package / name
         if not path.exists():
-            wrong.append(f"{name} missing")
+            wrong.append(f"{path} missing")
             continue
+        size, expected = rows[name]
         actual = hashlib.sha256(path.read_bytes()).hexdigest()
         if actual != expected or path.stat().st_size != size:
-            wrong.append(f"{name} sha256 {actual[:12]} against {expected[:12]}")
-    if rows == 0:
-        wrong.append(f"{manifest} lists no files")
-    return rows, wrong
+            wrong.append(f"{path} sha256 {actual[:12]} against {expected[:12]} for {name}")
+    return wrong
 
 
 def main():
@@ -77,7 +79,8 @@ def main():
     parser.add_argument("--gds", required=True, type=Path)
     parser.add_argument("--digests", type=Path, default=ROOT / "eco" / "base_layers.txt")
     parser.add_argument("--manifest", type=Path, help="the released MANIFEST")
-    parser.add_argument("--package", type=Path, help="the rebuilt package that it must describe")
+    parser.add_argument("--files", nargs="*", default=[],
+                        help="NAME=PATH: rebuilt files that must match the manifest's row NAME")
     parser.add_argument("--write", action="store_true", help="write the digests of --gds to --digests")
     args = parser.parse_args()
 
@@ -87,8 +90,12 @@ def main():
         return 1
     failures = []
     if args.manifest:
-        rows, wrong = package_sums(args.manifest, args.package)
-        say(f"{rows} files of {args.manifest} against {args.package}: {len(wrong)} differ")
+        if not args.files:
+            say("no files to compare with the manifest")
+            print("BASE CHECK FAIL")
+            return 1
+        wrong = package_sums(args.manifest, args.files)
+        say(f"{len(args.files)} rebuilt files against {args.manifest}: {len(wrong)} differ")
         for line in wrong:
             say(f"  {line}")
         failures += wrong

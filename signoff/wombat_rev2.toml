@@ -208,6 +208,6 @@ reason = "Held in clk from the acknowledge toggle until the next request, and lo
 name = "eco_base_changed"
 patch = "tests/faults/eco_base_changed.patch"
 build = "python3 tests/faults/eco_base_changed.py"
-command = "python3 eco/base_check.py --gds build/flow/final/wombat.gds --manifest handoff/MANIFEST --package build/handoff"
+command = "python3 eco/base_check.py --gds build/flow/final/wombat.gds --manifest handoff/MANIFEST --files wombat.gds=build/flow/final/wombat.gds wombat.v=build/flow/views/wombat.v wombat.spef=build/flow/views/wombat.spef"
 says = "BASE CHECK FAIL"
-needs = ["build/flow/final/wombat.gds", "build/handoff/wombat.gds", "build/handoff/wombat.v", "build/handoff/wombat.spef"]
+needs = ["build/flow/final/wombat.gds", "build/flow/views/wombat.v", "build/flow/views/wombat.spef"]
