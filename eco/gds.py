@@ -96,7 +96,8 @@ def main():
         sys.exit(f"eco gds: {len(missing)} cell placements differ from the release, first {missing[0]}")
     new_vias, old_vias = placements(changed_top, True), placements(top, True)
     via_changes = 0
-    for key in set(new_vias) | set(old_vias):
+    # Sorted, so that the same change gives the same bytes
+    for key in sorted(set(new_vias) | set(old_vias), key=str):
         surplus = len(new_vias.get(key, [])) - len(old_vias.get(key, []))
         if surplus == 0:
             continue
