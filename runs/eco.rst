@@ -2,7 +2,10 @@ Revision 2 by a metal-only change
 =================================
 
 ``make eco`` at commit ``f7de19f`` built revision 2 on the routed database
-of release 1.0. It first rebuilt release 1.0 (``build/flow``) and checked it
+of release 1.0. Two later commits changed only how the base check reads the
+release and the order in which the GDS writes its vias; ``make eco`` at
+``cfb24f3`` gave the same DEF, netlist and SPEF, and the GDS of the
+package. It first rebuilt release 1.0 (``build/flow``) and checked it
 against the released package and base:
 
 ::
