@@ -818,3 +818,65 @@ own for every core supply pad, which that layout lacks. Its figures come
 from a run of the same fault by hand in a scratch copy, with the check as
 it was before that change. The workload simulation of this fault takes
 about 13 minutes in each copy.
+
+Revision 2
+----------
+
+Revision 2 (:doc:`interface`, Snapshot flag) is verified on a copy of the
+sources that ``make rev2-sources`` patches with ``eco/*.patch``, in
+``build/rev2/src``. The whole bench runs there with a ninth run,
+``test=snap``, and ``signoff/wombat_rev2.toml`` points the sign-off's
+bench, mutants, coverage and gate-level runs at the copy.
+
+Snapshot flag run
+~~~~~~~~~~~~~~~~~
+
+``test=snap`` is written from the specification and reaches nothing inside
+the chip. It times SPI frames so that each request acts at a known ``clk``
+edge (the third after its completing ``spi_sck`` rise), checks that
+latency on ``irq`` with a timed IRQ_ENABLE write, and predicts the edge at
+which SNAP sets from the arrival of sample 2,180. A capture whose ``irq``
+rise misses the prediction is measured again and repeated, at most four
+times; on the RTL and on the netlists every capture hit at the first try.
+Six captures, each armed over the last one's SNAP without a W1C, check:
+
+- a STATUS read one edge before the set sees TAIL_READY at 0, and one at
+  the set sees it at 1 while FLAGS still reads SNAP at 0; one edge later
+  FLAGS reads SNAP at 1,
+- a W1C at the set leaves SNAP set, and one an edge later clears it and
+  ``irq`` with it,
+- an accepted ARM clears SNAP at its write edge, and a refused one (during
+  a snapshot stream and during a capture reset) does not,
+- CTRL.CAP_RESET and CTRL.DP_RESET keep SNAP and ``rst_n`` clears it,
+- ``irq`` with IRQ_ENABLE at 000F and at 0010,
+- VERSION reads 0x02NN, and bits 15:5 of FLAGS and IRQ_ENABLE read 0 after
+  writes of FFFF, FFE0 and FFEF.
+
+The sequencer and peak unit stay idle throughout. An ARM accepted in the
+very cycle of a set is not tested, because no pin shows that the two met.
+The run takes 2.4 ms of simulated time, about 2 s.
+
+The run fails on revision 1 (VERSION bits 15:8 read 0x1) and on each of
+eight mutants of the new logic, kept as patches in ``eco/mutants/`` and run
+by ``make rev2-mutants``: ARM not clearing, capture reset clearing, a W1C
+winning over a set, the enable ignored, no reset on SNAP, ``irq`` taken from
+the flag register, the read showing the set term, and the set without the
+delayed copy. The sign-off's own draw of 30 and 20 mutants put none into
+the new logic.
+
+On the routed netlist, ``make rev2-netlist-snap`` runs ``test=snap`` on
+the ECO's netlist with the cells' Liberty functions and no delays, from all
+ones and three random start states, as the sign-off's gate-level
+simulation does.
+
+Layout checks
+~~~~~~~~~~~~~
+
+Every own check runs on the ECO layout with ``FLOW=build/eco``, against the
+copy's RTL and benches, and writes to ``build/own_rev2``. The scan-shift and
+floorplan checks compare the chain lengths with those that the change
+states (1,131, 1,130, 1,132 and 1,131) and fail on any other. The ECO stage
+itself stops unless the rebuilt release 1.0 matches ``handoff/MANIFEST`` and
+``eco/base_layers.txt``; the sign-off fault ``eco_base_changed`` adds one
+Activ shape to the released GDS and the check must fail with ``BASE CHECK
+FAIL``.
