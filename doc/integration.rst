@@ -14,8 +14,9 @@ Every table that ends with a "From" line is written from the build by
 the figures and the commit of the layout's sources. The target reads the
 last results of the own checks, so run ``make own-checks`` first after a
 new layout. The build behind this version of the page holds the layout of
-commit ``7c0f18e`` (the last commit that changes its sources), which
-``runs/signoff_full.rst`` signs off.
+commit ``2defa07`` (the last commit that changes its sources), which
+``runs/signoff_full.rst`` signs off. The page describes release 1.0, and
+Revision 2 below gives what differs for revision 2.
 
 Hand-off package
 ----------------
@@ -61,6 +62,20 @@ Each Liberty view is written in a session that loads only its own corner.
 The kit ships one set of extraction rules, so a single SPEF is written, and
 the sign-off times the slow and fast corners with its capacitance scaled by
 1.12 and 0.88.
+
+Revision 2
+----------
+
+Revision 2 adds the snapshot flag (FLAGS bit 4, IRQ_ENABLE bit 4, VERSION
+0x02NN, :doc:`interface`) with the metal and via layers alone. Pads, bond
+order, outline, pins, cell places and the base layers are those of release
+1.0, and the masks Metal1 to Metal5 and Via1 to Via4 change. ``make
+handoff FLOW=build/eco`` writes its package to ``handoff/rev2`` with the
+same files and ``base_layers.txt``, the digests of the base layers, which
+equal release 1.0's. Its LEF and Liberty views replace release 1.0's; the
+pin timing changes by at most 0.06 ns (``handoff/rev2/pin_timing.csv``), and
+``irq`` keeps 10.175 ns at the slow corner against its 12 ns budget. The
+tables on this page are those of release 1.0.
 
 Pads and bond order
 -------------------
