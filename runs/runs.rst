@@ -30,6 +30,8 @@ Free, 120 um buffers                ECO              +0.047    0         +0.082 
 Free, 240 um buffers                ECO              +0.277    0         +0.090    0        0     --             ``clock_insertion.rst``
 Spares, 28 um stubs, no distance    sign-off         +0.838    0         +0.062    0        0     1,465,443      ``signoff_full.rst``
 Stricter antenna reading            GDS probe        --        --        --        --       0     --             ``antenna_strict.rst``
+Rev. 2, inverted read event taken   metal ECO        -0.187    -0.19     +0.062    0        --    1,465,443      ``eco.rst``
+Rev. 2, read event inverted locally metal ECO        +0.497    0         +0.062    0        --    1,465,443      ``eco.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -65,6 +67,11 @@ Scan-mode ECO      +6.857    0         +0.072    scan constraints, no hold repai
 The sign-off command passed every check on the GDS of this build, in both
 modes at all three corners (``signoff_full.rst``), with a setup figure of
 +0.838 ns and a hold figure of +0.062 ns (shift mode, fast corner).
+
+Revision 2 is the layout of ``build/eco``: the routed database above with
+26 spare cells wired and 56 nets rerouted (``eco.rst``, spare inventory in
+``eco_spares.rst``). Its sign-off figures are +0.497 ns of setup and
++0.062 ns of hold.
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).
