@@ -405,22 +405,9 @@ foreach name {snap_flag snap_enable tail_ready_seen} {
 close $register_map
 write_verilog $eco_dir/1_patch.v
 
-# A tie cell whose spares are all taken is left with its output open, as
-# the spares' own outputs are, since a net without loads has no wire
+# A tie cell whose spares are all taken keeps its net, now without loads,
+# so that the cell stays in the netlist as released
 set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[fanout $net] == 0} {
-    say "[$net getName] has no loads left and is taken out"
-    foreach iterm [$net getITerms] {
-      set tie [$iterm getInst]
-      $tie setDoNotTouch 0
-      $iterm disconnect
-      $tie setDoNotTouch 1
-    }
-    set touched [lsearch -all -inline -not -exact $touched $net]
-    odb::dbNet_destroy $net
-  }
-}
 
 # Route every touched net again, and only those
 say "nets rerouted: [llength $touched]"

@@ -21,8 +21,9 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 read_spef $::env(CLOCK_TREE_SPEF)
 
-# Leave out drivers without a net, such as the spare cells' outputs, which
-# have no wire to annotate
+# Leave out drivers without a net or without loads, such as the spare
+# cells' outputs and tie cells whose spares were all taken by a change,
+# which have no wire to annotate
 proc loaded_unannotated {report} {
   set missing {}
   foreach line [split $report \n] {
@@ -31,7 +32,8 @@ proc loaded_unannotated {report} {
       continue
     }
     set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || \
+        ([llength [[$iterm getNet] getITerms]] == 1 && [llength [[$iterm getNet] getBTerms]] == 0))} {
       continue
     }
     lappend missing $name

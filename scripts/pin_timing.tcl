@@ -39,8 +39,9 @@ close $target
 read_spef $scaled_spef
 file delete $scaled_spef
 
-# Stop unless every driver with a net has parasitics. The spare cells'
-# outputs have no net and no wire to annotate.
+# Stop unless every driver with a loaded net has parasitics. The spare
+# cells' outputs have no net, and a tie cell whose spares were all taken
+# by a change has a net without loads, so neither has a wire to annotate.
 report_parasitic_annotation -report_unannotated > $out_dir/${name}_annotation.txt
 set stream [open $out_dir/${name}_annotation.txt]
 set missing {}
@@ -50,7 +51,10 @@ foreach line [split [read $stream] \n] {
     continue
   }
   set iterm [[ord::get_db_block] findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+  if {$iterm eq "NULL"} {
+    lappend missing $pin_name
+  } elseif {[$iterm getNet] ne "NULL" && \
+      ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0)} {
     lappend missing $pin_name
   }
 }
