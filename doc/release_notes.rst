@@ -9,7 +9,7 @@ the snapshot interrupt, as a metal-only change on the base layers of
 release 1.0, which stays buildable exactly as it was: ``make signoff``
 rebuilds release 1.0 bit for bit, signs it off, builds the change on it and
 signs that off too. The layout of revision 2 is built from the sources of
-commit ``cfb24f3`` (release 1.0's sources and ``eco/``), and its package is
+commit ``9794726`` (release 1.0's sources and ``eco/``), and its package is
 ``handoff/rev2``.
 
 The change
@@ -49,14 +49,14 @@ Package
 
 ``make handoff FLOW=build/eco`` writes ``handoff/rev2``: the same files as
 release 1.0 and ``base_layers.txt``, the digests of the base layers, which
-equal release 1.0's. Its MANIFEST names commit ``cfb24f3``.
+equal release 1.0's. Its MANIFEST names commit ``9794726``.
 
 ==================== =========== ==================================================================
 File                 Bytes       SHA-256
 ==================== =========== ==================================================================
-``wombat.gds``       101,557,492 ``9f13f22094aec8d29c55fb0e8ef6a24b3dbebbbd5acde1dd3eda3b1ad2ae2bcd``
-``wombat.v``         8,656,148   ``5adf702b57254e0453319271e05167ffd15d73e50f18adff9edb06ee549dc63b``
-``wombat.spef``      61,155,570  ``2f49fb9dcf56cb9050431c03148e940d6193107ab32fcb36134a0fad72453806``
+``wombat.gds``       101,553,172 ``fed37deffad2648e1f5f2e8c6762c4713f92646e8af8c8e443cdb84e700c7382``
+``wombat.v``         8,656,313   ``91a0bc80e71409460b5938b72fc6c47367ae8b8157bec60291cea734a6f11852``
+``wombat.spef``      61,149,931  ``12085fc0abd297ece791172395c3abbbdfe1a5e252fe39e8aa3004bea0bb23f1``
 ``base_layers.txt``  1,694       ``f81cbcd4ae2c9e0739b019071a6c20c484ba48f49f145f6a7646ded267b3a44b``
 ==================== =========== ==================================================================
 

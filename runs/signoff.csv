@@ -26,6 +26,7 @@ wombat_rev2,exceptions,21
 wombat_rev2,hold_slack_ns,0.062117
 wombat_rev2,max_delays_ns,77.666
 wombat_rev2,multicycles,3
+wombat_rev2,pass_cycles_at_4_taps,32864.5
 wombat_rev2,period_ns,8.333
 wombat_rev2,power_mw,24.7729
 wombat_rev2,setup_slack_ns,0.496886
