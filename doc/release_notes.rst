@@ -95,7 +95,7 @@ Open items
 
 - ``pad_limited_die``, as in release 1.0.
 - Via3, Metal4, Via4 and Metal5 change although the new wiring does not
-  need them, because the router moved 37 neighbouring nets on Metal4 and
+  need them, because the router moved 33 neighbouring nets on Metal4 and
   Metal5. Holding every other net as fixed wiring was not done.
 - ``test=snap`` runs on the routed netlist without delays, as the sign-off's
   gate-level simulation does; no run with delays from the extraction was

@@ -2,10 +2,12 @@ Revision 2 by a metal-only change
 =================================
 
 ``make eco`` at commit ``f7de19f`` built revision 2 on the routed database
-of release 1.0. Two later commits changed only how the base check reads the
-release and the order in which the GDS writes its vias; ``make eco`` at
-``cfb24f3`` gave the same DEF, netlist and SPEF, and the GDS of the
-package. It first rebuilt release 1.0 (``build/flow``) and checked it
+of release 1.0. Three later commits changed how the base check reads the
+release, the order in which the GDS writes its vias, and kept the tie cells
+whose spares were all taken on their nets (the sign-off counted them as
+removed cells without). The figures below are those of ``make eco`` at
+``9794726``, the layout of the package, except where a section says
+otherwise. It first rebuilt release 1.0 (``build/flow``) and checked it
 against the released package and base:
 
 ::
@@ -37,9 +39,9 @@ enable take the reset of bit 3 through the spare BUF4 of their group.
 The 26 spare cells were wired, the three new flops joined the chains
 between register file flops (``cfg_scale_init[23]`` and ``cfg_settle[5]``,
 62 um of link, and ``spi_read_data[3]`` and ``spi_read_data[6]``, 200 um),
-three tie cells left without loads had their nets taken out, and the 56
-nets whose pins changed were routed again by the router's incremental mode,
-with 0 violations and 0 antenna violations. No diode was needed.
+and the 59 nets whose pins changed were routed again by the router's
+incremental mode, with 0 violations and 0 antenna violations. No diode was
+needed. Three tie cells keep their nets with no load left.
 
 Changed masks
 -------------
@@ -50,18 +52,18 @@ windows 3 um around the change (``build/eco/reports/gds.rpt``):
 
 ::
 
-    wiring Metal2 10/0: xor 1273.41 um2
-    wiring Metal3 30/0: xor 1254.51 um2
-    wiring Metal4 50/0: xor 296.39 um2
-    wiring Metal5 67/0: xor 72.49 um2
-    vias: 1240 placed or taken out
+    wiring Metal2 10/0: xor 1291.30 um2
+    wiring Metal3 30/0: xor 1242.22 um2
+    wiring Metal4 50/0: xor 295.38 um2
+    wiring Metal5 67/0: xor 71.29 um2
+    vias: 1195 placed or taken out
     changed masks: Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
     unchanged masks: TopVia1 TopMetal1 TopVia2 TopMetal2
-    fill Metal1 window 3068.1 um2: 22 squares out, 0 fill instances in
-    fill Metal2 window 38396.0 um2: 1214 squares out, 106 fill instances in
-    fill Metal3 window 35127.8 um2: 765 squares out, 91 fill instances in
-    fill Metal4 window 11278.1 um2: 280 squares out, 25 fill instances in
-    fill Metal5 window 2721.4 um2: 35 squares out, 4 fill instances in
+    fill Metal1 window 2926.7 um2: 22 squares out, 1 fill instances in
+    fill Metal2 window 38814.0 um2: 1162 squares out, 96 fill instances in
+    fill Metal3 window 36439.0 um2: 754 squares out, 93 fill instances in
+    fill Metal4 window 11056.9 um2: 277 squares out, 25 fill instances in
+    fill Metal5 window 2587.4 um2: 30 squares out, 3 fill instances in
     BASE CHECK PASS
 
 A fill instance is one square or a row or array of them. Activ, GatPoly,
@@ -73,9 +75,10 @@ the digests of all 23 non-wiring layers of the ECO GDS equal
 Nine masks change, not the five that the new wires need. The new wiring
 itself stays on Metal1 to Metal3, since the touched nets are held to Metal2
 and Metal3 (``eco_route_layers``) and nets that only gained loads keep their
-wires. The router still rerouted neighbours to make way: 197 nets differ
-from the release, 37 of them on Metal4 or Metal5 (the clock leaf of FLAGS
-bit 0 among them). Three runs were judged on the routed database:
+wires. The router still rerouted neighbours to make way: 188 nets differ
+from the release, 33 of them on Metal4 or Metal5 (the clock leaf of FLAGS
+bit 0 among them). Three runs were judged on the routed database at
+``f7de19f``:
 
 ========================================== ============ ===================
 Routing of the change                      Nets changed Masks changed
@@ -119,13 +122,13 @@ the change feeds:
 ================================ ============= ============ ============ ===========
 Register (D)                     Setup, slow   Hold, slow   Setup, fast  Hold, fast
 ================================ ============= ============ ============ ===========
-``snap_flag``                    3.435         1.120        6.641        0.395
-``snap_enable``                  5.664         1.377        7.327        0.479
-``tail_ready_seen``              6.314         1.309        7.455        0.426
-``irq``                          1.180         1.432        5.839        0.509
-``spi_read_data[4]``             2.357         0.985        6.198        0.359
-``spi_read_data[8]``             2.019         1.036        6.061        0.367
-``spi_read_data[9]``             1.162         0.990        5.863        0.356
+``snap_flag``                    3.413         1.137        6.633        0.399
+``snap_enable``                  5.665         1.329        7.327        0.464
+``tail_ready_seen``              6.306         1.316        7.452        0.428
+``irq``                          1.193         1.427        5.843        0.508
+``spi_read_data[4]``             2.328         1.004        6.190        0.365
+``spi_read_data[8]``             2.054         1.021        6.071        0.363
+``spi_read_data[9]``             1.151         0.999        5.860        0.359
 ================================ ============= ============ ============ ===========
 
 Release 1.0 had 2.106, 2.725, 2.771 and 1.562 ns of setup at the slow corner
@@ -135,11 +138,12 @@ of the chip (+0.497 ns) is not in the change.
 Proofs and own checks
 ---------------------
 
-The routed ECO netlist is proved equal to the revision 2 RTL by the
-project's own proof (``tools/equiv.py --sources``, 52 s, ``EQUIV PASS``) and
-by the sign-off's ``equiv`` (against the resynthesized revision 2 RTL) and
-``rtl`` checks. Every own check passed on the ECO layout
-(``make own-checks FLOW=build/eco``):
+The routed ECO netlist of ``9794726`` is proved equal to the revision 2 RTL
+by the project's own proof (``tools/equiv.py --sources build/rev2/src``,
+59 s, ``EQUIV PASS``) and by the sign-off's ``equiv`` (against the
+resynthesized revision 2 RTL) and ``rtl`` checks (``release_rev2.rst``).
+Every own check passed on the ECO layout of ``f7de19f`` (``make own-checks
+FLOW=build/eco``), and again in the clean rebuild (``make_signoff.rst``):
 
 ==================== ================================================================
 Check                Result on revision 2
