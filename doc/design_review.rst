@@ -271,8 +271,8 @@ Revision 2 review
      - Clock and reset come from the nets of FLAGS bits 0 to 3, found by
        query, with the reset after the test-mode bypass.
      - ``test=snap`` on the ECO's routed netlist (flag set and cleared with
-       the sequencer and peak unit idle); ``make scan-shift
-       FLOW=build/eco``
+       the sequencer and peak unit idle, ``make rev2-netlist-snap``);
+       ``make scan-shift FLOW=build/eco``
    * - 28
      - Stitching the new flip-flops at a chain end on the north side makes
        two scan nets of 1.3 to 1.6 mm on single-strength outputs that also
@@ -292,9 +292,10 @@ Revision 2 review
        difference. ``[frozen]`` keeps cells, placement, base layers, pins
        and outline, and accepts changes on metal, via and fill.
      - base digest check of the ECO stage against the sums in
-       ``handoff/MANIFEST`` and the committed per-layer digests, which must
-       fail with the sign-off fault ``eco_base_changed``; the ``[frozen]``
-       table of ``signoff/wombat_rev2.toml``
+       ``handoff/MANIFEST`` and the committed per-layer digests, seen to
+       fail on one added Activ shape (sign-off fault ``eco_base_changed``,
+       ``runs/release_rev2.rst``); the ``[frozen]`` table of
+       ``signoff/wombat_rev2.toml``
    * - 30
      - A host that arms again without clearing SNAP sees its wait end at
        once and reads a snapshot mixed from two captures.
