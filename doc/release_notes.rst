@@ -72,7 +72,7 @@ same.
 =============================================== ===================================== ===========
 Requirement                                     Revision 2                            Met
 =============================================== ===================================== ===========
-120 MHz core, both modes signed off flat        setup +0.497 ns, hold +0.062 ns       yes
+120 MHz core, both modes signed off flat        setup +0.481 ns, hold +0.062 ns       yes
                                                 (worst of both modes)
 Refinement pass within 35,000 x 4 / TAPS        65,729 cycles at TAPS = 2 (70,000)    yes
 About 32,000 cells                              36,073 after synthesis of revision 2  yes
