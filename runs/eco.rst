@@ -143,7 +143,7 @@ by the project's own proof (``tools/equiv.py --sources build/rev2/src``,
 59 s, ``EQUIV PASS``) and by the sign-off's ``equiv`` (against the
 resynthesized revision 2 RTL) and ``rtl`` checks (``release_rev2.rst``).
 Every own check passed on the ECO layout of ``f7de19f`` (``make own-checks
-FLOW=build/eco``), and again in the clean rebuild (``make_signoff.rst``):
+FLOW=build/eco``), and again in the clean rebuild (``release_rev2.rst``):
 
 ==================== ================================================================
 Check                Result on revision 2
