@@ -159,8 +159,11 @@ RELEASE := build/flow
 # TAIL_READY, chain 2 SNAP and its enable
 CHAIN_LENGTHS := 1131,1130,1132,1131
 INPUTS_eco_nets := eco/find_nets.py eco/targets.json $(RELEASE)/views/wombat.v $(FLOW)/base_check.log
-INPUTS_eco_patch := eco/patch.tcl eco/settings.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) \
-  $(FLOW)/nets.tcl $(RELEASE)/11_fill.odb
+INPUTS_eco_wiring := eco/wiring.py $(RELEASE)/11_fill.def $(FLOW)/base_check.log
+INPUTS_eco_patch := eco/patch.tcl eco/settings.tcl tools/hooks.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) \
+  $(FLOW)/nets.tcl $(FLOW)/wiring.tcl $(FLOW)/upper_shapes.txt $(RELEASE)/11_fill.odb
+INPUTS_eco_finish := eco/splice.py eco/finish.tcl eco/settings.tcl tools/hooks.tcl $(SETTINGS) \
+  $(FLOW)/1_route.def $(FLOW)/taps.txt $(RELEASE)/11_fill.def
 INPUTS_eco_gds := eco/gds.py flow/gds.py eco/base_check.py eco/base_layers.txt $(RELEASE)/final/wombat.gds \
   $(FLOW)/11_fill.def
 INPUTS_eco_views := flow/views.tcl $(SETTINGS) $(SDC) $(FLOW)/11_fill.odb
@@ -207,10 +210,23 @@ $(FLOW)/nets.tcl: $(STAMPS)/eco_nets.sum
 	  --out $(FLOW)/nets.json --tcl $@ > $(LOGS)/eco_nets.log 2>&1 || { tail -20 $(LOGS)/eco_nets.log; exit 1; }
 	@grep 'find_nets: [a-z_0-9]*:' $(LOGS)/eco_nets.log
 
-# Connect the spares, join them to the scan chains and route what changed
-$(FLOW)/2_route.odb $(FLOW)/2_route.def $(FLOW)/register_map.txt &: $(STAMPS)/eco_patch.sum
-	$(call pnr_run,eco/patch.tcl,$(LOGS)/eco_patch.log)
-	@grep -E '^Eco patch: (cells|scan|nets rerouted|antenna|[0-9]+ spare)' $(LOGS)/eco_patch.log
+# Nets of the release with wiring on Metal4 or above, with their shapes,
+# and the low wires that cross each spare cell
+$(FLOW)/wiring.tcl $(FLOW)/upper_shapes.txt &: $(STAMPS)/eco_wiring.sum
+	python3 eco/wiring.py --def $(RELEASE)/11_fill.def --tcl $(FLOW)/wiring.tcl --shapes $(FLOW)/upper_shapes.txt
+
+# Connect the spares, join them to the scan chains and route what changed.
+# Commands that only the router has are called through its hooks.
+$(FLOW)/1_route.def $(FLOW)/taps.txt $(FLOW)/register_map.txt &: $(STAMPS)/eco_patch.sum
+	PNR_HOOKS=tools/hooks.tcl $(call pnr_run,eco/patch.tcl,$(LOGS)/eco_patch.log)
+	@grep -E '^Eco patch: (cells|scan|nets|tap|round|[0-9]+ spare)' $(LOGS)/eco_patch.log
+
+# Join the taps to the released wiring of their nets, and check the result
+$(FLOW)/2_route.odb $(FLOW)/2_route.def &: $(STAMPS)/eco_finish.sum
+	python3 eco/splice.py --routed $(FLOW)/1_route.def --release $(RELEASE)/11_fill.def --taps $(FLOW)/taps.txt \
+	  --out $(FLOW)/2_route.def
+	PNR_HOOKS=tools/hooks.tcl $(call pnr_run,eco/finish.tcl,$(LOGS)/eco_finish.log)
+	@grep '^Eco finish' $(LOGS)/eco_finish.log
 
 # Fillers and every other cell stay as released, so the routed database is
 # the final one
@@ -464,7 +480,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Revision 2
 
-.PHONY: rev2-sources rev2-bench ci-rev2 rev2-mutants rev2-netlist-snap eco
+.PHONY: rev2-sources rev2-bench ci-rev2 rev2-mutants rev2-netlist-snap rev2-netlist-sdf rev2-timing eco
 
 # The revision 2 layout on release 1.0, with its views and resynthesized RTL
 eco: rev2-sources
@@ -489,6 +505,28 @@ ci-rev2: rev2-sources
 rev2-mutants:
 	python3 eco/mutants/run.py
 
+# Clock to irq, and the slack into every register that the change feeds,
+# at the slow and fast corners
+ECO_TIMED := $(shell cut -d' ' -f1 build/eco/register_map.txt 2>/dev/null) u_core.u_regs.irq$$_DFF_PN0_ \
+  u_core.u_regs.spi_read_data\[4\]$$_DFFE_PP_ u_core.u_regs.spi_read_data\[8\]$$_DFFE_PP_ \
+  u_core.u_regs.spi_read_data\[9\]$$_DFFE_PP_
+rev2-timing:
+	@test -f build/eco/register_map.txt || { echo "rev2-timing: no build/eco/register_map.txt, run make eco"; exit 1; }
+	for corner in slow fast; do \
+	  ECO_TIMING_CORNER=$$corner ECO_TIMING_DEF=build/eco/final/wombat.def ECO_TIMING_SPEF=build/eco/views/wombat.spef \
+	  ECO_TIMING_OUT=build/eco/reports/timing_$$corner.rpt ECO_TIMING_REGISTERS='$(ECO_TIMED)' \
+	    $(CHECK_LAYOUT) -log build/eco/logs/timing_$$corner.log eco/timing.tcl > /dev/null 2>&1 || \
+	    { tail -20 build/eco/logs/timing_$$corner.log; exit 1; }; \
+	  grep '^Eco timing' build/eco/logs/timing_$$corner.log; \
+	done
+
 # The snap test on the routed netlist of the ECO
 rev2-netlist-snap: rev2-sources
 	python3 eco/netlist_snap.py --netlist build/eco/views/wombat.v
+
+# The same with the delays of the ECO layout at the slow and fast corners
+SDF_LAYOUT ?= build/eco
+SDF_CORNERS ?= slow fast
+rev2-netlist-sdf: rev2-sources
+	python3 eco/netlist_sdf.py --corners $(SDF_CORNERS) --netlist $(SDF_LAYOUT)/views/wombat.v \
+	  --def $(SDF_LAYOUT)/11_fill.def --spef $(SDF_LAYOUT)/views/wombat.spef --out build/rev2/sdf

@@ -10,6 +10,8 @@ read_db build/flow/11_fill.odb
 read_sdc [dict get $mode_sdc func]
 source $layer_rc
 source $eco_dir/nets.tcl
+source $eco_dir/wiring.tcl
+source $::env(PNR_HOOKS)
 
 # Start incremental routing before any edit, so the router sees each one
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -25,8 +27,9 @@ set fanout_limit 8
 # Move a pin to another net, and note both nets for rerouting
 set touched {}
 set lost_pins {}
+set new_pins {}
 proc rewire {iterm net} {
-  global touched lost_pins
+  global touched lost_pins new_pins
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend touched $old
@@ -34,6 +37,7 @@ proc rewire {iterm net} {
     $iterm disconnect
   }
   lappend touched $net
+  lappend new_pins [list $iterm $net]
   $iterm connect $net
 }
 
@@ -111,7 +115,38 @@ foreach bit {4 8 9} {
 set anchor_read [centre $read_data]
 set irq_register [find_register "u_core.u_regs.irq\$_DFF_PN0_"]
 set irq_old [pin_net $irq_register D]
-say [format "anchor FLAGS (%.1f, %.1f), anchor read data (%.1f, %.1f)" {*}$anchor_flags {*}$anchor_read]
+
+# The irq flop keeps its D net, whose wiring reaches Metal4. SNAP enters
+# through an input of the NAND gate that drives it, on the input whose
+# net lies below Metal4: held low by a mux while the SNAP interrupt is
+# due, it makes the gate's output the old next state or SNAP.
+set irq_driver ""
+foreach iterm [$irq_old getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set irq_driver [$iterm getInst]
+  }
+}
+if {$irq_driver eq "" || ![regexp {^sg13g2_nand[234]_} [[$irq_driver getMaster] getName]]} {
+  error "the D net of irq is not driven by a NAND gate"
+}
+set irq_pin ""
+foreach iterm [$irq_driver getITerms] {
+  set net [$iterm getNet]
+  if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL" || [info exists upper_net([$net getName])]} {
+    continue
+  }
+  if {$irq_pin eq "" || [fanout $net] < [fanout [$irq_pin getNet]]} {
+    set irq_pin $iterm
+  }
+}
+if {$irq_pin eq ""} {
+  error "every input net of [$irq_driver getName] has wiring on Metal4 or above"
+}
+set irq_input [$irq_pin getNet]
+set anchor_irq [centre [list $irq_driver]]
+say [format "anchor FLAGS (%.1f, %.1f), anchor read data (%.1f, %.1f), anchor irq (%.1f, %.1f)" \
+  {*}$anchor_flags {*}$anchor_read {*}$anchor_irq]
+say "irq enters at [$irq_driver getName]/[[$irq_pin getMTerm] getName] on [$irq_input getName]"
 
 # A new flop goes on a FLAGS clock net with room under the fanout limit
 proc net_with_room {nets needed} {
@@ -126,12 +161,12 @@ proc net_with_room {nets needed} {
 set clock_flags [net_with_room [list $clock_a] 2]
 set clock_read [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] ne $clock_a ? [pin_net $inst CLK] : [continue]} }] 1]
 set reset_flags [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] eq $clock_a ? [pin_net $inst RESET_B] : [continue]} }] 1]
-set reset_read [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] eq $clock_read ? [pin_net $inst RESET_B] : [continue]} }] 1]
-say "clock [$clock_flags getName] and reset [$reset_flags getName] for SNAP and its enable"
-say "clock [$clock_read getName] and reset [$reset_read getName] for the copy of TAIL_READY"
+say "clock [$clock_flags getName] for SNAP and its enable, [$clock_read getName] for the copy of TAIL_READY"
+say "reset of all three from a buffer on [$reset_flags getName]"
 
-# Nets of the release found by function. Of equal nets, a gate takes the
-# one whose driver is nearest to its anchor and has room for the load.
+# Nets of the release found by function. Of equal nets, a gate takes one
+# that has room for the load and no wiring on Metal4 or above, whose masks
+# a new branch would change, and of those the one driven nearest.
 proc driver_place {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -153,7 +188,9 @@ proc choose_net {key anchor} {
       continue
     }
     set length [distance [driver_place $net] $anchor]
-    if {$best eq "" || $length < $best_distance} {
+    set upper [info exists ::upper_net($name)]
+    if {$best eq "" || $upper < $best_upper || ($upper == $best_upper && $length < $best_distance)} {
+      set best_upper $upper
       set best $net
       set best_distance $length
     }
@@ -167,16 +204,16 @@ proc choose_net {key anchor} {
 
 set found(tail_ready) [pin_net [find_register "u_core.u_crossbar.cap_tail_ready\$_DFFE_PN0P_"] Q]
 set found(arm_ok) [pin_net [find_register "u_core.u_regs.cmd_arm\$_DFF_PN0_"] D]
+set found(cmd_arm) [pin_net [find_register "u_core.u_regs.cmd_arm\$_DFF_PN0_"] Q]
 set found(write_data_4) [pin_net [find_register "u_core.u_spi.write_data\\\[4\\\]\$_DFFE_PP_"] Q]
 set found(read_address_0) [pin_net [find_register "u_core.u_spi.read_address\\\[0\\\]\$_DFFE_PP_"] Q]
 set found(data4_old) $old_data(4)
 set found(data8_old) $old_data(8)
 set found(data9_old) $old_data(9)
-set found(irq_old) $irq_old
+set found(irq_input) $irq_input
 set found(clock_flags) $clock_flags
 set found(clock_read) $clock_read
 set found(reset_flags) $reset_flags
-set found(reset_read) $reset_read
 
 # List the spare groups by distance from FLAGS
 set groups {}
@@ -211,10 +248,14 @@ close $inventory
 # gives every other register's output. A mux input left out stays tied low,
 # and a NOR2 with both inputs on one net serves as an inverter. The read
 # event is inverted locally: its inverted nets in the release drive the
-# read data paths from a weak gate, which long new wires would slow.
+# read data paths from a weak gate, which long new wires would slow. The
+# irq gate comes first, to take the mux nearest to the irq logic, whose
+# setup slack is the smallest of the change, and the gate that opens the
+# set comes last, since its path has slack to spare.
 set gates {
-  tail_ready_seen sdfrbpq_1 read  {D tail_ready CLK clock_read RESET_B reset_read} Q u_core.u_regs.tail_ready_seen
-  snap_set        mux2_2    read  {S u_core.u_regs.tail_ready_seen A0 tail_ready} X eco_snap_set
+  irq_keep        mux2_2    irq   {S eco_irq_snap_n A1 irq_input} X eco_irq_keep
+  tail_ready_seen sdfrbpq_1 read  {D tail_ready CLK clock_read RESET_B eco_snap_reset} Q u_core.u_regs.tail_ready_seen
+  snap_set        mux2_2    read  {S eco_tail_open A1 tail_ready} X eco_snap_set
   reset_buffer    buf_4     flags {A reset_flags} X eco_snap_reset
   snap_flag       sdfrbpq_1 flags {D eco_snap_next CLK clock_flags RESET_B eco_snap_reset} Q u_core.u_regs.snap_flag
   snap_enable     sdfrbpq_1 flags {D eco_snap_enable_next CLK clock_flags RESET_B eco_snap_reset} Q u_core.u_regs.snap_enable
@@ -224,8 +265,6 @@ set gates {
   snap_next       nor2_2    flags {A eco_snap_hold_n B arm_ok} Y eco_snap_next
   enable_next     mux2_2    flags {S write_04 A0 u_core.u_regs.snap_enable A1 write_data_4} X eco_snap_enable_next
   irq_snap_n      nand2_2   flags {A eco_snap_next B eco_snap_enable_next} Y eco_irq_snap_n
-  irq_old_n       inv_2     flags {A irq_old} Y eco_irq_old_n
-  irq_next        nand2_2   flags {A eco_irq_old_n B eco_irq_snap_n} Y eco_irq_next
   enable_read_n   nand2_2   flags {A read_is_04 B u_core.u_regs.snap_enable} Y eco_enable_read_n
   snap_read_n     nand2_2   flags {A read_is_06 B u_core.u_regs.snap_flag} Y eco_snap_read_n
   bit4_read_n     mux2_2    flags {S eco_enable_read_n A0 eco_enable_read_n A1 eco_snap_read_n} X eco_bit4_read_n
@@ -239,16 +278,16 @@ set gates {
   data9           nand2_2   read  {A eco_data9_old_n B eco_version_read_n} Y eco_data9
   data4_n         nor2_2    read  {A data4_old B eco_bit4_read} Y eco_data4_n
   data4           inv_2     read  {A eco_data4_n} Y eco_data4
+  tail_open       nor2_2    read  {A u_core.u_regs.tail_ready_seen B cmd_arm} Y eco_tail_open
 }
 set endpoints {
   data4 "u_core.u_regs.spi_read_data\\\[4\\\]\$_DFFE_PP_"
   data8 "u_core.u_regs.spi_read_data\\\[8\\\]\$_DFFE_PP_"
   data9 "u_core.u_regs.spi_read_data\\\[9\\\]\$_DFFE_PP_"
-  irq_next "u_core.u_regs.irq\$_DFF_PN0_"
 }
 
 # Pick the nets found by function for the gates that use them
-set anchors [dict create flags $anchor_flags read $anchor_read]
+set anchors [dict create flags $anchor_flags read $anchor_read irq $anchor_irq]
 foreach {name cell anchor inputs pin net} $gates {
   foreach {input source} $inputs {
     if {[info exists eco_net($source)] && ![info exists found($source)]} {
@@ -320,6 +359,7 @@ foreach {name cell anchor inputs pin net} $gates {
 foreach {net register} $endpoints {
   rewire [[find_register $register] findITerm D] $found(eco_$net)
 }
+rewire $irq_pin $found(eco_irq_keep)
 
 # Join the new flops to the chain where it passes between two register
 # file flops near them. The scan enable comes from the nearest scan
@@ -337,7 +377,7 @@ proc splice_scan {flops} {
     }
     set enable [[$inst findITerm SCE] getNet]
     set length [distance [centre [list $inst]] $here]
-    if {[fanout $enable] + [llength $flops] <= $fanout_limit && \
+    if {[fanout $enable] + [llength $flops] <= $fanout_limit && ![info exists ::upper_net([$enable getName])] && \
         ($best_enable eq "" || $length < $best_enable_distance)} {
       set best_enable $enable
       set best_enable_distance $length
@@ -346,6 +386,9 @@ proc splice_scan {flops} {
       continue
     }
     set link [[$inst findITerm SCD] getNet]
+    if {[info exists ::upper_net([$link getName])]} {
+      continue
+    }
     set driver ""
     foreach iterm [$link getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -417,6 +460,9 @@ say "nets rerouted: [llength $touched]"
 set lost_pins [lsort -unique $lost_pins]
 foreach net $touched {
   if {[lsearch -exact $lost_pins $net] >= 0 && [$net getWire] ne "NULL"} {
+    if {[info exists upper_net([$net getName])]} {
+      error "[$net getName] lost a pin and has wiring on Metal4 or above, which routing anew would change"
+    }
     say "  [$net getName] routed anew"
     odb::dbWire_destroy [$net getWire]
   } else {
@@ -424,14 +470,235 @@ foreach net $touched {
   }
 }
 
+# Tap each net on Metal4 or above that only gains loads at one of its
+# own pins, since the router reroutes a part of a net that it extends,
+# upper wires too. The new loads and the nearest old pin go on a tap net
+# of their own. The net itself is held as fixed metal, cut away around
+# that pin so that the tap can reach it, and is joined with the tap's
+# wires once routed.
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set keep [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $keep
+}
+set taps {}
+foreach net $touched {
+  if {![info exists upper_net([$net getName])] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set loads [lmap pair $new_pins { expr {[lindex $pair 1] eq $net ? [lindex $pair 0] : [continue]} }]
+  set here [centre [lmap iterm $loads {$iterm getInst}]]
+  set tap_pin ""
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $loads $iterm] >= 0} {
+      continue
+    }
+    set length [distance [centre [list [$iterm getInst]]] $here]
+    if {$tap_pin eq "" || $length < $tap_distance} {
+      set tap_pin $iterm
+      set tap_distance $length
+    }
+  }
+  set tap [odb::dbNet_create $block "eco_tap_[llength $taps]"]
+  $tap setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $tap setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm [concat $loads [list $tap_pin]] {
+    move_pin $iterm $tap
+  }
+  lappend taps [list $net $tap $tap_pin $loads]
+  say [format "tap %s: %d new loads at %s/%s, %.0f um away" [$net getName] [llength $loads] \
+    [[$tap_pin getInst] getName] [[$tap_pin getMTerm] getName] $tap_distance]
+}
+
+# Draw each tapped net as fixed metal from the released wiring, less
+# every shape below Metal4 within 0.3 um of the tap pin. A wider cut hides
+# released vias from the router, whose tap wires then pass them too close.
+set technology [[ord::get_db] getTech]
+set margin [expr {round(0.3 * $dbu)}]
+foreach item $taps {
+  lassign $item net tap tap_pin loads
+  set box [$tap_pin getBBox]
+  set window([$net getName]) [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  set fixed([$net getName]) [odb::dbSWire_create $net ROUTED]
+  odb::dbWire_destroy [$net getWire]
+}
+proc outside {window x1 y1 x2 y2} {
+  lassign $window left bottom right top
+  if {$x2 <= $left || $x1 >= $right || $y2 <= $bottom || $y1 >= $top} {
+    return [list [list $x1 $y1 $x2 $y2]]
+  }
+  set pieces {}
+  if {$x1 < $left} { lappend pieces [list $x1 $y1 $left $y2] }
+  if {$x2 > $right} { lappend pieces [list $right $y1 $x2 $y2] }
+  set low [expr {max($x1, $left)}]
+  set high [expr {min($x2, $right)}]
+  if {$y1 < $bottom} { lappend pieces [list $low $y1 $high $bottom] }
+  if {$y2 > $top} { lappend pieces [list $low $top $high $y2] }
+  return $pieces
+}
+# Pieces narrower than a wire are left out, since as fixed metal they
+# would break the width and area rules that the router cannot mend
+set sliver [expr {round(0.3 * $dbu)}]
+set cut_layers {Metal1 Via1 Metal2 Via2 Metal3}
+set shape_count 0
+set cut_count 0
+set shape_file [open $eco_dir/upper_shapes.txt]
+while {[gets $shape_file line] >= 0} {
+  set line [split $line " "]
+  set name [lindex $line 0]
+  if {![info exists fixed($name)]} {
+    continue
+  }
+  lassign $window($name) left bottom right top
+  if {[lindex $line 1] eq "via"} {
+    lassign [lrange $line 2 end] via x y
+    if {[lsearch -exact $cut_layers [regsub {_.*} $via {}]] >= 0 && $x > $left && $x < $right && \
+        $y > $bottom && $y < $top} {
+      incr cut_count
+      continue
+    }
+    odb::dbSBox_create $fixed($name) [$technology findVia $via] $x $y NONE
+  } else {
+    lassign [lrange $line 2 end] layer x1 y1 x2 y2
+    set pieces [expr {$layer in $cut_layers ? [outside $window($name) $x1 $y1 $x2 $y2] : \
+      [list [list $x1 $y1 $x2 $y2]]}]
+    set cut [expr {[llength $pieces] != 1 || [lindex $pieces 0] ne [list $x1 $y1 $x2 $y2]}]
+    incr cut_count $cut
+    foreach piece $pieces {
+      lassign $piece left bottom right top
+      if {!$cut || min($right - $left, $top - $bottom) >= $sliver} {
+        odb::dbSBox_create $fixed($name) [$technology findLayer $layer] {*}$piece NONE
+      }
+    }
+  }
+  incr shape_count
+}
+close $shape_file
+say "tapped nets: [llength $taps], $shape_count shapes held, $cut_count cut at the tap pins"
+
+# Route the taps in place of the nets that they tap
+set tapped [lmap item $taps {lindex $item 0}]
+set routed [concat [lmap net $touched { expr {[lsearch -exact $tapped $net] >= 0 ? [continue] : $net} }] \
+  [lmap item $taps {lindex $item 1}]]
+
+# Hold the wiring of every other net as fixed metal, which the router
+# cannot move. A net below Metal4 whose wires cross a spare that the
+# change takes stays free to make way to its pins, on the same layers as
+# the new wires.
+foreach {name cell anchor inputs pin net} $gates {
+  if {[info exists spare_crossing([$cell_of($name) getName])]} {
+    foreach crossing $spare_crossing([$cell_of($name) getName]) {
+      set free_net($crossing) 1
+    }
+  }
+}
+set held {}
+set free {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || ([$net getWire] eq "NULL" && [lsearch -exact $tapped $net] < 0) || \
+      [lsearch -exact $routed $net] >= 0} {
+    continue
+  }
+  if {[info exists free_net([$net getName])] && ![info exists upper_net([$net getName])]} {
+    lappend free [$net getName]
+  } else {
+    $net setSpecial
+    lappend held $net
+  }
+}
+say "nets held: [llength $held], free beside the spares taken: [llength $free]"
+
 # Keep the new wires below the layers that the change leaves alone
-set_net_routing -layers $eco_route_layers [lmap net $touched {$net getName}]
+route_nets_on_layers $eco_route_layers [concat [lmap net $routed {$net getName}] $free]
 global_route -end_incremental -congestion_report_file $eco_dir/reports/congestion.rpt
 detailed_route -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
 
-check_antennas -report_file $eco_dir/reports/antenna.rpt
-say "antenna violations: [ant::antenna_violation_count]"
+# Route again each net that had to leave its layers, with the held nets
+# below Metal4 that have a pin within 20 um of its pins' box free
+proc box_of {net margin} {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set left [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}]
+  set bottom [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}]
+  set right [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
+  set top [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
+  return [list $left $bottom $right $top]
+}
+proc pin_inside {net box} {
+  lassign $box left bottom right top
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    if {[$pin xMin] < $right && [$pin xMax] > $left && [$pin yMin] < $top && [$pin yMax] > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set off {}
+  foreach name [nets_off_layers $eco_dir/reports/net_layers.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend off $net
+    }
+  }
+  if {[llength $off] == 0} {
+    break
+  }
+  if {$round == 2} {
+    error "[lmap net $off {$net getName}] still leave their layers"
+  }
+  set boxes [lmap net $off {box_of $net [expr {20 * $dbu}]}]
+  set still_held {}
+  set freed {}
+  foreach net $held {
+    set inside 0
+    if {![info exists upper_net([$net getName])] && [lsearch -exact $tapped $net] < 0} {
+      foreach box $boxes {
+        if {[pin_inside $net $box]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      $net clearSpecial
+      lappend freed [$net getName]
+    } else {
+      lappend still_held $net
+    }
+  }
+  set held $still_held
+  say "round $round: [lmap net $off {$net getName}] left their layers, routed again with [llength $freed] more nets free"
+  foreach net $off {
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_nets_on_layers $eco_route_layers $freed
+  detailed_route -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
+}
+
+foreach net $held {
+  $net clearSpecial
+}
+
+# Give the tapped pins back to their nets. The tap nets keep only their
+# wires, which eco/splice.py joins to the released wiring of each net.
+set tap_list [open $eco_dir/taps.txt w]
+foreach item $taps {
+  lassign $item net tap tap_pin loads
+  odb::dbSWire_destroy $fixed([$net getName])
+  foreach iterm [concat $loads [list $tap_pin]] {
+    move_pin $iterm $net
+  }
+  puts $tap_list "[$tap getName] [$net getName]"
+}
+close $tap_list
+
 close $reports
 
-write_db $eco_dir/2_route.odb
-write_def $eco_dir/2_route.def
+write_def $eco_dir/1_route.def

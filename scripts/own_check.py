@@ -12,6 +12,9 @@ OWN = ROOT / "build" / "own"
 FLOW = ROOT / "build" / "flow"
 ECO_FLOW = ROOT / "build" / "eco"
 TOOLS = ROOT / "tools" / "tools.mk"
+# Commands that only revision 2 checks use, kept apart so that release
+# 1.0's layout sources stay as released
+TIMED_TOOLS = ROOT / "tools" / "timed.mk"
 FUNC_SDC = ROOT / "constraints" / "wombat_func.sdc"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 
@@ -19,7 +22,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # (flow/check.tcl) reads the placed design and writes only its own report,
 # so it is left out. Revision 2 is release 1.0 with the change in eco/.
 SOURCES = ["rtl", "constraints", "flow", ":(exclude)flow/check.tcl", "tools/synth.tcl", "tools/tools.mk"]
-REVISION_SOURCES = {1: SOURCES, 2: [*SOURCES, "eco"]}
+REVISION_SOURCES = {1: SOURCES, 2: [*SOURCES, "eco", "tools/hooks.tcl"]}
 
 # Revision 2's RTL and benches are release 1.0's with the patches of eco/
 # applied, in a copy that make rev2-sources writes
@@ -72,12 +75,12 @@ def shown(path):
 def tool_command(variable):
     """A command of the tool layer, with the make variables it names expanded"""
     settings = {}
-    for line in TOOLS.read_text().splitlines():
+    for line in [*TOOLS.read_text().splitlines(), *TIMED_TOOLS.read_text().splitlines()]:
         match = re.match(r"^([A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match[1]] = match[2]
     if variable not in settings:
-        raise KeyError(f"{variable} is not set in {shown(TOOLS)}")
+        raise KeyError(f"{variable} is not set in {shown(TOOLS)} or {shown(TIMED_TOOLS)}")
     text = settings[variable]
     while "$(" in text:
         text = re.sub(r"\$\(([A-Z_]+)\)", lambda found: settings[found[1]], text)

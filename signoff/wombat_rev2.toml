@@ -15,7 +15,7 @@ gds = "build/eco/final/wombat.gds"
 [frozen]
 start = "build/flow/final/wombat.def"
 keep = ["base_layers", "placement", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "Revision 2 is a metal-only change made with the spare cells of release 1.0"
 
 [[goal]]

@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Join the tap wires of the change to the released wiring of their nets"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Vias closer than a cut's width overlap
+OVERLAP = 190
+
+
+def say(text):
+    print(f"splice: {text}", flush=True)
+
+
+def net_blocks(text, path):
+    """Start and end of the NETS section, and each net's block by name"""
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS")
+    if start < 0 or end < 0:
+        sys.exit(f"splice: no NETS section in {path}")
+    blocks = {}
+    position = text.index("\n", start + 1) + 1
+    while position < end:
+        stop = text.index(";\n", position) + 2
+        name = re.match(r"\s*-\s+(\S+)", text[position:stop])
+        if not name:
+            sys.exit(f"splice: unparsed net in {path}: {text[position:position + 80]!r}")
+        blocks[name.group(1)] = (position, stop)
+        position = stop
+    return start, end, blocks
+
+
+def routing(block):
+    """The regular wiring of a net block, from its first ROUTED to the end"""
+    found = re.search(r"\n\s*\+ ROUTED\b", block)
+    return block[found.start():].rstrip().rstrip(";").rstrip() if found else ""
+
+
+def vias(wiring):
+    """Placed vias of a wiring, as name, x and y"""
+    return [(name, int(x), int(y)) for x, y, name in
+            re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via\d_\w+)", wiring)]
+
+
+def drop_doubled_vias(added, released):
+    """The tap reaches its pin through a via of its own, placed where the
+    released via was hidden from the router. The two overlap, which breaks
+    the cut rules, so the tap's via is left out, and its wire is carried on
+    to the released via on the layer above, inside the two vias' pads."""
+    kept = []
+    dropped = 0
+    old = vias(released)
+    for segment in re.split(r"(?=\n\s*NEW\b)", added):
+        single = re.fullmatch(r"\s*NEW\s+Metal\d\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via\d_\w+)\s*", segment)
+        if single:
+            x, y, name = int(single.group(1)), int(single.group(2)), single.group(3)
+            level = name.split("_")[0]
+            under = [(ox, oy) for other, ox, oy in old
+                     if other.split("_")[0] == level and abs(x - ox) < OVERLAP and abs(y - oy) < OVERLAP]
+            if under:
+                # Bridge from the tap's wire end to the released via on the layer above
+                ox, oy = under[0]
+                above = f"Metal{int(level[3:]) + 1}"
+                if ox != x:
+                    kept.append(f"\n      NEW {above} ( {min(x, ox)} {y} ) ( {max(x, ox)} * )")
+                if oy != y:
+                    kept.append(f"\n      NEW {above} ( {ox} {min(y, oy)} ) ( * {max(y, oy)} )")
+                dropped += 1
+                continue
+        kept.append(segment)
+    return "".join(kept), dropped
+
+
+SEGMENT = re.compile(r"(?:NEW|\+ ROUTED)\s+(Metal\d)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*$")
+
+
+def segments(wiring):
+    """Straight two-point wires of a wiring, as layer, x1, y1, x2, y2"""
+    found = []
+    for line in re.split(r"(?=\n\s*NEW\b)", wiring):
+        match = SEGMENT.search(line.strip())
+        if match:
+            layer, x1, y1, x2, y2 = match.groups()
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            found.append((layer, int(x1), int(y1), int(x2), int(y2)))
+    return found
+
+
+def drop_covered(added, released):
+    """Near its pin the tap may run along a released wire of the same net.
+    Such a piece adds no metal, and the two overlapping wires count as a
+    fault of the wiring, so the piece is left out."""
+    old = segments(released)
+    kept = []
+    dropped = 0
+    for line in re.split(r"(?=\n\s*NEW\b)", added):
+        found = segments(line)
+        if found:
+            layer, x1, y1, x2, y2 = found[0]
+            if any(layer == other and ((x1 == x2 == ox1 == ox2 and min(oy1, oy2) <= min(y1, y2) and
+                                        max(y1, y2) <= max(oy1, oy2)) or
+                                       (y1 == y2 == oy1 == oy2 and min(ox1, ox2) <= min(x1, x2) and
+                                        max(x1, x2) <= max(ox1, ox2)))
+                   for other, ox1, oy1, ox2, oy2 in old):
+                dropped += 1
+                continue
+        kept.append(line)
+    return "".join(kept), dropped
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--routed", required=True, type=Path, help="DEF of the change with the tap nets")
+    parser.add_argument("--release", required=True, type=Path, help="routed DEF of the release")
+    parser.add_argument("--taps", required=True, type=Path, help="lines 'TAP NET'")
+    parser.add_argument("--out", required=True, type=Path)
+    args = parser.parse_args()
+
+    text = args.routed.read_text()
+    release = args.release.read_text()
+    _, _, release_blocks = net_blocks(release, args.release)
+    start, end, blocks = net_blocks(text, args.routed)
+    taps = [line.split() for line in args.taps.read_text().splitlines() if line.strip()]
+
+    # Build each tapped net from its connections in the change, the
+    # released wiring and the tap's wiring
+    replaced = {}
+    for tap, net in taps:
+        if tap not in blocks or net not in blocks or net not in release_blocks:
+            sys.exit(f"splice: tap {tap} or net {net} is missing")
+        tap_block = text[slice(*blocks[tap])]
+        net_block = text[slice(*blocks[net])]
+        if re.search(r"\(\s*\S+\s+\S+\s*\)", tap_block.split("+")[0]):
+            sys.exit(f"splice: tap {tap} still has pins")
+        if routing(net_block):
+            sys.exit(f"splice: {net} has wiring of its own in the change")
+        released = routing(release[slice(*release_blocks[net])])
+        added = routing(tap_block)
+        if not released or not added:
+            sys.exit(f"splice: {net} has no released wiring or {tap} no wiring")
+        added = re.sub(r"^(\s*)\+ ROUTED\b", r"\1NEW", added, count=1)
+        added, dropped = drop_doubled_vias(added, released)
+        if dropped:
+            say(f"{net}: {dropped} tap via(s) left out over a released via of the same pin")
+        added, covered = drop_covered(added, released)
+        if covered:
+            say(f"{net}: {covered} tap wire(s) left out along a released wire")
+        head = net_block.rstrip().rstrip(";").rstrip()
+        replaced[net] = f"{head}{released}{added} ;\n"
+        replaced[tap] = ""
+        say(f"{net}: released wiring and {added.count(' NEW ') + 1} segments of {tap}")
+
+    # Write the nets in their order, without the taps
+    pieces = [text[:text.index("\n", start + 1) + 1]]
+    count = 0
+    for name, (first, last) in blocks.items():
+        block = replaced.get(name, text[first:last])
+        if block:
+            pieces.append(block)
+            count += 1
+    pieces.append(text[end:])
+    result = "".join(pieces)
+    result = re.sub(r"\nNETS \d+ ;", f"\nNETS {count} ;", result, count=1)
+    args.out.write_text(result)
+    say(f"wrote {args.out}: {count} nets, {len(taps)} joined")
+
+
+if __name__ == "__main__":
+    main()
