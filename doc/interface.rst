@@ -286,7 +286,9 @@ SNAP is cleared at the ``clk`` edge that takes either of these writes:
 - a write of FLAGS with bit 4 at 1
 - a CTRL write whose ARM is accepted
 
-A refused ARM sets FLAGS.REFUSED as before and leaves SNAP as it is.
+An ARM accepted at edge *N* itself, where TAIL_READY rises, starts the next
+capture, and SNAP is not set at *N* + 1. A refused ARM sets FLAGS.REFUSED as
+before and leaves SNAP as it is.
 Because an accepted ARM clears the flag, a SNAP left from one capture never
 ends the wait for the next.
 

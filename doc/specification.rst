@@ -260,15 +260,18 @@ set from the rise that the two show:
 
 ::
 
-    snap_set         = cap_tail_ready & ~tail_ready_seen
+    snap_set         = cap_tail_ready & ~tail_ready_seen & ~cmd_arm
     snap_write_clear = FLAGS written this cycle with bit 4 at 1
     snap_next        = ~arm_ok & (snap_set | (snap_flag & ~snap_write_clear))
     irq_next         = |(flags_next & irq_enable_next) | (snap_next & snap_enable_next)
 
 ``arm_ok`` is the CTRL write whose ARM passes its checks, in the cycle the
-write is taken. SNAP therefore reads 1 one cycle after TAIL_READY, a set
-meeting a W1C write stays, and an accepted ARM clears SNAP even in the cycle
-of a set, because that set belongs to the capture the ARM restarts. The
+write is taken, and ``cmd_arm`` is the same pulse one cycle later. SNAP
+therefore reads 1 one cycle after TAIL_READY, and a set meeting a W1C write
+stays. An accepted ARM clears SNAP even in the cycle of a set, and an ARM
+accepted at the edge where TAIL_READY rises keeps the set from happening
+one cycle later (``cmd_arm``), because in both cases that set belongs to
+the capture that the ARM restarts. The
 three registers are cleared by ``rst_n`` alone, like FLAGS bits 0 to 3, and
 the capture and datapath resets leave them as they are.
 
@@ -379,8 +382,8 @@ inside the register file rather than from the crossbar's own set term, so
 the change adds no net from the crossbar. The release has the write
 decodes of 0x04 and 0x06 and the read decodes of 0x04 and 0x06 as nets, and
 of 0x01 only the read address being 0 or 1, so the change takes 23 gates
-and 3 flip-flops: 9 NAND2, 5 NOR2, 4 MUX2, 4 inverters and a BUF4 that
-buffers the reset of the two flip-flops near FLAGS.
+and 3 flip-flops: 8 NAND2, 6 NOR2, 5 MUX2, 3 inverters and a BUF4 that
+buffers the reset of all three flip-flops.
 
 Spare cells
 ~~~~~~~~~~~
@@ -421,13 +424,19 @@ Routing and fill
 ~~~~~~~~~~~~~~~~
 
 The tie nets are cut at the spare pins that the change uses, and the new
-nets are routed by the router's incremental mode on the released routed
-database, which may also move neighbouring wires. Antenna rules are met by
-layer changes on the new wires, since no diode can be added in the base
-layers. The metal fill is redrawn around the new wires. Activ and GatPoly
-fill are drawn from the cell outlines and stay as released. The masks that
-change are Metal1 to Metal5 and Via1 to Via4, because the router also moved
-neighbouring wires on Metal4 and Metal5. TopVia1, TopMetal1, TopVia2,
+nets are routed on Metal2 and Metal3 by the router's incremental mode on the
+released routed database. Every other net is held as fixed metal while it
+routes, except nets below Metal4 that cross a spare cell taken or lie along
+a new net that found no room, which may move on Metal1 to Metal3. A released
+net with wiring on Metal4 or above that gains loads is reached through a
+tap: a net of its own from the nearest old pin to the new loads, routed
+against the released wiring and joined to it afterwards, because the router
+reroutes part of any net that it extends. A net with such wiring must not
+lose a pin, and the change is chosen so that none does. Antenna rules are
+met by layer changes on the new wires, since no diode can be added in the
+base layers. The metal fill is redrawn around the new wires. Activ and
+GatPoly fill are drawn from the cell outlines and stay as released. The
+masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Via3 to
 TopMetal2 and every layer below Metal1 are unchanged.
 
 Base check and sign-off
