@@ -264,6 +264,10 @@ $(FLOW)/synth/wombat.v: $(STAMPS)/eco_synth.sum $(FLOW)/root/.made
 $(FLOW)/wombat.png: $(STAMPS)/eco_picture.sum $(FLOW)/root/.made
 	$(call in_root,$(call picture_run,flow/picture.tcl,build/flow/logs/picture.log))
 
+# The wiring that the change drew and took out, over the register file
+$(FLOW)/change.png: $(FLOW)/final/wombat.gds eco/picture.py
+	python3 eco/picture.py --release $(RELEASE)/final/wombat.gds --change $(FLOW)/final/wombat.gds --out $@
+
 endif
 
 # ---------------------------------------------------------------------------
@@ -484,7 +488,7 @@ FORCE:
 
 # The revision 2 layout on release 1.0, with its views and resynthesized RTL
 eco: rev2-sources
-	$(MAKE) --no-print-directory FLOW=build/eco gds views synth picture
+	$(MAKE) --no-print-directory FLOW=build/eco gds views synth picture build/eco/change.png
 
 # Release 1.0 sources with the patches of eco/ applied, in build/rev2/src
 rev2-sources:
