@@ -38,6 +38,12 @@ SYNC_FIRST_STAGE = re.compile(r"\.u_\w+_sync\.stage1(\[\d+\])?\$\w+$")
 RESET_SYNC = re.compile(r"\.u_reset\.u_(core|adc|cs)_sync\.stage[12]\$\w+$")
 RESET_CHECKS = {"$recovery", "$removal", "$recrem"}
 
+# A flop held in reset keeps no value that it captures, so its data checks
+# are not failed while rst_n is low and until the reset synchronizers
+# release, this many clk periods after rst_n rises
+DATA_CHECKS = {"$setup", "$hold", "$setuphold"}
+RESET_RELEASE_PERIODS = 5
+
 
 def write_sdf(check, corner, args, folder):
     """Write the corner's SDF from the layout; returns its path and the status pins' delay window"""
@@ -110,8 +116,20 @@ def annotation(check, corner, text):
         check.say(f"{corner}: {coverage[1]} of {coverage[2]} instances annotated in full, {coverage[3]} in part")
 
 
-def violations(check, corner, report, text):
-    """Fail on every timing check violation but those of synchronizer inputs and of the first reset"""
+def reset_windows(text, period):
+    """Spans in ps from each rst_n fall that the bench reports to the release after its rise"""
+    events = re.findall(r"^\[\s*([\d.]+) ns\] rst_n (low|high)$", text, re.M)
+    windows = []
+    for (start, low), (end, high) in zip(events[::2], events[1::2]):
+        if low != "low" or high != "high":
+            return None
+        windows.append((float(start) * 1000, (float(end) + RESET_RELEASE_PERIODS * period) * 1000))
+    return windows if len(events) % 2 == 0 else None
+
+
+def violations(check, corner, report, text, period):
+    """Fail on every timing check violation but those of synchronizer inputs, of the first reset and of
+    flops held in reset"""
     if not report.exists():
         check.fail(f"{corner}: no timing check report {shown(report)}")
         return
@@ -127,9 +145,15 @@ def violations(check, corner, report, text):
     early = [row for row in rows if len(row) >= 4 and float(row[0]) < start_ps]
     expected = [row for row in rows if len(row) >= 4 and row not in early
                 and (SYNC_FIRST_STAGE.search(row[1]) or (RESET_SYNC.search(row[1]) and row[3] in RESET_CHECKS))]
-    others = [row for row in rows if row not in early and row not in expected]
-    check.say(f"{corner}: {len(rows)} timing check violations, {len(early)} of them in the first reset and "
-              f"{len(expected)} at synchronizer inputs")
+    windows = reset_windows(text, period)
+    if windows is None:
+        check.fail(f"{corner}: the bench's rst_n falls and rises do not pair up")
+        return
+    held = [row for row in rows if row not in early and row not in expected and row[3] in DATA_CHECKS
+            and "rbp" in row[2] and any(start <= float(row[0]) <= end for start, end in windows)]
+    others = [row for row in rows if row not in early and row not in expected and row not in held]
+    check.say(f"{corner}: {len(rows)} timing check violations, {len(early)} of them in the first reset, "
+              f"{len(expected)} at synchronizer inputs and {len(held)} at flops held by rst_n")
     for row in others[:10]:
         check.say(f"{corner}: violation {' '.join(row)}")
     if others:
@@ -182,7 +206,7 @@ def simulate(check, corner, sdf, window, args, folder):
     check.say(f"{corner}: simulation ended with code {code} in {seconds:.0f} s, log {shown(log)}")
 
     annotation(check, corner, text)
-    violations(check, corner, report, text)
+    violations(check, corner, report, text, period)
     own = [line.strip() for line in lines if line.strip() and not line.startswith(("- ", "[sdf]", "[tchk]"))]
     if code != 0 or not own or own[-1] != "BENCH PASS":
         failed = [line for line in own if "BENCH FAIL" in line]

@@ -164,9 +164,8 @@ set reset_flags [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] eq 
 say "clock [$clock_flags getName] for SNAP and its enable, [$clock_read getName] for the copy of TAIL_READY"
 say "reset of all three from a buffer on [$reset_flags getName]"
 
-# Nets of the release found by function. Of equal nets, a gate takes one
-# that has room for the load and no wiring on Metal4 or above, whose masks
-# a new branch would change, and of those the one driven nearest.
+# Nets of the release found by function. Of equal nets, a gate takes the
+# one whose driver is nearest to its anchor and has room for the load.
 proc driver_place {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -188,9 +187,7 @@ proc choose_net {key anchor} {
       continue
     }
     set length [distance [driver_place $net] $anchor]
-    set upper [info exists ::upper_net($name)]
-    if {$best eq "" || $upper < $best_upper || ($upper == $best_upper && $length < $best_distance)} {
-      set best_upper $upper
+    if {$best eq "" || $length < $best_distance} {
       set best $net
       set best_distance $length
     }
@@ -250,8 +247,9 @@ close $inventory
 # event is inverted locally: its inverted nets in the release drive the
 # read data paths from a weak gate, which long new wires would slow. The
 # irq gate comes first, to take the mux nearest to the irq logic, whose
-# setup slack is the smallest of the change, and the gate that opens the
-# set comes last, since its path has slack to spare.
+# setup slack is the smallest of the change. The gate that opens the set
+# sits by the cmd_arm flop, whose output feeds the crossbar's bank address
+# paths, the chip's longest: a long new wire there would slow them.
 set gates {
   irq_keep        mux2_2    irq   {S eco_irq_snap_n A1 irq_input} X eco_irq_keep
   tail_ready_seen sdfrbpq_1 read  {D tail_ready CLK clock_read RESET_B eco_snap_reset} Q u_core.u_regs.tail_ready_seen
@@ -278,7 +276,7 @@ set gates {
   data9           nand2_2   read  {A eco_data9_old_n B eco_version_read_n} Y eco_data9
   data4_n         nor2_2    read  {A data4_old B eco_bit4_read} Y eco_data4_n
   data4           inv_2     read  {A eco_data4_n} Y eco_data4
-  tail_open       nor2_2    read  {A u_core.u_regs.tail_ready_seen B cmd_arm} Y eco_tail_open
+  tail_open       nor2_2    arm   {A u_core.u_regs.tail_ready_seen B cmd_arm} Y eco_tail_open
 }
 set endpoints {
   data4 "u_core.u_regs.spi_read_data\\\[4\\\]\$_DFFE_PP_"
@@ -287,7 +285,8 @@ set endpoints {
 }
 
 # Pick the nets found by function for the gates that use them
-set anchors [dict create flags $anchor_flags read $anchor_read irq $anchor_irq]
+set anchors [dict create flags $anchor_flags read $anchor_read irq $anchor_irq \
+  arm [centre [list [find_register "u_core.u_regs.cmd_arm\$_DFF_PN0_"]]]]
 foreach {name cell anchor inputs pin net} $gates {
   foreach {input source} $inputs {
     if {[info exists eco_net($source)] && ![info exists found($source)]} {
