@@ -82,11 +82,11 @@ Bank Address      DOUT to      Output       Select
 0    6.552        1.009        4.846        5.898
 1    6.617        1.017        5.420        5.898
 2    6.673        0.991        5.041        5.898
-3    6.554        0.991        5.505        5.898
-4    6.347        0.899        4.248        5.898
-5    6.408        0.897        4.754        5.898
-6    6.497        0.895        4.090        5.898
-7    6.434        0.911        4.757        5.898
+3    6.552        0.991        5.505        5.898
+4    6.350        0.898        4.249        5.898
+5    6.408        0.895        4.755        5.898
+6    6.497        0.894        4.090        5.898
+7    6.434        0.911        4.750        5.898
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/eco``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 9794726,
+The tables above are those of the layout of commit 50107e8,
 the commit that its hand-off package names.
