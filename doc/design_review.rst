@@ -271,8 +271,10 @@ Revision 2 review
      - Clock and reset come from the nets of FLAGS bits 0 to 3, found by
        query, with the reset after the test-mode bypass.
      - ``test=snap`` on the ECO's routed netlist (flag set and cleared with
-       the sequencer and peak unit idle, ``make rev2-netlist-snap``);
-       ``make scan-shift FLOW=build/eco``
+       the sequencer and peak unit idle), without delays (``make
+       rev2-netlist-snap``) and with SDF delays at the slow and fast
+       corners (``make rev2-netlist-sdf``); ``make scan-shift
+       FLOW=build/eco``
    * - 28
      - Stitching the new flip-flops at a chain end on the north side makes
        two scan nets of 1.3 to 1.6 mm on single-strength outputs that also
@@ -302,7 +304,8 @@ Revision 2 review
      - high
      - An accepted ARM clears SNAP, and wins over a set in the same cycle.
      - ``test=snap`` (ARM twice without a W1C, SNAP stays 0 until the
-       second capture's TAIL_READY)
+       second capture's TAIL_READY; an ARM accepted in the cycle of the
+       set); hand mutant ``arm_loses_to_set``
    * - 31
      - The plan left open whether SNAP rises with TAIL_READY or one cycle
        later, so a test cannot check the set cycle exactly.
@@ -310,3 +313,13 @@ Revision 2 review
      - The specification sets SNAP exactly one cycle after TAIL_READY
        rises.
      - ``test=snap`` (exact set cycle)
+   * - 32
+     - An ARM accepted at the ``clk`` edge where TAIL_READY rises leaves
+       SNAP set one cycle later, from the delayed copy, while the new
+       capture runs. Found by a bench probe of revision 2.
+     - high
+     - The set also masks ``cmd_arm``, the accepted ARM one cycle later,
+       in the RTL patch and as one NOR2 of the ECO.
+     - ``test=snap`` (ARM at the rise, against two reference captures at
+       the same clock phase), on the RTL and the routed netlist with and
+       without delays; hand mutant ``set_ignores_cmd_arm``

@@ -69,11 +69,11 @@ Revision 2
 Revision 2 adds the snapshot flag (FLAGS bit 4, IRQ_ENABLE bit 4, VERSION
 0x02NN, :doc:`interface`) with the metal and via layers alone. Pads, bond
 order, outline, pins, cell places and the base layers are those of release
-1.0, and the masks Metal1 to Metal5 and Via1 to Via4 change. ``make
+1.0, and the masks Metal1, Via1, Metal2, Via2 and Metal3 change. ``make
 handoff FLOW=build/eco`` writes its package to ``handoff/rev2`` with the
 same files and ``base_layers.txt``, the digests of the base layers, which
 equal release 1.0's. Its LEF and Liberty views replace release 1.0's; the
-pin timing changes by at most 0.06 ns (``handoff/rev2/pin_timing.csv``), and
+pin timing changes by at most 0.073 ns (``handoff/rev2/pin_timing.csv``), and
 ``irq`` keeps 10.175 ns at the slow corner against its 12 ns budget. The
 tables on this page are those of release 1.0.
 

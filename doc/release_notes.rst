@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is the commit tagged ``v1.1.1``. It replaces the layout of
+revision 2 in release 1.1 with one that changes five masks instead of nine,
+and fixes one case of the snapshot flag. Release 1.0 is unchanged, and
+``make signoff`` still rebuilds it bit for bit before it builds and signs
+off revision 2. The package ``handoff/rev2`` is rewritten, and its
+MANIFEST names the commit that its layout is built from.
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Masks. Via3, Metal4, Via4 and Metal5 are now as released, so the change
+  needs Metal1, Via1, Metal2, Via2 and Metal3 only. The router holds the
+  wiring of every net that the change does not touch, and reaches the six
+  released nets on Metal4 or above that gain loads through taps at their
+  old pins (``runs/eco.rst``). The sign-off's ``frozen`` check keeps the
+  eight upper wiring masks as released.
+- SNAP. An ARM accepted at the ``clk`` edge where TAIL_READY rises left SNAP
+  set one cycle later, although that ARM had started the next capture. SNAP
+  is now not set in that case (:doc:`interface`, Snapshot flag). In release
+  1.1 a host that arms at that edge sees a stale SNAP and clears it with a
+  W1C write.
+- Logic. The ``irq`` term enters through the NAND gate that drives the
+  ``irq`` flop, held by a mux, so the flop keeps its released wiring.
+  The change takes 26 spare cells from five groups (``runs/eco_spares.rst``):
+  3 flip-flops, 8 NAND2, 6 NOR2, 5 MUX2, 3 inverters and a BUF4.
+- Tests. ``test=snap`` covers an ARM accepted in the cycle of the set and
+  at the rise of TAIL_READY, and runs on the routed ECO netlist with SDF
+  delays at the slow and fast corners (``make rev2-netlist-sdf``).
+
+Changed masks
+~~~~~~~~~~~~~
+
+=============================================== ===============================================
+Masks                                           Release 1.1.1
+=============================================== ===============================================
+Metal1, Via1, Metal2, Via2, Metal3              changed: the new wiring and its fill
+Via3, Metal4, Via4, Metal5                      as released (sign-off ``frozen``)
+TopVia1, TopMetal1, TopVia2, TopMetal2          as released (sign-off ``frozen``)
+Every layer below Metal1, Cont included, and    as released (base check against
+every other non-wiring layer                    ``eco/base_layers.txt``, sign-off ``frozen``)
+=============================================== ===============================================
+
+Package
+~~~~~~~
+
+``make handoff FLOW=build/eco`` writes ``handoff/rev2`` as for release 1.1.
+Its MANIFEST names commit ``50107e8``, and ``base_layers.txt`` equals
+release 1.0's.
+
+==================== =========== ==================================================================
+File                 Bytes       SHA-256
+==================== =========== ==================================================================
+``wombat.gds``       101,538,382 ``56cb979125fb27f580b3e81eeb17940f799bae5b918c09ab82c69183845aae45``
+``wombat.v``         8,656,321   ``d445ce22c5e3b4b87414459ade6b05f51aeec73c9f1fd2b7490f4a74e582492f``
+``wombat.spef``      62,678,755  ``5abd085c91e0cae1c7e89e30b8deddefa3fe6c20f70da4dc16e51d339b681411``
+``base_layers.txt``  1,694       ``f81cbcd4ae2c9e0739b019071a6c20c484ba48f49f145f6a7646ded267b3a44b``
+==================== =========== ==================================================================
+
+Figures against the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run of ``signoff/wombat_rev2.toml`` and the clean rebuild
+(``runs/release_rev2.rst``), ``make own-checks FLOW=build/eco`` and ``make
+rev2-timing`` (``runs/eco.rst``).
+
+=============================================== ===================================== ===========
+Requirement                                     Release 1.1.1                         Met
+=============================================== ===================================== ===========
+120 MHz core, both modes signed off flat        setup +0.474 ns, hold +0.062 ns       yes
+                                                (worst of both modes)
+Refinement pass within 35,000 x 4 / TAPS        65,729 cycles at TAPS = 2 (70,000)    yes
+About 32,000 cells                              35,271 after synthesis of revision 2  yes
+Ten SRAM macros, fixed four-cycle read          every bank 4 cycles on the routed     yes
+                                                netlist
+80-pad ring, bond order, pad map                80 pads, ``pad_map.csv`` unchanged    yes
+Pad-limited die                                 2,385 um core-limited (2,240 um)      no, open
+Die at most 5,688,225 um2 (locked goal)         5,688,225 um2                         yes
+North-east keep-out, no fill                    0 shapes up to Metal5                 yes
+Status outputs within 12 ns of ``clk``          ``irq`` 10.175 ns slow, 4.031 ns fast yes
+                                                (unchanged)
+Scan chains                                     1,131, 1,130, 1,132, 1,131, all shift yes
+SNAP, IRQ_ENABLE bit 4, VERSION                 ``test=snap`` on the RTL and on the   yes
+                                                routed ECO netlist, with SDF delays
+Workload power (reported)                       24.78 mW (typical)                    --
+=============================================== ===================================== ===========
+
+Spare groups
+~~~~~~~~~~~~
+
+The change takes cells from the crossbar group and grid_2_4, grid_3_4,
+correlator and sequencer. Left are 17 logic cells and 7 flip-flops in those
+five groups, and the 21 other groups whole (``runs/eco_spares.rst``).
+
+Open items
+~~~~~~~~~~
+
+- ``pad_limited_die``, as in release 1.0.
+- The taps' wires are joined to the released wiring by ``eco/splice.py``,
+  outside the router, and checked again by the router's rule check and by
+  the sign-off.
+- ``test=snap`` cannot tell at the pins an ARM taken at the rise of
+  TAIL_READY from one taken an edge later, and relies on the bench's SPI
+  timing there. The SDF run excuses three kinds of timing check
+  violation and annotates the SRAMs only in part (:doc:`verification`).
+- The bench's runs take longer than the design description's guidance of
+  40 s on a loaded machine.
+- Mutants 96, 100 and 103 stay weaknesses (``runs/mutant_proofs.rst``).
+
 Release 1.1
 -----------
 
@@ -96,10 +207,13 @@ Open items
 - ``pad_limited_die``, as in release 1.0.
 - Via3, Metal4, Via4 and Metal5 change although the new wiring does not
   need them, because the router moved 33 neighbouring nets on Metal4 and
-  Metal5. Holding every other net as fixed wiring was not done.
+  Metal5. Holding every other net as fixed wiring was not done. Release
+  1.1.1 does it.
 - ``test=snap`` runs on the routed netlist without delays, as the sign-off's
   gate-level simulation does; no run with delays from the extraction was
-  made. An ARM accepted in the very cycle of a set is not tested.
+  made. An ARM accepted in the very cycle of a set is not tested. Release
+  1.1.1 adds both, and the ARM at the rise of TAIL_READY, which release 1.1
+  gets wrong.
 - The bench's runs take 47 to 52 s on a loaded machine against the
   design description's guidance of 40 s.
 - Mutants 96, 100 and 103 stay weaknesses; 96 and 103 are proved equal

@@ -852,22 +852,51 @@ Six captures, each armed over the last one's SNAP without a W1C, check:
 - VERSION reads 0x02NN, and bits 15:5 of FLAGS and IRQ_ENABLE read 0 after
   writes of FFFF, FFE0 and FFEF.
 
-The sequencer and peak unit stay idle throughout. An ARM accepted in the
-very cycle of a set is not tested, because no pin shows that the two met.
-The run takes 2.4 ms of simulated time, about 2 s.
+Two more cases time an ARM to be accepted in the very cycle of the set and
+one edge earlier, at the rise of TAIL_READY. In both SNAP and ``irq`` must
+stay low, and the new capture must run (STATUS ARMED and TAIL_INTACT set,
+slots 0 to 18 holding samples 2,181 to 2,199). No pin shows which edge took
+the ARM, so each try brackets the ARM capture with two reference captures
+in which SNAP is allowed to set, each started so that sample 2,180 reaches
+the FIFO at the same ``clk`` phase to the picosecond. Both references must
+set SNAP at the same edge, and the ARM is aimed at that edge, or one before
+it. An ARM that lands late shows as ``irq`` rising and falling at the ARM,
+one that lands two edges early as slot 0 holding sample 2,180; either is a
+miss and the try is repeated. Note that an ARM aimed at the rise that lands
+one edge late, at the set, passes as well, since the chip then behaves the
+same at its pins. The test relies on the SPI timing, which every capture
+start checks to the picosecond on the ``irq`` fall.
+
+The sequencer and peak unit stay idle throughout. The run takes about 4.9
+ms of simulated time.
 
 The run fails on revision 1 (VERSION bits 15:8 read 0x1) and on each of
-eight mutants of the new logic, kept as patches in ``eco/mutants/`` and run
-by ``make rev2-mutants``: ARM not clearing, capture reset clearing, a W1C
-winning over a set, the enable ignored, no reset on SNAP, ``irq`` taken from
-the flag register, the read showing the set term, and the set without the
-delayed copy. The sign-off's own draw of 30 and 20 mutants put none into
-the new logic.
+ten mutants of the new logic, kept as patches in ``eco/mutants/`` and run
+by ``make rev2-mutants``: ARM not clearing, ARM losing to a set in the same
+cycle, capture reset clearing, a W1C winning over a set, the enable
+ignored, no reset on SNAP, ``irq`` taken from the flag register, the read
+showing the set term, the set without the delayed copy, and the set
+ignoring ``cmd_arm``. The sign-off's own draw of 30 and 20 mutants put none
+into the new logic.
 
 On the routed netlist, ``make rev2-netlist-snap`` runs ``test=snap`` on
 the ECO's netlist with the cells' Liberty functions and no delays, from all
 ones and three random start states, as the sign-off's gate-level
-simulation does.
+simulation does. ``make rev2-netlist-sdf`` runs it with delays: it writes
+SDF of the ECO layout at the slow and fast corners, from the hand-off
+SPEF scaled as the pin timing does, and simulates the routed netlist with
+the kit's timed cell, pad and SRAM models and their timing checks, taking
+the maximum and the minimum of each SDF triple. It fails on any cell
+that the SDF leaves unannotated and on any timing check violation but
+three kinds, each listed: at the first stage of a synchronizer, during the
+first reset, and at data pins of flops with a reset while ``rst_n`` is low
+and for five ``clk`` periods after it rises. The SRAMs are annotated only
+in part, since their model has a BIST clock path that their Liberty lacks,
+and the scan data checks and the bond pad wires are left out of the SDF.
+The bench takes the status pins' delay window from the layout's timing, so
+that it judges ``irq`` against the edge that launched it. The run failed,
+as it must, on the netlist of revision 1, on an SDF cut in half and on a
+flop's setup limit raised to 6 ns.
 
 Layout checks
 ~~~~~~~~~~~~~

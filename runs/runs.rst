@@ -32,6 +32,8 @@ Spares, 28 um stubs, no distance    sign-off         +0.838    0         +0.062 
 Stricter antenna reading            GDS probe        --        --        --        --       0     --             ``antenna_strict.rst``
 Rev. 2, inverted read event taken   metal ECO        -0.187    -0.19     +0.062    0        --    1,465,443      ``eco.rst``
 Rev. 2, read event inverted locally metal ECO        +0.497    0         +0.062    0        --    1,465,443      ``eco.rst``
+Rev. 2, neighbours held, taps       metal ECO        +0.024    0         +0.062    0        0     1,465,443      ``eco.rst``
+Rev. 2, NOR by the cmd_arm flop     metal ECO        +0.474    0         +0.062    0        0     1,465,443      ``eco.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -69,9 +71,9 @@ modes at all three corners (``signoff_full.rst``), with a setup figure of
 +0.838 ns and a hold figure of +0.062 ns (shift mode, fast corner).
 
 Revision 2 is the layout of ``build/eco``: the routed database above with
-26 spare cells wired and 56 nets rerouted (``eco.rst``, spare inventory in
-``eco_spares.rst``). Its sign-off figures are +0.497 ns of setup and
-+0.062 ns of hold.
+26 spare cells wired, 65 nets changed on Metal1 to Metal3 and every other
+wire held (``eco.rst``, spare inventory in ``eco_spares.rst``). Its
+sign-off figures are +0.474 ns of setup and +0.062 ns of hold.
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).
