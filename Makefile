@@ -15,8 +15,11 @@ SDC := $(wildcard constraints/*.sdc)
 # against the RTL and benches that make rev2-sources patches. Its results,
 # package and bank page are kept beside those of release 1.0, under the
 # same names with _rev2 added.
-REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,1)
-REVISION_SUFFIX := $(if $(filter-out 1,$(REVISION)),_rev$(REVISION))
+# The derivative Wombat-DSA-4 is laid out in build/wombat4/flow, and is
+# handled here as revision 4, with _wombat4 added to its names.
+REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,$(if \
+  $(filter $(abspath build/wombat4/flow),$(abspath $(FLOW))),4,1))
+REVISION_SUFFIX := $(if $(filter 2,$(REVISION)),_rev2,$(if $(filter 4,$(REVISION)),_wombat4))
 
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
         detail_route eco scan_eco fill gds views picture check-flow check-floorplan check-floorplan-final utilization \
@@ -149,6 +152,16 @@ $(FLOW)/views/wombat.lef: $(STAMPS)/views.sum
 $(FLOW)/wombat.png: $(STAMPS)/picture.sum
 	$(call picture_run,flow/picture.tcl,$(LOGS)/picture.log)
 
+else ifeq ($(REVISION),4)
+
+# The derivative: release 1.0's stages, run in its own folder by
+# wombat4/wombat4.mk. Each call asks that folder's make for what it lacks.
+$(FLOW)/synth/wombat.v $(FLOW)/6_detail_place.odb $(FLOW)/6_detail_place.def &: FORCE
+	$(MAKE) --no-print-directory wombat4-flow W4_TARGETS="synth detail_place"
+
+$(FLOW)/final/wombat.gds $(FLOW)/views/wombat.lef $(FLOW)/wombat.png &: FORCE
+	$(MAKE) --no-print-directory wombat4-flow W4_TARGETS="gds views picture"
+
 else
 
 # Revision 2: a metal-only change on the released routed database. Every
@@ -275,10 +288,14 @@ endif
 
 # Constraints of both modes, macros and supplies of the placed design
 check-flow: $(FLOW)/6_detail_place.odb
+ifeq ($(REVISION),4)
+	$(MAKE) --no-print-directory wombat4-flow W4_TARGETS=check-flow
+else
 	for mode in func shift; do \
 	  CHECK_MODE=$$mode $(call pnr_run,flow/check.tcl,$(LOGS)/check_$$mode.log); \
 	  grep '^Check' $(LOGS)/check_$$mode.log; \
 	done
+endif
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/6_detail_place.def
@@ -294,7 +311,7 @@ utilization: $(FLOW)/final/wombat.gds
 
 # Constraints and budgets of both modes on the placed design
 signoff-early: $(FLOW)/6_detail_place.def
-	signoff run signoff/wombat.toml --early $(FLOW)/6_detail_place.def --out $(SIGNOFF)/wombat.early -j 8
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --early $(FLOW)/6_detail_place.def --out $(SIGNOFF)/$(SIGNOFF_CONFIG).early -j 8
 
 # Synthesis through placement and scan stitching, as CI runs it
 ci-flow: check-flow check-floorplan signoff-early
@@ -305,7 +322,7 @@ ci-flow: check-flow check-floorplan signoff-early
 # Every check of the sign-off command on the final layout, which compares
 # the committed hand-off files with a fresh package. Revision 2 has a
 # configuration of its own, with the resynthesized RTL as its netlist.
-SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,wombat)
+SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,$(if $(filter 4,$(REVISION)),wombat4,wombat))
 signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION)),synth)
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF)/$(SIGNOFF_CONFIG) -j 8
 
@@ -313,19 +330,23 @@ signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION))
 # hand-off views too, on release 1.0 and then on revision 2. Run with -k
 # to see every result when one of them fails.
 SIGNOFF_CHECKS := signoff-run check-floorplan-final views own-checks
-.PHONY: signoff-release signoff-rev2
+.PHONY: signoff-release signoff-rev2 signoff-wombat4
 signoff-release: $(SIGNOFF_CHECKS)
 signoff-rev2: rev2-sources
 	$(MAKE) --no-print-directory FLOW=build/eco $(SIGNOFF_CHECKS)
+signoff-wombat4: wombat4-sources
+	$(MAKE) --no-print-directory FLOW=build/wombat4/flow $(SIGNOFF_CHECKS)
 
-# Both side by side once release 1.0 is built, each of them in order
-signoff: rev2-sources
+# The three side by side once release 1.0 is built, each of them in order
+signoff: rev2-sources wombat4-sources
 	$(MAKE) --no-print-directory gds views
 	$(MAKE) --no-print-directory signoff-release & release=$$!; \
+	$(MAKE) --no-print-directory signoff-wombat4 & derivative=$$!; \
 	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 $(SIGNOFF_CHECKS); revision2=$$?; \
 	wait $$release; release=$$?; \
-	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2"; \
-	test $$release -eq 0 -a $$revision2 -eq 0
+	wait $$derivative; derivative=$$?; \
+	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2, Wombat-DSA-4 exit $$derivative"; \
+	test $$release -eq 0 -a $$revision2 -eq 0 -a $$derivative -eq 0
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -356,8 +377,9 @@ ci-function:
 equiv: $(FLOW)/6_detail_place.odb
 	$(call equiv_run,$(FLOW)/6_detail_place.odb)
 
-# The test command of the README, on release 1.0 and the revision 2 RTL
-ci: ci-model unit ci-function ci-flow equiv ci-rev2
+# The test command of the README, on release 1.0, the revision 2 RTL and
+# the derivative's RTL and placement
+ci: ci-model unit ci-function ci-flow equiv ci-rev2 ci-wombat4
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -410,7 +432,7 @@ own-checks:
 # Hand-off
 
 HANDOFF := build/handoff$(REVISION_SUFFIX)
-COMMITTED_HANDOFF := handoff$(if $(REVISION_SUFFIX),/rev$(REVISION))
+COMMITTED_HANDOFF := handoff$(if $(filter 2,$(REVISION)),/rev2,$(if $(filter 4,$(REVISION)),/wombat4))
 REPORTS := $(FLOW)/reports
 PIN_TIMING := $(FLOW)/pin_timing
 
@@ -534,3 +556,8 @@ SDF_CORNERS ?= slow fast
 rev2-netlist-sdf: rev2-sources
 	python3 eco/netlist_sdf.py --corners $(SDF_CORNERS) --netlist $(SDF_LAYOUT)/views/wombat.v \
 	  --def $(SDF_LAYOUT)/11_fill.def --spef $(SDF_LAYOUT)/views/wombat.spef --out build/rev2/sdf
+
+# ---------------------------------------------------------------------------
+# Derivative Wombat-DSA-4
+
+include wombat4/wombat4.mk

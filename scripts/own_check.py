@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 OWN = ROOT / "build" / "own"
 FLOW = ROOT / "build" / "flow"
 ECO_FLOW = ROOT / "build" / "eco"
+DERIVATIVE_FLOW = ROOT / "build" / "wombat4" / "flow"
 TOOLS = ROOT / "tools" / "tools.mk"
 # Commands that only revision 2 checks use, kept apart so that release
 # 1.0's layout sources stay as released
@@ -19,14 +20,24 @@ FUNC_SDC = ROOT / "constraints" / "wombat_func.sdc"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 
 # What the layout of each revision is built from. The placement check
-# (flow/check.tcl) reads the placed design and writes only its own report,
-# so it is left out. Revision 2 is release 1.0 with the change in eco/.
+# (flow/check.tcl) and the picture of the change build nothing, so they
+# are left out. Revision 2 is release 1.0 with the change in eco/. The
+# derivative Wombat-DSA-4, kept here as revision 4, is laid out anew by
+# release 1.0's flow from revision 2's sources with the patches and
+# settings of wombat4/.
 SOURCES = ["rtl", "constraints", "flow", ":(exclude)flow/check.tcl", "tools/synth.tcl", "tools/tools.mk"]
-REVISION_SOURCES = {1: SOURCES, 2: [*SOURCES, "eco", "tools/hooks.tcl"]}
+REVISION_SOURCES = {
+    1: SOURCES,
+    2: [*SOURCES, "eco", ":(exclude)eco/picture.py", "tools/hooks.tcl"],
+    4: [*SOURCES, ":(glob)eco/*.patch", "eco/sources.py", ":(glob)wombat4/*.patch", "wombat4/sources.py",
+        "wombat4/root.py", "wombat4/settings"],
+}
+REVISION_NAMES = {1: "release 1.0", 2: "revision 2", 4: "Wombat-DSA-4"}
+REVISION_SUFFIXES = {1: "", 2: "_rev2", 4: "_wombat4"}
 
-# Revision 2's RTL and benches are release 1.0's with the patches of eco/
-# applied, in a copy that make rev2-sources writes
-PATCHED_CHECKOUT = {2: ROOT / "build" / "rev2" / "src"}
+# RTL and benches of revision 2 and of the derivative are patched copies
+# that make rev2-sources and make wombat4-sources write
+PATCHED_CHECKOUT = {2: ROOT / "build" / "rev2" / "src", 4: ROOT / "build" / "wombat4" / "src"}
 
 
 class Check:
@@ -109,9 +120,9 @@ def run_layout(check, variable, script, environment, log, timeout=1800):
 
 def layout_arguments(parser):
     """Options that choose the flow folder, its revision and the folder of the own checks' results"""
-    parser.add_argument("--flow", type=Path, default=FLOW, help="flow folder of the layout (build/eco for revision 2)")
+    parser.add_argument("--flow", type=Path, default=FLOW, help="flow folder of the layout (build/eco for revision 2, build/wombat4/flow for the derivative)")
     parser.add_argument("--revision", type=int, choices=sorted(REVISION_SOURCES),
-                        help="revision that the flow folder holds (2 for build/eco, else 1)")
+                        help="revision that the flow folder holds (2 for build/eco, 4 for the derivative, else 1)")
     parser.add_argument("--own", type=Path, help="results of the own checks (build/own, build/own_rev2 for revision 2)")
     parser.add_argument("--checkout", type=Path,
                         help="checkout whose RTL and benches are run (build/rev2/src, the patched copy, for revision 2)")
@@ -130,14 +141,16 @@ def parse_layout(parser):
 
 
 def revision_of(flow):
-    """Revision 2 is laid out in build/eco, and every other flow folder holds release 1.0"""
-    return 2 if Path(flow).resolve() == ECO_FLOW.resolve() else 1
+    """Revision 2 is laid out in build/eco, the derivative in build/wombat4/flow, and every other flow folder
+    holds release 1.0"""
+    flow = Path(flow).resolve()
+    return 2 if flow == ECO_FLOW.resolve() else 4 if flow == DERIVATIVE_FLOW.resolve() else 1
 
 
 def revised(path, revision):
-    """The revision's own copy of a release 1.0 file or folder (build/own_rev2, doc/bank_paths_rev2.rst)"""
+    """The revision's own copy of a release 1.0 file or folder (build/own_rev2, doc/bank_paths_wombat4.rst)"""
     path = Path(path)
-    return path if revision == 1 else path.with_name(f"{path.stem}_rev{revision}{path.suffix}")
+    return path.with_name(f"{path.stem}{REVISION_SUFFIXES[revision]}{path.suffix}")
 
 
 def layout_stamp(revision):

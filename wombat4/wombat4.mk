@@ -1,0 +1,47 @@
+# Derivative Wombat-DSA-4: release 1.0's flow and scripts, run on the
+# derivative's sources in a folder of its own
+
+W4 := build/wombat4
+W4_FLOW := $(W4)/flow
+W4_ROOT := $(W4)/root
+# Settings of the derivative, each read after release 1.0's file of the
+# same name
+W4_SETTINGS := $(wildcard wombat4/settings/*.tcl)
+
+.PHONY: wombat4-sources wombat4-root wombat4-flow
+
+# Revision 2's copy with the patches of wombat4/ applied
+wombat4-sources:
+	python3 wombat4/sources.py
+
+# A folder whose rtl, flow settings and build/flow are the derivative's,
+# so that release 1.0's rules and scripts run there unchanged
+wombat4-root: wombat4-sources
+	python3 wombat4/root.py --root $(W4_ROOT) --flow $(W4_FLOW) --rtl $(W4)/src/rtl
+
+# Stages of release 1.0 in the derivative's root: W4_TARGETS names them
+W4_TARGETS ?= gds views picture
+wombat4-flow: wombat4-root
+	$(MAKE) --no-print-directory -C $(W4_ROOT) FLOW=build/flow $(W4_TARGETS)
+
+.PHONY: wombat4-bench ci-wombat4
+
+# Every run of the top-level testbench on the derivative's RTL
+wombat4-bench: wombat4-sources
+	python3 wombat4/sources.py bench
+
+# The short runs on the derivative's RTL, then its constraints and budgets
+# on its placement
+ci-wombat4: wombat4-sources
+	python3 wombat4/sources.py bench --only workload registers resets spi test_mode snap
+	$(MAKE) --no-print-directory FLOW=$(W4_FLOW) signoff-early
+
+# Worst setup slack into each unit's registers at one stage of a flow
+# folder's root (the derivative's, or . for release 1.0)
+UNIT_SLACK_STAGE ?= 6_detail_place
+UNIT_SLACK_ROOT ?= $(W4_ROOT)
+.PHONY: unit-slack
+unit-slack:
+	cd $(UNIT_SLACK_ROOT) && UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) $(CHECK_LAYOUT) -log build/flow/logs/unit_slack.log \
+	  $(CURDIR)/wombat4/unit_slack.tcl > /dev/null 2>&1 || { tail -20 build/flow/logs/unit_slack.log; exit 1; }
+	@grep '^Unit slack' $(UNIT_SLACK_ROOT)/build/flow/logs/unit_slack.log
