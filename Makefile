@@ -277,9 +277,10 @@ $(FLOW)/synth/wombat.v: $(STAMPS)/eco_synth.sum $(FLOW)/root/.made
 $(FLOW)/wombat.png: $(STAMPS)/eco_picture.sum $(FLOW)/root/.made
 	$(call in_root,$(call picture_run,flow/picture.tcl,build/flow/logs/picture.log))
 
-# The wiring that the change drew and took out, over the register file
-$(FLOW)/change.png: $(FLOW)/final/wombat.gds eco/picture.py
-	python3 eco/picture.py --release $(RELEASE)/final/wombat.gds --change $(FLOW)/final/wombat.gds --out $@
+# The wiring that the change drew and took out, over the chip outline
+$(FLOW)/change.png: $(FLOW)/final/wombat.gds $(FLOW)/final/wombat.def eco/picture.py
+	python3 eco/picture.py --release $(RELEASE)/final/wombat.gds --change $(FLOW)/final/wombat.gds \
+	  --release-def $(RELEASE)/final/wombat.def --change-def $(FLOW)/final/wombat.def --out $@
 
 endif
 

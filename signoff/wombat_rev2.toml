@@ -8,10 +8,10 @@ synth = "build/eco/synth/wombat.v"
 def = "build/eco/final/wombat.def"
 gds = "build/eco/final/wombat.gds"
 
-# Cells, their places, the base layers, pins and outline stay as released.
-# Wiring, vias and metal fill may change on Metal1 to Metal5, where the
-# incremental router also moves neighbouring wires. The TopMetal masks
-# are kept.
+# Cells, their places, the base layers, pins and outline stay as released,
+# and so do Via3 and every layer above it, as the list says. Wiring, vias
+# and metal fill may change only on Metal1, Via1, Metal2, Via2 and Metal3,
+# where the router also moves neighbouring wires.
 [frozen]
 start = "build/flow/final/wombat.def"
 keep = ["base_layers", "placement", "pins", "outline"]
