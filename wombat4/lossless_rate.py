@@ -17,6 +17,8 @@ CLK_PERIOD = 8.333
 TAIL_SAMPLE = 2180
 SAMPLES = 4600
 PASSES = 6
+RING_FREE = 1915
+PASS_BUDGET = 35000
 
 # Failures that follow from a dropped sample: the flag, its pin and the stream read from the shifted ring
 OVERFLOW_FAILURES = [
@@ -132,7 +134,7 @@ def judge(result, text):
     other = [line for line in failures
              if not any(key in line for key in OVERFLOW_FAILURES + STREAM_FAILURES)]
     if other:
-        result.reason = other[0].strip()
+        result.reason = other[0].split("BENCH FAIL", 1)[1].strip()
     elif failures and not flagged:
         result.reason = f"{len(failures)} stream failures without OVF_IN"
     else:
@@ -227,7 +229,8 @@ def main():
     unjudged = [r for r in results if not r.judged]
     taps = max((r.taps for r in results), default=0)
     if taps:
-        say(f"stated bound at TAPS = {taps}: {1.09 * taps / 4:.4f} MS/s")
+        bound = RING_FREE / (PASSES * PASS_BUDGET * 4 / taps * CLK_PERIOD) * 1.0e3
+        say(f"stated bound at TAPS = {taps}: {bound:.4f} MS/s ({RING_FREE} samples over {PASSES} passes of the budget)")
     best = max(lossless, key=lambda r: r.rate) if lossless else None
     worst = min(overflowing, key=lambda r: r.rate) if overflowing else None
     if best:

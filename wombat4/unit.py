@@ -12,11 +12,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 COPY = ROOT / "build" / "wombat4" / "src"
 FOLDER = ROOT / "build" / "wombat4" / "unit"
+# VERSION of the derivative: revision 2's function at four lanes
+VERSION = "0204"
 
-# The checkout's unit benches see the copy's RTL, model and cases through these links
+# The checkout's unit benches see the copy's RTL and cases through these links
 LINKS = {
     "rtl": COPY / "rtl",
-    "model": COPY / "model",
     "tests/unit": ROOT / "tests" / "unit",
     "tests/cases": COPY / "tests" / "cases",
 }
@@ -38,7 +39,7 @@ def link_folder():
             shutil.rmtree(path)
         path.parent.mkdir(parents=True, exist_ok=True)
         os.symlink(target, path)
-    say(f"{FOLDER.relative_to(ROOT)} links rtl, model and tests/cases of the copy")
+    say(f"{FOLDER.relative_to(ROOT)} links rtl and tests/cases of the copy")
 
 
 def run_datapath(taps, targets):
@@ -54,6 +55,7 @@ def run_unit(names):
     spec.loader.exec_module(runner)
     runner.ROOT = FOLDER
     runner.BUILD = FOLDER / "build" / "unit"
+    os.environ["UNIT_PLUSARGS"] = f"+version={VERSION}"
     say("benches of run_unit.py")
     sys.argv = ["run_unit.py", *names]
     return runner.main()

@@ -45,3 +45,13 @@ unit-slack:
 	cd $(UNIT_SLACK_ROOT) && UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) $(CHECK_LAYOUT) -log build/flow/logs/unit_slack.log \
 	  $(CURDIR)/wombat4/unit_slack.tcl > /dev/null 2>&1 || { tail -20 build/flow/logs/unit_slack.log; exit 1; }
 	@grep '^Unit slack' $(UNIT_SLACK_ROOT)/build/flow/logs/unit_slack.log
+
+.PHONY: wombat4-unit wombat4-rate
+
+# Unit benches on the derivative's RTL, the datapath at four lanes
+wombat4-unit: wombat4-sources
+	python3 wombat4/unit.py
+
+# Highest steady input rate that a six-pass refinement takes without a drop
+wombat4-rate: wombat4-sources
+	python3 wombat4/lossless_rate.py

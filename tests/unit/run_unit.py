@@ -59,7 +59,9 @@ def build(name):
 
 def run(name, seed, extra=()):
     print(f"running {name} with seed {seed} {' '.join(extra)}", flush=True)
-    done = subprocess.run([str(BUILD / name / name), f"+seed={seed}", f"+verilator+seed+{seed}", *extra],
+    # UNIT_PLUSARGS reaches every run, such as +version for a revised copy of the RTL
+    plusargs = os.environ.get("UNIT_PLUSARGS", "").split()
+    done = subprocess.run([str(BUILD / name / name), f"+seed={seed}", f"+verilator+seed+{seed}", *plusargs, *extra],
                           capture_output=True, text=True, cwd=ROOT)
     print(done.stdout + done.stderr, end="")
     return done.returncode == 0 and f"PASS {name}" in done.stdout

@@ -151,6 +151,8 @@ module wombat_smoke_tb;
     end
   end
 
+  logic [15:0] version;
+
   initial begin
     #(400.0);
     rst_n = 1'b1;
@@ -158,7 +160,10 @@ module wombat_smoke_tb;
 
     $display("registers");
     expect_register(7'h00, 16'h57DA, "ID");
-    expect_register(7'h01, 16'h0102, "VERSION");
+    // Take the VERSION of a revised copy of the RTL from +version
+    if (!$value$plusargs("version=%h", version))
+      version = 16'h0102;
+    expect_register(7'h01, version, "VERSION");
     write_register(7'h0E, 16'h0123);
     expect_register(7'h0E, 16'h0123, "SETTLE");
     expect_register(7'h05, 16'h0000, "STATUS after reset");

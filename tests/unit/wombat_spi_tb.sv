@@ -320,6 +320,8 @@ module wombat_spi_tb;
 
   logic [15:0] value;
 
+  logic [15:0] version;
+
   initial begin
     #(400.0);
     rst_n = 1'b1;
@@ -327,7 +329,10 @@ module wombat_spi_tb;
 
     $display("reset values and identity");
     expect_register(7'h00, 16'h57DA, "ID");
-    expect_register(7'h01, 16'h0104, "VERSION");
+    // Take the VERSION of a revised copy of the RTL from +version
+    if (!$value$plusargs("version=%h", version))
+      version = 16'h0104;
+    expect_register(7'h01, version, "VERSION");
     expect_register(7'h03, 16'h0001, "CONFIG");
     expect_register(7'h08, 16'h4000, "SCALE_INIT_HI");
     expect_register(7'h0D, 16'hFFFF, "DET_THRESHOLD");
