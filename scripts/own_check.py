@@ -30,7 +30,7 @@ REVISION_SOURCES = {
     1: SOURCES,
     2: [*SOURCES, "eco", ":(exclude)eco/picture.py", "tools/hooks.tcl"],
     4: [*SOURCES, ":(glob)eco/*.patch", "eco/sources.py", ":(glob)wombat4/*.patch", "wombat4/sources.py",
-        "wombat4/root.py", "wombat4/settings"],
+        "wombat4/root.py", "wombat4/settings", "wombat4/flow"],
 }
 REVISION_NAMES = {1: "release 1.0", 2: "revision 2", 4: "Wombat-DSA-4"}
 REVISION_SUFFIXES = {1: "", 2: "_rev2", 4: "_wombat4"}

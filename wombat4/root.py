@@ -44,9 +44,13 @@ def main():
     elif flow.exists():
         shutil.rmtree(flow)
     (flow / "settings").mkdir(parents=True)
+    # A script of wombat4/flow stands in for release 1.0's of the same name
+    scripts = {path.name: path for path in (ROOT / "wombat4" / "flow").glob("*")}
     for path in sorted((ROOT / "flow").iterdir()):
         if path.name != "settings":
-            link(path, flow / path.name)
+            link(scripts.pop(path.name, path), flow / path.name)
+    if scripts:
+        raise SystemExit(f"wombat4 root: no release 1.0 script for {', '.join(sorted(scripts))}")
     own = {path.name: path for path in (ROOT / "wombat4" / "settings").glob("*.tcl")}
     for path in sorted((ROOT / "flow" / "settings").iterdir()):
         if path.name in own:
