@@ -10,7 +10,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from own_check import (FUNC_SDC, ROOT, Check, git_state, layout_arguments, layout_stamp, parse_layout, revised,
+from own_check import (FUNC_SDC, REVISION_NAMES, ROOT, Check, git_state, layout_arguments, layout_stamp, parse_layout, revised,
                        run_layout, shown)
 
 STAGES = {"address": "address register to bank", "dout": "DOUT to bank output register",
@@ -328,7 +328,7 @@ def judge(check, args, environment):
 
 
 def write_page(args, rows, commit):
-    title = "Pool bank read paths" + ("" if args.revision == 1 else f" of revision {args.revision}")
+    title = "Pool bank read paths" + ("" if args.revision == 1 else f" of {REVISION_NAMES[args.revision]}")
     flow = shown(args.flow)
     command = "make bank-paths" + ("" if args.revision == 1 else f" FLOW={flow}")
     judge = "python3 scripts/bank_paths.py" + ("" if args.revision == 1 else f" --flow {flow}")

@@ -3,11 +3,10 @@
 
 import argparse
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-from check_floorplan import ROW_HEIGHT, SETTINGS, macro_sizes, read_settings
+from check_floorplan import ROW_HEIGHT, core_box, macro_sizes, read_def, read_settings
 
 # Cells that only fill rows or add capacitance
 FILL_CELLS = re.compile(r"^(sg13g2_fill_|sg13g2_decap_|sg13g2_Filler|sg13g2_Corner)")
@@ -31,8 +30,12 @@ def main():
     for site, x, y, count_x, count_y, step_x, step_y in rows:
         row_height = ROW_HEIGHT
         row_area += int(count_x) * int(step_x) / dbu * row_height * int(count_y)
-    core_side = float(subprocess.run(["tclsh"], input="source {%s}\nputs $core_side\n" % SETTINGS,
-                                     capture_output=True, text=True, check=True).stdout.strip() or 0)
+    # Take the core side from the rows, since a derivative sets its own.
+    # Rows end on the site grid, so their width may fall short by a site.
+    x0, y0, x1, y1 = core_box(read_def(args.def_file))
+    core_side = y1 - y0
+    if not 0 <= core_side - (x1 - x0) < 0.48:
+        sys.exit("UTILIZATION FAIL: the rows span %.2f by %.2f um, not a square core" % (x1 - x0, y1 - y0))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
@@ -60,8 +63,8 @@ def main():
 
     # Core less the keep-out, from the outline that the flow builds
     keepout = float(settings["keepout_size"]) ** 2
-    if not core_side:
-        sys.exit("UTILIZATION FAIL: no core_side in the settings")
+    if core_side <= 0:
+        sys.exit("UTILIZATION FAIL: no core in %s" % args.def_file)
     core_area = core_side * core_side
     free_core = core_area - keepout
 
