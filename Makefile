@@ -416,9 +416,11 @@ bank-paths:
 clock-tree:
 	python3 scripts/clock_tree.py $(OWN_OPTIONS)
 
-# DC current of the supply pads and the core grid at the workload
+# DC current of the supply pads and the core grid at the workload, and
+# for the derivative in its refinement window, as its [power] table says
+SUPPLY_EM_OPTIONS ?= $(if $(filter 4,$(REVISION)),--power-config signoff/wombat4.toml)
 supply-em:
-	python3 scripts/supply_em.py $(OWN_OPTIONS)
+	python3 scripts/supply_em.py $(OWN_OPTIONS) $(SUPPLY_EM_OPTIONS)
 
 # Every own check, each run even when another fails
 own-checks:

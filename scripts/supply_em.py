@@ -6,6 +6,7 @@ import csv
 import json
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -83,28 +84,71 @@ def read_instance_power(path):
 
 
 def activity_run(check, args):
-    """Run the workload on the routed netlist and keep its switching activity; reused while its inputs are older"""
+    """Run the workload on the routed netlist and keep its switching activity; reused while its inputs are older
+    and the run is the same"""
     folder = args.out / "sim"
     saif = folder / "workload.saif"
     bench = json.loads((args.checkout / "design.json").read_text())["bench"]
+    plusargs = [f"+{word.lstrip('+')}" for word in args.run.split()] + ["+period_ns=8.333"]
+    if args.window:
+        plusargs += [f"+saif_from_ns={args.window[0]}", f"+saif_to_ns={args.window[1]}"]
     # The design description's paths count from the project's root, the
     # patched copy's too
     inputs = [args.netlist, sim.bench(args.checkout, "workload_activity.sv"), *[ROOT / name for name in bench["files"]]]
+    ran = folder / "run.args"
     if saif.exists() and (folder / "run.log").exists() and all(saif.stat().st_mtime > path.stat().st_mtime for path in inputs) \
-            and "BENCH PASS" in (folder / "run.log").read_text():
-        check.say(f"reusing the workload activity in {shown(saif)}")
+            and ran.exists() and ran.read_text() == " ".join(plusargs) and finished(folder / "run.log", args.window):
+        check.say(f"reusing the activity of {' '.join(plusargs)} in {shown(saif)}")
         return saif
     saif.unlink(missing_ok=True)
+    ran.unlink(missing_ok=True)
     sources = [*sim.cell_models(folder, "liberty", check), args.netlist, *inputs[2:], inputs[1]]
     program = sim.verilate(check, bench["top"], sources, folder, options=["--trace-saif"])
     if program is None:
         check.stop("the workload bench did not build")
-    check.say("running the workload on the routed netlist, which takes about 15 minutes")
-    text, code = sim.run(check, [program, "+test=workload", "+period_ns=8.333", f"+saif={saif.absolute()}"],
-                         folder / "run.log", timeout=3600)
-    if code != 0 or "BENCH PASS" not in text or not saif.exists():
-        check.stop("the workload run on the routed netlist did not pass")
+    check.say(f"running {' '.join(plusargs)} on the routed netlist, which takes 15 to 30 minutes")
+    text, code = sim.run(check, [program, *plusargs, f"+saif={saif.absolute()}"], folder / "run.log", timeout=5400)
+    if code != 0 or not finished(folder / "run.log", args.window) or not saif.exists():
+        check.stop("the run on the routed netlist did not pass")
+    if args.window:
+        window_saif(check, saif, *args.window)
+    ran.write_text(" ".join(plusargs))
     return saif
+
+
+def finished(log, window):
+    """A whole run must pass; a window ends the run at its end, which must come with no failure before it"""
+    text = log.read_text(errors="replace")
+    if not window:
+        return "BENCH PASS" in text
+    return f"window ended at {window[1]} ns" in text and "BENCH FAIL" not in text and "%Error" not in text
+
+
+def window_saif(check, saif, start, end):
+    """Give the file the window's duration. The simulator counts toggles and high time from the start of the
+    dump, but its duration from time zero, and takes the rest as low time."""
+    text = saif.read_text()
+    scale = re.search(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", text)
+    duration = re.search(r"\(DURATION\s+(\d+)\)", text)
+    if not scale or not duration:
+        check.stop(f"{shown(saif)} has no timescale or duration")
+    units = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
+    unit = int(scale[1]) * units[scale[2]]
+    whole = int(duration[1])
+    if abs(whole * unit - end) > 1.0:
+        check.stop(f"{shown(saif)} lasts {whole * unit:.0f} ns, not to the window's end at {end} ns")
+    length = round((end - start) / unit)
+    shorter = whole - length
+
+    def low_time(found):
+        return f"(T0 {int(found[1]) - shorter})"
+
+    text = re.sub(r"\(T0 (\d+)\)", low_time, text)
+    text = text.replace(duration[0], f"(DURATION {length})", 1)
+    if re.search(r"\(T0 -", text):
+        check.stop(f"{shown(saif)}: a net was high longer than the window")
+    saif.write_text(text)
+    check.say(f"activity from {start} to {end} ns, {(end - start) / 1e6:.3f} ms")
 
 
 class Shapes:
@@ -171,6 +215,11 @@ def main():
     parser.add_argument("--sdc", type=Path, default=FUNC_SDC)
     parser.add_argument("--tech-lef", type=Path, default=TECH_LEF)
     parser.add_argument("--activity", type=Path, help="a SAIF file of the workload to use instead of a new run")
+    parser.add_argument("--run", default="test=workload", help="plusargs of the bench run that gives the activity")
+    parser.add_argument("--window", nargs=2, type=int, metavar=("FROM_NS", "TO_NS"),
+                        help="take the activity of this window of the run only")
+    parser.add_argument("--power-config", type=Path,
+                        help="a sign-off configuration whose [power] table gives the run and its window")
     parser.add_argument("--out", type=Path, help="work folder (supply_em in the results folder)")
     args = parse_layout(parser)
     args.netlist = args.netlist or args.flow / "views" / "wombat.v"
@@ -178,6 +227,12 @@ def main():
     args.spef = args.spef or args.flow / "views" / "wombat.spef"
     args.out = args.out or args.own / "supply_em"
     check = Check("supply_em")
+    if args.power_config:
+        power = tomllib.loads(args.power_config.read_text()).get("power", {})
+        args.run = power.get("workload", args.run)
+        if "from_ns" in power or "to_ns" in power:
+            args.window = [int(power["from_ns"]), int(power["to_ns"])]
+        check.say(f"run and window of [power] in {shown(args.power_config)}")
     check.need(args.netlist, args.def_path, args.spef, args.sdc, args.tech_lef, PAD_LEF, args.checkout / "design.json")
     args.out.mkdir(parents=True, exist_ok=True)
 
@@ -213,7 +268,7 @@ def main():
     groups = read_power(args.out / "power.txt")
     pad_power = read_instance_power(args.out / "pad_power.txt")
     core_current = (groups["Total"] - groups["Pad"]) / core_volts
-    check.say(f"workload power {1000 * groups['Total']:.2f} mW, of which pads {1000 * groups['Pad']:.2f} mW; "
+    check.say(f"{'window' if args.window else 'workload'} power {1000 * groups['Total']:.2f} mW, of which pads {1000 * groups['Pad']:.2f} mW; "
               f"core current {1000 * core_current:.2f} mA at {core_volts} V, pad current {1000 * groups['Pad'] / io_volts:.2f} mA at {io_volts} V")
 
     # Limits of the technology

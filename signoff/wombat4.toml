@@ -62,8 +62,13 @@ model = ["tb/wombat_pool_sram_model.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Refinement, six passes back to back, where four lanes draw the most.
+# Pass 1 starts at 7,597,565 ns; the sequencer's done pulse, six passes
+# of 32,961 cycles later, is at 9,245,549 ns (runs/wombat4_power.rst).
 [power]
-workload = "test=workload"
+workload = "test=case +case=not_settled_steady_input"
+from_ns = 7597565
+to_ns = 9245550
 
 # Board load on the output pads
 [[timing.macro_pin]]

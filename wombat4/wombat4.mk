@@ -55,3 +55,17 @@ wombat4-unit: wombat4-sources
 # Highest steady input rate that a six-pass refinement takes without a drop
 wombat4-rate: wombat4-sources
 	python3 wombat4/lossless_rate.py
+
+# Power of refinement beside the workload's average: the derivative over
+# the whole workload, and release 1.0 over its six passes of 65,729
+# cycles from the same start (runs/wombat4_power.rst). The derivative's
+# own supply-em takes its refinement window from signoff/wombat4.toml.
+REFINEMENT_RUN := test=case +case=not_settled_steady_input
+RELEASE_REFINEMENT := 7597565 10883886
+.PHONY: power-compare power-workload-wombat4 power-refinement-release
+power-compare: power-workload-wombat4 power-refinement-release
+power-workload-wombat4:
+	$(MAKE) --no-print-directory FLOW=$(W4_FLOW) supply-em SUPPLY_EM_OPTIONS="--out build/own_wombat4/supply_em_workload"
+power-refinement-release:
+	$(MAKE) --no-print-directory FLOW=build/flow supply-em \
+	  SUPPLY_EM_OPTIONS="--run '$(REFINEMENT_RUN)' --window $(RELEASE_REFINEMENT) --out build/own/supply_em_refinement"
