@@ -89,7 +89,8 @@ def activity_run(check, args):
     folder = args.out / "sim"
     saif = folder / "workload.saif"
     bench = json.loads((args.checkout / "design.json").read_text())["bench"]
-    plusargs = [f"+{word.lstrip('+')}" for word in args.run.split()] + ["+period_ns=8.333"]
+    # A run is named by its plusargs, with or without the bench's commas
+    plusargs = [f"+{word.lstrip('+')}" for word in args.run.replace(",", " ").split()] + ["+period_ns=8.333"]
     if args.window:
         plusargs += [f"+saif_from_ns={args.window[0]}", f"+saif_to_ns={args.window[1]}"]
     # The design description's paths count from the project's root, the

@@ -66,7 +66,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Pass 1 starts at 7,597,565 ns; the sequencer's done pulse, six passes
 # of 32,961 cycles later, is at 9,245,549 ns (runs/wombat4_power.rst).
 [power]
-workload = "test=case +case=not_settled_steady_input"
+workload = "test=case,case=not_settled_steady_input"
 from_ns = 7597565
 to_ns = 9245550
 
