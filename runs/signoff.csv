@@ -16,6 +16,24 @@ wombat,setup_slack_ns,0.838202
 wombat,synth_cells,35284
 wombat,timed_endpoints,21686
 wombat,wire_length_um,2.1246e+06
+wombat4,bench_pass_cycles,32961
+wombat4,bench_taps_per_cycle,4
+wombat4,cell_area_um2,721841
+wombat4,core_area_um2,2.95795e+06
+wombat4,die_area_um2,5.9049e+06
+wombat4,excepted_endpoints,2954
+wombat4,exceptions,21
+wombat4,hold_slack_ns,0.053603
+wombat4,max_delays_ns,77.666
+wombat4,multicycles,3
+wombat4,pass_cycles,32961
+wombat4,period_ns,8.333
+wombat4,power_mw,71.2292
+wombat4,setup_slack_ns,0.627699
+wombat4,synth_cells,42379
+wombat4,taps_per_cycle,4
+wombat4,timed_endpoints,22928
+wombat4,wire_length_um,2.34805e+06
 wombat_rev2,bench_pass_cycles,65729
 wombat_rev2,bench_taps_per_cycle,2
 wombat_rev2,cell_area_um2,641323
