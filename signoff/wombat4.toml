@@ -231,12 +231,15 @@ says = "ps from a register on its pins, beyond 150 ps"
 needs = ["build/wombat4/flow/final/wombat.def", "build/wombat4/flow/views/wombat.spef"]
 release = true
 
-# The workload runs on the routed netlist in both copies, about 13 minutes each
+# The workload runs on the routed netlist in both copies, about 13 minutes
+# each. The fault is judged over the whole workload, because in the
+# refinement window the clean copy's via stacks are already over their
+# limit (supply_em_refinement in signoff/pending).
 [[fault]]
 name = "grid_via1_single_cut"
 patch = "tests/faults/wombat4/grid_via1_single_cut.patch"
 build = "python3 tests/faults/wombat4/grid_via1_single_cut.py"
-command = "make FLOW=build/wombat4/flow supply-em"
+command = "make FLOW=build/wombat4/flow supply-em SUPPLY_EM_OPTIONS="
 says = "Via1 carries"
 needs = ["build/wombat4/flow/views/wombat.v", "build/wombat4/flow/final/wombat.def", "build/wombat4/flow/views/wombat.spef"]
 release = true
