@@ -323,3 +323,63 @@ Revision 2 review
      - ``test=snap`` (ARM at the rise, against two reference captures at
        the same clock phase), on the RTL and the routed netlist with and
        without delays; hand mutant ``set_ignores_cmd_arm``
+
+Derivative review
+-----------------
+
+These cases came from a reading of the plan for the derivative
+Wombat-DSA-4 (four correlator lanes, in its own outline) against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A derivative configuration that includes release 1.0's limits
+       inherits its 2,385 um die goal, which a 2,430 um die never meets,
+       and an included limit cannot be overridden.
+     - high
+     - ``signoff/wombat4.toml`` includes only the locked
+       ``signoff/wombat4.limits.toml``, which holds release 1.0's clocks,
+       budgets, ceiling and layers and no die goal. The derivative's die
+       goal (2,430 um square) stands in ``signoff/wombat4.toml`` until the
+       locked limits hold it.
+     - ``signoff validate signoff/wombat4.limits.toml``; the derivative's
+       sign-off (``runs/wombat4_signoff.rst``, ``goals`` and ``lock``)
+   * - D2
+     - A pass takes the same multiply-accumulates at any lane count, so
+       the workload's average power barely moves while four lanes draw
+       about twice the correlator's current during refinement. A drop or
+       current check on the average can pass while refinement exceeds it.
+     - high
+     - The derivative's ``[power]`` table and ``make supply-em`` take the
+       activity of six passes back to back. The documents give that
+       power beside the workload's average.
+     - sign-off ``power`` and ``ir`` in the refinement window (71.2 mW,
+       0.139% drop); ``make supply-em FLOW=build/wombat4/flow``, which
+       finds the grid's via stacks over the DC limit there, open as
+       ``supply_em_refinement`` (``runs/wombat4_power.rst``)
+   * - D3
+     - The four-lane products and sums missed by up to 1.6 ns by ideal
+       clocks at the plan's first synthesis. An RTL stage added after the
+       outline is fixed would not fit the rows at 52%.
+     - high
+     - A trial outline carried the first synthesis through placement. The
+       placed setup slack was +0.653 ns (correlator +0.765 ns), so the
+       sources stayed as they were and the outline was fixed from them.
+     - ``runs/wombat4_outline.rst`` (``make unit-slack``)
+   * - D4
+     - The bench reads TAPS from VERSION, so a copy built at the wrong size
+       passes every bench check, the scaled pass goal and equivalence.
+     - high
+     - The locked limits hold ``taps_per_cycle`` at exactly 4 and the pass
+       at 35,000 cycles without scaling. The register file and the
+       correlator take TAPS from the core's one parameter.
+     - sign-off ``goals`` of ``wombat4`` (taps_per_cycle 4, pass_cycles
+       32,961)

@@ -77,6 +77,63 @@ pin timing changes by at most 0.073 ns (``handoff/rev2/pin_timing.csv``), and
 ``irq`` keeps 10.175 ns at the slow corner against its 12 ns budget. The
 tables on this page are those of release 1.0.
 
+Wombat-DSA-4
+------------
+
+Wombat-DSA-4 is the same chip with four correlator lanes, in a die of its
+own, released as 2.0. It carries revision 2's function, and VERSION reads
+0x0204, so host software tells it from release 1.0 (0x0102) and revision 2
+(0x0202) by bits 7:0. A refinement pass takes 32,961 cycles, and
+refinement takes a steady input of up to 1.16 MS/s without a drop
+(``runs/wombat4_rate.rst``). ``make handoff FLOW=build/wombat4/flow``
+writes its package to ``handoff/wombat4`` with the same files as release
+1.0's, for the layout of commit ``05a95ba``.
+
+The pad map, bond order and pad cells are release 1.0's, so a board built
+for release 1.0 takes it unchanged. The die is larger, so the bond pads
+move outwards and apart, and the package's die attach and bond wires must
+be drawn for the new die:
+
+============================= ================= =================
+Figure                        Release 1.0       Wombat-DSA-4
+============================= ================= =================
+Die                           2,385 x 2,385 um  2,430 x 2,430 um
+Core                          1,674.54 um       1,719.90 um
+Pad pitch                     87.25 um          89.50 um
+VERSION                       0x0102            0x0204
+Taps per cycle, pass cycles   2, 65,729         4, 32,961
+Cells after synthesis         35,284            42,379
+============================= ================= =================
+
+The bond pad centres are in ``handoff/wombat4/pad_map.csv``. Each stays
+105 um inside the die edge, so seen from the die's centre it lies 22.5 um
+further out than on release 1.0, and 2.25 um further along its side for
+every pad step from the side's middle.
+
+Clocks, modes, supplies, the reset, SPI and scan sequences and the
+keep-out are those of release 1.0. The pin timing moves by at most 0.9 ns
+and keeps every budget (``handoff/wombat4/pin_timing.csv``). The status
+outputs (``irq``, ``lock``, ``ovf_in``, ``ovf_out``) keep +0.370 ns of setup
+slack against their 12 ns budget at the slow corner, against +0.507 ns on
+release 1.0, and scan input hold is +0.201 ns at the fast corner.
+
+Power depends on what the chip does. During refinement four lanes draw
+about twice the correlator's current of release 1.0 for half as long:
+
+================================== ================= =================
+Power, typical corner              Release 1.0       Wombat-DSA-4
+================================== ================= =================
+Workload average (sign-off)        24.7 mW           20.6 mW
+Refinement, six passes (sign-off)  --                71.2 mW
+Refinement, six passes (own)       112.1 mW          126.5 mW
+================================== ================= =================
+
+The sign-off's IR drop in the refinement window is 0.139%. The own
+analysis gives more power in the window than the sign-off and finds the
+grid's via stacks over their DC limit there, on both chips
+(``runs/wombat4_power.rst``). In that window the most loaded supply pad
+carries 27 mA of its derived 747 mA (estimate).
+
 Pads and bond order
 -------------------
 

@@ -266,9 +266,12 @@ the same snapshot as long as TAIL_INTACT is 1.
 Refinement keeps every ring slot, so the ring absorbs about 1,915 samples
 (2,048 less the 133 that pass 1 waits for) during refinement. Six passes at
 the pass budget of 35,000 × 4 / ``TAPS`` cycles therefore hold without loss
-at input rates up to 1.09 MS/s × ``TAPS`` / 4. This chip has ``TAPS`` = 2,
-so the bound is 547 kS/s, or 583 kS/s at its measured pass time of about
-65,700 cycles. Faster input drops samples once refinement runs long.
+at input rates up to 1.09 MS/s × ``TAPS`` / 4. Release 1.0 and revision 2
+have ``TAPS`` = 2, so the bound is 547 kS/s, or 583 kS/s at their measured
+pass time of about 65,700 cycles. Wombat-DSA-4 has ``TAPS`` = 4, so the
+bound is 1.09 MS/s, and bench runs at its pass time of 32,961 cycles
+dropped no sample up to 1.1625 MS/s (``runs/wombat4_rate.rst``). Faster
+input drops samples once refinement runs long.
 
 Snapshot flag
 -------------

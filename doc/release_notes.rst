@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the commit tagged ``v2.0``. It adds Wombat-DSA-4, a
+derivative with four correlator lanes in its own outline, beside release
+1.0 and revision 2, which ``make signoff`` still rebuilds bit for bit and
+signs off. The derivative's package is ``handoff/wombat4``, for the layout
+of commit ``05a95ba``.
+
+The derivative
+~~~~~~~~~~~~~~
+
+- Function. Revision 2's RTL with ``TAPS`` = 4, set in a copy of its own
+  (``wombat4/taps.patch``); VERSION reads 0x0204. No other RTL change was
+  needed: placed on a trial outline, the first netlist met 120 MHz at the
+  slow corner with +0.653 ns, the correlator with +0.765 ns
+  (``runs/wombat4_outline.rst``).
+- Performance. A refinement pass takes 32,961 cycles, within the 35,000
+  of the requirements without scaling, and refinement takes a steady input
+  of up to 1.1625 MS/s without a drop, against the stated 1.09 MS/s
+  (``runs/wombat4_rate.rst``).
+- Outline. A 1,719.90 um core (455 rows) at 52% and a 2,430 um die, pad
+  pitch 89.50 um, with release 1.0's pad map, bond order and QFN-80
+  package. The die goal is in ``signoff/wombat4.toml``; the locked limits
+  do not hold it yet.
+- Layout. Release 1.0's flow and scripts, run from the derivative's folder
+  (``make wombat4-flow``), with one more Metal3 fill pattern to keep the
+  window that the keep-out reaches above 25%.
+- Sign-off. ``signoff run signoff/wombat4.toml`` passes on the routed,
+  filled GDS in both modes at three corners: setup +0.628 ns, hold
+  +0.054 ns, 42,379 cells. Power and IR drop are taken in the refinement
+  window, six passes back to back (71.2 mW, 0.139% drop).
+
+Other changes
+~~~~~~~~~~~~~
+
+- ``doc/layout_rev2_change.png`` draws revision 2's wiring over a dimmed
+  outline of the chip with its SRAMs, the register file, the spare groups
+  used and a scale, and the comment on ``[frozen]`` in
+  ``signoff/wombat_rev2.toml`` now says that Via3 and the layers above it
+  are kept.
+- The SPI and smoke unit benches take the expected VERSION from
+  ``+version``, so that they run on the derivative's RTL.
+- ``make utilization`` takes the core side from the layout's rows.
+
+Open items
+~~~~~~~~~~
+
+- ``supply_em_refinement``: in the refinement window the own supply
+  analysis puts the grid's via stacks at 163% of their DC limit on the
+  derivative and up to 158% on release 1.0 and revision 2, and gives more
+  power than the sign-off for that window (``runs/wombat4_power.rst``).
+  ``make supply-em FLOW=build/wombat4/flow`` fails on it, and ``make
+  signoff`` ends with that failure.
+- ``pad_limited_die_wombat4``: the derivative's die is core-limited at
+  2,430 um against the pad-limited 2,240 um.
+
 Release 1.1.1
 -------------
 

@@ -909,3 +909,36 @@ itself stops unless the rebuilt release 1.0 matches ``handoff/MANIFEST`` and
 ``eco/base_layers.txt``; the sign-off fault ``eco_base_changed`` adds one
 Activ shape to the released GDS and the check must fail with ``BASE CHECK
 FAIL``.
+
+Wombat-DSA-4
+------------
+
+The derivative is verified with the same testbench, unchanged, on its own
+copy of the sources in ``build/wombat4/src`` (``make wombat4-sources``).
+The bench reads ``TAPS`` from VERSION, and the locked goals of
+``signoff/wombat4.toml`` hold it at exactly 4 and the pass at 35,000
+cycles without scaling.
+
+===================================== ===============================================================
+Run                                   Result
+===================================== ===============================================================
+``make wombat4-bench``                all nine runs pass, VERSION 0x0204, 32,961 cycles a pass
+``make wombat4-unit``                 datapath benches at ``TAPS`` = 4 and the other unit benches
+                                      pass; the SPI and smoke benches are given ``+version=0204``
+``make wombat4-rate``                 no sample dropped in six passes up to 1.1625 MS/s, an overflow
+                                      reported from 1.1660 MS/s
+Sign-off ``bench``, ``gatesim``,      pass on the RTL, the synthesized and the routed netlist;
+``mutants``, ``coverage``             mutants 28 of 30 and 17 of 20, coverage 99.6% and 98.9%
+``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
+``FLOW=build/wombat4/flow``           latency, bank paths and clock tree pass; supply currents in
+                                      the refinement window fail (``supply_em_refinement``)
+``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 53.9% utilization
+``make utilization``
+===================================== ===============================================================
+
+The own checks' faults are planted in the derivative's layout too
+(``tests/faults/wombat4``, written from release 1.0's by
+``wombat4/faults.py``); the grid fault is judged over the whole workload,
+where the clean layout passes. The lossless rate was measured on the RTL
+only. The netlist runs with SDF delays of revision 2 were not repeated on
+the derivative.

@@ -111,7 +111,8 @@ the digests of all 23 non-wiring layers of the ECO GDS equal
 ``eco/base_layers.txt``, and the package carries them as
 ``handoff/rev2/base_layers.txt``. ``doc/layout_rev2_change.png``
 (``make eco``, ``eco/picture.py``) shows the wiring drawn on Metal2 (red)
-and Metal3 (green) over the register file.
+and Metal3 (green) over a dimmed outline of the chip, with the SRAMs, the
+register file's cells, the spare groups taken and a scale.
 
 ================================================ ============ ================================
 Routing of the change                            Nets changed Masks changed

@@ -34,6 +34,11 @@ Rev. 2, inverted read event taken   metal ECO        -0.187    -0.19     +0.062 
 Rev. 2, read event inverted locally metal ECO        +0.497    0         +0.062    0        --    1,465,443      ``eco.rst``
 Rev. 2, neighbours held, taps       metal ECO        +0.024    0         +0.062    0        0     1,465,443      ``eco.rst``
 Rev. 2, NOR by the cmd_arm flop     metal ECO        +0.474    0         +0.062    0        0     1,465,443      ``eco.rst``
+W4, first synthesis                 synthesis        -1.329    -121.96   --        --       --    42,413 cells   ``wombat4_outline.rst``
+W4, trial outline, placed           detailed place   +0.653    0         -0.265    --       --    1,518,155      ``wombat4_outline.rst``
+W4, first sign-off                  sign-off         +0.628    0         +0.054    --       1     1,545,961      ``wombat4_signoff.rst``
+W4, Metal3 fill in the gaps         sign-off         +0.628    0         +0.054    --       0     1,545,961      ``wombat4_signoff.rst``
+W4, refinement window supplies      own check        --        --        --        --       --    --             ``wombat4_power.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -74,6 +79,15 @@ Revision 2 is the layout of ``build/eco``: the routed database above with
 26 spare cells wired, 65 nets changed on Metal1 to Metal3 and every other
 wire held (``eco.rst``, spare inventory in ``eco_spares.rst``). Its
 sign-off figures are +0.474 ns of setup and +0.062 ns of hold.
+
+The rows marked W4 are the derivative Wombat-DSA-4 (four lanes, 2,430 um
+die), laid out by the same flow in ``build/wombat4/flow``. Its global
+route left 955 gcells over their adjusted capacity in the router's
+congestion report, against 1,373 for release 1.0, and detailed routing
+ended with no violation, so no overflow figure is given for it. Its
+sign-off figures are +0.628 ns of setup and +0.054 ns of hold. The last
+row is the own supply check in the refinement window, which fails on the
+grid's via stacks (``supply_em_refinement``).
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).

@@ -1,5 +1,5 @@
 Wombat-DSA-4: first synthesis, placed timing and outline
-=======================================================
+========================================================
 
 The derivative's sources are revision 2's with ``TAPS`` = 4 set in their
 own copy (``wombat4/taps.patch``, applied by ``make wombat4-sources``).
