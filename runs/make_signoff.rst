@@ -1,6 +1,52 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 2.0 at 7e69294
+----------------------
+
+``make -k signoff`` ran in a fresh clone of commit ``7e69294`` with an
+empty build folder and an empty HOME. It rebuilt release 1.0, revision 2
+and Wombat-DSA-4 from synthesis and signed off all three side by side. It
+ended with exit 2 after 7,420 s (124 minutes):
+
+================= ============================== ==============================
+Level             Sign-off                       Own checks
+================= ============================== ==============================
+``wombat``        FAIL: ``gatesim``, four runs   passed
+                  gave no verdict in 20 minutes
+``wombat_rev2``   stopped: killed by the kernel  passed
+                  when memory ran out
+``wombat4``       SIGNOFF PASS, 32 checks        ``supply-em`` failed, the rest
+                                                 passed
+================= ============================== ==============================
+
+Both sign-off failures came from the load, not from the design. The three
+sign-offs ran beside the release run of Wombat-DSA-4 and a CI run (stopped
+at 15:17), at a load of over 30 on 15 cores and with 47 GB of memory
+full. Release 1.0's gate-level runs of ``test=refinement`` and
+``test=streams`` timed out, and revision 2's sign-off was killed with
+7 GB in use. The derivative's ``supply-em`` failure is the open item
+``supply_em_refinement``:
+
+::
+
+    SUPPLY_EM FAIL: VDD Via1 carries 0.329 mA against 0.202 mA; ... (and 4 more)
+    Own checks failed: supply-em
+
+The two stopped sign-offs were run again in the same clone, with the
+build as it stood:
+
+- ``make -k signoff-rev2 RELEASE_BUILT=1`` ended with exit 0 after 3,092 s:
+  ``SIGNOFF PASS wombat_rev2: 33 passed; not applicable: levels``, and
+  its own checks passed.
+- ``signoff run signoff/wombat.toml --only gatesim``, with the load gone:
+  ``PASS  gatesim      16 of 16 items passed, 1703 s``. Every other check
+  of release 1.0 had passed in the first run.
+
+All three packages that the clone built have the MANIFEST of the
+checkout, so their GDS, netlist and SPEF sums are the committed ones,
+and ``git status`` stayed clean.
+
 Release 1.0 at cfea061
 ----------------------
 
