@@ -324,8 +324,11 @@ ci-flow: check-flow check-floorplan signoff-early
 # the committed hand-off files with a fresh package. Revision 2 has a
 # configuration of its own, with the resynthesized RTL as its netlist.
 SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,$(if $(filter 4,$(REVISION)),wombat4,wombat))
+# Jobs of one sign-off run; make signoff runs three side by side with
+# fewer each, so that they share the machine's cores.
+SIGNOFF_JOBS ?= 8
 signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION)),synth)
-	signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF)/$(SIGNOFF_CONFIG) -j 8
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --out $(SIGNOFF)/$(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # The sign-off command and the project's own checks, which read the
 # hand-off views too, on release 1.0 and then on revision 2. Run with -k
@@ -341,9 +344,9 @@ signoff-wombat4: wombat4-sources
 # The three side by side once release 1.0 is built, each of them in order
 signoff: rev2-sources wombat4-sources
 	$(MAKE) --no-print-directory gds views
-	$(MAKE) --no-print-directory signoff-release & release=$$!; \
-	$(MAKE) --no-print-directory signoff-wombat4 & derivative=$$!; \
-	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 $(SIGNOFF_CHECKS); revision2=$$?; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=5 signoff-release & release=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=5 signoff-wombat4 & derivative=$$!; \
+	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 SIGNOFF_JOBS=5 $(SIGNOFF_CHECKS); revision2=$$?; \
 	wait $$release; release=$$?; \
 	wait $$derivative; derivative=$$?; \
 	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2, Wombat-DSA-4 exit $$derivative"; \

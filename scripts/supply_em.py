@@ -26,6 +26,13 @@ SUPPLY_PADS = {"VDD": ("sg13g2_IOPadVdd", "vdd"), "VSS": ("sg13g2_IOPadVss", "vs
                "IOVDD": ("sg13g2_IOPadIOVdd", "iovdd"), "IOVSS": ("sg13g2_IOPadIOVss", "iovss")}
 RING_CELL = "sg13g2_IOPadIn"
 
+# The netlist's own nets and cells are named _NNNNN_, which the simulator
+# leaves out of its trace unless told to keep them
+TRACE_OPTIONS = ["--trace-saif", "--trace-underscore"]
+
+# Share of the pins whose activity the workload's file must give
+PINS_ANNOTATED = 0.95
+
 # A strap that carries less than this is taken as not joined to the core grid
 LIVE_STRAP = 1e-6
 
@@ -98,13 +105,13 @@ def activity_run(check, args):
     inputs = [args.netlist, sim.bench(args.checkout, "workload_activity.sv"), *[ROOT / name for name in bench["files"]]]
     ran = folder / "run.args"
     if saif.exists() and (folder / "run.log").exists() and all(saif.stat().st_mtime > path.stat().st_mtime for path in inputs) \
-            and ran.exists() and ran.read_text() == " ".join(plusargs) and finished(folder / "run.log", args.window):
+            and ran.exists() and ran.read_text() == " ".join(TRACE_OPTIONS + plusargs) and finished(folder / "run.log", args.window):
         check.say(f"reusing the activity of {' '.join(plusargs)} in {shown(saif)}")
         return saif
     saif.unlink(missing_ok=True)
     ran.unlink(missing_ok=True)
     sources = [*sim.cell_models(folder, "liberty", check), args.netlist, *inputs[2:], inputs[1]]
-    program = sim.verilate(check, bench["top"], sources, folder, options=["--trace-saif"])
+    program = sim.verilate(check, bench["top"], sources, folder, options=TRACE_OPTIONS)
     if program is None:
         check.stop("the workload bench did not build")
     check.say(f"running {' '.join(plusargs)} on the routed netlist, which takes 15 to 30 minutes")
@@ -113,7 +120,7 @@ def activity_run(check, args):
         check.stop("the run on the routed netlist did not pass")
     if args.window:
         window_saif(check, saif, *args.window)
-    ran.write_text(" ".join(plusargs))
+    ran.write_text(" ".join(TRACE_OPTIONS + plusargs))
     return saif
 
 
@@ -255,13 +262,17 @@ def main():
     finished = run_layout(check, "CHECK_LAYOUT", ROOT / "scripts" / "supply_em.tcl", environment, args.out / "layout.log")
     if not finished or not (args.out / "em_VSS.csv").exists():
         check.stop("the layout session did not finish")
-    log = (args.out / "layout.log").read_text()
-    nets = int(re.search(r"Created (\d+) nets", log)[1])
-    annotated = re.search(r"^saif\s+(\d+)", (args.out / "activity.txt").read_text(), re.M)
-    annotated = int(annotated[1]) if annotated else 0
-    check.say(f"the workload's activity annotates {annotated} pins of {nets} signal nets")
-    if annotated < 0.9 * nets:
-        check.fail(f"the activity annotates only {annotated} pins for {nets} nets")
+    # Pins that the file leaves out get an activity propagated through the
+    # logic, which overstates it in arithmetic: the file must cover them
+    counts = (args.out / "activity.txt").read_text()
+    annotated, missing = (re.search(rf"^{name}\s+(\d+)", counts, re.M) for name in ("saif", "unannotated"))
+    if not annotated or not missing:
+        check.stop(f"{shown(args.out / 'activity.txt')} gives no pin counts")
+    annotated, missing = int(annotated[1]), int(missing[1])
+    share = annotated / max(annotated + missing, 1)
+    check.say(f"the workload's activity annotates {annotated} of {annotated + missing} pins ({100 * share:.1f}%)")
+    if share < PINS_ANNOTATED:
+        check.fail(f"the activity annotates only {100 * share:.1f}% of the pins, not {100 * PINS_ANNOTATED:.0f}%")
 
     # Supply currents
     core_volts = liberty_voltage(CELL_LIBERTY, "VDD")

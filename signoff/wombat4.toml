@@ -231,10 +231,10 @@ says = "ps from a register on its pins, beyond 150 ps"
 needs = ["build/wombat4/flow/final/wombat.def", "build/wombat4/flow/views/wombat.spef"]
 release = true
 
-# The workload runs on the routed netlist in both copies, about 13 minutes
-# each. The fault is judged over the whole workload, because in the
-# refinement window the clean copy's via stacks are already over their
-# limit (supply_em_refinement in signoff/pending).
+# The workload runs on the routed netlist for this fault, about 45
+# minutes. The fault is judged over the whole workload, where the currents
+# are lower than in the refinement window that the clean check takes, so a
+# fault caught here is caught there too.
 [[fault]]
 name = "grid_via1_single_cut"
 patch = "tests/faults/wombat4/grid_via1_single_cut.patch"
