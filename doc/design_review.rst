@@ -362,9 +362,9 @@ requirements.
        activity of six passes back to back. The documents give that
        power beside the workload's average.
      - sign-off ``power`` and ``ir`` in the refinement window (71.2 mW,
-       0.139% drop); ``make supply-em FLOW=build/wombat4/flow``, which
-       finds the grid's via stacks over the DC limit there, open as
-       ``supply_em_refinement`` (``runs/wombat4_power.rst``)
+       0.139% drop); ``make supply-em FLOW=build/wombat4/flow`` in the
+       same window, via stacks at 23% of the DC limit, and for release
+       1.0 at 25% (``runs/wombat4_power.rst``)
    * - D3
      - The four-lane products and sums missed by up to 1.6 ns by ideal
        clocks at the plan's first synthesis. An RTL stage added after the

@@ -125,14 +125,14 @@ Power, typical corner              Release 1.0       Wombat-DSA-4
 ================================== ================= =================
 Workload average (sign-off)        24.7 mW           20.6 mW
 Refinement, six passes (sign-off)  --                71.2 mW
-Refinement, six passes (own)       112.1 mW          126.5 mW
+Refinement, six passes (own)       59.9 mW           64.8 mW
 ================================== ================= =================
 
-The sign-off's IR drop in the refinement window is 0.139%. The own
-analysis gives more power in the window than the sign-off and finds the
-grid's via stacks over their DC limit there, on both chips
-(``runs/wombat4_power.rst``). In that window the most loaded supply pad
-carries 27 mA of its derived 747 mA (estimate).
+The sign-off's IR drop in the refinement window is 0.139%. In that window
+the own analysis puts the grid's most loaded via stacks at 25% (release
+1.0) and 23% (Wombat-DSA-4) of the technology LEF's DC limit, estimates
+at the typical corner (``runs/wombat4_power.rst``, ``make supply-em`` at
+commit ``fcf1464``).
 
 Pads and bond order
 -------------------

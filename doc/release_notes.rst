@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is the commit tagged ``v2.0.1``. Its layouts and packages
+are those of release 2.0: ``handoff/MANIFEST``, ``handoff/rev2/MANIFEST``
+and ``handoff/wombat4/MANIFEST`` are unchanged, and so are the layout
+commits they name (``2defa07``, ``50107e8``, ``05a95ba``).
+
+- The own supply analysis (``make supply-em``) annotates every pin. The
+  simulator had left the routed netlist's nets and cells named
+  ``_NNNNN_`` out of its activity file, so 29% of the pins were annotated
+  and the rest were given an activity propagated through the logic. The
+  bench is now built with ``--trace-underscore`` and the check fails
+  below 95% of the pins. In the refinement window the grid's via stacks
+  carry 23% of the DC limit on Wombat-DSA-4 and 25% on release 1.0 (were
+  163% and 158%); the open item ``supply_em_refinement`` is closed
+  (``runs/wombat4_power.rst``). Release 1.0's workload figures become
+  22.8 mW and supply pads at most 2.45 mA (were 27.2 mW and 3.46 mA), with
+  the same worst use of a limit, 19.8%.
+- ``make signoff`` gives each of its three side-by-side sign-offs 5 jobs.
+  From a clean checkout of ``fcf1464`` it ended with exit 0 after 125
+  minutes: SIGNOFF PASS for ``wombat``, ``wombat_rev2`` and ``wombat4``,
+  every own check passing, every package equal to the committed one
+  (``runs/make_signoff.rst``).
+
 Release 2.0
 -----------
 
@@ -54,7 +79,8 @@ Open items
   derivative and up to 158% on release 1.0 and revision 2, and gives more
   power than the sign-off for that window (``runs/wombat4_power.rst``).
   ``make supply-em FLOW=build/wombat4/flow`` fails on it, and ``make
-  signoff`` ends with that failure.
+  signoff`` ends with that failure. Closed in release 2.0.1: the figures
+  came from an activity file that left most pins out.
 - ``pad_limited_die_wombat4``: the derivative's die is core-limited at
   2,430 um against the pad-limited 2,240 um.
 

@@ -680,10 +680,16 @@ Supply currents
 
 The workload run of the testbench (``+test=workload``) runs on the routed
 netlist, with ``tests/netlist/workload_activity.sv`` bound in, and writes
-the switching activity of the whole run. This takes about 12 minutes and is
-reused while it is newer than the netlist and the testbench. The script
-then reads that activity into the final DEF with its parasitics at the
-typical corner and computes:
+the switching activity of the whole run, or of a window of it. The
+routed netlist names most of its nets and cells ``_NNNNN_``, and the
+simulator leaves such names out of its trace unless the bench is built
+with ``--trace-underscore``, which the script does. The run takes about
+45 minutes and is reused while it is newer than the netlist and the
+testbench and was made with the same options. The script then reads that
+activity into the final DEF with its parasitics at the typical corner and
+fails if it annotates fewer than 95% of the pins, since the rest would get
+an activity propagated through the logic, which overstates it in
+arithmetic. It then computes:
 
 - The power of every cell. All power of the pad cells is counted on the
   I/O supply at 3.3 V, and the rest on the core supply at 1.2 V.
@@ -741,15 +747,22 @@ Bank paths        worst setup slack 0.894 ns (DOUT to output register, bank 6), 
 Clock tree        ``clk`` 4,138 pins, 3.79 to 3.93 ns, skew 140 ps; ``adc_clk`` 311 pins,
                   3.23 to 3.31 ns, skew 81 ps; ``spi_sck`` 82 pins, 3.29 to 3.33 ns, skew
                   35 ps; SRAM clock pins −85 to +19 ps from their registers
-Supply currents   27.2 mW at the workload, 8.8 mW of it in the pads, so 15.3 mA of core
+Supply currents   22.8 mW at the workload, 8.8 mW of it in the pads, so 11.7 mA of core
                   current; largest use of a limit 19.8% (a VSS Via1 array); supply pads at
-                  most 3.46 mA (``u_pad_vss_s3``) against an estimated 747 mA, every core
-                  supply pad carrying current through its own stub
+                  most 2.45 mA (``u_pad_vss_s0``) against an estimated 747 mA, every core
+                  supply pad carrying current through its own stub (``make signoff`` at
+                  ``fcf1464``)
 ================= ===========================================================================
 
 On the signed-off layout of commit ``ef56a4a`` the same run gave 5.64 to
 5.82 ns and 178 ps for ``clk``, a worst use of 26.6%, and 16 core supply
 pads without a stub of their own.
+
+The supply currents row comes from the own checks of ``make signoff`` in a
+clean checkout of commit ``fcf1464`` (``runs/make_signoff.rst``), on the
+same layout. The first run on this layout gave 27.2 mW and pads up to
+3.46 mA from an activity file that held 29% of the pins (see Supply
+currents above); the worst use of a limit was 19.8% in both.
 
 Each check was seen to fail on a bad input:
 
@@ -776,6 +789,9 @@ Netlist copy with one spare flop clocked by a leaf net of      4,522 flops again
 Placement check (``make check-flow``) told that the spares'    52 spare clock pins ``timed in no mode``;
 tie cell is ``sg13g2_tiehi``                                   with the right cell they are left out and the
                                                                check passes
+Wombat-DSA-4's activity file of the refinement window from a   "the activity annotates only 29.3% of the
+bench built without ``--trace-underscore`` (``make supply-em`` pins, not 95%"
+with ``--activity``)
 ============================================================== ==============================================
 
 These checks are now planted again by the sign-off. Each has a
@@ -931,7 +947,8 @@ Sign-off ``bench``, ``gatesim``,      pass on the RTL, the synthesized and the r
 ``mutants``, ``coverage``             mutants 28 of 30 and 17 of 20, coverage 99.6% and 98.9%
 ``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
 ``FLOW=build/wombat4/flow``           latency, bank paths and clock tree pass; supply currents in
-                                      the refinement window fail (``supply_em_refinement``)
+                                      the refinement window pass (64.8 mW, via stacks at 23% of the
+                                      DC limit; ``runs/wombat4_power.rst``)
 ``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 53.9% utilization
 ``make utilization``
 ===================================== ===============================================================

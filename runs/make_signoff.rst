@@ -1,6 +1,40 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 2.0.1 at fcf1464
+------------------------
+
+``make -k signoff`` ran in a fresh clone of commit ``fcf1464`` with an
+empty build folder and an empty HOME, with nothing else on the machine but
+the own supply analysis's runs of ``make power-compare`` (one core). It
+rebuilt release 1.0, revision 2 and Wombat-DSA-4 from synthesis, signed
+off all three side by side with 5 jobs each, and ran each level's own
+checks. It started at 18:17 and ended with exit 0 after 7,521 s
+(125 minutes):
+
+::
+
+    HANDOFF PASS                                      (three times)
+    SIGNOFF PASS wombat: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS wombat_rev2: 33 passed; not applicable: levels
+    SIGNOFF PASS wombat4: 32 passed; not applicable: frozen, levels
+    check_floorplan: 0 failures                       (three times)
+    supply_em: workload power 22.81 mW ...            (release 1.0, 19.77% at most)
+    supply_em: workload power 22.83 mW ...            (revision 2, 19.77% at most)
+    supply_em: window power 64.78 mW ...              (Wombat-DSA-4, refinement window, 22.95% at most)
+    Own checks passed                                 (three times)
+    signoff: release 1.0 exit 0, revision 2 exit 0, Wombat-DSA-4 exit 0
+
+Each supply analysis annotated every pin (148,168, 148,194 and 172,544).
+Each sign-off's ``rebuilt`` and ``record`` passed. The slowest checks ran
+about an hour each beside the others: ``gatesim`` 3,570 to 3,801 s,
+``drc`` 2,245 to 4,283 s, and the supply analyses' runs on the routed
+netlists 2,321 to 2,562 s. The three packages that the clone built have
+the MANIFESTs of the checkout (``handoff/MANIFEST``,
+``handoff/rev2/MANIFEST``, ``handoff/wombat4/MANIFEST``), so their GDS,
+netlist and SPEF sums are the committed ones, and ``git status`` stayed
+clean.
+
 Release 2.0 at 7e69294
 ----------------------
 

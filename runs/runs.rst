@@ -39,6 +39,7 @@ W4, trial outline, placed           detailed place   +0.653    0         -0.265 
 W4, first sign-off                  sign-off         +0.628    0         +0.054    --       1     1,545,961      ``wombat4_signoff.rst``
 W4, Metal3 fill in the gaps         sign-off         +0.628    0         +0.054    --       0     1,545,961      ``wombat4_signoff.rst``
 W4, refinement window supplies      own check        --        --        --        --       --    --             ``wombat4_power.rst``
+W4, window supplies, every pin      own check        --        --        --        --       --    --             ``wombat4_power.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -86,8 +87,9 @@ route left 955 gcells over their adjusted capacity in the router's
 congestion report, against 1,373 for release 1.0, and detailed routing
 ended with no violation, so no overflow figure is given for it. Its
 sign-off figures are +0.628 ns of setup and +0.054 ns of hold. The last
-row is the own supply check in the refinement window, which fails on the
-grid's via stacks (``supply_em_refinement``).
+rows are the own supply check in the refinement window: it failed on the
+grid's via stacks while its activity file left 70% of the pins out, and
+passes (23% of the DC limit) with every pin annotated.
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).

@@ -224,3 +224,17 @@ edges of its windows, and no stub touching a pad pin of another supply.
 Metal fill was left out of it. The grid stage also ran in the layout tool,
 with the same supply pad stubs and one or two stubs more or fewer near the
 corners on the east and west sides.
+
+Activity of every pin
+---------------------
+
+The currents above rest on an activity file that held 29% of the pins:
+the simulator left the routed netlist's nets and cells named ``_NNNNN_``
+out of its trace, and the analysis propagated an activity through the
+logic for the rest. Since commit ``fcf1464`` the bench keeps them and the
+check fails below 95% of the pins annotated (``runs/wombat4_power.rst``).
+The own checks of ``make signoff`` at that commit, on the same layout,
+give 22.8 mW at the workload (8.8 mW of it in the pads), 11.7 mA of core
+current, supply pads at most 2.45 mA (``u_pad_vss_s0``) and a largest
+use of any limit of 19.8% (a VSS Via1 array), every core supply pad
+carrying current through its own stub (``runs/make_signoff.rst``).

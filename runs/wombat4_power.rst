@@ -23,17 +23,19 @@ Results
 
 Layout of commit ``05a95ba``, typical corner. Release 1.0's window is its
 own six passes of 65,729 cycles from the same start (``make
-power-compare``).
+power-compare``). Own figures from ``make supply-em`` at commit
+``fcf1464``, whose activity file covers every pin (see below); release
+1.0's workload average from the own checks of ``make signoff`` in a clean
+checkout of that commit (``runs/make_signoff.rst``).
 
 ================================== ============ ============ ============ ===================
 Run                                Sign-off     Own analysis Pads (own)   Worst grid via stack
                                    power                                  (own, of DC limit)
 ================================== ============ ============ ============ ===================
-Wombat-DSA-4, refinement window    71.2 mW      126.5 mW     8.5 mW       163% VDD, 168% VSS
-Wombat-DSA-4, workload's 2 passes  --           110.7 mW     8.5 mW       163% VDD, 169% VSS
-Wombat-DSA-4, workload average     20.6 mW      21.7 mW      8.8 mW       13% VDD, 16% VSS
-Release 1.0, refinement window     --           112.1 mW     8.5 mW       135% VDD, 158% VSS
-Release 1.0, workload average      24.7 mW      --           --           20% at most
+Wombat-DSA-4, refinement window    71.2 mW      64.8 mW      8.5 mW       23% VDD, 23% VSS
+Wombat-DSA-4, workload average     20.6 mW      19.2 mW      8.8 mW       13% VDD, 16% VSS
+Release 1.0, refinement window     --           59.9 mW      8.5 mW       25% VDD, 24% VSS
+Release 1.0, workload average      24.7 mW      22.8 mW      8.8 mW       18% VDD, 20% VSS
 ================================== ============ ============ ============ ===================
 
 The sign-off's figures come from ``signoff run signoff/wombat4.toml
@@ -45,26 +47,31 @@ window of each row.
 The sign-off's IR check passed in the window, with a static drop of
 1.67 mV (0.139%) against the 3% limit. Its power splits into 23.8 mW
 sequential, 13.6 mW combinational, 8.6 mW clock, 17.8 mW SRAM and 7.5 mW
-pads. The own analysis agrees on the clock, SRAM and pad power but gives
-75.4 mW of combinational power, and that difference is not explained.
-The own analysis is consistent with itself: its window over the
-workload's two passes, times their 12.75% share of the run, plus the pads
-for the rest of the run, gives the workload's average.
+pads; the own analysis gives 16.1, 13.7, 8.7, 17.8 and 8.5 mW. A probe
+outside the project's scripts compared them cell by cell (the sign-off's
+``power/instances.tsv`` against the instance power of a session loaded as
+the own analysis loads it): the cells other than flip-flops and pads sum
+to 38.6 mW and 38.8 mW. The output pads differ by 1.0 mW (7.4 against
+8.5 mW), and the scan flip-flops by 7.7 mW: 23.0 mW against 15.4 mW for
+the 4,763 ``sg13g2_sdfrbpq_1``. On the one flop whose pins were
+compared, the activities of all six pins are equal in both. Leaving out
+the SDC, taking ideal clocks, or reading the sign-off's parasitics did
+not move the own figure of that flop, so the difference lies in how the
+two compute a flip-flop's internal power; it is not explained. Scaled by
+the ratio of the two core powers (1.13), the own worst via stack would
+carry 26% of its limit.
 
-Open
-----
-
-With the own analysis's currents, the stacks of Via1 to Via4 that join
-the Metal1 rails to the TopMetal1 straps (14 cuts each, one every 60 um
-along a rail) carry up to 0.34 mA against the technology LEF's average DC
-limit of 0.202 mA during refinement, on both the derivative and release
-1.0. Over the workload's average they carry at most 16% of it. The LEF's
-limit is for an average current, and refinement is a burst of 1.6 ms
-(derivative) or 3.3 ms (release 1.0) per search, so the window is the
-worst case that the design review asks for, not a lifetime average. It
-stays open as ``supply_em_refinement`` in ``signoff/pending``. Halving the
-strap pitch of the derivative to 30 um would halve the current of each
-stack; it was not run.
+The first own figures, 126.5 mW for the derivative's window (75.4 mW of
+it combinational) and via stacks at 163% and 168% of the DC limit, came
+from an activity file that held only 29.3% of the pins: the simulator
+leaves nets and cells named ``_NNNNN_``, which are most of the routed
+netlist's, out of its trace, and the analysis propagated an activity
+through the logic for the rest, which overstates it in the arithmetic.
+The bench is now built with those names kept, and ``make supply-em``
+fails when the file annotates fewer than 95% of the pins; on the old
+file it fails with "the activity annotates only 29.3% of the pins". The
+run on the routed netlist now takes about 45 minutes instead of 13 to
+25. ``supply_em_refinement`` has left ``signoff/pending``.
 
 Not checked: glitch power (every activity comes from runs without cell
 delays), the slow and fast corners, and the drop along the pad cells'

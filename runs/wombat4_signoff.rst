@@ -92,5 +92,6 @@ Not checked
 
 The kit's extra DRC rules are not run at this size. The sign-off reads the
 pads, SRAMs and I/O fillers as black boxes. ``make supply-em`` in the
-refinement window fails on the grid's via stacks
-(``supply_em_refinement``, ``runs/wombat4_power.rst``).
+refinement window failed on the grid's via stacks
+(``supply_em_refinement``) until commit ``fcf1464``, which gave its
+activity file every pin; it passes since (``runs/wombat4_power.rst``).
