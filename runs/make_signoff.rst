@@ -35,6 +35,9 @@ the MANIFESTs of the checkout (``handoff/MANIFEST``,
 netlist and SPEF sums are the committed ones, and ``git status`` stayed
 clean.
 
+``.ci/run`` in a fresh clone of ``2506526`` (this run's records on top of
+``fcf1464``) with an empty HOME ended with exit 0 after 1,465 s.
+
 Release 2.0 at 7e69294
 ----------------------
 

@@ -1,6 +1,31 @@
 Wombat-DSA-4: release run
 =========================
 
+At fcf1464, with the corrected supply analysis
+----------------------------------------------
+
+The own supply analysis changed at ``fcf1464`` (its activity file now
+covers every pin, ``runs/wombat4_power.rst``), and the grid fault runs
+it, so the release run was made again. ``signoff run
+signoff/wombat4.toml --release -j 8`` ran in the working build from
+commit ``fcf1464``, with the document edits of ``2506526`` not yet
+committed, on the same layout of ``05a95ba``, beside a CI run. It ended with exit 0 after 6,754 s:
+
+::
+
+    PASS  faults       8 of 8 items passed, 4784 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wombat4: 32 passed; not applicable: frozen, levels
+
+with setup +0.628 ns, hold +0.054 ns, 42,379 cells and 71.2 mW, as
+before. The grid fault (``grid_via1_single_cut``) ran the workload on the
+routed netlist in a clean and a faulty copy, about 45 minutes each, and
+its command printed "Via1 carries" on the faulty one. The other seven
+faults were caught as before.
+
+At 22d03b6
+----------
+
 ``signoff run signoff/wombat4.toml --release`` ran at commit ``22d03b6``
 on the layout of ``05a95ba`` (build in ``build/wombat4/flow``), on six
 threads beside other runs, in about 80 minutes. It passed every check,
