@@ -114,7 +114,7 @@ def activity_run(check, args):
     program = sim.verilate(check, bench["top"], sources, folder, options=TRACE_OPTIONS)
     if program is None:
         check.stop("the workload bench did not build")
-    check.say(f"running {' '.join(plusargs)} on the routed netlist, which takes 15 to 30 minutes")
+    check.say(f"running {' '.join(plusargs)} on the routed netlist, which takes 40 to 60 minutes")
     text, code = sim.run(check, [program, *plusargs, f"+saif={saif.absolute()}"], folder / "run.log", timeout=5400)
     if code != 0 or not finished(folder / "run.log", args.window) or not saif.exists():
         check.stop("the run on the routed netlist did not pass")
