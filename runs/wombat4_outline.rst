@@ -98,6 +98,22 @@ core of at most 1,530 um, which leaves 346,348 um2 for standard cells at
 52%, 52% of what four lanes need (``pad_limited_die`` in
 ``signoff/pending``).
 
-The die goal, 5,904,900 um2 (2,430 um square), is set in
-``signoff/wombat4.toml``. The locked limits of ``wombat4`` do not hold a
-die goal yet.
+The die goal, 5,904,900 um2 (2,430 um square), now stands in the locked
+limits of ``wombat4`` (``signoff/wombat4.limits.toml``), and the copy that
+``signoff/wombat4.toml`` held was removed. The goals need the figures of
+the bench and placement groups, so the released layout (build of 05a95ba)
+was judged with
+``signoff run signoff/wombat4.toml --only lock,bench,placement,goals``:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  placement    3 of 3 items passed, 27 s
+    PASS  bench        14 of 14 items passed, 38 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... die_area_um2=5.9049e+06 ...
+    SIGNOFF PARTIAL wombat4 (not signed off): 4 passed; not run: ...
+
+With ``--only lock,goals`` alone the goals check fails with "this run
+measured no figure" for each goal, because no check of that run measures
+them.

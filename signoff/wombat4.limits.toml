@@ -97,3 +97,9 @@ max = 4
 figure = "pass_cycles"
 value = "bench_pass_cycles"
 max = 35000
+
+# Outline fixed from the final four-lane sources: a 1,719.90 um core in a
+# 2,430 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 5904900

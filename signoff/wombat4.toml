@@ -8,13 +8,6 @@ synth = "build/wombat4/flow/synth/wombat.v"
 def = "build/wombat4/flow/final/wombat.def"
 gds = "build/wombat4/flow/final/wombat.gds"
 
-# Outline fixed from the final sources: a 1,719.90 um core at 52%
-# utilization in a 2,430 um square die (runs/wombat4_outline.rst). The
-# locked limits do not hold this goal yet.
-[[goal]]
-figure = "die_area_um2"
-max = 5904900
-
 # The kit's list holds no pad cells: add the I/O library and its bond pad
 [platform]
 lef = [
