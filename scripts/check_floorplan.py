@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import utilization
+
 SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
 ROW_HEIGHT = 3.78
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -156,16 +158,26 @@ def main():
     keepout = float(settings["keepout_size"])
     print(f"Core: {side:.2f} um at ({x0:.2f}, {y0:.2f}), die {design['die'][2]:.0f} um")
 
-    # Utilization by the plan's definition
+    # Utilization
     print("Utilization")
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values()
-                    if sizes.get(m, (0, 0, ""))[2] == "CORE" and not re.match(r"sg13g2_(fill|decap)", m))
-    macro_area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if sizes.get(m, (0, 0, ""))[2] == "BLOCK")
-    utilization = (cell_area + macro_area) / (side * side - keepout * keepout)
-    target = float(settings["core_utilization"])
-    check.expect(target - 0.01 <= utilization <= target + 0.10,
-                 f"utilization {100 * utilization:.1f} % (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
-                 f"sized at {100 * target:.0f} % with room for repair")
+    flow = utilization.flow_of(sys.argv[1])
+    level = utilization.level_of(flow)
+    level_settings = utilization.read_settings(utilization.settings_of(flow))
+    masters = utilization.read_masters(level_settings)
+    try:
+        area = utilization.placeable(utilization.core_of(design["rows"], level_settings), components, masters, level_settings)
+        cells, spares, _ = utilization.layout_cells(components, masters)
+    except ValueError as error:
+        check.expect(False, f"utilization of {level.name}: {error}")
+    else:
+        status, message = utilization.judge(f"utilization of {level.name}", cells / area["placeable"],
+                                            *utilization.layout_bounds(level_settings), level.pending_row,
+                                            utilization.pending_rows())
+        message += f" (cells {cells:.0f} um2 with {spares:.0f} um2 of spares, over {area['placeable']:.0f} um2 placeable)"
+        if status == "pending":
+            print(f"  open  {message}, pending as {level.pending_row}")
+        else:
+            check.expect(status == "ok", message)
 
     # North-east keep-out
     print("Keep-out")
