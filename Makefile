@@ -17,9 +17,13 @@ SDC := $(wildcard constraints/*.sdc)
 # same names with _rev2 added.
 # The derivative Wombat-DSA-4 is laid out in build/wombat4/flow, and is
 # handled here as revision 4, with _wombat4 added to its names.
+# The compact die Wombat-DSA-4C, laid out in build/wombat4_compact/flow, is
+# revision 5 here, with _wombat4_compact added.
 REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,$(if \
-  $(filter $(abspath build/wombat4/flow),$(abspath $(FLOW))),4,1))
-REVISION_SUFFIX := $(if $(filter 2,$(REVISION)),_rev2,$(if $(filter 4,$(REVISION)),_wombat4))
+  $(filter $(abspath build/wombat4/flow),$(abspath $(FLOW))),4,$(if \
+  $(filter $(abspath build/wombat4_compact/flow),$(abspath $(FLOW))),5,1)))
+REVISION_SUFFIX := $(if $(filter 2,$(REVISION)),_rev2,$(if $(filter 4,$(REVISION)),_wombat4,$(if \
+  $(filter 5,$(REVISION)),_wombat4_compact)))
 
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
         detail_route eco scan_eco fill gds views picture check-flow check-floorplan check-floorplan-final utilization \
@@ -52,12 +56,14 @@ picture: $(FLOW)/wombat.png
 # Each stage reads the common settings and those of its own part.
 SETTINGS := flow/settings.tcl flow/common.tcl flow/settings/common.tcl
 INPUTS_synth := tools/synth.tcl $(SETTINGS) rtl/files.f $(RTL) $(SDC)
-INPUTS_floorplan := flow/floorplan.tcl $(SETTINGS) flow/settings/floorplan.tcl $(SDC) $(FLOW)/synth/wombat.v
+INPUTS_floorplan := flow/floorplan.tcl $(wildcard flow/release/floorplan.tcl) $(SETTINGS) flow/settings/floorplan.tcl $(SDC) $(FLOW)/synth/wombat.v
 INPUTS_scan := flow/scan.tcl $(SETTINGS) $(FLOW)/1_floorplan.odb
 INPUTS_pdn := flow/pdn.tcl $(SETTINGS) flow/settings/grid.tcl $(FLOW)/2_scan.def
 INPUTS_place := flow/place.tcl $(SETTINGS) flow/settings/place.tcl flow/settings/route.tcl $(SDC) $(FLOW)/3_pdn.def
 INPUTS_stitch := flow/stitch.tcl $(SETTINGS) flow/settings/scan.tcl $(SDC) $(FLOW)/4_place.odb
-INPUTS_detail_place := flow/detail_place.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/5_stitch.odb
+# Detailed placement adds the spare groups, so it reads the placement settings too
+INPUTS_detail_place := flow/detail_place.tcl flow/spares.tcl $(SETTINGS) flow/settings/place.tcl flow/settings/route.tcl \
+  $(SDC) $(FLOW)/5_stitch.odb
 INPUTS_cts := flow/cts.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/floorplan.tcl flow/settings/route.tcl \
   $(SDC) $(FLOW)/6_detail_place.odb
 INPUTS_scan_hold := flow/scan_hold.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_cts.odb
@@ -152,15 +158,18 @@ $(FLOW)/views/wombat.lef: $(STAMPS)/views.sum
 $(FLOW)/wombat.png: $(STAMPS)/picture.sum
 	$(call picture_run,flow/picture.tcl,$(LOGS)/picture.log)
 
-else ifeq ($(REVISION),4)
+else ifneq ($(filter 4 5,$(REVISION)),)
 
-# The derivative: release 1.0's stages, run in its own folder by
-# wombat4/wombat4.mk. Each call asks that folder's make for what it lacks.
+# The derivative and the compact die: release 1.0's stages, run in a
+# folder of their own by wombat4/wombat4.mk and
+# wombat4_compact/compact.mk. Each call asks that folder's make for what it
+# lacks.
+LEVEL_FLOW := $(if $(filter 5,$(REVISION)),wombat4-compact-flow W4C_TARGETS,wombat4-flow W4_TARGETS)
 $(FLOW)/synth/wombat.v $(FLOW)/6_detail_place.odb $(FLOW)/6_detail_place.def &: FORCE
-	$(MAKE) --no-print-directory wombat4-flow W4_TARGETS="synth detail_place"
+	$(MAKE) --no-print-directory $(LEVEL_FLOW)="synth detail_place"
 
 $(FLOW)/final/wombat.gds $(FLOW)/views/wombat.lef $(FLOW)/wombat.png &: FORCE
-	$(MAKE) --no-print-directory wombat4-flow W4_TARGETS="gds views picture"
+	$(MAKE) --no-print-directory $(LEVEL_FLOW)="gds views picture"
 
 else
 
@@ -289,8 +298,8 @@ endif
 
 # Constraints of both modes, macros and supplies of the placed design
 check-flow: $(FLOW)/6_detail_place.odb
-ifeq ($(REVISION),4)
-	$(MAKE) --no-print-directory wombat4-flow W4_TARGETS=check-flow
+ifneq ($(filter 4 5,$(REVISION)),)
+	$(MAKE) --no-print-directory $(LEVEL_FLOW)=check-flow
 else
 	for mode in func shift; do \
 	  CHECK_MODE=$$mode $(call pnr_run,flow/check.tcl,$(LOGS)/check_$$mode.log); \
@@ -306,9 +315,26 @@ check-floorplan: $(FLOW)/6_detail_place.def
 check-floorplan-final: $(FLOW)/final/wombat.gds
 	CHAIN_LENGTHS=$(CHAIN_LENGTHS) python3 scripts/check_floorplan.py $(FLOW)/final/wombat.def $(FLOW)/final/wombat.gds
 
-# Core utilization and standard-cell density of the final layout
-utilization: $(FLOW)/final/wombat.gds
-	python3 scripts/utilization.py $(FLOW)/final/wombat.def
+# Standard-cell utilization of every level, or of FLOW alone when it is given.
+# It builds nothing first, so a missing layout fails its level.
+UTILIZATION_FLOWS := build/flow build/eco build/wombat4/flow build/wombat4_compact/flow
+utilization:
+	status=0; \
+	for flow in $(if $(filter command line,$(origin FLOW)),$(FLOW),$(UTILIZATION_FLOWS)); do \
+	  python3 scripts/utilization.py --flow $$flow || status=1; \
+	done; \
+	exit $$status
+
+# Density of each floorplan region of the placed design
+region-density:
+	python3 scripts/region_density.py $(FLOW)/6_detail_place.def
+
+# The kit's DRC deck on the pad ring, built from the pad cells' layout,
+# which the sign-off reads as black boxes. A missing floorplan fails.
+PAD_RING_OUT = build/pad_ring/$(subst /,_,$(patsubst build/%/flow,%,$(FLOW)))
+.PHONY: pad-ring-drc region-density
+pad-ring-drc:
+	python3 scripts/pad_ring_drc.py --def $(FLOW)/1_floorplan.def --out $(PAD_RING_OUT) --threads 4
 
 # Constraints and budgets of both modes on the placed design
 signoff-early: $(FLOW)/6_detail_place.def
@@ -323,7 +349,8 @@ ci-flow: check-flow check-floorplan signoff-early
 # Every check of the sign-off command on the final layout, which compares
 # the committed hand-off files with a fresh package. Revision 2 has a
 # configuration of its own, with the resynthesized RTL as its netlist.
-SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,$(if $(filter 4,$(REVISION)),wombat4,wombat))
+SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,$(if $(filter 4,$(REVISION)),wombat4,$(if \
+  $(filter 5,$(REVISION)),wombat4_compact,wombat)))
 # Jobs of one sign-off run; make signoff runs three side by side with
 # fewer each, so that they share the machine's cores.
 SIGNOFF_JOBS ?= 8
@@ -421,7 +448,7 @@ clock-tree:
 
 # DC current of the supply pads and the core grid at the workload, and
 # for the derivative in its refinement window, as its [power] table says
-SUPPLY_EM_OPTIONS ?= $(if $(filter 4,$(REVISION)),--power-config signoff/wombat4.toml)
+SUPPLY_EM_OPTIONS ?= $(if $(filter 4 5,$(REVISION)),--power-config signoff/$(SIGNOFF_CONFIG).toml)
 supply-em:
 	python3 scripts/supply_em.py $(OWN_OPTIONS) $(SUPPLY_EM_OPTIONS)
 
@@ -438,7 +465,8 @@ own-checks:
 # Hand-off
 
 HANDOFF := build/handoff$(REVISION_SUFFIX)
-COMMITTED_HANDOFF := handoff$(if $(filter 2,$(REVISION)),/rev2,$(if $(filter 4,$(REVISION)),/wombat4))
+COMMITTED_HANDOFF := handoff$(if $(filter 2,$(REVISION)),/rev2,$(if $(filter 4,$(REVISION)),/wombat4,$(if \
+  $(filter 5,$(REVISION)),/wombat4_compact)))
 REPORTS := $(FLOW)/reports
 PIN_TIMING := $(FLOW)/pin_timing
 
@@ -567,3 +595,8 @@ rev2-netlist-sdf: rev2-sources
 # Derivative Wombat-DSA-4
 
 include wombat4/wombat4.mk
+
+# ---------------------------------------------------------------------------
+# Compact die Wombat-DSA-4C
+
+include wombat4_compact/compact.mk

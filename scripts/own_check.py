@@ -12,6 +12,7 @@ OWN = ROOT / "build" / "own"
 FLOW = ROOT / "build" / "flow"
 ECO_FLOW = ROOT / "build" / "eco"
 DERIVATIVE_FLOW = ROOT / "build" / "wombat4" / "flow"
+COMPACT_FLOW = ROOT / "build" / "wombat4_compact" / "flow"
 TOOLS = ROOT / "tools" / "tools.mk"
 # Commands that only revision 2 checks use, kept apart so that release
 # 1.0's layout sources stay as released
@@ -24,7 +25,9 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # are left out. Revision 2 is release 1.0 with the change in eco/. The
 # derivative Wombat-DSA-4, kept here as revision 4, is laid out anew by
 # release 1.0's flow from revision 2's sources with the patches and
-# settings of wombat4/.
+# settings of wombat4/. The compact die Wombat-DSA-4C, revision 5 here, is
+# the derivative's netlist laid out with the settings and floorplan of
+# wombat4_compact/.
 SOURCES = ["rtl", "constraints", "flow", ":(exclude)flow/check.tcl", "tools/synth.tcl", "tools/tools.mk"]
 REVISION_SOURCES = {
     1: SOURCES,
@@ -32,12 +35,15 @@ REVISION_SOURCES = {
     4: [*SOURCES, ":(glob)eco/*.patch", "eco/sources.py", ":(glob)wombat4/*.patch", "wombat4/sources.py",
         "wombat4/root.py", "wombat4/settings", "wombat4/flow"],
 }
-REVISION_NAMES = {1: "release 1.0", 2: "revision 2", 4: "Wombat-DSA-4"}
-REVISION_SUFFIXES = {1: "", 2: "_rev2", 4: "_wombat4"}
+REVISION_SOURCES[5] = [*REVISION_SOURCES[4], "wombat4_compact/root.py", "wombat4_compact/settings",
+                       "wombat4_compact/flow"]
+REVISION_NAMES = {1: "release 1.0", 2: "revision 2", 4: "Wombat-DSA-4", 5: "Wombat-DSA-4C"}
+REVISION_SUFFIXES = {1: "", 2: "_rev2", 4: "_wombat4", 5: "_wombat4_compact"}
 
 # RTL and benches of revision 2 and of the derivative are patched copies
 # that make rev2-sources and make wombat4-sources write
-PATCHED_CHECKOUT = {2: ROOT / "build" / "rev2" / "src", 4: ROOT / "build" / "wombat4" / "src"}
+PATCHED_CHECKOUT = {2: ROOT / "build" / "rev2" / "src", 4: ROOT / "build" / "wombat4" / "src",
+                    5: ROOT / "build" / "wombat4" / "src"}
 
 
 class Check:
@@ -141,10 +147,11 @@ def parse_layout(parser):
 
 
 def revision_of(flow):
-    """Revision 2 is laid out in build/eco, the derivative in build/wombat4/flow, and every other flow folder
-    holds release 1.0"""
+    """Revision 2 is laid out in build/eco, the derivative in build/wombat4/flow, the compact die in
+    build/wombat4_compact/flow, and every other flow folder holds release 1.0"""
     flow = Path(flow).resolve()
-    return 2 if flow == ECO_FLOW.resolve() else 4 if flow == DERIVATIVE_FLOW.resolve() else 1
+    levels = {ECO_FLOW.resolve(): 2, DERIVATIVE_FLOW.resolve(): 4, COMPACT_FLOW.resolve(): 5}
+    return levels.get(flow, 1)
 
 
 def revised(path, revision):
