@@ -6,6 +6,7 @@ import csv
 import json
 import re
 import sys
+import time
 import tomllib
 from collections import defaultdict
 from pathlib import Path
@@ -29,6 +30,20 @@ RING_CELL = "sg13g2_IOPadIn"
 # The netlist's own nets and cells are named _NNNNN_, which the simulator
 # leaves out of its trace unless told to keep them
 TRACE_OPTIONS = ["--trace-saif", "--trace-underscore"]
+
+# Leave the inner nets of these cell models out of the trace. They are
+# also named _N_, no pin takes its activity from them, and tracing them
+# took more than half of the run.
+PIN_ONLY_MODELS = ("cells_from_liberty.v", "sg13g2_slgcp_1.v")
+TRACE_SCOPE = "cell pins"
+
+# Scale the core currents up to the sign-off's power. Its engine counts a
+# cell's internal power table without a when condition at full weight beside
+# the conditioned tables that hold, where the layout session's analysis gives
+# it only the states that no condition covers. The kit's scan flip-flops
+# repeat a conditioned table there, so the sign-off read 13.3% more core
+# power in Wombat-DSA-4's refinement window (runs/wombat4_power.rst).
+CORE_MARGIN = 1.15
 
 # Share of the pins whose activity the workload's file must give
 PINS_ANNOTATED = 0.95
@@ -90,6 +105,26 @@ def read_instance_power(path):
     return power
 
 
+def pins_only(model, folder):
+    """A copy of a cell model whose inner nets are left out of the trace; its ports stay in"""
+    lines = []
+    ports = set()
+    for line in model.read_text().splitlines():
+        if line.startswith("module "):
+            ports = set()
+        port = re.match(r"^\s*(?:input|output|inout)\b(?:\s+(?:wire|reg))?(?:\s*\[[^\]]*\])?\s*([\w\s,]+);", line)
+        if port:
+            ports.update(name.strip() for name in port[1].split(","))
+        inner = re.match(r"^\s*(?:wire|reg)\b(?:\s*\[[^\]]*\])?\s*(\w+)\s*;", line)
+        if inner and inner[1] not in ports:
+            lines += ["/*verilator tracing_off*/", line, "/*verilator tracing_on*/"]
+        else:
+            lines.append(line)
+    copy = folder.absolute() / f"{model.stem}_pins_only.v"
+    copy.write_text("\n".join(lines) + "\n")
+    return copy
+
+
 def activity_run(check, args):
     """Run the workload on the routed netlist and keep its switching activity; reused while its inputs are older
     and the run is the same"""
@@ -105,22 +140,29 @@ def activity_run(check, args):
     inputs = [args.netlist, sim.bench(args.checkout, "workload_activity.sv"), *[ROOT / name for name in bench["files"]]]
     ran = folder / "run.args"
     if saif.exists() and (folder / "run.log").exists() and all(saif.stat().st_mtime > path.stat().st_mtime for path in inputs) \
-            and ran.exists() and ran.read_text() == " ".join(TRACE_OPTIONS + plusargs) and finished(folder / "run.log", args.window):
+            and ran.exists() and ran.read_text() == " ".join([TRACE_SCOPE, *TRACE_OPTIONS, *plusargs]) and finished(folder / "run.log", args.window):
         check.say(f"reusing the activity of {' '.join(plusargs)} in {shown(saif)}")
         return saif
     saif.unlink(missing_ok=True)
     ran.unlink(missing_ok=True)
-    sources = [*sim.cell_models(folder, "liberty", check), args.netlist, *inputs[2:], inputs[1]]
+    models = [pins_only(model, folder) if model.name in PIN_ONLY_MODELS else model
+              for model in sim.cell_models(folder, "liberty", check)]
+    if sum(model.name.endswith("_pins_only.v") for model in models) != len(PIN_ONLY_MODELS):
+        check.stop(f"the cell models are not {', '.join(PIN_ONLY_MODELS)}")
+    sources = [*models, args.netlist, *inputs[2:], inputs[1]]
     program = sim.verilate(check, bench["top"], sources, folder, options=TRACE_OPTIONS)
     if program is None:
         check.stop("the workload bench did not build")
-    check.say(f"running {' '.join(plusargs)} on the routed netlist, which takes 40 to 60 minutes")
+    check.say(f"running {' '.join(plusargs)} on the routed netlist, tracing the {TRACE_SCOPE}, "
+              "which takes about 16 minutes for the refinement window")
     text, code = sim.run(check, [program, *plusargs, f"+saif={saif.absolute()}"], folder / "run.log", timeout=5400)
     if code != 0 or not finished(folder / "run.log", args.window) or not saif.exists():
         check.stop("the run on the routed netlist did not pass")
     if args.window:
+        started = time.monotonic()
         window_saif(check, saif, *args.window)
-    ran.write_text(" ".join(TRACE_OPTIONS + plusargs))
+        check.say(f"activity file of {saif.stat().st_size / 1e6:.1f} MB rewritten in {time.monotonic() - started:.0f} s")
+    ran.write_text(" ".join([TRACE_SCOPE, *TRACE_OPTIONS, *plusargs]))
     return saif
 
 
@@ -229,12 +271,16 @@ def main():
     parser.add_argument("--power-config", type=Path,
                         help="a sign-off configuration whose [power] table gives the run and its window")
     parser.add_argument("--out", type=Path, help="work folder (supply_em in the results folder)")
+    parser.add_argument("--core-margin", type=float, default=CORE_MARGIN,
+                        help=f"scale of the core supply currents against the sign-off's power (default {CORE_MARGIN})")
     args = parse_layout(parser)
     args.netlist = args.netlist or args.flow / "views" / "wombat.v"
     args.def_path = args.def_path or args.flow / "final" / "wombat.def"
     args.spef = args.spef or args.flow / "views" / "wombat.spef"
     args.out = args.out or args.own / "supply_em"
     check = Check("supply_em")
+    if args.core_margin < 1.0:
+        check.stop(f"a core margin of {args.core_margin} would read the currents below the analysis")
     if args.power_config:
         power = tomllib.loads(args.power_config.read_text()).get("power", {})
         args.run = power.get("workload", args.run)
@@ -245,11 +291,13 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Workload activity on the routed netlist
+    started = time.monotonic()
     if args.activity:
         check.need(args.activity)
         saif = args.activity
     else:
         saif = activity_run(check, args)
+    times = {"activity": time.monotonic() - started}
 
     # Power, grid currents and shapes from the routed layout
     for old in ("power.txt", "pad_power.txt", "pads.csv", "shapes.csv", "entries.csv", "em_VDD.csv", "em_VSS.csv"):
@@ -259,7 +307,10 @@ def main():
                    "SUPPLY_EM_SPEF": str(args.spef.absolute()), "SUPPLY_EM_SAIF": str(saif.absolute()),
                    "SUPPLY_EM_SCOPE": "wombat_tb/dut"}
     check.say(f"solving the core grid of {shown(args.def_path)} at the {CORNER} corner with the workload's activity")
+    started = time.monotonic()
     finished = run_layout(check, "CHECK_LAYOUT", ROOT / "scripts" / "supply_em.tcl", environment, args.out / "layout.log")
+    times["layout session"] = time.monotonic() - started
+    started = time.monotonic()
     if not finished or not (args.out / "em_VSS.csv").exists():
         check.stop("the layout session did not finish")
     # Pins that the file leaves out get an activity propagated through the
@@ -282,6 +333,8 @@ def main():
     core_current = (groups["Total"] - groups["Pad"]) / core_volts
     check.say(f"{'window' if args.window else 'workload'} power {1000 * groups['Total']:.2f} mW, of which pads {1000 * groups['Pad']:.2f} mW; "
               f"core current {1000 * core_current:.2f} mA at {core_volts} V, pad current {1000 * groups['Pad'] / io_volts:.2f} mA at {io_volts} V")
+    margin = args.core_margin
+    check.say(f"core currents below are scaled by {margin:.2f}, {1000 * margin * core_current:.2f} mA in all")
 
     # Limits of the technology
     layers = tech_layers(args.tech_lef)
@@ -310,7 +363,7 @@ def main():
             if row[0].startswith("Node"):
                 continue
             first, second = row[0], row[3]
-            x0, y0, x1, y1, current = float(row[1]), float(row[2]), float(row[4]), float(row[5]), float(row[6])
+            x0, y0, x1, y1, current = float(row[1]), float(row[2]), float(row[4]), float(row[5]), margin * float(row[6])
             if first != second:
                 pair = "/".join(sorted((first, second)))
                 held = [(box, data) for box, data in shapes.holding((net, pair), x0, y0) if data]
@@ -379,7 +432,7 @@ def main():
                 along = y0 <= y <= y1 if side in ("east", "west") else x0 <= x <= x1
                 return along and {"east": x < x0, "west": x > x1, "north": y < y0, "south": y > y1}[side]
 
-            taken = sum(float(row[6]) for row in pieces
+            taken = margin * sum(float(row[6]) for row in pieces
                         if (inside(float(row[1]), float(row[2])) and inward(float(row[4]), float(row[5])))
                         or (inside(float(row[4]), float(row[5])) and inward(float(row[1]), float(row[2]))))
             straps[net].append((centre, taken, side))
@@ -390,8 +443,8 @@ def main():
             carrying = sum(current > LIVE_STRAP for current in currents)
             check.say(f"{net} {side:<5}: {len(currents):2} straps, {carrying:2} of them carrying, "
                       f"{1000 * sum(currents):.2f} mA")
-        if abs(total - core_current) > 0.05 * core_current:
-            check.fail(f"{net} straps take {1000 * total:.2f} mA, not the core's {1000 * core_current:.2f} mA")
+        if abs(total - margin * core_current) > 0.05 * margin * core_current:
+            check.fail(f"{net} straps take {1000 * total:.2f} mA, not the core's {1000 * margin * core_current:.2f} mA")
 
     # Current of the straps that enter each core supply pad itself
     own_stubs = {}
@@ -446,6 +499,8 @@ def main():
         stream.write("kind,name,net_or_layer,current_ma,limit_ma,use\n")
         for kind, name, place, current, limit, ratio in report:
             stream.write(f"{kind},{name},{place},{1000 * current:.4f},{1000 * limit:.3f},{ratio:.4f}\n")
+    times["grid judgement"] = time.monotonic() - started
+    check.say("time: " + ", ".join(f"{name} {seconds:.0f} s" for name, seconds in times.items()))
     return check.verdict()
 
 
