@@ -6,10 +6,12 @@ by working concrete cases through it. A second set of cases came from a
 later reading of the plan and the requirements. Each row gives the failing
 case, its severity, the fix now in the specification (or the reason for
 none) and the test or run that covers it. Bench runs are named by their
-plusargs (``test=NAME``) and listed in :doc:`verification`. A third set
-came from a reading of the signed-off layout of commit ef56a4a. A fourth
-set came from a reading of the plan for revision 2, the snapshot interrupt
-by a metal-only change, against the requirements.
+plusargs (``test=NAME``) and listed in `Verification <verification.rst>`__.
+A third set came from a reading of the signed-off layout of commit
+ef56a4a. A fourth set came from a reading of the plan for revision 2, the
+snapshot interrupt by a metal-only change, against the requirements. The
+plans of the derivative and of the compact die were reviewed in the same
+way before their layouts.
 
 First review
 ------------
@@ -204,7 +206,7 @@ Layout review
        region was tried against free placement; free placement is kept,
        since the region broke the SRAM clock balance, and the
        specification states the select wire with its slack.
-     - ``make bank-paths`` (:doc:`bank_paths`);
+     - ``make bank-paths`` (``doc/bank_paths.rst``);
        ``runs/crossbar_spine.rst``
    * - 22
      - Seven mutants survive on an argument that no pin shows them.
@@ -230,7 +232,7 @@ Layout review
        compare with the row density.
      - low
      - The floorplan gives both, 54.0% over the core less the keep-out
-       and 33.8% of the rows.
+       and 33.8% of the rows. Case C3 later replaced both by one measure.
      - ``make utilization``
    * - 25
      - ``clk`` reaches its registers 5.64 to 5.82 ns after the pin, with
@@ -383,3 +385,89 @@ requirements.
        correlator take TAPS from the core's one parameter.
      - sign-off ``goals`` of ``wombat4`` (taps_per_cycle 4, pass_cycles
        32,961)
+
+Compact die review
+------------------
+
+These cases came from a reading of the plan for Wombat-DSA-4C
+(Wombat-DSA-4's netlist in the pad-limited 2,240 um die) against the
+requirements, working the area, rows, pad ring, timing, grid and limits
+through the smaller core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At a 1,500.66 um core the placeable area falls from about 1,983,000
+       to 1,276,000 um2, and about 646,000 um2 of the loss comes from the
+       region east of the pool block. The resampler, correlator and output
+       unit (about 350,000 um2) would sit there near 69% at sizing and 75
+       to 81% with buffers, against about 30% in Wombat-DSA-4, and the
+       outline was to be fixed before any placement. The TopMetal1 straps
+       over the narrower datapath carry about 1.5 times their earlier
+       current.
+     - high
+     - A trial places and globally routes the netlist on 397 rows with a
+       floorplan rearranged for it. The outline is fixed only with no
+       region above about 60%, no overflow and placed setup within 5% of
+       the period, and after three failing floorplans the core grows by
+       whole rows up to 404 (1,527.12 um). The supply currents of the
+       datapath straps are compared with Wombat-DSA-4's.
+     - ``runs/wombat4_compact_outline.rst`` (first floorplan passed:
+       regions at most 57.2%, no overflow, placed setup +0.227 ns);
+       ``make supply-em FLOW=build/wombat4_compact/flow`` on the routed
+       chip (result pending)
+   * - C2
+     - Release 1.0's vertical stack fills a 1,500.66 um core exactly
+       (control strip 219.66, pool block 965.68, gap 17.76 and reference
+       block 297.56 um). The channels could grow by less than 10 um, and
+       every 20 um of wider spine takes about 19,700 um2 from the datapath
+       region of C1.
+     - medium
+     - The arrangement is redesigned by query from the settings: the pool
+       block against the west edge, a 150 um control strip, the reference
+       banks at the north edge with a 50 um corridor. Channel and spine
+       widths come from the trial's global routing, with 90 um channels as
+       the floor, and stay at 90 and 140 um.
+     - the trial's global routing and its congestion by region (``make
+       region-density``, ``runs/wombat4_compact_outline.rst``); the bank
+       path table of the routed chip (``doc/bank_paths_wombat4_compact.rst``)
+   * - C3
+     - Release 1.0 and Wombat-DSA-4 count cells and macros over the core
+       less the keep-out, and the compact die would count cells over the
+       placeable area. Each level misses 52% under the other's measure
+       (Wombat-DSA-4C 68.7% by the old one, release 1.0 31.8% and
+       Wombat-DSA-4 33.3% by the new one), no pending row says so, and a
+       floorplan check inherited from Wombat-DSA-4 would fail the compact
+       die.
+     - medium
+     - The specification states one measure, standard cells at scan size
+       over the placeable area (`Floorplan and clocking
+       <floorplan.rst>`__, Utilization). The own utilization script and
+       the CI floorplan check compute it with the same code on every
+       level. Release 1.0 and Wombat-DSA-4 stand in the pending list with
+       their figures.
+     - ``make utilization`` on all four levels and the CI floorplan check
+       (``make check-floorplan``), seen failing on bad inputs: a pool bank
+       moved onto another, the target changed, a pending row removed, a
+       pending row that stands with nothing missing, and cells upsized
+       above the ceiling
+   * - C4
+     - At 80 um pitch the pads abut, and the releases had put an I/O
+       filler between supply pads. One 1 um filler a side would make the
+       die 2,241 um (5,022,081 um2), over a goal locked at 5,017,600 um2,
+       which the project could neither meet nor change.
+     - low
+     - Before the goal was locked, the kit's DRC deck was run on abutting
+       pad pairs. The floorplan turns each IOPadIOVdd so that its failing
+       side meets a corner, an IOPadVss or an IOPadIOVss, and the locked
+       goal leaves room for one 1 um filler a side (2,241 um square).
+     - ``make pad-ring-drc`` on the compact ring with the pad cells'
+       layout (``runs/wombat4_compact_pad_ring.rst``, 84 joints clean); the
+       sign-off's ``goals`` check (result pending)

@@ -9,12 +9,18 @@ is derived. ``flow/settings/floorplan.tcl`` holds the inputs, and
 coordinates are in um. Core coordinates count from the core's south-west
 corner, die coordinates from the die's.
 
+The floorplan below is release 1.0's, which revision 2 keeps and
+Wombat-DSA-4 repeats on a larger core. Wombat-DSA-4C arranges the same
+blocks in the pad-limited die, as its own section describes. The power
+grid, spare cells, fill, clocking and scan apply to every level.
+
 Core
 ----
 
-The core is square and sized at 52% utilization, counting the standard
-cells with every flip-flop at its scan twin's size, plus the macros, over the
-core area less the keep-out:
+The core is square. Release 1.0's core was sized at RTL freeze by the
+rule of its time, which counted the macros in the 52% together with the
+standard cells, every flip-flop at its scan twin's size, over the core
+area less the keep-out:
 
     C = sqrt((cells + macros) / 0.52 + 300^2)
 
@@ -33,35 +39,69 @@ the 0.48 um site grid and the row grid, so that the cell pins meet the
 routing tracks (0.48 um vertical, 0.42 um horizontal on Metal1 to Metal5).
 The outline is frozen with the RTL: ``core_side`` in the settings holds
 1,674.54 um, the value that the formula gave for the frozen netlist. With
-it empty, the flow would derive the side anew from each netlist.
+it empty, the flow would derive the side anew from each netlist by this
+rule. Wombat-DSA-4 was sized by the same rule, to 1,719.90 um on 455 rows.
+Both outlines stay as released, although the measure below puts them far
+under 52%.
 
 Utilization
 ~~~~~~~~~~~
 
-You will meet two figures for the same layout. The core utilization counts
-the standard cells and the macros over the core less the keep-out, which is
-how the outline is sized. The standard-cell density counts the standard
-cells over the rows, which leave out the macros with their halos, the
-blockages and the keep-out. Fill and decoupling cells count in neither.
-``make utilization`` prints both from the final DEF.
+Utilization is the area of the standard cells, with every flip-flop at
+its scan twin's size, over the placeable area. The placeable area is the
+core less the macros with their halos (6 um east and west, 4 um north and
+south) and the 300 um keep-out, each clipped to the core. Fill,
+decoupling and tap cells do not count as standard cells. The target is
+52% at sizing.
 
-=================================== ============ ============
-Figure                              Sizing       Final layout
-=================================== ============ ============
-Standard cells, um2                 581,851      641,292
-Macros, um2                         824,120      824,120
-Core less the keep-out, um2         2,714,084    2,714,084
-Core utilization                    52%          54.0%
-Rows, um2                                        1,895,025
-Standard-cell density                            33.8%
-=================================== ============ ============
+A core sized by this measure has the side
 
-The final cells include the clock tree, the repair and hold buffers, the tie
-cells and 6,274 um2 of spare cells, so they are 10% above the sized netlist.
-The final column is ``make utilization`` on the layout of commit d6803d5,
-which ``runs/signoff_full.rst`` signs off. The pad-limited die stays out of
-reach, as shown below, and is listed as open rather than met by a smaller
-core.
+    C = sqrt(cells / 0.52 + macros with halos + keep-out)
+
+For Wombat-DSA-4C that is sqrt(661,095 / 0.52 + 885,517 + 90,000) =
+1,499.0 um, rounded up to 397 rows, 1,500.66 um. The north halo of the top
+reference bank reaches past the core edge and is clipped, so the
+placeable area measures 1,451 um2 more than the formula assumes, and
+sizing reads 51.7% rather than 51.8%.
+
+``make utilization`` computes the figure at sizing from the synthesized
+netlist, placed from the DEF of detailed placement, and final from the
+final DEF, for every level or for the level that ``FLOW`` names. A level
+passes with 51 to 53% at sizing and 51 to 62% placed and final. The upper
+margin is the room for the clock tree, the repair and hold buffers, the
+tie cells and the spare groups, which add about 10% to the sized cells. A
+level outside these bounds passes only while its row stands in
+``signoff/pending``, and a row that stands while nothing misses fails the
+check. The CI floorplan check (``make check-floorplan``) holds the placed
+design to the same bounds with the same code. The script also prints
+cells and macros over the core less the keep-out, the measure by which
+the releases were sized, for comparison only.
+
+=================================== ============ ============ =============
+Figure                              Release 1.0  Wombat-DSA-4 Wombat-DSA-4C
+=================================== ============ ============ =============
+Layout of commit                    ``2defa07``  ``05a95ba``  ``3f9dab6``
+Core side, um                       1,674.54     1,719.90     1,500.66
+Core, um2                           2,804,084    2,958,056    2,251,980
+Macros with halos and keep-out, um2 974,067      974,067      974,067
+Placeable area, um2                 1,830,018    1,983,989    1,277,914
+Standard cells at sizing, um2       581,851      661,095      661,095
+Standard cells placed, um2          614,604      694,035      695,382
+Standard cells final, um2           641,323      721,841      728,917
+Utilization at sizing               31.8%        33.3%        51.7%
+Utilization placed                  33.6%        35.0%        54.4%
+Utilization final                   35.0%        36.4%        57.0%
+Old measure at sizing               51.8%        51.8%        68.7%
+Old measure final                   54.0%        53.9%        71.8%
+=================================== ============ ============ =============
+
+The table is ``make utilization`` on the build folders that hold the
+layouts of the commits named. Revision 2 keeps release 1.0's netlist and
+placement, so it reads the same (35.0% on its final layout). Release 1.0
+and Wombat-DSA-4 stand in ``signoff/pending`` as ``utilization_release``
+and ``utilization_wombat4``. Release 1.0's documents also gave a
+standard-cell density of 33.8% over its 1,895,025 um2 of rows (final
+layout of commit d6803d5), a figure that the script no longer prints.
 
 Die and pad ring
 ----------------
@@ -76,7 +116,11 @@ with a ring interior of 1,600 um. The core needs about 35 um on each side for
 its supply ring and the pad wiring, so the die stays pad-limited only while
 C is at most 1,530 um. C is 1,674.54 um, so the die is core-limited and
 grows to C + 2 x (35 + 180 + 140), rounded up to 2,385 um. The pad-limited die
-of the requirements is therefore missed by 145 um a side.
+of the requirements is therefore missed by 145 um a side. Wombat-DSA-4's
+1,719.90 um core makes its die 2,430 um, with a pad pitch of 89.50 um.
+Both dies stay as released and stand in ``signoff/pending``
+(``pad_limited_die`` and ``pad_limited_die_wombat4``). Wombat-DSA-4C is
+laid out in the pad-limited die.
 
 ================================ ===============
 Quantity                         Value
@@ -191,8 +235,135 @@ the 150 ps window. Without it, every bank stayed within 103 ps. The free
 placement is therefore kept, and the region is off. The select registers sit up to
 1,576 um (x plus y) from a DOUT pin, so the stage carries about twice the
 plan's 800 um of wire, and it still has more than 4 ns of its 8.33 ns
-cycle. :doc:`bank_paths` gives the routed figures of every bank. The run
+cycle. `Pool bank read paths <bank_paths.rst>`__ gives the routed figures of every bank. The run
 record is ``runs/crossbar_spine.rst``.
+
+Wombat-DSA-4C
+-------------
+
+Wombat-DSA-4C lays out Wombat-DSA-4's netlist in the pad-limited die.
+Its settings (``wombat4_compact/settings``) set the core side and move
+the blocks, and release 1.0's floorplan script places everything by query
+from them. The arrangement differs from release 1.0's because the
+vertical stack of release 1.0 (control strip 219.66, pool block 965.68,
+gap 17.76 and reference block 297.56 um) already fills a 1,500.66 um
+core, which would leave the channels and the spine no room to grow.
+
+================================ ===========================================
+Quantity                         Value
+================================ ===========================================
+Core side                        1,500.66 um, 397 rows
+Core origin in the die           (369.60, 370.44)
+Die                              2,240 x 2,240 um, 5,017,600 um2, pad-limited
+Pad pitch                        80.00 um, pads abut
+Core to pad cells                48.90 to 50.44 um
+Keep-out in the die              x 1,570.26 to 1,870.26, y 1,571.10 to
+                                 1,871.10
+================================ ===========================================
+
+The pool block stands against the west edge, with its halo on the core
+edge, and keeps release 1.0's two columns, channels and spine. The
+reference banks stay at the north edge above it.
+
+======================= =============== ============= ============================
+Bank                    Core x          Core y        Orientation, pins face
+======================= =============== ============= ============================
+Pool 0, 1 (row 1)       6.24, 563.04    151.20        MX, north into channel A
+Pool 2, 3 (row 2)       6.24, 563.04    434.70        R0, south into channel A
+Pool 4, 5 (row 3)       6.24, 563.04    646.38        MX, north into channel B
+Pool 6, 7 (row 4)       6.24, 563.04    929.88        R0, south into channel B
+Reference 1             6.24            1,179.36      MX, north into the channel
+Reference 0             6.24            1,379.70      R0, south into the channel
+======================= =============== ============= ============================
+
+================================ ===============================================
+Space                            Size
+================================ ===============================================
+Control strip, under the pool    0 to 151.20, 151.20 um
+Channel A (rows 1 and 2)         342.54 to 434.70, 92.16 um
+Channel B (rows 3 and 4)         837.72 to 929.88, 92.16 um
+Spine between the pool columns   x 422.88 to 563.04, 140.16 um
+Backs of rows 2 and 3            626.04 to 646.38, 20.34 um, no cells
+Pool top to reference            1,121.22 to 1,179.36, 58.14 um
+Reference channel                1,298.14 to 1,379.70, 81.56 um
+Pool east edge to core edge      x 979.68 to 1,500.66, 520.98 um
+Reference east edge to keep-out  x 790.72 to 1,200.66, 409.94 um
+================================ ===============================================
+
+Against the west edge, the pool block gives the region east of it, where
+the resampler, the correlator and the output unit sit, about 94 um more
+width than release 1.0's 100 um west strip would. The control strip is
+150 um in the settings (release 1.0: 220 um), on the row grid 151.20 um.
+The channels stay at 90 um and the spine at 140 um, because the trial's
+global routing needed no more. The gap between the pool block and the
+reference banks leaves a corridor of 50 um of rows between their halos.
+The capture unit's registers are left to the placer, which puts them at
+the west mouths of the pool channels, next to the converter pads.
+
+The outline was accepted by a trial of placement and global routing on
+these 397 rows, which had to leave no region above about 60%, no global
+routing overflow and placed setup timing within 5% of the period. The
+first floorplan passed (``runs/wombat4_compact_outline.rst``). On the
+detailed placement of the layout of commit ``3f9dab6``, with its repair
+buffers and spare groups, ``make region-density`` gives the cells over
+the rows of each region. The rows cover 1,343,153 um2 against a
+placeable area of 1,277,914 um2, so these densities read lower than the
+utilization above.
+
+================================= ========== ========== =======
+Region                            Cells um2  Rows um2   Density
+================================= ========== ========== =======
+Pool block (spine and channels)   153,135    267,536    57.2%
+East of the pool                  377,305    772,344    48.9%
+South of the pool                 74,624     142,038    52.5%
+North of the pool                 90,311     161,196    56.0%
+Core                              695,382    1,343,153  51.8%
+================================= ========== ========== =======
+
+Pad ring
+~~~~~~~~
+
+The 20 pads of each side stand at 80 um pitch between the corner cells,
+so they abut with no I/O filler, and the 70 um bond pads are 10 um apart,
+above the 8.4 um that the kit recommends. The kit's DRC deck finds
+contact spacing errors (Cnt.b) where one side of an IOPadIOVdd, called
+its contact side here, abuts most pads. The floorplan therefore turns
+each IOPadIOVdd by query from the bond order. In the DEF orientation of
+its row, the contact side faces the next pad in bond order on the south,
+east and north rows, and the previous pad on the west row, which runs
+from north to south. The pad is mirrored when that neighbour is not a
+corner, an IOPadVss or an IOPadIOVss, and the floorplan stops with an
+error when neither orientation clears both joints. The bond order never
+puts two IOPadVdd, or an IOPadVdd and an IOPadIOVdd, side by side, since
+those joints fail the deck as well.
+
+=============== ===== ===================== =============================
+Cell            Side  Orientation           Contact side meets
+=============== ===== ===================== =============================
+iovdd_w0        west  FW, as its row        the north-west corner
+iovdd_s0        south FN, mirrored          vss_s1 (IOPadVss)
+iovdd_e0        east  W, as its row         the north-east corner
+iovdd_n0        north S, mirrored           vss_n1 (IOPadVss)
+=============== ===== ===================== =============================
+
+``make pad-ring-drc`` runs the kit's deck on the ring built from the pad
+cells' layout, because the sign-off's DRC reads the pad cells as black
+boxes and cannot see these joints. All 84 joints of the ring are clean
+(``runs/wombat4_compact_pad_ring.rst``), so no filler is needed and the
+die is 2,240 um square. The locked die goal leaves room for one 1 um
+sg13g2_Filler200 a side, in case a later ring needs one at a joint that
+no orientation clears.
+
+Spare groups
+~~~~~~~~~~~~
+
+In the smaller core, 24 of the 36 points of release 1.0's six by six
+lattice fall on macros or within their clearances. The compact die
+therefore searches a seven by seven lattice in 20 um steps, which finds
+19 free points outside the pool block, and gives the correlator and the
+peak unit a group each. It carries 26 groups (338 cells, 6,274 um2), as
+the other levels do. No lattice group lies in the pool block, whose
+channels hold the most congested gcell edges.
 
 Power grid
 ----------

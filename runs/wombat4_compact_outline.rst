@@ -141,4 +141,4 @@ channels hold the most congested edges. The figures of the final run:
 
 Region densities moved by at most 0.6 points (pool block 57.2%, east
 48.9%, south 52.5%, north 56.0%). ``make utilization`` reads 51.7% at
-sizing, 54.3% placed and 56.7% on the final layout.
+sizing, 54.4% placed and 57.0% on the final layout of 3f9dab6.
