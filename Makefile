@@ -69,7 +69,7 @@ INPUTS_cts := flow/cts.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/floor
 INPUTS_scan_hold := flow/scan_hold.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_cts.odb
 INPUTS_global_route := flow/global_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/7_scan_hold.odb
 INPUTS_detail_route := flow/detail_route.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/8_global_route.odb
-INPUTS_eco := flow/eco.tcl $(SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl $(SDC) $(FLOW)/9_detail_route.odb
+INPUTS_eco := flow/eco.tcl $(wildcard flow/release/eco.tcl) $(SETTINGS) flow/settings/cts.tcl flow/settings/route.tcl $(SDC) $(FLOW)/9_detail_route.odb
 INPUTS_scan_eco := flow/scan_eco.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) $(FLOW)/10_eco.odb
 INPUTS_fill := flow/fill.tcl $(SETTINGS) flow/settings/route.tcl $(FLOW)/10_scan_eco.odb
 INPUTS_gds := flow/gds.py $(FLOW)/11_fill.def
@@ -361,23 +361,30 @@ signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION))
 # hand-off views too, on release 1.0 and then on revision 2. Run with -k
 # to see every result when one of them fails.
 SIGNOFF_CHECKS := signoff-run check-floorplan-final views own-checks
-.PHONY: signoff-release signoff-rev2 signoff-wombat4
+.PHONY: signoff-release signoff-rev2 signoff-wombat4 signoff-wombat4-compact
 signoff-release: $(SIGNOFF_CHECKS)
 signoff-rev2: rev2-sources
 	$(MAKE) --no-print-directory FLOW=build/eco $(SIGNOFF_CHECKS)
 signoff-wombat4: wombat4-sources
 	$(MAKE) --no-print-directory FLOW=build/wombat4/flow $(SIGNOFF_CHECKS)
+signoff-wombat4-compact: wombat4-sources
+	$(MAKE) --no-print-directory FLOW=build/wombat4_compact/flow $(SIGNOFF_CHECKS)
 
-# The three side by side once release 1.0 is built, each of them in order
+# The four side by side once release 1.0 is built, each of them in order.
+# The derivative's and the compact die's sources are written first, since
+# both levels read the same copy.
 signoff: rev2-sources wombat4-sources
 	$(MAKE) --no-print-directory gds views
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=5 signoff-release & release=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=5 signoff-wombat4 & derivative=$$!; \
-	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 SIGNOFF_JOBS=5 $(SIGNOFF_CHECKS); revision2=$$?; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-release & release=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 W4_SOURCES_WRITTEN=1 FLOW=build/wombat4/flow $(SIGNOFF_CHECKS) & derivative=$$!; \
+	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 W4_SOURCES_WRITTEN=1 FLOW=build/wombat4_compact/flow $(SIGNOFF_CHECKS) & compact=$$!; \
+	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 SIGNOFF_JOBS=4 $(SIGNOFF_CHECKS); revision2=$$?; \
 	wait $$release; release=$$?; \
 	wait $$derivative; derivative=$$?; \
-	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2, Wombat-DSA-4 exit $$derivative"; \
-	test $$release -eq 0 -a $$revision2 -eq 0 -a $$derivative -eq 0
+	wait $$compact; compact=$$?; \
+	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2, Wombat-DSA-4 exit $$derivative," \
+	  "Wombat-DSA-4C exit $$compact"; \
+	test $$release -eq 0 -a $$revision2 -eq 0 -a $$derivative -eq 0 -a $$compact -eq 0
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -408,9 +415,51 @@ ci-function:
 equiv: $(FLOW)/6_detail_place.odb
 	$(call equiv_run,$(FLOW)/6_detail_place.odb)
 
-# The test command of the README, on release 1.0, the revision 2 RTL and
-# the derivative's RTL and placement
-ci: ci-model unit ci-function ci-flow equiv ci-rev2 ci-wombat4
+# Groups of the test command, which run side by side. The two sign-off
+# runs on the RTL keep up to eight cores busy each, so they share a group
+# and run one after the other.
+CI_GROUPS := rtl release derivatives
+CI_rtl := ci-rev2 ci-function
+CI_release := ci-model unit ci-flow equiv
+CI_derivatives := ci-wombat4 ci-wombat4-compact
+CI_LOGS := $(CI)/logs
+
+.PHONY: $(addprefix ci-group-,$(CI_GROUPS))
+
+# Run one group with its output in a log of its own, and print make's
+# errors with the lines above them when it fails. A group goes on past a
+# failed target with -k.
+# ci writes Wombat-DSA-4's sources once, and -o keeps every group from
+# writing them again, because wombat4-sources empties build/wombat4/src
+# and must never run while a level reads it.
+$(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
+	@echo "ci: $* started: $(CI_$*)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k -o wombat4-sources $(CI_$*) > $(CI_LOGS)/$*.log 2>&1; then \
+	  echo "ci: $* passed in $$(($$(date +%s) - start)) s"; \
+	else \
+	  echo "ci: $* FAILED after $$(($$(date +%s) - start)) s, make's errors in $(CI_LOGS)/$*.log:"; \
+	  grep -B 8 -F '***' $(CI_LOGS)/$*.log | sed 's/^/  $*: /'; \
+	  exit 1; \
+	fi
+
+# The test command of the README, on release 1.0, revision 2, Wombat-DSA-4
+# and the compact die. Every group runs to its end, and the exit status is
+# 1 when any of them failed.
+ci: wombat4-sources
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@pids=""; \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory ci-group-$$group & pids="$$pids $$!"; \
+	done; \
+	failed=""; \
+	set -- $(CI_GROUPS); \
+	for pid in $$pids; do \
+	  wait $$pid || failed="$$failed $$1"; \
+	  shift; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed (logs in $(CI_LOGS))"; exit 1; fi; \
+	echo "ci: PASS in every group: $(CI_GROUPS)"
 
 # ---------------------------------------------------------------------------
 # Own checks

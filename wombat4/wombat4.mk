@@ -10,9 +10,13 @@ W4_SETTINGS := $(wildcard wombat4/settings/*.tcl)
 
 .PHONY: wombat4-sources wombat4-root wombat4-flow
 
-# Revision 2's copy with the patches of wombat4/ applied
+# Revision 2's copy with the patches of wombat4/ applied. A caller that
+# runs two levels side by side writes it once and sets W4_SOURCES_WRITTEN=1,
+# so that no sub-make rewrites the copy while another reads it.
 wombat4-sources:
+ifneq ($(W4_SOURCES_WRITTEN),1)
 	python3 wombat4/sources.py
+endif
 
 # A folder whose rtl, flow settings and build/flow are the derivative's,
 # so that release 1.0's rules and scripts run there unchanged
@@ -31,10 +35,12 @@ wombat4-bench: wombat4-sources
 	python3 wombat4/sources.py bench
 
 # The short runs on the derivative's RTL, then its constraints and budgets
-# on its placement
+# on its placement. The calls below skip wombat4-sources, with -o, because
+# it empties build/wombat4/src while make ci may be reading it elsewhere.
 ci-wombat4: wombat4-sources
 	python3 wombat4/sources.py bench --only workload registers resets spi test_mode snap
-	$(MAKE) --no-print-directory FLOW=$(W4_FLOW) signoff-early
+	$(MAKE) --no-print-directory -o wombat4-sources wombat4-flow W4_TARGETS="synth detail_place"
+	$(MAKE) --no-print-directory -o $(W4_FLOW)/6_detail_place.def FLOW=$(W4_FLOW) signoff-early
 
 # Worst setup slack into each unit's registers at one stage of a flow
 # folder's root (the derivative's, or . for release 1.0)

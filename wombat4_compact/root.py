@@ -57,8 +57,10 @@ def main():
     for name, parts in settings.items():
         (flow / "settings" / name).write_text("".join(parts))
 
-    # Keep release 1.0's floorplan script beside the one that stands in for it
-    link(ROOT / "flow" / "floorplan.tcl", flow / "release" / "floorplan.tcl")
+    # Keep release 1.0's scripts beside those that stand in for them
+    for name, path in scripts.items():
+        if path.parent != ROOT / "flow":
+            link(ROOT / "flow" / name, flow / "release" / name)
     print(f"wombat4_compact root: {root} with {args.rtl} and {args.flow}")
 
 
