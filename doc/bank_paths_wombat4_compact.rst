@@ -83,10 +83,10 @@ Bank Address      DOUT to      Output       Select
 1    6.184        0.720        5.420        6.455
 2    6.445        0.659        5.352        6.455
 3    6.517        0.726        5.291        6.455
-4    6.482        0.595        4.870        6.455
+4    6.482        0.594        4.870        6.455
 5    6.477        0.693        4.887        6.455
 6    6.395        0.613        4.798        6.455
-7    6.434        0.751        4.736        6.455
+7    6.434        0.750        4.735        6.455
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_compact/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 3f9dab6,
+The tables above are those of the layout of commit e00b485,
 the commit that its hand-off package names.
