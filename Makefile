@@ -444,8 +444,8 @@ $(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
 	fi
 
 # The test command of the README, on release 1.0, revision 2, Wombat-DSA-4
-# and the compact die. Every group runs to its end, and the exit status is
-# 1 when any of them failed.
+# and the compact die. Every group runs to its end, and make ci fails when
+# any of them failed.
 ci: wombat4-sources
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@pids=""; \
@@ -648,4 +648,6 @@ include wombat4/wombat4.mk
 # ---------------------------------------------------------------------------
 # Compact die Wombat-DSA-4C
 
-include wombat4_compact/compact.mk
+# Found beside the real Makefile, so that Wombat-DSA-4's run folder, which
+# links no wombat4_compact, reads it too
+include $(dir $(realpath $(firstword $(MAKEFILE_LIST))))wombat4_compact/compact.mk

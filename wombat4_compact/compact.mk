@@ -23,3 +23,12 @@ wombat4-compact-netlist:
 	$(MAKE) --no-print-directory wombat4-compact-flow W4C_TARGETS=synth
 	cmp $(W4_FLOW)/synth/wombat.v $(W4C_FLOW)/synth/wombat.v
 	@echo "wombat4-compact-netlist: the compact die's netlist is Wombat-DSA-4's"
+
+.PHONY: ci-wombat4-compact
+
+# The compact die's placement, with its constraints and budgets and its
+# floorplan and scan targets. Like ci-wombat4, the calls skip
+# wombat4-sources with -o.
+ci-wombat4-compact: wombat4-sources
+	$(MAKE) --no-print-directory -o wombat4-sources wombat4-compact-flow W4C_TARGETS="synth detail_place"
+	$(MAKE) --no-print-directory -o $(W4C_FLOW)/6_detail_place.def FLOW=$(W4C_FLOW) signoff-early check-floorplan

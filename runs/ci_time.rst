@@ -1,0 +1,157 @@
+CI in groups, with the compact die
+==================================
+
+``make ci`` now runs its checks in three groups side by side, each a make
+call with a log of its own in ``build/ci/logs``. It also holds the compact
+die Wombat-DSA-4C to its constraints, budgets, floorplan and scan targets
+(``make ci-wombat4-compact``). In a fresh clone the whole run took 961 s
+against the 1,504 s that the same checks took one after the other, and
+against about 1,640 s with the compact die added in sequence.
+
+Groups
+------
+
+=============== ====================================== ===================
+Group           Targets, in order                      Wall time (s)
+=============== ====================================== ===================
+``rtl``         ``ci-rev2``, ``ci-function``           959 (598 and 361)
+``release``     ``ci-model``, ``unit``, ``ci-flow``,   263
+                ``equiv``
+``derivatives`` ``ci-wombat4``, ``ci-wombat4-compact`` 535 (363 and 173)
+=============== ====================================== ===================
+
+The two sign-off runs on the RTL (bench, mutants and coverage of release
+1.0 and of revision 2) are the long pole, and each keeps up to eight cores
+busy. They share a group and run one after the other, so that the whole run
+stays near ten cores. Revision 2 goes first, because its bench build holds
+one core for about two and a half minutes while the layout groups are
+busiest.
+
+Each group is run with ``-k``, so a failed target does not stop the rest of
+its group, and every group runs to its end. ``make ci`` prints one line for
+each group as it ends. A failed group also prints make's error lines with
+the eight lines above each, and ``make ci`` then fails with one line that
+names every group that failed.
+
+Shared folders
+--------------
+
+``wombat4-sources`` first empties ``build/wombat4/src`` and writes it
+again, and both Wombat-DSA-4 and the compact die read it. ``make ci``
+therefore writes it once before the groups start, and every group and
+every inner call of ``ci-wombat4`` and ``ci-wombat4-compact`` skips it
+with ``-o``. The inner calls of ``signoff-early`` and ``check-floorplan``
+also name the placed DEF with ``-o``, because that file's rule in the
+revision 4 and 5 branch would call the level's flow, and with it
+``wombat4-sources``, once more. ``rev2-sources`` is called only by
+``ci-rev2``. ``ci-flow`` and ``equiv`` both read ``build/flow`` and run in
+one make call, which builds the placement once.
+
+Before and after
+----------------
+
+The parts were first run one at a time with ``time`` in a fresh clone of
+``3f9dab6`` with an empty build folder and an empty HOME. Cores are the
+CPU time over the wall time, and the peak is the highest five-second
+sample of the part's processes. A sign-off run at 6 jobs and a supply
+analysis shared the machine (load 8 to 15 on 15 cores), so every figure
+is slower than on an idle machine.
+
+====================================================== ======== ===== ====
+Part                                                   Wall (s) Cores Peak
+====================================================== ======== ===== ====
+``ci-model``                                           2        1.4   --
+``unit``                                               63       2.1   --
+``ci-function``                                        406      5.4   --
+``ci-flow``                                            137      1.7   4.9
+``equiv``                                              37       2.9   5.0
+``ci-rev2``                                            546      4.4   8.0
+``ci-wombat4``, bench runs                             151      1.3   4.0
+``ci-wombat4``, flow and ``signoff-early``             163      1.8   6.3
+Sum of the parts that CI ran before                    1,504
+Compact die, flow and ``signoff-early``                131      2.0   6.5
+Compact die, ``check-floorplan``                       3        1.0   --
+``make ci`` in groups, all of the above                959      6.0   10.0
+====================================================== ======== ===== ====
+
+``ci-function`` and ``unit`` have no peak, because the first sampler
+missed short-lived processes.
+
+The run
+-------
+
+``.ci/run`` ran in a fresh clone of ``90640ed`` with the files of this
+change copied over it, an empty build folder, an empty HOME and neither
+``PDK_ROOT`` nor ``FLOW_HOME`` set, under ``nice -n 10``, beside the same
+sign-off run. It ended with exit 0 after 961 s, with 5,807 s of CPU time
+(6.0 cores on average, 10 at most, 8.9 or fewer in nine samples of ten):
+
+::
+
+    ci: release passed in 263 s
+    ci: derivatives passed in 535 s
+    ci: rtl passed in 959 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 961 s
+
+The compact die's early sign-off and floorplan check passed on its placed
+DEF:
+
+::
+
+    6_detail_place: setup WNS 0.684 ns, TNS 0.00 ns (slow), hold WNS -0.216 ns (fast)
+    SIGNOFF PARTIAL wombat4_compact (not signed off): 3 passed; not applicable: lock, placement; ...
+    check_floorplan: 0 failures
+
+In the same clone, with its build kept, a stray file was added to
+``tests/cases`` and an unknown table to ``signoff/wombat4_compact.toml``.
+``.ci/run`` then ended with exit 2 after 829 s. The stray file failed
+``ci-model`` and also the datapath unit bench, which runs every entry of
+``tests/cases`` as a case, and the compact die's ``check-floorplan`` still
+ran after its early sign-off failed:
+
+::
+
+    ci: derivatives FAILED after 45 s, make's errors in build/ci/logs/derivatives.log:
+      derivatives: SIGNOFF ERROR: unknown setting broken_for_the_ci_test; 'signoff help settings' lists them
+      derivatives: make[3]: *** [Makefile:341: signoff-early] Error 2
+      ...
+      derivatives: check_floorplan: 0 failures
+      derivatives: make[2]: *** [wombat4_compact/compact.mk:34: ci-wombat4-compact] Error 2
+    ci: release FAILED after 94 s, make's errors in build/ci/logs/release.log:
+      release: Only in tests/cases: stray_file_for_the_ci_test
+      release: make[2]: *** [Makefile:392: ci-model] Error 1
+      ...
+      release: make[2]: *** [Makefile:397: unit] Error 1
+    ci: rtl passed in 827 s
+    ci: FAIL in release derivatives (logs in build/ci/logs)
+    ci: make ci ended with exit 2 after 829 s
+
+What failed
+-----------
+
+At ``3f9dab6`` and ``90640ed``, ``ci-wombat4`` fails in a fresh clone
+before it places anything:
+
+::
+
+    make[3]: *** No rule to make target 'wombat4_compact/compact.mk'.  Stop.
+    make[2]: *** [wombat4/wombat4.mk:25: wombat4-flow] Error 2
+
+The Makefile includes ``wombat4_compact/compact.mk``, and Wombat-DSA-4's
+run folder did not link ``wombat4_compact``. The timed part and the run
+above linked it in their clones. The Makefile now takes the file from
+beside its own real path instead, which leaves ``wombat4/root.py``, and so
+Wombat-DSA-4's layout stamp, as released.
+
+What CI leaves out
+------------------
+
+Every check that CI ran before is kept. CI still leaves out the layout
+from the clock tree to GDS, the sign-off's full runs and the own checks on
+the routed layouts, which ``make signoff`` runs. For the compact die it
+runs no bench or mutants of its own, since its RTL is Wombat-DSA-4's, no
+``check-flow`` and no equivalence check. Its netlist is synthesized in its
+own folder, and CI does not compare it with Wombat-DSA-4's
+(``make wombat4-compact-netlist`` does). Wombat-DSA-4's floorplan check is
+not in CI either.
