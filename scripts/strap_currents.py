@@ -22,7 +22,7 @@ def main():
     pool = [(x, master) for master, x, _, _ in design["components"].values() if master == settings["pool_macro"]]
     if len(pool) != 8:
         sys.exit(f"STRAP_CURRENTS FAIL: {len(pool)} pool banks in {args.def_file}")
-    width = float(next(line.split()[3] for line in open(Path(settings["sram_dir"]) / "lef" / f"{settings['pool_macro']}.lef")
+    width = float(next(line.split()[1] for line in open(Path(settings["sram_dir"]) / "lef" / f"{settings['pool_macro']}.lef")
                        if line.strip().startswith("SIZE")))
     east = max(x for x, _ in pool) + width
     print(f"strap_currents: datapath from x = {east:.1f} to {core[2]:.1f} um (die), {core[2] - east:.0f} um wide")
