@@ -34,6 +34,24 @@ wombat4,synth_cells,42379
 wombat4,taps_per_cycle,4
 wombat4,timed_endpoints,22928
 wombat4,wire_length_um,2.34805e+06
+wombat4_compact,bench_pass_cycles,32961
+wombat4_compact,bench_taps_per_cycle,4
+wombat4_compact,cell_area_um2,728926
+wombat4_compact,core_area_um2,2.25171e+06
+wombat4_compact,die_area_um2,5.0176e+06
+wombat4_compact,excepted_endpoints,2954
+wombat4_compact,exceptions,21
+wombat4_compact,hold_slack_ns,0.044964
+wombat4_compact,max_delays_ns,77.666
+wombat4_compact,multicycles,3
+wombat4_compact,pass_cycles,32961
+wombat4_compact,period_ns,8.333
+wombat4_compact,power_mw,73.949
+wombat4_compact,setup_slack_ns,0.441296
+wombat4_compact,synth_cells,42379
+wombat4_compact,taps_per_cycle,4
+wombat4_compact,timed_endpoints,22928
+wombat4_compact,wire_length_um,2.44298e+06
 wombat_rev2,bench_pass_cycles,65729
 wombat_rev2,bench_taps_per_cycle,2
 wombat_rev2,cell_area_um2,641323
