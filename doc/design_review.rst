@@ -422,7 +422,9 @@ through the smaller core.
      - ``runs/wombat4_compact_outline.rst`` (first floorplan passed:
        regions at most 57.2%, no overflow, placed setup +0.227 ns);
        ``make supply-em FLOW=build/wombat4_compact/flow`` on the routed
-       chip (result pending)
+       chip (via stacks at 34.9% of the DC limit; the datapath's TopMetal1
+       straps carry 1.3 to 1.5 times Wombat-DSA-4's largest current,
+       ``runs/wombat4_compact_signoff.rst``)
    * - C2
      - Release 1.0's vertical stack fills a 1,500.66 um core exactly
        (control strip 219.66, pool block 965.68, gap 17.76 and reference
@@ -470,4 +472,5 @@ through the smaller core.
        goal leaves room for one 1 um filler a side (2,241 um square).
      - ``make pad-ring-drc`` on the compact ring with the pad cells'
        layout (``runs/wombat4_compact_pad_ring.rst``, 84 joints clean); the
-       sign-off's ``goals`` check (result pending)
+       sign-off's ``goals`` check (5,017,600 um2, passed in
+       ``runs/wombat4_compact_signoff.rst``)

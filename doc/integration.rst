@@ -134,6 +134,57 @@ the own analysis puts the grid's most loaded via stacks at 25% (release
 at the typical corner (``runs/wombat4_power.rst``, ``make supply-em`` at
 commit ``fcf1464``).
 
+Wombat-DSA-4C
+-------------
+
+Wombat-DSA-4C, release 3.0, is Wombat-DSA-4 in the pad-limited die: the
+same RTL and the same synthesized netlist, laid out anew in a 2,240 um die
+with the pads at 80 um pitch, abutting. VERSION reads 0x0204 as on
+Wombat-DSA-4, because the two dies differ only in layout, so host software
+need not tell them apart. ``make handoff FLOW=build/wombat4_compact/flow``
+writes its package to ``handoff/wombat4_compact`` with the same files as
+release 1.0's, for the layout of commit ``e00b485``.
+
+The pad map, bond order and pad cells are release 1.0's, so the board is
+unchanged. The die is smaller, so the die attach and the bond wires must
+be drawn for it:
+
+============================= ================= ================= =================
+Figure                        Release 1.0       Wombat-DSA-4      Wombat-DSA-4C
+============================= ================= ================= =================
+Die                           2,385 x 2,385 um  2,430 x 2,430 um  2,240 x 2,240 um
+Die area                      5.688 mm2         5.905 mm2         5.018 mm2
+Core                          1,674.54 um       1,719.90 um       1,500.66 um
+Pad pitch                     87.25 um          89.50 um          80.00 um
+VERSION                       0x0102            0x0204            0x0204
+============================= ================= ================= =================
+
+Each bond pad centre stays 105 um inside the die edge
+(``handoff/wombat4_compact/pad_map.csv``). Seen from the die's centre, a
+bond pad therefore lies 95 um further in than on Wombat-DSA-4 and 72.5 um
+further in than on release 1.0, and 9.5 um (7.25 um) nearer the side's
+middle for every pad step from it. In a package drawn for one of the
+larger dies, every bond wire grows by at least those 95 or 72.5 um, and
+the wires near the corners most.
+
+Clocks, modes, supplies, the reset, SPI and scan sequences and the
+keep-out are those of release 1.0. Against Wombat-DSA-4 the pin timing
+moves by at most 0.91 ns (scan output setup in shift mode, 11.72 ns of
+slack) and keeps every budget (``handoff/wombat4_compact/pin_timing.csv``).
+The status outputs keep +0.260 ns of setup slack against their 12 ns
+budget at the slow corner, against +0.370 ns on Wombat-DSA-4, after the
+layout's ECO sized their drivers for it (``runs/wombat4_compact_signoff.rst``).
+
+In Wombat-DSA-4's refinement window the own supply analysis reads 67.5 mW
+for the compact die against 64.8 mW for Wombat-DSA-4, and its grid's most
+loaded via stacks carry 32.7% of the technology LEF's DC limit, with the
+analysis's 1.15 margin (estimates at the typical corner). The TopMetal1
+straps over the datapath, east of the pool block (521 um wide against
+647 um), carry 1.3 to 1.5 times the largest current of Wombat-DSA-4's
+(VDD 0.92 against 0.70 mA, VSS 2.74 against 1.80 mA, grid solve before
+the margin, ``python3 scripts/strap_currents.py``). No TopMetal1 piece
+carries more than 2.6% of its limit.
+
 Pads and bond order
 -------------------
 

@@ -65,11 +65,12 @@ rather than committed.
    * - ``make handoff FLOW=build/wombat4_compact/flow``
      - the package in ``handoff/wombat4_compact``
 
-The layout of commit ``3f9dab6`` passed its outline trial on the first
-floorplan (``runs/wombat4_compact_outline.rst``), and its abutting pad
-ring passed the kit's DRC deck with every joint clean
-(``runs/wombat4_compact_pad_ring.rst``). Its sign-off is not yet
-complete.
+The first floorplan passed its outline trial
+(``runs/wombat4_compact_outline.rst``), and the abutting pad ring passed
+the kit's DRC deck with every joint clean
+(``runs/wombat4_compact_pad_ring.rst``). The layout of commit ``e00b485``
+gave SIGNOFF PASS with 31 checks in both modes at three corners, and its
+own checks passed (``runs/wombat4_compact_signoff.rst``).
 
 Wombat-DSA-4
 ------------
@@ -177,10 +178,11 @@ work on release 1.0 as they stand.
 Sign-off of every level
 -----------------------
 
-``make signoff`` builds release 1.0, then signs off release 1.0, revision
-2 and Wombat-DSA-4 side by side and runs the own checks on each. ``make
+``make signoff`` builds release 1.0, then signs off all four levels side
+by side with 4 jobs each and runs the own checks on each. Before the
+compact die was added, ``make
 -k signoff`` from a clean checkout of ``fcf1464``, with an empty build
-folder and HOME, rebuilt all three with their packages equal to the
+folder and HOME, rebuilt the other three with their packages equal to the
 committed ones, gave SIGNOFF PASS for each, passed every own check of
 each, and ended with exit 0 after 125 minutes (``runs/make_signoff.rst``).
 
@@ -200,10 +202,13 @@ from synthesis to the stitched placement with its checks of constraints,
 macros, supplies, floorplan and scan, ``signoff run --early`` on the placed
 DEF, the equivalence of the placed netlist with the RTL, and the revision
 2 RTL copy with its short bench runs, bench, mutants and coverage
-(``make ci-rev2``), and Wombat-DSA-4's short bench runs with ``signoff
-run --early`` on its placed DEF (``make ci-wombat4``). CI leaves out the
-layout to GDS, the sign-off's full runs and the own checks on the routed
-layouts, which ``make signoff`` runs.
+(``make ci-rev2``), Wombat-DSA-4's short bench runs with ``signoff run
+--early`` on its placed DEF (``make ci-wombat4``), and the compact die's
+placement with ``signoff run --early`` and its floorplan check (``make
+ci-wombat4-compact``). The parts run in three groups side by side
+(``runs/ci_time.rst``). CI leaves out the layout to GDS, the sign-off's
+full runs and the own checks on the routed layouts, which ``make
+signoff`` runs.
 
 What the checks leave out
 -------------------------

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 adds Wombat-DSA-4C, the four-lane chip in the pad-limited
+die, beside release 1.0, revision 2 and Wombat-DSA-4, which stay
+buildable bit for bit. Its package is ``handoff/wombat4_compact``, for the
+layout of commit ``e00b485``.
+
+The compact die
+~~~~~~~~~~~~~~~
+
+- Function. Wombat-DSA-4's RTL and netlist, byte for byte the same
+  synthesis (``make wombat4-compact-netlist``). VERSION reads 0x0204, as
+  on Wombat-DSA-4, since the two dies differ only in layout.
+- Outline. A 1,500.66 um core (397 rows) in a 2,240 um pad-limited die,
+  5,017,600 um2, 15% less than Wombat-DSA-4 and 12% less than release
+  1.0, in the same QFN-80 package with the same pad map and bond order.
+  The pads abut at 80 um pitch. Utilization is 51.7% at sizing and 57.0%
+  on the final layout (``runs/wombat4_compact_outline.rst``).
+- Floorplan. The pool block stands against the west edge above a 150 um
+  control strip, the reference banks at the north edge beside the
+  datapath, with 90 um channels and a 140 um spine. The first floorplan
+  passed its trial: no region above 57.2% after placement, no global
+  routing overflow and +0.227 ns of placed setup slack.
+- Pad ring. Each IOPadIOVdd is mirrored or not by query, so that the
+  contact side that the kit's deck rejects against most pads meets a
+  corner or an IOPadVss. The kit's DRC deck on the ring built from the pad
+  cells' layout finds all 84 joints clean with no I/O filler
+  (``make pad-ring-drc``, ``runs/wombat4_compact_pad_ring.rst``).
+- Layout. Release 1.0's flow, with 26 spare groups on a seven by seven
+  lattice, a wider GatPoly fill bar for the global GatPoly density, and an
+  ECO that sizes the status outputs' drivers against the pin timing
+  report (``runs/wombat4_compact_signoff.rst``).
+
+Other changes
+~~~~~~~~~~~~~
+
+- Utilization is measured one way for every level: standard cells at
+  scan size over the core less the macros with their halos and the
+  keep-out (``make utilization``, ``make check-floorplan``). Release 1.0
+  and Wombat-DSA-4 read 31.8% and 33.3% at sizing and stand in
+  ``signoff/pending`` (``runs/utilization.rst``).
+- Wombat-DSA-4's die goal is now in its locked limits, and the copy in
+  ``signoff/wombat4.toml`` is gone.
+- The own supply analysis was compared with the sign-off's on one
+  flip-flop: the two power engines weight the flip-flops' default
+  internal power table differently. The check now carries a 1.15 margin
+  on the core currents, and its refinement-window run takes 16 minutes
+  instead of 40 (``runs/wombat4_power.rst``).
+- ``make signoff`` signs off all four levels side by side.
+- ``make region-density`` gives the cell density of each floorplan
+  region and the router's congested edges by region.
+
 Release 2.0.1
 -------------
 

@@ -959,3 +959,32 @@ The own checks' faults are planted in the derivative's layout too
 where the clean layout passes. The lossless rate was measured on the RTL
 only. The netlist runs with SDF delays of revision 2 were not repeated on
 the derivative.
+
+Wombat-DSA-4C
+-------------
+
+The compact die has Wombat-DSA-4's RTL and netlist, so the RTL runs above
+(bench, unit benches, mutants, coverage, lossless rate) hold for it, and
+its sign-off ran the bench, mutants and coverage again on the same copy of
+the sources. Its layout is checked on its own:
+
+===================================== ===============================================================
+Run                                   Result
+===================================== ===============================================================
+``make wombat4-compact-netlist``      the synthesized netlist equals Wombat-DSA-4's byte for byte
+Sign-off ``gatesim``, ``equiv``,      pass on the synthesized and the routed netlist; equivalence
+``rtl``, ``crossings``                with the RTL proved; every crossing as listed
+``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
+``FLOW=build/wombat4_compact/flow``   latency, bank paths and clock tree pass; supply currents in
+                                      the refinement window pass (67.5 mW, via stacks at 34.9% of
+                                      the DC limit with the 1.15 margin)
+``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 57.0% utilization of
+``make utilization``                  the placeable area
+``make pad-ring-drc``                 84 abutting pad joints clean in the kit's deck
+===================================== ===============================================================
+
+Every figure is from the layout of commit ``e00b485``
+(``runs/wombat4_compact_signoff.rst``). The own checks' faults are planted
+in the compact die's layout at its release run (``tests/faults/wombat4_compact``,
+written from Wombat-DSA-4's by ``wombat4_compact/faults.py``). The pad
+ring check reads the floorplan's DEF, not the final GDS.

@@ -40,6 +40,11 @@ W4, first sign-off                  sign-off         +0.628    0         +0.054 
 W4, Metal3 fill in the gaps         sign-off         +0.628    0         +0.054    --       0     1,545,961      ``wombat4_signoff.rst``
 W4, refinement window supplies      own check        --        --        --        --       --    --             ``wombat4_power.rst``
 W4, window supplies, every pin      own check        --        --        --        --       --    --             ``wombat4_power.rst``
+W4C, trial on 397 rows              detailed place   +0.687    0         -0.217    0        --    1,517,615      ``wombat4_compact_outline.rst``
+W4C, 26 spare groups                detailed route   +0.345    0         +0.087    0        0     --             ``wombat4_compact_outline.rst``
+W4C, first sign-off                 sign-off         --        --        --        --       1     --             ``wombat4_compact_signoff.rst``
+W4C, GatPoly bar, status ECO        sign-off         +0.441    0         +0.045    0        0     1,553,050      ``wombat4_compact_signoff.rst``
+W4, supplies with 1.15 margin       own check        --        --        --        --       --    --             ``wombat4_power.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -90,6 +95,13 @@ sign-off figures are +0.628 ns of setup and +0.054 ns of hold. The last
 rows are the own supply check in the refinement window: it failed on the
 grid's via stacks while its activity file left 70% of the pins out, and
 passes (23% of the DC limit) with every pin annotated.
+
+The rows marked W4C are the compact die Wombat-DSA-4C, Wombat-DSA-4's
+netlist in the 2,240 um die. Its global routes left 1,846 (trial) and
+1,934 (final) gcell edges over their adjusted capacity, every one with
+free tracks, so the overflow is 0. Its first sign-off stopped after the
+DRC's global GatPoly density failed (13.53%); the setup and hold of that
+run were not kept.
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).
