@@ -144,6 +144,22 @@ above linked it in their clones. The Makefile now takes the file from
 beside its own real path instead, which leaves ``wombat4/root.py``, and so
 Wombat-DSA-4's layout stamp, as released.
 
+CI at the commit
+----------------
+
+``.ci/run`` in a fresh clone of ``631c6f5``, which carries the Makefile's
+own include of ``wombat4_compact/compact.mk``, with an empty build folder,
+an empty HOME and no ``PDK_ROOT`` or ``FLOW_HOME`` set, under ``nice -n
+10`` beside a release run of the compact die at 6 jobs:
+
+::
+
+    ci: release passed in 242 s
+    ci: derivatives passed in 431 s
+    ci: rtl passed in 889 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 892 s
+
 What CI leaves out
 ------------------
 
