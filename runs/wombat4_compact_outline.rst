@@ -142,3 +142,9 @@ channels hold the most congested edges. The figures of the final run:
 Region densities moved by at most 0.6 points (pool block 57.2%, east
 48.9%, south 52.5%, north 56.0%). ``make utilization`` reads 51.7% at
 sizing, 54.4% placed and 57.0% on the final layout of 3f9dab6.
+
+The region script was seen to fail on a limit below the figures (``--limit
+0.55``: "REGION_DENSITY FAIL: pool block (spine and channels) at 57.2%;
+north of the pool at 56.0% (limit 55%)", exit 1). The strap current script
+(``scripts/strap_currents.py``) fails on a DEF without the pool banks and
+on a folder without the grid solve's files.
