@@ -44,6 +44,7 @@ W4C, trial on 397 rows              detailed place   +0.687    0         -0.217 
 W4C, 26 spare groups                detailed route   +0.345    0         +0.087    0        0     --             ``wombat4_compact_outline.rst``
 W4C, first sign-off                 sign-off         --        --        --        --       1     --             ``wombat4_compact_signoff.rst``
 W4C, GatPoly bar, status ECO        sign-off         +0.441    0         +0.045    0        0     1,553,050      ``wombat4_compact_signoff.rst``
+W4C, release run, 8 faults          sign-off         +0.441    0         +0.045    0        0     1,553,050      ``release_wombat4_compact.rst``
 W4, supplies with 1.15 margin       own check        --        --        --        --       --    --             ``wombat4_power.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 

@@ -136,5 +136,5 @@ currents in the refinement window (67.45 mW, via stacks at 34.9% of the DC
 limit with the 1.15 margin, estimates at the typical corner), keep-out and
 floorplan (0 failures), utilization 57.0%.
 
-Not run here: the release run's planted faults, which follow in
+The release run with the planted faults is in
 ``runs/release_wombat4_compact.rst``.
