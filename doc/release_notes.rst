@@ -34,6 +34,17 @@ The compact die
   lattice, a wider GatPoly fill bar for the global GatPoly density, and an
   ECO that sizes the status outputs' drivers against the pin timing
   report (``runs/wombat4_compact_signoff.rst``).
+- Sign-off. ``signoff run signoff/wombat4_compact.toml`` passes on the
+  routed, filled GDS in both modes at three corners: setup +0.441 ns,
+  hold +0.045 ns, 42,379 cells, 73.9 mW and 0.151% IR drop in the
+  refinement window. The release run caught all eight planted faults
+  (``runs/release_wombat4_compact.rst``).
+
+Open items
+~~~~~~~~~~
+
+- ``make signoff`` of all four levels from a clean checkout has not been
+  run at one commit yet, so the tag ``v3.0`` is not set.
 
 Other changes
 ~~~~~~~~~~~~~
