@@ -1,6 +1,26 @@
 Make signoff from a clean checkout
 ==================================
 
+Four levels at fec2b13, not finished
+------------------------------------
+
+``make -k signoff`` was started at 03:41 in a fresh clone of commit
+``fec2b13`` with an empty build folder and an empty HOME. It rebuilt
+release 1.0 from synthesis, then started the four sign-offs side by side
+with 4 jobs each. After 22 minutes every level's package had been built
+again and compared with the committed one:
+
+::
+
+    HANDOFF PASS                                      (four times)
+    PASS  rebuilt      10 of 10 items passed, 0 s     (wombat, wombat4, wombat4_compact)
+    PASS  rebuilt      11 of 11 items passed, 0 s     (wombat_rev2)
+
+Memory in use had reached 36 of 47 GB with four sign-offs running. The
+run was still going when this record was written, and its end, the
+sign-off verdicts and the own checks of this run are not recorded. The
+tag ``v3.0`` waits for a run that ends.
+
 Release 2.0.1 at fcf1464
 ------------------------
 
