@@ -179,12 +179,14 @@ Sign-off of every level
 -----------------------
 
 ``make signoff`` builds release 1.0, then signs off all four levels side
-by side with 4 jobs each and runs the own checks on each. Before the
-compact die was added, ``make
--k signoff`` from a clean checkout of ``fcf1464``, with an empty build
-folder and HOME, rebuilt the other three with their packages equal to the
-committed ones, gave SIGNOFF PASS for each, passed every own check of
-each, and ended with exit 0 after 125 minutes (``runs/make_signoff.rst``).
+by side with 4 jobs each and runs the own checks on each. ``make -k
+signoff`` from a clean checkout of ``63e982f``, with an empty build folder
+and HOME, rebuilt all four with their packages equal to the committed
+ones, gave SIGNOFF PASS for each, passed every own check of each, and
+ended with exit 0 after 106 minutes, with memory in use at most 45.4 of
+47 GB. ``lock`` was not applicable there, since the clone had no lock
+folder beside it, and passed for each level in a run of its own
+(``runs/make_signoff.rst``).
 
 The outlines of release 1.0 and Wombat-DSA-4 were sized with the macros
 counted in the 52% and stay as released. Their utilization and their

@@ -4,7 +4,7 @@ Release notes
 Release 3.0
 -----------
 
-Release 3.0 adds Wombat-DSA-4C, the four-lane chip in the pad-limited
+Release 3.0 is the commit tagged ``v3.0``. It adds Wombat-DSA-4C, the four-lane chip in the pad-limited
 die, beside release 1.0, revision 2 and Wombat-DSA-4, which stay
 buildable bit for bit. Its package is ``handoff/wombat4_compact``, for the
 layout of commit ``e00b485``.
@@ -40,11 +40,22 @@ The compact die
   refinement window. The release run caught all eight planted faults
   (``runs/release_wombat4_compact.rst``).
 
+Clean rebuild
+~~~~~~~~~~~~~
+
+- ``make -k signoff`` from a clean checkout of ``63e982f``, with an empty
+  build folder and HOME, rebuilt all four levels from synthesis, with
+  every package equal to the committed one, gave SIGNOFF PASS for each,
+  passed every own check of each, and ended with exit 0 after 106
+  minutes. ``lock`` was not applicable in that clone, which had no lock
+  folder beside it, and passed for all four levels in a run of its own
+  (``runs/make_signoff.rst``).
+
 Open items
 ~~~~~~~~~~
 
-- ``make signoff`` of all four levels from a clean checkout has not been
-  run at one commit yet, so the tag ``v3.0`` is not set.
+- Release 1.0, revision 2 and Wombat-DSA-4 keep their released outlines,
+  so their utilization and core-limited dies stay in ``signoff/pending``.
 
 Other changes
 ~~~~~~~~~~~~~

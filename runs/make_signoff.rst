@@ -1,8 +1,65 @@
 Make signoff from a clean checkout
 ==================================
 
-Four levels at fec2b13, not finished
-------------------------------------
+Release 3.0 at 63e982f
+----------------------
+
+``make -k signoff`` ran in a fresh clone of commit ``63e982f`` (under
+``/var/cache``, outside this checkout's parent folder) with an empty build
+folder and an empty HOME. The only other work on the machine was the pad
+ring check of ``runs/wombat4_compact_pad_ring.rst`` (three or four deck
+threads), from 04:35 until it was stopped at 04:46 to leave the memory to
+the four ``drc`` checks, and again from 06:03 during the own checks. It
+rebuilt release 1.0, revision 2,
+Wombat-DSA-4 and Wombat-DSA-4C from synthesis, signed off all four side by
+side with 4 jobs each, and ran each level's own checks. It started at
+04:27 and ended with exit 0 after 6,339 s (106 minutes):
+
+::
+
+    HANDOFF PASS                                      (four times)
+    PASS  rebuilt      10 of 10 items passed, 0 s     (wombat, wombat4, wombat4_compact)
+    PASS  rebuilt      11 of 11 items passed, 0 s     (wombat_rev2)
+    SIGNOFF PASS wombat: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat_rev2: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS wombat4: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat4_compact: 31 passed; not applicable: lock, frozen, levels
+    check_floorplan: 0 failures                       (four times)
+    supply_em: workload power 22.81 mW ...            (release 1.0, 22.7% of a limit at most)
+    supply_em: workload power 22.83 mW ...            (revision 2, 22.7% at most)
+    supply_em: window power 64.78 mW ...              (Wombat-DSA-4, refinement window, 26.4% at most)
+    supply_em: window power 67.45 mW ...              (Wombat-DSA-4C, refinement window, 34.9% at most)
+    Own checks passed                                 (four times)
+    signoff: release 1.0 exit 0, revision 2 exit 0, Wombat-DSA-4 exit 0, Wombat-DSA-4C exit 0
+
+The supply figures at most are the largest use of a DC current limit in
+each ``supply_em.csv``, which carries the core margin of 1.15 (a VSS via
+stack in each case).
+
+``lock`` was not applicable in this run: the sign-off compares the
+project's copies of the locked files with a lock folder beside the
+checkout, and the clone had none. ``signoff run signoff/LEVEL.toml --only
+lock`` in the working checkout, whose ``signoff/`` folder equals that of
+``63e982f``, passed for all four levels (3, 2, 3 and 3 items), so each
+level's full set of checks at this commit has passed, ``lock`` in a run of
+its own.
+
+Every sign-off's ``rebuilt`` and ``record`` passed. The slowest checks
+ran beside each other: ``drc`` 2,748 to 3,028 s and ``gatesim`` 4,509 to
+4,716 s. The own supply analyses' runs on the routed netlists took 647 to
+846 s. Memory in use peaked at 45.4 of 47 GB (04:59, during the four
+``drc`` checks; 1.9 GB available), sampled every 30 s. The DRC processes of the run had their
+out-of-memory score raised to 500 while it ran, so that memory running out
+would have stopped one ``drc`` check rather than a whole sign-off; memory
+did not run out, and no process of the run was killed. The four packages that the clone built have the MANIFESTs of the
+checkout (``handoff/MANIFEST``, ``handoff/rev2/MANIFEST``,
+``handoff/wombat4/MANIFEST``, ``handoff/wombat4_compact/MANIFEST``), so
+their GDS, netlist and SPEF sums are the committed ones, and ``git
+status`` stayed clean. Release 3.0 is tagged ``v3.0`` on the commit that
+records this run.
+
+Four levels at fec2b13, cut short
+---------------------------------
 
 ``make -k signoff`` was started at 03:41 in a fresh clone of commit
 ``fec2b13`` with an empty build folder and an empty HOME. It rebuilt
@@ -17,9 +74,8 @@ again and compared with the committed one:
     PASS  rebuilt      11 of 11 items passed, 0 s     (wombat_rev2)
 
 Memory in use had reached 36 of 47 GB with four sign-offs running. The
-run was still going when this record was written, and its end, the
-sign-off verdicts and the own checks of this run are not recorded. The
-tag ``v3.0`` waits for a run that ends.
+run was ended by the end of the working session before its verdicts, so
+they are not recorded; the run at ``63e982f`` above took its place.
 
 Release 2.0.1 at fcf1464
 ------------------------

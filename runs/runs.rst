@@ -45,6 +45,7 @@ W4C, 26 spare groups                detailed route   +0.345    0         +0.087 
 W4C, first sign-off                 sign-off         --        --        --        --       1     --             ``wombat4_compact_signoff.rst``
 W4C, GatPoly bar, status ECO        sign-off         +0.441    0         +0.045    0        0     1,553,050      ``wombat4_compact_signoff.rst``
 W4C, release run, 8 faults          sign-off         +0.441    0         +0.045    0        0     1,553,050      ``release_wombat4_compact.rst``
+W4C, make signoff of four levels    sign-off         +0.441    0         +0.045    0        0     1,553,050      ``make_signoff.rst``
 W4, supplies with 1.15 margin       own check        --        --        --        --       --    --             ``wombat4_power.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
