@@ -28,10 +28,6 @@ def read_settings():
     return dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
 
 
-def tcl_list(text):
-    return text.split()
-
-
 def tcl_dict(text):
     """A Tcl dict of names to lists, as written in the settings."""
     words = re.findall(r"\{[^{}]*\}|\S+", text)
@@ -39,21 +35,9 @@ def tcl_dict(text):
 
 
 def macro_sizes(settings):
-    """Width and height in um of every LEF macro the design may use."""
-    files = [settings["tech_lef"], settings["cell_lef"], *tcl_list(settings["pad_lefs"])]
-    for macro in (settings["pool_macro"], settings["reference_macro"]):
-        for folder in (settings["platform_dir"], settings["sram_dir"]):
-            if Path(folder, "lef", macro + ".lef").exists():
-                files.append(str(Path(folder, "lef", macro + ".lef")))
-                break
-    sizes = {}
-    for file in files:
-        text = Path(file).read_text(errors="replace")
-        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
-            sizes[name] = (float(size[1]), float(size[2]), kind[1] if kind else "CORE")
-    return sizes
+    """Width, height in um and class of every LEF macro the design may use."""
+    return {name: (master.width, master.height, master.kind)
+            for name, master in utilization.read_masters(settings).items()}
 
 
 def read_def(path):

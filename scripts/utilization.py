@@ -181,22 +181,27 @@ def placeable(core, components, masters, settings):
             "macros": len(boxes) - 1, "keepout": keepout * keepout}
 
 
+def sized(master_name, masters, unknown):
+    """Role and area of a master; a master without a LEF size joins unknown"""
+    master = masters.get(master_name)
+    if master is None:
+        unknown.add(master_name)
+        return None, 0.0
+    return role(master), master.width * master.height
+
+
 def layout_cells(components, masters):
     """Standard-cell, spare and macro area of a DEF's components"""
     cells = spares = macros = 0.0
     unknown = set()
     for name, (master_name, *_) in components.items():
-        master = masters.get(master_name)
-        if master is None:
-            unknown.add(master_name)
-            continue
-        kind = role(master)
+        kind, area = sized(master_name, masters, unknown)
         if kind == "macro":
-            macros += master.width * master.height
+            macros += area
         elif kind == "cell" and not FILLER_NAMES.match(master_name):
-            cells += master.width * master.height
+            cells += area
             if name.startswith("spare_"):
-                spares += master.width * master.height
+                spares += area
     if unknown:
         raise ValueError(f"no LEF size for {', '.join(sorted(unknown))}")
     return cells, spares, macros
@@ -219,15 +224,11 @@ def netlist_cells(path, masters, settings):
         if master_name in twins:
             flops += 1
             master_name = twins[master_name]
-        master = masters.get(master_name)
-        if master is None:
-            unknown.add(master_name)
-            continue
-        kind = role(master)
+        kind, area = sized(master_name, masters, unknown)
         if kind == "cell":
-            cells += master.width * master.height
+            cells += area
         elif kind == "macro":
-            macros += master.width * master.height
+            macros += area
     if unknown:
         raise ValueError(f"no LEF size for {', '.join(sorted(unknown))}")
     return cells, macros, flops
