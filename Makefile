@@ -332,9 +332,15 @@ region-density:
 # The kit's DRC deck on the pad ring, built from the pad cells' layout,
 # which the sign-off reads as black boxes. A missing floorplan fails.
 PAD_RING_OUT = build/pad_ring/$(subst /,_,$(patsubst build/%/flow,%,$(FLOW)))
-.PHONY: pad-ring-drc region-density
+.PHONY: pad-ring-drc pad-ring-drc-final region-density
 pad-ring-drc:
 	python3 scripts/pad_ring_drc.py --def $(FLOW)/1_floorplan.def --out $(PAD_RING_OUT) --threads 4
+
+# The same deck on the final GDS's ring (pads, bond pads, seal ring, fill
+# and 20 um of the core), clipped from the chip with its hierarchy
+pad-ring-drc-final:
+	python3 scripts/pad_ring_drc.py --def $(FLOW)/final/wombat.def --gds $(FLOW)/final/wombat.gds \
+	  --out $(PAD_RING_OUT)_final --threads 4
 
 # Constraints and budgets of both modes on the placed design
 signoff-early: $(FLOW)/6_detail_place.def

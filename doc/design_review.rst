@@ -471,6 +471,7 @@ through the smaller core.
        side meets a corner, an IOPadVss or an IOPadIOVss, and the locked
        goal leaves room for one 1 um filler a side (2,241 um square).
      - ``make pad-ring-drc`` on the compact ring with the pad cells'
-       layout (``runs/wombat4_compact_pad_ring.rst``, 84 joints clean); the
+       layout, and ``make pad-ring-drc-final`` on the ring of the final
+       GDS (``runs/wombat4_compact_pad_ring.rst``, 84 joints clean); the
        sign-off's ``goals`` check (5,017,600 um2, passed in
        ``runs/wombat4_compact_signoff.rst``)

@@ -54,6 +54,8 @@ rather than committed.
      - cell density of each floorplan region of the placed design
    * - ``make pad-ring-drc FLOW=build/wombat4_compact/flow``
      - the kit's DRC deck on the pad ring, built from the pad cells' layout
+   * - ``make pad-ring-drc-final FLOW=build/wombat4_compact/flow``
+     - the same deck on the ring of the final GDS, with seal ring and fill
    * - ``make unit-slack UNIT_SLACK_ROOT=build/wombat4_compact/root UNIT_SLACK_STAGE=4_place``
      - worst setup slack into each unit's registers at placement
    * - ``make utilization FLOW=build/wombat4_compact/flow``

@@ -980,11 +980,14 @@ Sign-off ``gatesim``, ``equiv``,      pass on the synthesized and the routed net
                                       the DC limit with the 1.15 margin)
 ``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 57.0% utilization of
 ``make utilization``                  the placeable area
-``make pad-ring-drc``                 84 abutting pad joints clean in the kit's deck
+``make pad-ring-drc``,                84 abutting pad joints clean in the kit's deck, on the
+``make pad-ring-drc-final``           floorplan's ring and on the final GDS's ring
 ===================================== ===============================================================
 
 Every figure is from the layout of commit ``e00b485``
 (``runs/wombat4_compact_signoff.rst``). The own checks' faults are planted
 in the compact die's layout at its release run (``tests/faults/wombat4_compact``,
 written from Wombat-DSA-4's by ``wombat4_compact/faults.py``). The pad
-ring check reads the floorplan's DEF, not the final GDS.
+ring check ran on the floorplan's ring and, with ``make
+pad-ring-drc-final``, on the ring clipped from the final GDS with its
+seal ring and fill (``runs/wombat4_compact_pad_ring.rst``).

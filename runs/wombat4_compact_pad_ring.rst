@@ -240,10 +240,73 @@ cell and does not count them. Whether it sees the other three, with the pad
 cells as black boxes, was not checked. Corners and I/O fillers are clean
 alone.
 
+Final layout
+------------
+
+``make pad-ring-drc-final`` runs the same deck on the ring of the final
+GDS, as the hand-off package holds it, in place of a ring built from the
+kit's cells. The script reads the ring cells from the final DEF as before,
+checks that the GDS holds each of them at its DEF placement, and clips the
+GDS from the die edge to 20 um inside the pads' inner reach, as four
+strips that keep its hierarchy (KLayout's ``multi_clip``). The clip holds
+the pads and bond pads as placed, the seal ring, the fill and the supply
+wiring between the pads and the core. The cells alone are taken from the
+same GDS. A marker within 0.5 um of the clip's inner edge comes from a
+shape that the clip cut, and is listed apart and not counted: that band
+lies inside the area that the sign-off's own DRC reads in full. Every other
+marker that is not a cell's own fails the check, also one outside every
+cell (on seal ring, fill or wiring).
+
+::
+
+    make pad-ring-drc-final FLOW=build/wombat4_compact/flow
+    python3 scripts/pad_ring_drc.py --def build/wombat4_compact/flow/final/wombat.def \
+      --gds build/wombat4_compact/flow/final/wombat.gds --out build/pad_ring/wombat4_compact_final --threads 4
+
+On the compact die's final layout (GDS SHA-256 ``100cd097...``, the
+committed package's, layout of ``e00b485``):
+
+::
+
+    chip: all 164 ring cells of the DEF stand in wombat at their DEF placement
+    chip: ring clipped from the die edge to 340.62 um inside it (320.62 um of pads and bond pads and 20 um more)
+    ring: deck ended with exit 1 after 819 s
+    ring: 38 of 38 rule tables finished
+    markers: 25232 in .../wombat4_compact_final/deck/ring_pad_ring_clip_full.lyrdb
+    Run time 928 s (deck 819 s, cells alone 102 s)
+    PAD RING DRC PASS: 84 joints clean
+
+Of the 25,232 markers, 12,681 are the cells' own (the same table as
+below) and 12,551 lie at the clip's inner edge: fill rules on cut fill
+shapes (AFil.a1, GFil.b, M1Fil.a1 to M5Fil.a1, TM1Fil.a, TM2Fil.a) and
+two M5.d. None lies at a joint or outside the cells elsewhere.
+
+Seen failing on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/pad_ring_turn.py`` writes a copy of a final DEF and GDS with one
+pad cell turned in place. With ``u_pad_iovdd_n0`` turned back to FS, the
+orientation of the first floorplan:
+
+::
+
+    python3 scripts/pad_ring_turn.py --def build/wombat4_compact/flow/final/wombat.def \
+      --gds build/wombat4_compact/flow/final/wombat.gds --pad u_pad_iovdd_n0.u_cell --orientation FS \
+      --out build/pad_ring_test/final_turned
+    python3 scripts/pad_ring_drc.py --def build/pad_ring_test/final_turned/wombat.def \
+      --gds build/pad_ring_test/final_turned/wombat.gds --out build/pad_ring_test/final_turned_check --threads 4
+       north  u_pad_iovdd_n0.u_cell (IOPadIOVdd FS) right | left u_pad_test_mode.u_cell (IOPadIn FS): Cnt.b 41
+              not at one joint, u_pad_iovdd_n0.u_cell (IOPadIOVdd FS): M1Fil.c 48, M2Fil.c 39, M3Fil.c 22
+    PAD RING DRC FAIL: 150 markers at 2 joints or places
+
+The joint gives the 41 Cnt.b markers of the floorplan's run. The fill
+markers are new: the fill was drawn around the pad as it stood, and the
+turned pad's metal now lies closer to fill than the rules allow, which a
+ring built from the kit's cells cannot show.
+
 Not run
 -------
 
-The check ran on floorplan DEFs only, not on the final GDS with the seal
-ring, the core and fill. Density and antenna rules were left out, because a
-ring alone has no meaningful density and no nets. The kit gives the
-deck no version of its own, so it is named by path and checksum.
+Density and antenna rules were left out, because a ring alone has no
+meaningful density and the clip cuts nets. The kit gives the deck no
+version of its own, so it is named by path and checksum.

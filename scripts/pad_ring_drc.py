@@ -34,6 +34,12 @@ ORIENTATIONS = {
 # by a neighbour can differ from the lone one by that much.
 MATCH_TOLERANCE = 0.7
 
+# A chip's ring is clipped this far inside the pads' inner edge, and a
+# marker within CLIP_EDGE of the cut is put down to the cut, not judged:
+# that band lies in the core, which the sign-off's DRC reads in full.
+CLIP_MARGIN = 20.0
+CLIP_EDGE = 0.5
+
 BOND_OFFSET = db.DVector(5.0, -70.0)
 ROW_SPACING = 600.0
 
@@ -184,10 +190,10 @@ def side_of(unit, die):
     return min(distances, key=distances.get)
 
 
-def build_gds(units, top_name, path):
-    """Write a GDS of the given cells, the kit's layout of each"""
+def build_gds(units, top_name, path, sources=GDS_FILES):
+    """Write a GDS of the given cells, each with its layout from the sources"""
     layout = db.Layout()
-    for gds in GDS_FILES:
+    for gds in sources:
         layout.read(str(gds))
     top = layout.create_cell(top_name)
     for unit in units:
@@ -218,6 +224,44 @@ def check_origins(layout, units, report):
         reach = max(reach, overhang)
     report.say(f"layout: GDS of {len(masters)} cells on their LEF outlines, reaching at most {reach:.2f} um past them")
     return True
+
+
+def check_chip_instances(layout, units, report):
+    """The chip's GDS holds each ring cell where the DEF places it"""
+    top = layout.top_cells()
+    if len(top) != 1:
+        sys.exit(f"PAD RING DRC FAIL: the chip's GDS has {len(top)} top cells")
+    theirs = Counter((instance.cell.name, str(instance.dcplx_trans.s_trans()))
+                     for instance in top[0].each_inst() if RING_MASTER.match(instance.cell.name))
+    ours = Counter((cell.master, str(cell.trans)) for unit in units for cell in (unit, unit.bond) if cell)
+    if ours != theirs:
+        differ = list((ours - theirs).items())[:3] + list((theirs - ours).items())[:3]
+        sys.exit(f"PAD RING DRC FAIL: the GDS's ring cells differ from the DEF's, {differ}")
+    report.say(f"chip: all {sum(ours.values())} ring cells of the DEF stand in {top[0].name} at their DEF placement")
+    return top[0]
+
+
+def clip_ring(layout, top, units, die, path, report):
+    """Write the chip's ring, from the die edge to a margin inside the pads,
+    as four clips of its GDS that keep the hierarchy"""
+    depth = 0.0
+    for unit in units:
+        box = unit.extent
+        depth = max(depth, min(box.right - die.left, die.right - box.left, box.top - die.bottom, die.top - box.bottom))
+    inner = die.enlarged(db.DVector(-(depth + CLIP_MARGIN), -(depth + CLIP_MARGIN)))
+    strips = [db.DBox(die.left, die.bottom, inner.left, die.top), db.DBox(inner.right, die.bottom, die.right, die.top),
+              db.DBox(inner.left, die.bottom, inner.right, inner.bottom), db.DBox(inner.left, inner.top, inner.right, die.top)]
+    ring = layout.create_cell("pad_ring_clip")
+    for index in layout.multi_clip(top.cell_index(), [strip.to_itype(layout.dbu) for strip in strips]):
+        ring.insert(db.DCellInstArray(index, db.DTrans()))
+    options = db.SaveLayoutOptions()
+    options.select_cell(ring.cell_index())
+    layout.write(str(path), options)
+    report.say(f"chip: ring clipped from the die edge to {depth + CLIP_MARGIN:.2f} um inside it "
+               f"({depth:.2f} um of pads and bond pads and {CLIP_MARGIN:.0f} um more), in {path}")
+    clipped = db.Layout()
+    clipped.read(str(path))
+    return clipped, "pad_ring_clip", inner
 
 
 def cell_boxes(layout, units):
@@ -364,7 +408,7 @@ def read_markers(path, layout, top_name):
     return markers
 
 
-def lone_markers(units, out_dir, deck_options, report):
+def lone_markers(units, out_dir, deck_options, report, sources=GDS_FILES):
     """Run the deck on one of each kind of unit, apart from any other"""
     kinds = {}
     for unit in units:
@@ -382,7 +426,7 @@ def lone_markers(units, out_dir, deck_options, report):
         offsets[key] = copy.trans
         x += max(width, height) + 400.0
     gds = out_dir / "alone.gds"
-    layout = build_gds(lone, "pads_alone", gds)
+    layout = build_gds(lone, "pads_alone", gds, sources)
     report.say(f"alone: {len(lone)} kinds of cell, each on its own, in {gds}")
     database, seconds = run_deck(gds, "pads_alone", out_dir / "deck_alone", deck_options, report, "alone")
     if database is None:
@@ -417,11 +461,13 @@ def facing_side(unit, other):
     return "left" if local.x < unit.size[0] / 2 else "right"
 
 
-def classify(markers, units, lone):
-    """Sort markers into the cells' own markers and joint markers"""
+def classify(markers, units, lone, inner=None):
+    """Sort markers into the cells' own markers, joint markers, markers
+    outside every cell and, on a clip of a chip, markers at its inner edge"""
     own = Counter()
     joints = defaultdict(Counter)
     stray = Counter()
+    edge = Counter()
     keys = {unit.name: unit_key(unit) for unit in units}
     grid = defaultdict(list)
     cell_size = 200.0
@@ -453,18 +499,23 @@ def classify(markers, units, lone):
             own[(owner.master, rule)] += 1
             continue
 
+        # A shape cut by the clip's inner edge has a false edge there
+        if inner is not None and box.enlarged(db.DVector(CLIP_EDGE, CLIP_EDGE)).overlaps(inner):
+            edge[rule] += 1
+            continue
+
         if touched:
             joints[tuple(touched)][rule] += 1
         else:
             stray[rule] += 1
-    return own, joints, stray
+    return own, joints, stray, edge
 
 
 def describe(unit):
     return f"{unit.name} ({unit.short_master()} {unit.orientation})"
 
 
-def report_result(pairs, own, joints, stray, report):
+def report_result(pairs, own, joints, stray, edge, report):
     """Print the joints, the cells' own markers and the verdict"""
     failures = 0
 
@@ -494,6 +545,8 @@ def report_result(pairs, own, joints, stray, report):
     for rule, count in sorted(stray.items()):
         report.say(f"  {'':>6}  outside every cell: {rule} {count}")
         failures += count
+    for rule, count in sorted(edge.items()):
+        report.say(f"  {'':>6}  at the clip's inner edge (not counted): {rule} {count}")
 
     # Markers of the cells' own layout, not counted
     report.say("")
@@ -540,7 +593,7 @@ def ring_units(def_path, out_dir, report):
         }[unit.row]
         if unit.master == "sg13g2_Corner":
             unit.row = "corner"
-    return units
+    return units, die
 
 
 def row_units(rows, report):
@@ -597,6 +650,9 @@ def print_supply_orientations(units, pairs, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, help="DEF with the placed pad ring")
+    parser.add_argument("--gds", type=Path,
+                        help="the chip's GDS, whose ring is checked in place of one built from the kit's cells "
+                             "(with --def, the same layout's DEF)")
     parser.add_argument("--row", action="append", default=[],
                         help="abutting cells left to right, such as 'IOPadVss IOPadIOVdd:FN IOPadIn'")
     parser.add_argument("--out", type=Path, required=True)
@@ -606,6 +662,8 @@ def main():
     args = parser.parse_args()
     if bool(args.def_file) == bool(args.row):
         parser.error("give either --def or --row")
+    if args.gds and not args.def_file:
+        parser.error("--gds needs the layout's --def")
 
     report = Report()
     start = time.time()
@@ -621,7 +679,7 @@ def main():
     if args.def_file:
         if not args.def_file.exists():
             sys.exit(f"PAD RING DRC FAIL: no {args.def_file}")
-        units = ring_units(args.def_file, args.out, report)
+        units, die = ring_units(args.def_file, args.out, report)
         top_name = "pad_ring"
     else:
         units = row_units(args.row, report)
@@ -629,14 +687,32 @@ def main():
     pairs = neighbours([unit for unit in units if unit.master != "bondpad_70x70"])
     report.say(f"cells: {len(units)}, joints: {len(pairs)}")
 
-    # Build the layout and run the deck on it and on each cell alone
+    # Build the layout, or clip it from the chip, and run the deck on it
+    # and on each cell alone, with the same cells' layout
     gds = args.out / "ring.gds"
-    layout = build_gds(units, top_name, gds)
-    if not check_origins(layout, units, report):
-        sys.exit("PAD RING DRC FAIL: pad layout and LEF disagree")
-    cell_boxes(layout, units)
-    report.say(f"layout: {gds}")
-    lone, lone_seconds = lone_markers(units, args.out, args, report)
+    sources = GDS_FILES
+    inner = None
+    if args.gds:
+        if not args.gds.exists():
+            sys.exit(f"PAD RING DRC FAIL: no {args.gds}")
+        sources = [args.gds]
+        chip = db.Layout()
+        chip.read(str(args.gds))
+        top = check_chip_instances(chip, units, report)
+        if not check_origins(chip, units, report):
+            sys.exit("PAD RING DRC FAIL: pad layout and LEF disagree")
+        cell_boxes(chip, units)
+        if not die.contains(top.dbbox().p1) or not die.contains(top.dbbox().p2):
+            sys.exit(f"PAD RING DRC FAIL: the GDS {top.dbbox()} reaches past the DEF's die {die}")
+        layout, top_name, inner = clip_ring(chip, top, units, die, gds, report)
+        del chip
+    else:
+        layout = build_gds(units, top_name, gds)
+        if not check_origins(layout, units, report):
+            sys.exit("PAD RING DRC FAIL: pad layout and LEF disagree")
+        cell_boxes(layout, units)
+        report.say(f"layout: {gds}")
+    lone, lone_seconds = lone_markers(units, args.out, args, report, sources)
     database, seconds = run_deck(gds, top_name, args.out / "deck", args, report, "ring" if args.def_file else "rows")
     if lone is None or database is None:
         report.say("PAD RING DRC FAIL: the deck did not run through")
@@ -646,8 +722,8 @@ def main():
     report.say(f"markers: {len(markers)} in {database}")
 
     # Sort and report them
-    own, joints, stray = classify(markers, units, lone)
-    failures = report_result(pairs, own, joints, stray, report)
+    own, joints, stray, edge = classify(markers, units, lone, inner)
+    failures = report_result(pairs, own, joints, stray, edge, report)
     if args.def_file:
         print_supply_orientations(units, pairs, report)
     report.say("")
