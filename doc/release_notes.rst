@@ -4,7 +4,7 @@ Release notes
 Release 3.0
 -----------
 
-Release 3.0 is the commit tagged ``v3.0``. It adds Wombat-DSA-4C, the four-lane chip in the pad-limited
+Release 3.0 is the commit tagged ``v3.0`` (``28bb82f``). It adds Wombat-DSA-4C, the four-lane chip in the pad-limited
 die, beside release 1.0, revision 2 and Wombat-DSA-4, which stay
 buildable bit for bit. Its package is ``handoff/wombat4_compact``, for the
 layout of commit ``e00b485``.
@@ -50,6 +50,13 @@ Clean rebuild
   minutes. ``lock`` was not applicable in that clone, which had no lock
   folder beside it, and passed for all four levels in a run of its own
   (``runs/make_signoff.rst``).
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+- ``make pad-ring-drc-final`` runs the kit's deck on the ring of the
+  final GDS, with seal ring and fill. It passes on all four levels'
+  packaged layouts (``runs/wombat4_compact_pad_ring.rst``).
 
 Open items
 ~~~~~~~~~~

@@ -281,6 +281,20 @@ below) and 12,551 lie at the clip's inner edge: fill rules on cut fill
 shapes (AFil.a1, GFil.b, M1Fil.a1 to M5Fil.a1, TM1Fil.a, TM2Fil.a) and
 two M5.d. None lies at a joint or outside the cells elsewhere.
 
+The same check on the other levels' final layouts, each the GDS of its
+committed package, with their I/O fillers (each run 969 to 1,012 s, deck
+847 to 887 s, three side by side with 4 deck processes each):
+
+====================================== ====== ============== ============ ===========
+Level (``FLOW``)                       Joints Markers in all At the cut   Result
+====================================== ====== ============== ============ ===========
+Release 1.0 (``build/flow``)           268    21,829         9,116        PASS, clean
+Revision 2 (``build/eco``)             268    21,829         9,116        PASS, clean
+Wombat-DSA-4 (``build/wombat4/flow``)  248    30,289         17,608       PASS, clean
+====================================== ====== ============== ============ ===========
+
+Every other marker of those runs is a cell's own, as on the cell alone.
+
 Seen failing on the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
