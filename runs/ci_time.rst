@@ -160,6 +160,19 @@ an empty HOME and no ``PDK_ROOT`` or ``FLOW_HOME`` set, under ``nice -n
     ci: PASS in every group: rtl release derivatives
     ci: make ci ended with exit 0 after 892 s
 
+Again in a fresh clone of ``e3a6bc2`` (after release 3.0: the shared LEF
+reader of the floorplan and utilization checks, and the final-GDS pad ring
+check, which CI does not run), with an empty HOME and nothing else on the
+machine:
+
+::
+
+    ci: release passed in 186 s
+    ci: derivatives passed in 318 s
+    ci: rtl passed in 743 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 745 s
+
 What CI leaves out
 ------------------
 
