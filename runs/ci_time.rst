@@ -183,4 +183,5 @@ runs no bench or mutants of its own, since its RTL is Wombat-DSA-4's, no
 ``check-flow`` and no equivalence check. Its netlist is synthesized in its
 own folder, and CI does not compare it with Wombat-DSA-4's
 (``make wombat4-compact-netlist`` does). Wombat-DSA-4's floorplan check is
-not in CI either.
+not in CI either, nor are the pad ring DRC checks (``make pad-ring-drc``
+and ``make pad-ring-drc-final``, about 8 and 16 minutes a level).
