@@ -185,7 +185,7 @@ by side with 4 jobs each and runs the own checks on each. ``make -k
 signoff`` from a clean checkout of ``63e982f``, with an empty build folder
 and HOME, rebuilt all four with their packages equal to the committed
 ones, gave SIGNOFF PASS for each, passed every own check of each, and
-ended with exit 0 after 106 minutes, with memory in use at most 45.4 of
+ended with exit 0 after 106 minutes, with memory in use at most 45.3 of
 47 GB. ``lock`` was not applicable there, since the clone had no lock
 folder beside it, and passed for each level in a run of its own
 (``runs/make_signoff.rst``).

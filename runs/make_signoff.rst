@@ -47,7 +47,7 @@ its own.
 Every sign-off's ``rebuilt`` and ``record`` passed. The slowest checks
 ran beside each other: ``drc`` 2,748 to 3,028 s and ``gatesim`` 4,509 to
 4,716 s. The own supply analyses' runs on the routed netlists took 647 to
-846 s. Memory in use peaked at 45.4 of 47 GB (04:59, during the four
+846 s. Memory in use peaked at 45.3 of 47 GB (04:59, during the four
 ``drc`` checks; 1.9 GB available), sampled every 30 s. The DRC processes of the run had their
 out-of-memory score raised to 500 while it ran, so that memory running out
 would have stopped one ``drc`` check rather than a whole sign-off; memory
