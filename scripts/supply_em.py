@@ -300,7 +300,7 @@ def main():
     times = {"activity": time.monotonic() - started}
 
     # Power, grid currents and shapes from the routed layout
-    for old in ("power.txt", "pad_power.txt", "pads.csv", "shapes.csv", "entries.csv", "em_VDD.csv", "em_VSS.csv"):
+    for old in ("power.txt", "pad_power.txt", "instances.txt", "pads.csv", "shapes.csv", "entries.csv", "em_VDD.csv", "em_VSS.csv"):
         (args.out / old).unlink(missing_ok=True)
     environment = {"SUPPLY_EM_OUT": str(args.out.absolute()), "SUPPLY_EM_CORNER": CORNER,
                    "SUPPLY_EM_DEF": str(args.def_path.absolute()), "SUPPLY_EM_SDC": str(args.sdc.absolute()),

@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
 }
 report_power -corner $corner -digits 6 -instances [get_cells $pads] > $out_dir/pad_power.txt
 
+# Power of every instance, for the split by part and unit
+set names {}
+foreach inst [$block getInsts] {
+  lappend names [$inst getName]
+}
+report_power -corner $corner -digits 9 -instances [get_cells $names] > $out_dir/instances.txt
+
 # Supply pads, output pads and their places
 set places [open $out_dir/pads.csv w]
 puts $places "instance,master,x0,y0,x1,y1"
