@@ -18,12 +18,14 @@ SDC := $(wildcard constraints/*.sdc)
 # The derivative Wombat-DSA-4 is laid out in build/wombat4/flow, and is
 # handled here as revision 4, with _wombat4 added to its names.
 # The compact die Wombat-DSA-4C, laid out in build/wombat4_compact/flow, is
-# revision 5 here, with _wombat4_compact added.
+# revision 5 here, with _wombat4_compact added, and Wombat-DSA-4LP, laid
+# out in build/wombat4_lp/flow, is revision 6, with _wombat4_lp added.
 REVISION := $(if $(filter $(abspath build/eco),$(abspath $(FLOW))),2,$(if \
   $(filter $(abspath build/wombat4/flow),$(abspath $(FLOW))),4,$(if \
-  $(filter $(abspath build/wombat4_compact/flow),$(abspath $(FLOW))),5,1)))
+  $(filter $(abspath build/wombat4_compact/flow),$(abspath $(FLOW))),5,$(if \
+  $(filter $(abspath build/wombat4_lp/flow),$(abspath $(FLOW))),6,1))))
 REVISION_SUFFIX := $(if $(filter 2,$(REVISION)),_rev2,$(if $(filter 4,$(REVISION)),_wombat4,$(if \
-  $(filter 5,$(REVISION)),_wombat4_compact)))
+  $(filter 5,$(REVISION)),_wombat4_compact,$(if $(filter 6,$(REVISION)),_wombat4_lp))))
 
 .PHONY: all synth floorplan scan pdn place stitch detail_place cts scan_hold global_route \
         detail_route eco scan_eco fill gds views picture check-flow check-floorplan check-floorplan-final utilization \
@@ -158,13 +160,14 @@ $(FLOW)/views/wombat.lef: $(STAMPS)/views.sum
 $(FLOW)/wombat.png: $(STAMPS)/picture.sum
 	$(call picture_run,flow/picture.tcl,$(LOGS)/picture.log)
 
-else ifneq ($(filter 4 5,$(REVISION)),)
+else ifneq ($(filter 4 5 6,$(REVISION)),)
 
-# The derivative and the compact die: release 1.0's stages, run in a
-# folder of their own by wombat4/wombat4.mk and
-# wombat4_compact/compact.mk. Each call asks that folder's make for what it
-# lacks.
-LEVEL_FLOW := $(if $(filter 5,$(REVISION)),wombat4-compact-flow W4C_TARGETS,wombat4-flow W4_TARGETS)
+# The derivative, the compact die and Wombat-DSA-4LP: release 1.0's
+# stages, run in a folder of their own by wombat4/wombat4.mk,
+# wombat4_compact/compact.mk and wombat4_lp/lp.mk. Each call asks that
+# folder's make for what it lacks.
+LEVEL_FLOW := $(if $(filter 6,$(REVISION)),wombat4-lp-flow W4LP_TARGETS,$(if \
+  $(filter 5,$(REVISION)),wombat4-compact-flow W4C_TARGETS,wombat4-flow W4_TARGETS))
 $(FLOW)/synth/wombat.v $(FLOW)/6_detail_place.odb $(FLOW)/6_detail_place.def &: FORCE
 	$(MAKE) --no-print-directory $(LEVEL_FLOW)="synth detail_place"
 
@@ -298,7 +301,7 @@ endif
 
 # Constraints of both modes, macros and supplies of the placed design
 check-flow: $(FLOW)/6_detail_place.odb
-ifneq ($(filter 4 5,$(REVISION)),)
+ifneq ($(filter 4 5 6,$(REVISION)),)
 	$(MAKE) --no-print-directory $(LEVEL_FLOW)=check-flow
 else
 	for mode in func shift; do \
@@ -317,7 +320,7 @@ check-floorplan-final: $(FLOW)/final/wombat.gds
 
 # Standard-cell utilization of every level, or of FLOW alone when it is given.
 # It builds nothing first, so a missing layout fails its level.
-UTILIZATION_FLOWS := build/flow build/eco build/wombat4/flow build/wombat4_compact/flow
+UTILIZATION_FLOWS := build/flow build/eco build/wombat4/flow build/wombat4_compact/flow build/wombat4_lp/flow
 utilization:
 	status=0; \
 	for flow in $(if $(filter command line,$(origin FLOW)),$(FLOW),$(UTILIZATION_FLOWS)); do \
@@ -356,7 +359,7 @@ ci-flow: check-flow check-floorplan signoff-early
 # the committed hand-off files with a fresh package. Revision 2 has a
 # configuration of its own, with the resynthesized RTL as its netlist.
 SIGNOFF_CONFIG := $(if $(filter 2,$(REVISION)),wombat_rev2,$(if $(filter 4,$(REVISION)),wombat4,$(if \
-  $(filter 5,$(REVISION)),wombat4_compact,wombat)))
+  $(filter 5,$(REVISION)),wombat4_compact,$(if $(filter 6,$(REVISION)),wombat4_lp,wombat))))
 # Jobs of one sign-off run; make signoff runs three side by side with
 # fewer each, so that they share the machine's cores.
 SIGNOFF_JOBS ?= 8
@@ -367,7 +370,7 @@ signoff-run: $(FLOW)/final/wombat.gds handoff-build $(if $(filter 2,$(REVISION))
 # hand-off views too, on release 1.0 and then on revision 2. Run with -k
 # to see every result when one of them fails.
 SIGNOFF_CHECKS := signoff-run check-floorplan-final views own-checks
-.PHONY: signoff-release signoff-rev2 signoff-wombat4 signoff-wombat4-compact
+.PHONY: signoff-release signoff-rev2 signoff-wombat4 signoff-wombat4-compact signoff-wombat4-lp
 signoff-release: $(SIGNOFF_CHECKS)
 signoff-rev2: rev2-sources
 	$(MAKE) --no-print-directory FLOW=build/eco $(SIGNOFF_CHECKS)
@@ -375,6 +378,8 @@ signoff-wombat4: wombat4-sources
 	$(MAKE) --no-print-directory FLOW=build/wombat4/flow $(SIGNOFF_CHECKS)
 signoff-wombat4-compact: wombat4-sources
 	$(MAKE) --no-print-directory FLOW=build/wombat4_compact/flow $(SIGNOFF_CHECKS)
+signoff-wombat4-lp: wombat4-lp-sources
+	$(MAKE) --no-print-directory FLOW=build/wombat4_lp/flow $(SIGNOFF_CHECKS)
 
 # The four side by side once release 1.0 is built, each of them in order.
 # The derivative's and the compact die's sources are written first, since
@@ -427,7 +432,7 @@ equiv: $(FLOW)/6_detail_place.odb
 CI_GROUPS := rtl release derivatives
 CI_rtl := ci-rev2 ci-function
 CI_release := ci-model unit ci-flow equiv
-CI_derivatives := ci-wombat4 ci-wombat4-compact
+CI_derivatives := ci-wombat4 ci-wombat4-compact ci-wombat4-lp
 CI_LOGS := $(CI)/logs
 
 .PHONY: $(addprefix ci-group-,$(CI_GROUPS))
@@ -449,9 +454,9 @@ $(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
 	  exit 1; \
 	fi
 
-# The test command of the README, on release 1.0, revision 2, Wombat-DSA-4
-# and the compact die. Every group runs to its end, and make ci fails when
-# any of them failed.
+# The test command of the README, on release 1.0, revision 2, Wombat-DSA-4,
+# the compact die and Wombat-DSA-4LP. Every group runs to its end, and make
+# ci fails when any of them failed.
 ci: wombat4-sources
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@pids=""; \
@@ -503,7 +508,7 @@ clock-tree:
 
 # DC current of the supply pads and the core grid at the workload, and
 # for the derivative in its refinement window, as its [power] table says
-SUPPLY_EM_OPTIONS ?= $(if $(filter 4 5,$(REVISION)),--power-config signoff/$(SIGNOFF_CONFIG).toml)
+SUPPLY_EM_OPTIONS ?= $(if $(filter 4 5 6,$(REVISION)),--power-config signoff/$(SIGNOFF_CONFIG).toml)
 supply-em:
 	python3 scripts/supply_em.py $(OWN_OPTIONS) $(SUPPLY_EM_OPTIONS)
 
@@ -521,9 +526,13 @@ own-checks:
 
 HANDOFF := build/handoff$(REVISION_SUFFIX)
 COMMITTED_HANDOFF := handoff$(if $(filter 2,$(REVISION)),/rev2,$(if $(filter 4,$(REVISION)),/wombat4,$(if \
-  $(filter 5,$(REVISION)),/wombat4_compact)))
+  $(filter 5,$(REVISION)),/wombat4_compact,$(if $(filter 6,$(REVISION)),/wombat4_lp))))
 REPORTS := $(FLOW)/reports
 PIN_TIMING := $(FLOW)/pin_timing
+# Wombat-DSA-4LP's report gives the clock pins a board edge of 1 ns in
+# place of the constraints' driving cell (doc/integration.rst); the other
+# levels keep the report that their packages hold
+PIN_TIMING_CLOCK_TRANSITION := $(if $(filter 6,$(REVISION)),1.0)
 
 .PHONY: handoff handoff-build handoff-doc pad-map pin-timing
 
@@ -552,6 +561,7 @@ $(REPORTS)/pin_timing.rpt $(REPORTS)/pin_timing.csv &: $(STAMPS)/pin_timing.sum
 	  for corner in slow fast; do \
 	    log=$(LOGS)/pin_timing_$${mode}_$$corner.log; \
 	    PIN_TIMING_MODE=$$mode PIN_TIMING_CORNER=$$corner PIN_TIMING_OUT=$(PIN_TIMING) \
+	      PIN_TIMING_CLOCK_TRANSITION=$(PIN_TIMING_CLOCK_TRANSITION) \
 	      PIN_TIMING_DEF=$(FLOW)/final/wombat.def PIN_TIMING_SPEF=$(FLOW)/views/wombat.spef \
 	      $(CHECK_LAYOUT) -log $$log scripts/pin_timing.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep '^Pin timing' $$log; \
@@ -657,3 +667,10 @@ include wombat4/wombat4.mk
 # Found beside the real Makefile, so that Wombat-DSA-4's run folder, which
 # links no wombat4_compact, reads it too
 include $(dir $(realpath $(firstword $(MAKEFILE_LIST))))wombat4_compact/compact.mk
+
+# ---------------------------------------------------------------------------
+# Wombat-DSA-4LP
+
+# Found beside the real Makefile, as compact.mk is, since the other
+# levels' run folders link no wombat4_lp
+include $(dir $(realpath $(firstword $(MAKEFILE_LIST))))wombat4_lp/lp.mk

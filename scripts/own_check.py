@@ -13,6 +13,7 @@ FLOW = ROOT / "build" / "flow"
 ECO_FLOW = ROOT / "build" / "eco"
 DERIVATIVE_FLOW = ROOT / "build" / "wombat4" / "flow"
 COMPACT_FLOW = ROOT / "build" / "wombat4_compact" / "flow"
+LOW_POWER_FLOW = ROOT / "build" / "wombat4_lp" / "flow"
 TOOLS = ROOT / "tools" / "tools.mk"
 # Commands that only revision 2 checks use, kept apart so that release
 # 1.0's layout sources stay as released
@@ -27,7 +28,9 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # release 1.0's flow from revision 2's sources with the patches and
 # settings of wombat4/. The compact die Wombat-DSA-4C, revision 5 here, is
 # the derivative's netlist laid out with the settings and floorplan of
-# wombat4_compact/.
+# wombat4_compact/. Wombat-DSA-4LP, revision 6, is the derivative's sources
+# with the patches of wombat4_lp/, laid out as the compact die with the
+# settings and scripts of wombat4_lp/ added.
 SOURCES = ["rtl", "constraints", "flow", ":(exclude)flow/check.tcl", "tools/synth.tcl", "tools/tools.mk"]
 REVISION_SOURCES = {
     1: SOURCES,
@@ -37,13 +40,16 @@ REVISION_SOURCES = {
 }
 REVISION_SOURCES[5] = [*REVISION_SOURCES[4], "wombat4_compact/root.py", "wombat4_compact/settings",
                        "wombat4_compact/flow"]
-REVISION_NAMES = {1: "release 1.0", 2: "revision 2", 4: "Wombat-DSA-4", 5: "Wombat-DSA-4C"}
-REVISION_SUFFIXES = {1: "", 2: "_rev2", 4: "_wombat4", 5: "_wombat4_compact"}
+REVISION_SOURCES[6] = [*REVISION_SOURCES[5], "wombat4_lp/sources.py", ":(glob)wombat4_lp/*.patch", "wombat4_lp/root.py",
+                       "wombat4_lp/settings", "wombat4_lp/flow"]
+REVISION_NAMES = {1: "release 1.0", 2: "revision 2", 4: "Wombat-DSA-4", 5: "Wombat-DSA-4C", 6: "Wombat-DSA-4LP"}
+REVISION_SUFFIXES = {1: "", 2: "_rev2", 4: "_wombat4", 5: "_wombat4_compact", 6: "_wombat4_lp"}
 
-# RTL and benches of revision 2 and of the derivative are patched copies
-# that make rev2-sources and make wombat4-sources write
+# RTL and benches of revision 2, of the derivative and of Wombat-DSA-4LP
+# are patched copies that make rev2-sources, make wombat4-sources and make
+# wombat4-lp-sources write
 PATCHED_CHECKOUT = {2: ROOT / "build" / "rev2" / "src", 4: ROOT / "build" / "wombat4" / "src",
-                    5: ROOT / "build" / "wombat4" / "src"}
+                    5: ROOT / "build" / "wombat4" / "src", 6: ROOT / "build" / "wombat4_lp" / "src"}
 
 
 class Check:
@@ -148,9 +154,11 @@ def parse_layout(parser):
 
 def revision_of(flow):
     """Revision 2 is laid out in build/eco, the derivative in build/wombat4/flow, the compact die in
-    build/wombat4_compact/flow, and every other flow folder holds release 1.0"""
+    build/wombat4_compact/flow, Wombat-DSA-4LP in build/wombat4_lp/flow, and every other flow folder
+    holds release 1.0"""
     flow = Path(flow).resolve()
-    levels = {ECO_FLOW.resolve(): 2, DERIVATIVE_FLOW.resolve(): 4, COMPACT_FLOW.resolve(): 5}
+    levels = {ECO_FLOW.resolve(): 2, DERIVATIVE_FLOW.resolve(): 4, COMPACT_FLOW.resolve(): 5,
+              LOW_POWER_FLOW.resolve(): 6}
     return levels.get(flow, 1)
 
 

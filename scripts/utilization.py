@@ -42,6 +42,7 @@ LEVELS = {
     "wombat4": Level("Wombat-DSA-4", "build/wombat4/flow", "build/wombat4/flow", "utilization_wombat4"),
     "wombat4_compact": Level("Wombat-DSA-4C", "build/wombat4_compact/flow", "build/wombat4_compact/flow",
                              "utilization_wombat4_compact"),
+    "wombat4_lp": Level("Wombat-DSA-4LP", "build/wombat4_lp/flow", "build/wombat4_lp/flow", "utilization_wombat4_lp"),
 }
 
 

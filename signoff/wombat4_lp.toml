@@ -1,0 +1,180 @@
+include = "signoff/wombat4_lp.limits.toml"
+design = "build/wombat4_lp/src/design.json"
+
+# Wombat-DSA-4LP: Wombat-DSA-4's RTL with window reuse and register-group
+# clock gates, laid out in the compact die's floorplan
+[files]
+synth = "build/wombat4_lp/flow/synth/wombat.v"
+def = "build/wombat4_lp/flow/final/wombat.def"
+gds = "build/wombat4_lp/flow/final/wombat.gds"
+
+# The kit's list holds no pad cells: add the I/O library and its bond pad
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wombat_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wombat_shift.sdc"]
+
+# The pads' own views join each corner of the kit
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The pool banks run on the project's model, which also checks at the
+# macro pins that A_REN is high exactly for a read
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/wombat_pool_sram_model.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Refinement, six passes back to back, in the same window as for
+# Wombat-DSA-4C, since the pass keeps its 32,961 cycles.
+# Pass 1 starts at 7,597,565 ns; the sequencer's done pulse, six passes
+# later, is at 9,245,549 ns (runs/wombat4_power.rst).
+[power]
+workload = "test=case,case=not_settled_steady_input"
+from_ns = 7597565
+to_ns = 9245550
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = [
+  "u_pad_out_*.u_cell/pad",
+  "u_pad_spi_miso.u_cell/pad",
+  "u_pad_irq.u_cell/pad",
+  "u_pad_lock.u_cell/pad",
+  "u_pad_ovf_*.u_cell/pad",
+  "u_pad_scan_out_*.u_cell/pad",
+]
+reason = "Every output pad drives 10 pF on the board, above the pad's Liberty limit but inside its delay tables"
+
+# Hand-off files of Wombat-DSA-4LP, committed under handoff/wombat4_lp and
+# packaged again by make handoff-build FLOW=build/wombat4_lp/flow
+[[rebuilt]]
+committed = "handoff/wombat4_lp/wombat.lef"
+built = "build/handoff_wombat4_lp/wombat.lef"
+
+[[rebuilt]]
+committed = "handoff/wombat4_lp/wombat_*.lib"
+built = "build/handoff_wombat4_lp/wombat_*.lib"
+
+[[rebuilt]]
+committed = "handoff/wombat4_lp/wombat_*.sdc"
+built = "build/handoff_wombat4_lp/wombat_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/wombat4_lp/*.csv"
+built = "build/handoff_wombat4_lp/*.csv"
+
+[[rebuilt]]
+committed = "handoff/wombat4_lp/MANIFEST"
+built = "build/handoff_wombat4_lp/MANIFEST"
+
+# Scan is stitched after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flop swap and the chains are added by the layout flow, so the synthesized netlist and the RTL have neither"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset.u_core_sync.stage*", "u_core.u_reset.u_adc_sync.stage*"]
+modes = ["func"]
+reason = "rst_n asserts at once and is released through a two-stage synchronizer in clk and in adc_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset.u_core_sync.stage2"]
+to = ["u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_spi.advance_toggle", "u_core.u_spi.u_ack_sync.stage*"]
+modes = ["func"]
+reason = "The core reset also clears the SPI requests. They change only at the end of a frame, and the framing stays in reset after rst_n until spi_cs_n has been seen high, so no spi_sck edge acts on them as the reset is released"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset.spi_enable"]
+modes = ["func"]
+reason = "The framing enable rises only once spi_cs_n has been seen high, and the frame reset is then released by spi_cs_n falling, at least 50 ns before the first spi_sck edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n"]
+modes = ["shift"]
+reason = "Test mode bypasses the reset synchronizers, and the tester changes rst_n and spi_cs_n only while clk is stopped"
+
+# Capture FIFO and its overflow flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture_fifo.write_gray", "u_core.u_capture_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture_fifo.g_entry[*].word"]
+to = ["u_core.u_capture_fifo.read_data"]
+reason = "FIFO words are written one adc_clk period before the write pointer moves, and read only once the synchronized pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture_fifo.overflow_toggle"]
+reason = "The converter side toggles on each dropped sample, and the core turns each synchronized change into one pulse"
+
+# Capture reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reset.cap_request", "u_core.u_reset.u_cap_request_sync.stage2"]
+reason = "Four-phase request and acknowledge, each held until the other side has answered"
+
+# SPI chip select
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_reset.u_cs_sync.stage1"]
+modes = ["func"]
+reason = "An outside pin, seen in clk only to enable the framing after rst_n"
+
+# SPI requests and their held words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_spi.advance_toggle", "u_core.u_regs.spi_read_ack"]
+reason = "Request and acknowledge toggles, each flipped once a word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_address", "u_core.u_spi.write_data", "u_core.u_spi.read_address", "u_core.u_spi.read_next"]
+reason = "Held in spi_sck from the request toggle until the next word, at least 1.6 us later, and used in clk only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.spi_read_data", "u_core.u_regs.spi_read_advance"]
+reason = "Held in clk from the acknowledge toggle until the next request, and loaded in spi_sck only once the synchronized acknowledge matches the request"
