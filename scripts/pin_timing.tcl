@@ -17,7 +17,44 @@ set_thread_count 4
 read_lef_views
 read_liberty_views
 read_def $::env(PIN_TIMING_DEF)
-read_sdc [dict get $mode_sdc $mode]
+
+# Give the clock pins a board transition instead of the constraints'
+# driving cell, where the level asks for it. A board clock source is given
+# by its edge at the pin, and the core buffer of the constraints would
+# charge the bond pad's metal as a slow ramp that no clock source has. The
+# driving cell cannot be taken off a port once set, so the mode's SDC is
+# read from a copy whose driving cell leaves out the clock pins.
+set mode_file [dict get $mode_sdc $mode]
+if {[info exists ::env(PIN_TIMING_CLOCK_TRANSITION)] && $::env(PIN_TIMING_CLOCK_TRANSITION) ne ""} {
+  set clock_transition $::env(PIN_TIMING_CLOCK_TRANSITION)
+  set stream [open constraints/wombat_environment.sdc]
+  set environment [read $stream]
+  close $stream
+  set driver_line {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
+  if {[string first $driver_line $environment] < 0} {
+    puts "Pin timing: $name: no board driver line in constraints/wombat_environment.sdc"
+    exit 1
+  }
+  set board_drivers [join [list \
+    {set board_data_inputs {}} \
+    {foreach port [all_inputs] {if {[get_name $port] ni {clk adc_clk spi_sck}} {lappend board_data_inputs $port}}} \
+    {set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_data_inputs} \
+    "set_input_transition $clock_transition \[get_ports {clk adc_clk spi_sck}\]"] \n]
+  set environment [string map [list $driver_line $board_drivers] $environment]
+  set stream [open $mode_file]
+  set mode_text [read $stream]
+  close $stream
+  set source_line "source constraints/wombat_environment.sdc"
+  if {[string first $source_line $mode_text] < 0} {
+    puts "Pin timing: $name: $mode_file does not source the board environment"
+    exit 1
+  }
+  set mode_file $out_dir/${name}_board.sdc
+  set stream [open $mode_file w]
+  puts -nonewline $stream [string map [list $source_line $environment] $mode_text]
+  close $stream
+}
+read_sdc $mode_file
 set_propagated_clock [all_clocks]
 
 # Scale the nominal extraction to the corner as the sign-off does, since
@@ -91,6 +128,9 @@ set paths $out_dir/${name}_paths.rpt
 file delete $paths
 puts $table "mode,corner,group,ports,check,slack_ns,arrival_ns,required_ns,port,startpoint,endpoint"
 puts $report "Pins in mode $mode at the $corner corner, capacitance x $cap_scale"
+if {[info exists clock_transition]} {
+  puts $report "Clock pins clk, adc_clk and spi_sck with a board transition of $clock_transition ns"
+}
 puts $report ""
 puts $report [format "%-11s %-6s %9s %9s %9s  %-16s %s" group check "slack" "arrival" "required" port "other end"]
 set missing {}
