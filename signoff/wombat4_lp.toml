@@ -178,3 +178,81 @@ reason = "Held in spi_sck from the request toggle until the next word, at least 
 scheme = "qualified"
 from = ["u_core.u_regs.spi_read_data", "u_core.u_regs.spi_read_advance"]
 reason = "Held in clk from the acknowledge toggle until the next request, and loaded in spi_sck only once the synchronized acknowledge matches the request"
+
+# Own checks, planted in the layout of Wombat-DSA-4LP at every release
+[[fault]]
+name = "scan_flop_bypassed"
+patch = "tests/faults/wombat4_lp/scan_flop_bypassed.patch"
+build = "python3 tests/faults/wombat4_lp/scan_flop_bypassed.py"
+command = "make FLOW=build/wombat4_lp/flow scan-shift"
+says = "SCAN_SHIFT FAIL: the shift bench failed"
+needs = ["build/wombat4_lp/flow/views/wombat.v"]
+release = true
+
+[[fault]]
+name = "ovf_flag_without_reset"
+patch = "tests/faults/wombat4_lp/ovf_flag_without_reset.patch"
+build = "python3 tests/faults/wombat4_lp/ovf_flag_without_reset.py"
+command = "make FLOW=build/wombat4_lp/flow reset-unknowns"
+says = "RESET_UNKNOWNS FAIL: netlist: outputs unknown or wrong after reset"
+needs = ["build/wombat4_lp/flow/views/wombat.v"]
+release = true
+
+[[fault]]
+name = "bank_dout_swapped"
+patch = "tests/faults/wombat4_lp/bank_dout_swapped.patch"
+build = "python3 tests/faults/wombat4_lp/bank_dout_swapped.py"
+command = "make FLOW=build/wombat4_lp/flow bank-latency"
+says = "BANK_LATENCY FAIL: netlist: a read missed the four-cycle latency"
+needs = ["build/wombat4_lp/flow/views/wombat.v"]
+release = true
+
+[[fault]]
+name = "bank_dout_unrouted"
+patch = "tests/faults/wombat4_lp/bank_dout_unrouted.patch"
+build = "python3 tests/faults/wombat4_lp/bank_dout_unrouted.py"
+command = "make FLOW=build/wombat4_lp/flow bank-paths"
+says = "nets on the read paths have no connected routing"
+needs = ["build/wombat4_lp/flow/final/wombat.def", "build/wombat4_lp/flow/views/wombat.spef"]
+release = true
+
+[[fault]]
+name = "sram_clock_resistive"
+patch = "tests/faults/wombat4_lp/sram_clock_resistive.patch"
+build = "python3 tests/faults/wombat4_lp/sram_clock_resistive.py"
+command = "make FLOW=build/wombat4_lp/flow clock-tree"
+says = "ps from a register on its pins, beyond 150 ps"
+needs = ["build/wombat4_lp/flow/final/wombat.def", "build/wombat4_lp/flow/views/wombat.spef"]
+release = true
+
+# The workload runs on the routed netlist for this fault, about 45
+# minutes. The fault is judged over the whole workload, where the currents
+# are lower than in the refinement window that the clean check takes, so a
+# fault caught here is caught there too.
+[[fault]]
+name = "grid_via1_single_cut"
+patch = "tests/faults/wombat4_lp/grid_via1_single_cut.patch"
+build = "python3 tests/faults/wombat4_lp/grid_via1_single_cut.py"
+command = "make FLOW=build/wombat4_lp/flow supply-em SUPPLY_EM_OPTIONS="
+says = "Via1 carries"
+needs = ["build/wombat4_lp/flow/views/wombat.v", "build/wombat4_lp/flow/final/wombat.def", "build/wombat4_lp/flow/views/wombat.spef"]
+release = true
+
+# make -o keeps the copied layout file as it is, so that the flow never runs
+# again in the copy
+[[fault]]
+name = "keepout_fill_square"
+patch = "tests/faults/wombat4_lp/keepout_fill_square.patch"
+build = "python3 tests/faults/wombat4_lp/keepout_fill_square.py"
+command = "make FLOW=build/wombat4_lp/flow -o build/wombat4_lp/flow/final/wombat.gds check-floorplan-final"
+says = "FAIL  no fill Metal3 in the keep-out (1 shapes)"
+needs = ["build/wombat4_lp/flow/final/wombat.def", "build/wombat4_lp/flow/final/wombat.gds"]
+release = true
+
+[[fault]]
+name = "pool_bank_mirrored"
+patch = "tests/faults/wombat4_lp/pool_bank_mirrored.patch"
+build = "python3 tests/faults/wombat4_lp/pool_bank_mirrored.py"
+command = "make FLOW=build/wombat4_lp/flow -o build/wombat4_lp/flow/6_detail_place.def check-floorplan"
+says = "FAIL  u_core.u_pool.g_bank[2].u_bank.u_sram"
+needs = ["build/wombat4_lp/flow/6_detail_place.def"]
