@@ -381,21 +381,48 @@ signoff-wombat4-compact: wombat4-sources
 signoff-wombat4-lp: wombat4-lp-sources
 	$(MAKE) --no-print-directory FLOW=build/wombat4_lp/flow $(SIGNOFF_CHECKS)
 
-# The four side by side once release 1.0 is built, each of them in order.
-# The derivative's and the compact die's sources are written first, since
-# both levels read the same copy.
-signoff: rev2-sources wombat4-sources
+# The five levels once release 1.0 is built, as many side by side as the
+# machine's memory holds. One sign-off with its own checks peaked near
+# 11.5 GB (four side by side reached 45.3 GB in runs/make_signoff.rst), so
+# each takes a slot of SIGNOFF_MEMORY_GB, and at most five run at once.
+# The sources of the patched levels are written first, since levels read
+# them side by side.
+SIGNOFF_MEMORY_GB ?= 14
+SIGNOFF_SLOTS ?= $(shell awk -v slot=$(SIGNOFF_MEMORY_GB) \
+  '/^MemTotal:/ {n = int($$2 / 1048576 / slot); print (n < 1 ? 1 : (n > 5 ? 5 : n))}' /proc/meminfo)
+SIGNOFF_LEVELS := wombat4_lp wombat4_compact wombat4 release rev2
+SIGNOFF_NAMES := release="release 1.0" rev2="revision 2" wombat4=Wombat-DSA-4 wombat4_compact=Wombat-DSA-4C \
+  wombat4_lp=Wombat-DSA-4LP
+SIGNOFF_AT_release := signoff-release
+SIGNOFF_AT_rev2 := FLOW=build/eco RELEASE_BUILT=1 $(SIGNOFF_CHECKS)
+SIGNOFF_AT_wombat4 := W4_SOURCES_WRITTEN=1 FLOW=build/wombat4/flow $(SIGNOFF_CHECKS)
+SIGNOFF_AT_wombat4_compact := W4_SOURCES_WRITTEN=1 FLOW=build/wombat4_compact/flow $(SIGNOFF_CHECKS)
+SIGNOFF_AT_wombat4_lp := W4LP_SOURCES_WRITTEN=1 FLOW=build/wombat4_lp/flow $(SIGNOFF_CHECKS)
+SIGNOFF_STATUS := $(SIGNOFF)/levels
+
+.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
+# One level's sign-off and own checks, with its exit status kept for the
+# summary, so that make goes on with the other levels. The level's own
+# steps run one after the other (-j 1), since they build the same layout.
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	@echo "signoff: $* started at $$(date +%T)"
+	@$(MAKE) --no-print-directory -j 1 SIGNOFF_JOBS=4 $(SIGNOFF_AT_$*); echo $$? > $(SIGNOFF_STATUS)/$*
+	@echo "signoff: $* ended at $$(date +%T) with exit $$(cat $(SIGNOFF_STATUS)/$*)"
+
+signoff: rev2-sources wombat4-sources wombat4-lp-sources
 	$(MAKE) --no-print-directory gds views
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 signoff-release & release=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 W4_SOURCES_WRITTEN=1 FLOW=build/wombat4/flow $(SIGNOFF_CHECKS) & derivative=$$!; \
-	$(MAKE) --no-print-directory SIGNOFF_JOBS=4 W4_SOURCES_WRITTEN=1 FLOW=build/wombat4_compact/flow $(SIGNOFF_CHECKS) & compact=$$!; \
-	$(MAKE) --no-print-directory FLOW=build/eco RELEASE_BUILT=1 SIGNOFF_JOBS=4 $(SIGNOFF_CHECKS); revision2=$$?; \
-	wait $$release; release=$$?; \
-	wait $$derivative; derivative=$$?; \
-	wait $$compact; compact=$$?; \
-	echo "signoff: release 1.0 exit $$release, revision 2 exit $$revision2, Wombat-DSA-4 exit $$derivative," \
-	  "Wombat-DSA-4C exit $$compact"; \
-	test $$release -eq 0 -a $$revision2 -eq 0 -a $$derivative -eq 0 -a $$compact -eq 0
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@echo "signoff: $(words $(SIGNOFF_LEVELS)) levels, $(SIGNOFF_SLOTS) side by side"
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+	@status=0; summary=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  summary="$$summary $$level exit $$code,"; \
+	  test "$$code" = 0 || status=1; \
+	done; \
+	echo "signoff:$${summary%,}"; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Continuous integration
