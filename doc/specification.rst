@@ -460,3 +460,87 @@ revision 2 is made with new cells in free rows instead, with every existing
 cell kept in place. The base layers then change, so that revision is a new
 mask set and is stated as such. When the spare count falls short, revision
 2 is planned this way from the start.
+
+Wombat-DSA-4LP implementation
+-----------------------------
+
+Wombat-DSA-4LP (VERSION 0x0204, as Wombat-DSA-4 and Wombat-DSA-4C) has
+the function, pins, package, die and pass length of Wombat-DSA-4C. Two
+changes cut the power of a refinement pass: the resampler's window reuses
+the samples that it already holds, and register groups that load rarely
+have clock gates of their own. Every output word and every output cycle
+is the same as on Wombat-DSA-4C, so the model and the testbench are
+unchanged. The change is ``wombat4_lp/power.patch`` on a copy of
+Wombat-DSA-4's sources.
+
+Window reuse
+~~~~~~~~~~~~
+
+Let *p* be the integer position of the last issued window and *s* that of
+the next one. When *d* = *s* − *p* is 0, 1 or 2 (modulo 2^16), the window
+keeps the samples that it shares with the last one and reads only the *d*
+samples that it lacks, *p* + 3 to *s* + 2. Every other move reads all four
+banks (three when ``win_zero`` is set). All four are also read at the
+first issue after any of these events:
+
+- the core reset or the datapath reset,
+- the start of a pass, a stream or the snapshot stream,
+- a stop (``run_stop``) or ARM,
+
+and at every issue of the snapshot stream. A lag group starts with a jump
+back of about 2,046 samples and a stream about 31 samples behind the end
+of the last pass, so both read all four by the move alone as well.
+
+The resampler sends ``win_full`` (read all four) and ``win_shift`` (*d*)
+with ``win_req``. The crossbar claims only the banks of the words that it
+reads, the last *d* of the four, and reads all four whenever its own
+reset has come since the last window. The stages stay as before: the
+request in cycle 0, the address issue at edge 1, the bank at edge 2, the
+bank output register at edge 3, the select register at edge 4 and the
+resampler's window register at edge 5, four cycles from the address issue.
+The full-load flag and the shift travel down the crossbar's stages with
+the banks of the read. At edge 4 the select register moves each held
+word down by *d* and takes the read words from their banks, so the window
+register gets the four samples that a full read would give.
+
+A kept sample cannot have been overwritten. Samples below 2048 are never
+written during a pass or a stream, and a ring slot is written only once
+``release_ptr`` has passed it, which never happens to a sample of the last
+window. A 0-move reads no bank. At scales of 0.97 to 1.03 a pass reads
+one bank in most cycles, none or two at a step of the scale.
+
+A capture write now waits less: in the bench's refinement runs at most 1
+cycle in a pass (5 before), and a stream still at most 1. The lossless
+input rate during refinement stays at 1.1625 MS/s, because the ring's room
+sets it, not the bank waits (``runs/wombat4_lp_rate.rst``).
+
+Register-group clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven gates clock register groups that load rarely. Each is a
+``wombat_clock_gate`` on ``clk`` with ``scan_en`` as its test enable, and
+each enable is the group's own load condition or a small superset of it.
+Groups with an asynchronous reset are clocked in reset too, as the unit
+gates are.
+
+================================= ===== ======================================================================
+Gate                              Flops Enable
+================================= ===== ======================================================================
+``u_peak.u_magnitude_gate``       120   ``corr_valid`` or ``square_valid``
+``u_peak.u_candidate_gate``       320   either side takes a lag
+``u_peak.u_fit_gate``             172   ``fit_state`` not idle, or reset
+``u_sequencer.u_pass_state_gate`` 208   ``cmd_start``, ``peak_done``, ``mul_done``, JUDGE or APPLY, or reset
+``u_sequencer.u_multiplier_gate`` 105   ``mul_load`` or ``mul_busy``
+``u_correlator.u_handover_gate``  45    a lane's last product or finished sum, a held nonzero result, or reset
+``u_resampler.u_parameter_gate``  74    a start, the group base's load, or reset
+================================= ===== ======================================================================
+
+The magnitude pipeline has no reset and is read only behind
+``square_valid`` and ``mag_valid``, so it may hold any value between lag
+sums. The correlator's hand-over registers clear to zero one cycle after
+a result, as before, and the held-result term clocks that clear. The unit
+gates keep their enables and now clock only the units' control registers
+(36 in the peak unit, 42 in the sequencer).
+
+In the refinement window of the workload the new gates are open for 0.015%
+(pass state) to 0.58% (hand-over) of the cycles.

@@ -693,3 +693,37 @@ Port                     Dir    Bits Function
 ``ovf_in``               out    1    pin
 ``ovf_out``              out    1    pin
 ======================== ====== ==== =====================================================
+
+Wombat-DSA-4LP
+--------------
+
+Wombat-DSA-4LP changes three things between the units (the specification,
+Wombat-DSA-4LP implementation). Every other port and timing above holds.
+
+The resampler sends two more request outputs with ``win_req``. It keeps
+the position of the last issued window and a flag that a window has been
+issued since the last full-load event, and sets ``win_full`` when the
+integer position moves by anything but 0, 1 or 2, in snapshot mode, or
+when the flag is clear. ``rst_n``, ``dp_rst``, ``run_stop``, ``cmd_arm``,
+``pass_start``, ``stream_start`` and ``snapshot_start`` clear the flag.
+
+======================== ====== ==== =====================================================
+Port                     Dir    Bits Function
+======================== ====== ==== =====================================================
+``win_full``             out    1    read all four words of this window
+``win_shift``            out    2    samples moved since the last window, 0 to 2, when not full
+======================== ====== ==== =====================================================
+
+The crossbar takes both. Without ``win_full`` it claims only the banks of
+words 4 − ``win_shift`` to 3, and it treats every window as full until one
+has been issued since its own reset. The flag and the shift travel with the
+read's banks through the three select stages, and the select register
+takes word *k* from word *k* + ``win_shift`` of the last window where that
+word is held, and from its bank otherwise. ``win_data`` is therefore the
+same window, in the same cycle, as on Wombat-DSA-4C.
+
+The peak unit, the sequencer, the correlator and the resampler clock their
+rarely loaded registers through seven more gates, listed in the
+specification. The units' own gates keep their enables. Each new gate
+drives one group, is clocked from ``clk`` and takes ``scan_en`` as its
+test enable, so scan shifts through every group.
