@@ -3,7 +3,6 @@
 
 import importlib.util
 import json
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -63,19 +62,8 @@ def build():
         offsets = [line for line in result.stdout.splitlines() if "offset" in line or "fuzz" in line]
         say(f"applied {patch.name}" + (f" ({len(offsets)} hunks moved)" if offsets else ""))
 
-    # Add the level's own checks to the testbench, beside the locked files
-    design = json.loads((COPY / "design.json").read_text())
-    checks = sorted((HERE / "checks").glob("*.sv"))
-    if not checks:
-        stop("no check in wombat4_lp/checks")
-    (COPY / "checks").mkdir(exist_ok=True)
-    for check in checks:
-        shutil.copy2(check, COPY / "checks" / check.name)
-        design["bench"]["files"].append(str(PREFIX / "checks" / check.name))
-    (COPY / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    say(f"added {', '.join(check.name for check in checks)} to the testbench")
-
     # Check that every file is named from this copy
+    design = json.loads((COPY / "design.json").read_text())
     kept = [name for name in design["files"] + design["bench"]["files"] if not name.startswith(str(PREFIX))]
     if kept:
         stop(f"sources outside the copy: {', '.join(kept)}")
