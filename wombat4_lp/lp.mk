@@ -25,9 +25,12 @@ W4LP_TARGETS ?= gds views picture
 wombat4-lp-flow: wombat4-lp-root
 	$(MAKE) --no-print-directory -C $(W4LP_ROOT) FLOW=build/flow $(W4LP_TARGETS)
 
-# The level's placement, with its constraints and budgets and its
-# floorplan and scan targets. The inner calls skip the sources with -o, as
-# ci-wombat4-compact does.
+# The short bench runs with the level's reuse and gate checks, its
+# placement with its constraints and budgets, its floorplan and scan
+# targets, and its stitched netlist proved equal to its RTL. The inner
+# calls skip the sources with -o, as ci-wombat4-compact does.
 ci-wombat4-lp: wombat4-lp-sources
+	python3 wombat4_lp/run_checks.py --only workload registers resets spi test_mode snap
 	$(MAKE) --no-print-directory -o wombat4-lp-sources wombat4-lp-flow W4LP_TARGETS="synth detail_place"
 	$(MAKE) --no-print-directory -o $(W4LP_FLOW)/6_detail_place.def FLOW=$(W4LP_FLOW) signoff-early check-floorplan
+	python3 tools/equiv.py $(W4LP_FLOW)/6_detail_place.odb --sources $(W4LP)/src --work $(W4LP)/equiv --threads 4
