@@ -54,35 +54,35 @@ def say(text):
     print(f"mutant proofs: {text}", flush=True)
 
 
-def mutated_rtl(name, folder):
+def mutated_rtl(name, folder, sources):
     """Copy the RTL into folder with the mutant's edits, each of which must match once"""
-    shutil.copytree(ROOT / "rtl", folder)
+    shutil.copytree(sources / "rtl", folder)
     for file, text, replacement in MUTANTS[name][1]:
         path = folder / file
         source = path.read_text()
         if source.count(text) != 1:
             raise RuntimeError(f"{file}: the text to change is found {source.count(text)} times, not once")
         path.write_text(source.replace(text, replacement))
-    lines = (ROOT / "rtl" / "files.f").read_text().splitlines()
+    lines = (sources / "rtl" / "files.f").read_text().splitlines()
     return [str(folder / Path(line.strip()).name) for line in lines
             if line.strip() and not line.strip().startswith(("//", "#"))]
 
 
-def prove(name, netlist, work, threads, wall, reset, chosen):
+def prove(name, netlist, sources, work, threads, wall, reset, chosen):
     """Prove the netlist equal to the mutated RTL, and give the checker's exit code"""
     job_folder = work / f"mutant_{name}"
     inputs = job_folder / "in"
     if job_folder.exists():
         shutil.rmtree(job_folder)
     inputs.mkdir(parents=True)
-    sources = mutated_rtl(name, job_folder / "rtl")
+    files = mutated_rtl(name, job_folder / "rtl", sources)
     (inputs / "pads.v").write_text(PAD_MODELS)
     shutil.copy(netlist, inputs / "net.v")
 
     # Reference from the mutated RTL, with the pads as buffers
     libs = [word for lib in [CELL_LIB, *SRAM_LIBS] for word in ("--lib", str(lib))]
     result = subprocess.run(["gatesyn", "ref", "--top", "wombat", *libs, "--all-boxes", "-o", str(inputs / "ref.v"),
-                             "--findings", str(inputs / "ref.findings"), str(inputs / "pads.v"), *sources],
+                             "--findings", str(inputs / "ref.findings"), str(inputs / "pads.v"), *files],
                             capture_output=True, text=True)
     (job_folder / "ref.log").write_text(result.stdout + result.stderr)
     kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()} \
@@ -130,6 +130,7 @@ def main():
                         help=f"mutant numbers of the sign-off's draw, of {', '.join(MUTANTS)}")
     parser.add_argument("--netlist", type=Path, default=ROOT / "build" / "flow" / "synth" / "wombat.v",
                         help="the synthesized netlist of the RTL as it is")
+    parser.add_argument("--sources", type=Path, default=ROOT, help="folder whose rtl/files.f gives the RTL")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "mutant_proofs")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=900, help="seconds before a proof counts as undecided")
@@ -142,7 +143,7 @@ def main():
     if unknown:
         print(f"MUTANT PROOFS FAIL: no edits for {', '.join(unknown)}")
         return 1
-    for path in [args.netlist, CELL_LIB, *SRAM_LIBS]:
+    for path in [args.netlist, args.sources / "rtl" / "files.f", CELL_LIB, *SRAM_LIBS]:
         if not path.exists():
             say(f"missing {path}")
             print("MUTANT PROOFS FAIL: missing input")
@@ -153,7 +154,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     netlist = work / "net.v"
     dropped = strip_physical(args.netlist, netlist)
-    say(f"netlist {args.netlist}, {dropped} supply pads dropped")
+    say(f"netlist {args.netlist}, {dropped} supply pads dropped, RTL of {args.sources / 'rtl'}")
 
     # Each mutant against the netlist of the RTL as it is, which the first proof ties to that RTL
     names = ["original"] + [name for name in args.mutants if name != "original"]
@@ -161,7 +162,8 @@ def main():
     for name in names:
         say(f"mutant {name}: {MUTANTS[name][0]}")
         try:
-            code = prove(name, netlist, work, args.threads, args.wall, args.reset, args.chosen_after_reset)
+            code = prove(name, netlist, args.sources.resolve(), work, args.threads, args.wall, args.reset,
+                         args.chosen_after_reset)
         except RuntimeError as error:
             say(f"mutant {name}: {error}")
             code = 4
