@@ -179,3 +179,66 @@ not written. 103's contract is the reference unit's own assertion, which
 every bench run checks in simulation. The contracts of 96 and 100 are not
 asserted in the RTL, so no run checks them. Bounded checks from reset
 cannot reach them either, because a pass takes about 65,700 cycles.
+
+Wombat-DSA-4LP
+--------------
+
+The sign-off's draw on Wombat-DSA-4LP's RTL (``wombat4_lp/power.patch``)
+left six survivors: 14 and 20 as before, 97, 102 and 104, the same
+changes as 96, 100 and 103 in the level's numbering, and 101, which is
+new: the resampler loads ``win_shift`` in cycles without a request. The
+runs below took a copy of ``build/wombat4_lp/src`` and of the level's
+synthesized netlist, on four threads.
+
+::
+
+    python3 tools/mutant_proofs.py 14 20 15 --sources LP_SOURCES --netlist LP_SYNTH_NETLIST --threads 4 --wall 600
+    original: exit 0 after 17 s; 14: exit 0 after 18 s; 20: exit 0 after 17 s; 15: exit 1 (not equivalent) after 33 s
+
+The release's default was run again (original and 14, exit 0).
+
+``scripts/mutant_sequential.py`` now turns every clock gate of a unit,
+not only the unit's own, into an enable on its flops, reads the RTL with
+``proc -norom`` (a case statement made into a ROM started free and
+different in the two copies of the induction step, so that even a unit
+compared with itself gave no answer), and can compare two units wired
+together. The models of 96, 100 and 103 are otherwise as before, and 96
+and 103 pass again (8 s and 1 s).
+
+=============== ========================================== ============ ====================
+Mutant          Compared                                   Result       Answer
+=============== ========================================== ============ ====================
+101             resampler: every output and window         PASS, 11 s   unobservable, no
+                register, ``win_shift`` where ``win_req``               contract
+                is high
+101-crossbar    resampler and crossbar wired as in the     PASS, 37 s   unobservable, no
+                core: bank pins, ``win_data``, snapshot                 contract
+                data, capture outputs, every resampler
+                output but the shift
+97              as 96                                      PASS, 10 s   weakness
+104             as 103                                     PASS, 1 s    weakness
+102             as 100, with the TAPS - 1 outputs after a  TIMEOUT,     weakness
+                last tap in consecutive cycles             602 s
+=============== ========================================== ============ ====================
+
+The two proofs of 101 leave out ``res_sample`` and ``out_sample``, whose
+Farrow multipliers ran the induction out of 600 s. A separate Yosys run
+(``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) on the two
+resamplers with the ``win_shift`` port removed proved all 1,686
+equivalence cells in 2.4 s, and left two unproved with the port kept; it
+ran in a scratch folder and is not part of the script. With
+``--plant-fault`` (the shift loaded one too high at every request) both
+101 proofs fail at step 4, and the pair without helpers fails at step 6
+on the bank pins.
+
+For 102 the contract of 100 is too weak at four lanes. A bounded check
+from reset (control outputs, depth 12) found a trace that meets it: after
+the last tap two outputs follow, the outputs pause, and lane 2 finishes
+in a cycle where no other term of the enable is high, so the mutated unit
+loses ``corr_valid``. The contract now also asks for the TAPS - 1 outputs
+after a last tap to come in consecutive cycles, which is 100's contract
+at TAPS = 2. The bounded check with it passes to depth 16 (5 s), and the
+full proof timed out after 602 s (after 901 s with 100's contract). The
+hand-over gate's enable contains the unit's, so it adds no case to the
+argument. None of the contracts is proved, so 97, 102 and 104 stay
+weaknesses, and 101 is answered by the proofs above.
