@@ -10,8 +10,8 @@ plusargs (``test=NAME``) and listed in `Verification <verification.rst>`__.
 A third set came from a reading of the signed-off layout of commit
 ef56a4a. A fourth set came from a reading of the plan for revision 2, the
 snapshot interrupt by a metal-only change, against the requirements. The
-plans of the derivative and of the compact die were reviewed in the same
-way before their layouts.
+plans of the derivative, of the compact die and of Wombat-DSA-4LP were
+reviewed in the same way before their layouts.
 
 First review
 ------------
@@ -475,3 +475,83 @@ through the smaller core.
        GDS (``runs/wombat4_compact_pad_ring.rst``, 84 joints clean); the
        sign-off's ``goals`` check (5,017,600 um2, passed in
        ``runs/wombat4_compact_signoff.rst``)
+
+Low-power review
+----------------
+
+These cases came from a reading of the plan for Wombat-DSA-4LP (window
+reuse and register-group clock gates on Wombat-DSA-4C's die) against the
+requirements, working the reuse through lag groups, passes and the stream,
+the new gates through the clock tree, and the power and limit arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Reuse only at the start of a lag group or a pass would keep three
+       samples of the last pass's window at the stream's first issue. The
+       last group ends near sample 2,110 and the stream starts about 31
+       samples lower, so the first streamed outputs would be computed from
+       wrong samples, on every stream.
+     - high
+     - A window reuses the last one only when the integer position moves
+       by 0, 1 or 2. Every other move, and the first issue after a start,
+       a stop, ARM, the core or datapath reset, and every snapshot issue,
+       reads all four banks (the specification, Wombat-DSA-4LP
+       implementation).
+     - the locked bench's streamed words on every run; the pool read
+       check beside the bench (``wombat4_lp/checks``), which counts the
+       reads of each window issue, a stream start and the first issue
+       after a datapath reset included
+   * - P2
+     - Placed timing runs on ideal clocks, so a gate's enable seems to
+       have the whole period. Once the tree is built below a gate of 600
+       flip-flops, the gate's clock leads its registers' by its subtree,
+       and an enable accepted at placement could fail with no step
+       looking at it.
+     - medium
+     - Placement gives each group gate's clock pin its estimated lead
+       (0.95 ns for 600 flip-flops, scaled by ln *n*, fitted to
+       Wombat-DSA-4's gates on the compact die's tree), and the enable
+       paths are logged again with propagated clocks after the tree and
+       on the routed wires. No group needed a split.
+     - the flow's logs of the level (``6_detail_place``, ``7_cts`` and
+       ``10_eco`` lines per gate; ``runs/wombat4_lp_signoff.rst``), and
+       the sign-off's ``slack`` on the routed chip
+   * - P3
+     - The plan quoted 73.9 mW and Wombat-DSA-4's split, which sums to
+       71.2 mW, so 2.7 mW lay in no row, and the goal of 59.16 mW is 20%
+       below 73.949 mW.
+     - low
+     - The split of Wombat-DSA-4C's window was measured by instance
+       before the RTL changed. The 2.7 mW is in the compact die's clock
+       tree. The goal stands.
+     - ``scripts/power_split.py`` on the sign-off's and the own
+       analysis's instance power (``runs/wombat4_lp_baseline.rst``)
+   * - P4
+     - Reuse was said to raise the lossless input rate, but during
+       refinement the ring's room sets it.
+     - low
+     - The claim was dropped. The rate and the capture waits were
+       measured again.
+     - ``wombat4/lossless_rate.py`` and ``wombat4_lp/capture_wait.py`` on
+       the level's RTL: 1.1625 MS/s as before, a capture write waits at
+       most 1 cycle in a pass (``runs/wombat4_lp_rate.rst``)
+   * - P5
+     - The data flow counts the stages from the address issue and the
+       specification from the window request, so the reuse's delay lines
+       could be one stage off and misplace every full load and every
+       shift of 0 or 2.
+     - low
+     - The specification gives one numbering, and the shift and full-load
+       flag travel down the crossbar's stages beside the read's banks.
+     - the bank latency test of the level on its RTL and routed netlist
+       (two passes at scales 0.97 and 1.03, every window's four words
+       checked at the window register; it fails on a flag one stage
+       early and on a wrong shift of 2), and the pool read check of P1

@@ -185,6 +185,64 @@ straps over the datapath, east of the pool block (521 um wide against
 the margin, ``python3 scripts/strap_currents.py``). No TopMetal1 piece
 carries more than 2.6% of its limit.
 
+Wombat-DSA-4LP
+--------------
+
+Wombat-DSA-4LP, release 4.0, is Wombat-DSA-4C with less power: the same
+function, pins, pad map, bond order, die, bond pad positions and package,
+with a changed RTL and a new layout in the same floorplan. You change
+nothing on the board or in the package drawn for Wombat-DSA-4C, and host
+software runs unchanged. ``make handoff FLOW=build/wombat4_lp/flow`` writes
+its package to ``handoff/wombat4_lp``, for the layout of commit
+``afa624e``.
+
+Host software cannot tell the two dies apart: VERSION reads 0x0204 on
+both, and every register, output word and output cycle is the same. Tell
+them apart by the package marking, which the assembly sets from the
+order, or before assembly by the GDS, whose SHA-256 sum each package's
+``MANIFEST`` gives. On a running board the core supply current during
+refinement tells them apart too (below).
+
+Power and supply currents, typical corner, in the refinement window of
+the workload (six passes from 7,597,565 to 9,245,550 ns) and in the
+workload's stream phase (4,243,623 to 4,289,000 ns, 1,002 samples out):
+
+================================== ================= =================
+Figure                             Wombat-DSA-4C     Wombat-DSA-4LP
+================================== ================= =================
+Refinement, sign-off               73.9 mW           51.6 mW
+Refinement, own analysis           67.5 mW           47.2 mW
+Refinement, core current (own)     49.1 mA           32.2 mA
+Stream phase, own analysis         55.0 mW           49.5 mW
+Stream phase, core current (own)   15.0 mA           10.4 mA
+Stream phase, pads (own)           37.0 mW           37.0 mW
+================================== ================= =================
+
+The own figures are estimates from the project's supply analysis
+(``make supply-em``), whose flip-flop power reads lower than the
+sign-off's (``runs/wombat4_power.rst``). In the refinement window the
+sign-off's IR drop is 0.15% or less, and the own analysis puts the grid's
+most loaded via stacks at 33.0% of the technology LEF's DC limit with its
+1.15 margin, every supply pad below 1.3% of its rating
+(``runs/wombat4_lp_signoff.rst``).
+
+The pin timing report of this level (``handoff/wombat4_lp/pin_timing.csv``)
+drives ``clk``, ``adc_clk`` and ``spi_sck`` with a 1 ns edge at the pin,
+where the other levels' reports have the constraints' driving cell
+(``sg13g2_buf_4``) charge each clock pin's bond pad metal. A board clock
+source is specified by its edge at the pin, and the pad cell's delay is
+the same for any edge up to its 3.5 ns limit, so you can read these
+figures for any board clock whose edge at the pin is 1 ns or faster. With
+that model the status outputs show +3.092 ns of setup slack at the slow
+corner, near the sign-off's own figure, where Wombat-DSA-4C's report
+shows +0.260 ns. Every launch from a clock pin is about 2 to 3 ns earlier
+at the slow corner than in Wombat-DSA-4C's report, so input setup slack
+is smaller (sample inputs +40.869 ns, SPI inputs +45.328 ns, scan inputs
++8.225 ns) and output hold slack too (stream outputs +0.909 ns slow and
++0.147 ns fast). Every budget holds. The layout keeps the compact die's
+0.7 ns tighter status-output budget in its ECO, which costs nothing at
+the pins.
+
 Pads and bond order
 -------------------
 

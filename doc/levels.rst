@@ -1,7 +1,7 @@
 Levels and releases
 ===================
 
-The repository builds four levels of the chip from one checkout. Each
+The repository builds five levels of the chip from one checkout. Each
 level has a build folder, a sign-off configuration and a hand-off package
 of its own, and the older levels stay buildable exactly as they were
 released.
@@ -9,14 +9,73 @@ released.
 =================== ============== ========================= =============================== ============================
 Level               Name           Releases                  Build folder                    Sign-off configuration
 =================== ============== ========================= =============================== ============================
-``wombat4_compact`` Wombat-DSA-4C  3.0 (planned)             ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
+``wombat4_lp``      Wombat-DSA-4LP 4.0                       ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
+``wombat4_compact`` Wombat-DSA-4C  3.0                       ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
 ``wombat4``         Wombat-DSA-4   2.0, 2.0.1                ``build/wombat4/flow``          ``signoff/wombat4.toml``
 ``wombat_rev2``     Revision 2     1.1, 1.1.1                ``build/eco``                   ``signoff/wombat_rev2.toml``
 ``wombat``          Release 1.0    1.0                       ``build/flow``                  ``signoff/wombat.toml``
 =================== ============== ========================= =============================== ============================
 
-The README gives the targets and results of each level. This page gives
-what each level is, its pictures, its commands and its sign-off.
+The README gives the targets and results of Wombat-DSA-4LP. This page
+gives what each level is, its commands, its sign-off and the targets and
+results of the earlier levels.
+
+Wombat-DSA-4LP
+--------------
+
+Wombat-DSA-4LP is Wombat-DSA-4C with less power: the resampler's window
+reuses the samples that it already holds, and seven register groups that
+load rarely have clock gates of their own (the specification,
+Wombat-DSA-4LP implementation). Its function, pins, package, pad map,
+die, floorplan and pass length are Wombat-DSA-4C's, and VERSION stays
+0x0204. The RTL is ``wombat4_lp/power.patch`` on a copy of Wombat-DSA-4's
+sources, written by ``wombat4_lp/sources.py`` into
+``build/wombat4_lp/src``.
+
+The level is built in ``build/wombat4_lp/root``, which lays the settings
+and scripts of ``wombat4_lp/`` over the compact die's run folder. They
+give each group gate's clock pin its estimated lead over its flip-flops
+during placement, move each gate to the middle of its flip-flops, log
+every gate's enable slack after placement, after the clock tree and on
+the routed wires, and run a power recovery pass in the routed ECO. Its
+locked limits (``signoff/wombat4_lp.limits.toml``) are Wombat-DSA-4C's
+with two more goals: power in the refinement window at most 59.16 mW and
+the pass at most 32,961 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - What it does
+   * - ``make wombat4-lp-sources``
+     - the level's sources in ``build/wombat4_lp/src``
+   * - ``make wombat4-lp-flow``
+     - the level to GDS, views and picture in ``build/wombat4_lp/flow``
+   * - ``python3 wombat4_lp/sources.py bench``
+     - every run of the locked testbench on the level's RTL
+   * - ``python3 wombat4_lp/run_checks.py``
+     - the same runs with the pool read check and the clock gate check
+       beside the bench
+   * - ``python3 wombat4_lp/capture_wait.py``
+     - capture write waits of every run
+   * - ``sh wombat4_lp/proofs/prove_unit.sh sequencer``
+     - the gated sequencer proved equal to Wombat-DSA-4's at its outputs
+   * - ``python3 scripts/power_split.py --power TABLE --netlist NETLIST``
+     - power of a window by part and by unit
+   * - ``make own-checks FLOW=build/wombat4_lp/flow``
+     - the own checks on the level
+   * - ``make pad-ring-drc-final FLOW=build/wombat4_lp/flow``
+     - the kit's deck on the ring of the final GDS
+   * - ``make signoff-run FLOW=build/wombat4_lp/flow``
+     - the sign-off with ``signoff/wombat4_lp.toml``
+   * - ``make handoff FLOW=build/wombat4_lp/flow``
+     - the package in ``handoff/wombat4_lp``
+
+The records of the level are ``runs/wombat4_lp_baseline.rst`` (the split
+of Wombat-DSA-4C's power before the change), ``runs/wombat4_lp_rate.rst``
+(capture waits and lossless rate) and ``runs/wombat4_lp_signoff.rst``
+(layout, power and sign-off).
 
 Wombat-DSA-4C
 -------------
@@ -74,6 +133,71 @@ the kit's DRC deck with every joint clean
 gave SIGNOFF PASS with 31 checks in both modes at three corners, and its
 own checks passed (``runs/wombat4_compact_signoff.rst``).
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Wombat-DSA-4C (level ``wombat4_compact``, release 3.0) is
+Wombat-DSA-4's netlist, the same synthesis byte for byte with VERSION
+0x0204, laid out in the pad-limited die. It goes into the same QFN-80
+package with the same pad map and bond order. The die is 5,017,600 um2,
+15% less than Wombat-DSA-4's 5,904,900 um2 and 12% less than release
+1.0's 5,688,225 um2. The figures below are those of the layout of commit
+``e00b485``: its sign-off (``runs/wombat4_compact_signoff.rst``, recorded
+in ``runs/signoff.csv`` at ``f876aab``) and ``make own-checks`` on it.
+The RTL and its bench, mutant and coverage figures are Wombat-DSA-4's.
+
+=============================================== ======================== ==================================
+Target                                          Wombat-DSA-4C            Run
+=============================================== ======================== ==================================
+Pad-limited die, 20 pads a side at 80 um        2,240 x 2,240 um,        sign-off ``goals``
+(locked goal at most 5,022,081 um2)             pads abutting at 80 um   (``runs/wombat4_compact_outline.rst``)
+Square core at 52% utilization                  1,500.66 um side (397    ``make utilization``
+                                                rows); 51.7% at sizing,
+                                                54.4% placed, 57.0%
+                                                final
+Abutting pad ring clean in the kit's DRC deck   84 joints clean, no I/O  ``make pad-ring-drc``,
+                                                filler, in the           ``make pad-ring-drc-final``
+                                                floorplan and the final  (``runs/wombat4_compact_pad_ring.rst``)
+                                                GDS
+Outline trial: no region above about 60%, no    regions at most 57.2%;   ``make region-density``
+overflow, placed setup within 5% of the period  no overflow; placed      (``runs/wombat4_compact_outline.rst``)
+                                                setup WNS +0.227 ns
+``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.441 ns,     sign-off ``slack``, mode ``func``
+uncertainty, 50 ps hold uncertainty             hold WNS +0.067 ns
+Scan shift and capture at 25 MHz                setup +8.333 ns,         sign-off ``slack``, mode ``shift``
+                                                hold +0.045 ns
+Status outputs 12 ns from the ``clk`` pin       +0.260 ns (pin timing    ``make pin-timing``, sign-off
+                                                report), +2.584 ns       ``slack``
+                                                (sign-off)
+Refinement pass at most 35,000 cycles           32,961 cycles, 4 taps    sign-off ``bench``, ``goals``
+                                                per cycle
+Netlist equal to Wombat-DSA-4's                 byte for byte, 42,379    ``make wombat4-compact-netlist``,
+                                                cells                    sign-off ``size``
+Static IR drop at most 3% per rail,             VDD 0.151%, VSS 0.149%   sign-off ``ir``
+refinement window
+DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
+North-east keep-out 300 x 300 um, no fill       0 shapes up to Metal5    ``make check-floorplan-final``
+Four scan chains of equal length                4 x 1,205, all shift     ``make scan-shift``
+SRAM clock pins within 150 ps of their          -78 to +51 ps            ``make clock-tree``
+registers
+Fixed bank read latency on the routed netlist   every bank, 4 cycles     ``make bank-latency``
+Bank read path, address issue to window         worst stage +0.594 ns;   ``make bank-paths``
+register                                        select wire up to        (``doc/bank_paths_wombat4_compact.rst``)
+                                                2,004 um (Wombat-DSA-4:
+                                                +0.690 ns, 2,337 um)
+Supply currents in the refinement window        via stacks at 34.9% of   ``make supply-em`` (estimate)
+                                                the DC limit with a 1.15
+                                                margin; datapath
+                                                TopMetal1 straps 1.3 to
+                                                1.5 x Wombat-DSA-4's
+Spare cells for metal-only changes              26 groups, 338 cells,    ``reports/spares.rpt`` of the flow
+                                                0.91% of the cell area
+Mutants; line and branch coverage               28/30, 17/20; 99.6%,     sign-off ``mutants``,
+                                                98.9%                    ``coverage``
+Equivalence with its RTL                        proved (``equiv``)       sign-off ``equiv``, ``rtl``
+Power in the refinement window                  73.9 mW (typical)        sign-off ``power``
+=============================================== ======================== ==================================
+
 Wombat-DSA-4
 ------------
 
@@ -114,6 +238,51 @@ Command                                             What it does
 ``make handoff FLOW=build/wombat4/flow``            the package in ``handoff/wombat4``
 =================================================== =================================================
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Wombat-DSA-4 is revision 2's RTL with ``TAPS`` = 4 (VERSION 0x0204),
+laid out anew by release 1.0's flow in ``build/wombat4/flow`` from the
+sources of commit ``05a95ba`` (``wombat4/``, ``runs/wombat4_outline.rst``).
+Its figures come from ``signoff run signoff/wombat4.toml`` at that layout
+(``runs/wombat4_signoff.rst``, recorded at ``7e69294``) and ``make
+own-checks FLOW=build/wombat4/flow``.
+
+=============================================== ======================== ==================================
+Target                                          Wombat-DSA-4             Run
+=============================================== ======================== ==================================
+``clk`` 120 MHz, both modes                     setup WNS +0.628 ns,     sign-off ``slack``
+                                                hold WNS +0.054 ns
+Refinement pass at most 35,000 cycles, taps     32,961 cycles, 4 taps    sign-off ``bench``, ``goals``
+per cycle exactly 4 (locked goals)              per cycle
+Lossless input rate during refinement           1.1625 MS/s against the  ``make wombat4-rate``
+                                                bound of 1.09 MS/s       (``runs/wombat4_rate.rst``)
+Cells, size check (1.5 x 64,000)                42,379 after synthesis   sign-off ``size``
+Square core at 52% utilization                  1,719.90 um side; 33.3%  ``make utilization``, pending as
+                                                at sizing, 36.4% final   ``utilization_wombat4``
+Die at most 5,904,900 um2 (locked goal)         2,430 x 2,430 um, pad    sign-off ``goals``
+                                                pitch 89.50 um           (``runs/wombat4_outline.rst``)
+Pad-limited die (2,240 um)                      2,430 um, core-limited   pending as
+                                                                         ``pad_limited_die_wombat4``
+Static IR drop at most 3%, refinement window    0.139% at 71.2 mW        sign-off ``power``, ``ir``
+DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
+Four scan chains of equal length                1,205 each, all shift    ``make scan-shift``
+SRAM clock pins within 150 ps of their          -111 to +24 ps           ``make clock-tree``
+registers
+Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
+                                                9,999 reads
+Bank read path                                  worst stage +0.690 ns;   ``make bank-paths``
+                                                select wire up to        (``doc/bank_paths_wombat4.rst``)
+                                                2,337 um
+Supply currents in the refinement window        via stacks at 26.4% of   ``make supply-em``
+                                                the DC limit with the    (``runs/wombat4_power.rst``)
+                                                1.15 margin, 23.0%
+                                                without (estimate)
+Mutants; line and branch coverage               28/30, 17/20; 99.6%,     sign-off ``mutants``,
+                                                98.9%                    ``coverage``
+Equivalence with its RTL                        proved (``equiv``)       sign-off ``equiv``, ``rtl``
+=============================================== ======================== ==================================
+
 Revision 2
 ----------
 
@@ -152,6 +321,42 @@ Command                                             What it does
 ``make handoff FLOW=build/eco``                     the package in ``handoff/rev2``
 =================================================== =================================================
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Revision 2 is the layout of commit ``50107e8``: release 1.0's routed
+database with 26 spare cells wired by ``eco/patch.tcl``, the touched nets
+routed on Metal2 and Metal3 with every other net held, and the released
+nets on Metal4 and above reached through taps (``runs/eco.rst``). Its
+figures come from ``signoff run signoff/wombat_rev2.toml --release``
+(``runs/release_rev2.rst``) and ``make own-checks FLOW=build/eco``. Where
+the table of release 1.0 is not repeated here, revision 2 gives the same
+figure.
+
+=============================================== ======================== ==================================
+Target                                          Revision 2               Run
+=============================================== ======================== ==================================
+``clk`` 120 MHz, both modes                     setup WNS +0.474 ns,     sign-off ``slack``
+                                                hold WNS +0.062 ns
+Metal-only change                               0 cells added, removed,  sign-off ``frozen``, ``goals``
+                                                resized or moved; base
+                                                layers and Via3 to
+                                                TopMetal2 as released
+Changed masks                                   Metal1, Via1, Metal2,    ``eco/gds.py``, sign-off
+                                                Via2, Metal3             ``frozen``
+Base layers equal to release 1.0                23 layer digests equal   ``eco/base_check.py``
+``irq`` within 12 ns of ``clk``                 10.175 ns slow, 4.031    ``eco/timing.tcl``
+                                                ns fast, as release 1.0
+Scan chains of the change                       1,131, 1,130, 1,132,     ``make scan-shift FLOW=build/eco``
+                                                1,131, all shift
+SNAP, IRQ_ENABLE bit 4 and VERSION              ``test=snap`` passes on  ``make rev2-bench``,
+                                                the RTL and the routed   ``make rev2-netlist-snap``,
+                                                netlist, with SDF        ``make rev2-netlist-sdf``,
+                                                delays at slow and fast; ``make rev2-mutants``
+                                                10 hand mutants caught
+Equivalence with the revision 2 RTL             proved                   sign-off ``equiv``, ``rtl``
+=============================================== ======================== ==================================
+
 Release 1.0
 -----------
 
@@ -177,18 +382,75 @@ own checks caught (``runs/release.rst``). The kit's extra DRC rules are
 not run at a release of over 10,000 cells. The commands of the README
 work on release 1.0 as they stand.
 
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is the commit tagged ``v1.0``, described in
+``doc/release_notes.rst``. Its layout is built from the sources of commit
+``2defa07``, which no later commit changes (the placement check
+``flow/check.tcl`` changed later, and it builds nothing). The figures below
+come from the sign-off of that layout (``runs/signoff_full.rst``, run of
+commit ``b17319c``) and from ``make own-checks`` on it. ``make signoff``
+from a clean checkout of commit ``cfea061`` rebuilt the same layout and
+passed (``runs/make_signoff.rst``), and the release run at that commit is
+in ``runs/release.rst``.
+
+=============================================== ======================== ==================================
+Target                                          Measured                 Run
+=============================================== ======================== ==================================
+``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.838 ns,     sign-off ``slack``, mode ``func``
+uncertainty, 50 ps hold uncertainty             hold WNS +0.071 ns
+Scan shift and capture at 25 MHz                setup +9.768 ns,         sign-off ``slack``, mode ``shift``
+                                                hold +0.062 ns
+Refinement pass at most 35,000 cycles x 4 /     65,729 cycles at         sign-off ``bench``, ``goals``
+``TAPS`` (``TAPS`` = 2: 70,000)                 ``TAPS`` = 2, goal       (``test=workload``)
+                                                32,864 of 35,000
+About 32,000 cells (size check: 1.5 x 64,000)   35,284 after synthesis   sign-off ``size``
+Static IR drop at most 3% per rail              VDD 0.052%, VSS 0.047%   sign-off ``ir``
+DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
+Square core at 52% utilization                  1,674.54 um side; 31.8%  ``make utilization``, pending as
+                                                at sizing, 35.0% final   ``utilization_release``
+Die at most 5,688,225 um2 (locked goal)         2,385 x 2,385 um         sign-off ``goals``
+Pad-limited die (2,240 um)                      2,385 um, core-limited   pending as ``pad_limited_die``
+North-east keep-out 300 x 300 um, no fill       0 shapes up to Metal5    ``make check-floorplan-final``
+Four scan chains of equal length                1,130, 1,130, 1,130,     ``make scan-shift``
+                                                1,131, all shift
+SRAM clock pins within 150 ps of their          -85 to +19 ps            ``make clock-tree``
+registers
+``clk`` insertion delay and skew (reported)     3.79 to 3.93 ns, 140 ps  ``make clock-tree``
+Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
+                                                9,999 reads
+Bank read path, address issue to window         worst stage +0.894 ns;   ``make bank-paths``
+register                                        select wire up to        (``doc/bank_paths.rst``)
+                                                1,993 um
+Supply-pad and grid DC currents                 19.8% of the LEF limit   ``make supply-em`` (estimate, see
+                                                at most; supply pads at  ``runs/supply_pads.rst``,
+                                                most 2.45 mA, every one  ``runs/make_signoff.rst``)
+                                                through its own stub
+Spare cells for metal-only changes              26 groups, 338 cells,    ``reports/spares.rpt`` of the flow
+                                                1% of the cell area
+Mutants caught (85% of 30, 70% of 20 in         28/30, 17/20             sign-off ``mutants``
+control)
+Line and branch coverage at least 90%           99.6%, 98.9%             sign-off ``coverage``
+Workload power                                  24.7 mW (typical)        sign-off ``power``
+=============================================== ======================== ==================================
+
 Sign-off of every level
 -----------------------
 
-``make signoff`` builds release 1.0, then signs off all four levels side
-by side with 4 jobs each and runs the own checks on each. ``make -k
-signoff`` from a clean checkout of ``63e982f``, with an empty build folder
-and HOME, rebuilt all four with their packages equal to the committed
-ones, gave SIGNOFF PASS for each, passed every own check of each, and
-ended with exit 0 after 106 minutes, with memory in use at most 45.3 of
-47 GB. ``lock`` was not applicable there, since the clone had no lock
-folder beside it, and passed for each level in a run of its own
-(``runs/make_signoff.rst``).
+``make signoff`` builds release 1.0, then signs off all five levels and
+runs the own checks on each, as many side by side as the machine's memory
+holds: each level takes a slot of 14 GB (``SIGNOFF_MEMORY_GB``), so a 47
+GB machine runs three at once with 4 jobs each and the last two as slots
+free, and the run ends with each level's exit status. The five-level
+rule has not yet run from a clean checkout. The last clean run was that
+of release 3.0: ``make -k signoff`` from a clean checkout of ``63e982f``,
+with an empty build folder and HOME, rebuilt the four levels of then with
+their packages equal to the committed ones, gave SIGNOFF PASS for each,
+passed every own check of each, and ended with exit 0 after 106 minutes,
+with memory in use at most 45.3 of 47 GB, four side by side. ``lock`` was
+not applicable there, since the clone had no lock folder beside it, and
+passed for each level in a run of its own (``runs/make_signoff.rst``).
 
 The outlines of release 1.0 and Wombat-DSA-4 were sized with the macros
 counted in the 52% and stay as released. Their utilization and their
@@ -209,7 +471,10 @@ DEF, the equivalence of the placed netlist with the RTL, and the revision
 (``make ci-rev2``), Wombat-DSA-4's short bench runs with ``signoff run
 --early`` on its placed DEF (``make ci-wombat4``), and the compact die's
 placement with ``signoff run --early`` and its floorplan check (``make
-ci-wombat4-compact``). The parts run in three groups side by side
+ci-wombat4-compact``), and Wombat-DSA-4LP's short bench runs with its
+reuse and gate checks, its placement with ``signoff run --early``, its
+floorplan check and the equivalence of its placed netlist with its RTL
+(``make ci-wombat4-lp``). The parts run in three groups side by side
 (``runs/ci_time.rst``). CI leaves out the layout to GDS, the sign-off's
 full runs and the own checks on the routed layouts, which ``make
 signoff`` runs.
@@ -228,19 +493,26 @@ What the checks leave out
   strictly (a diode counts only on the gate's net at the layer judged),
   found no violation (``runs/antenna_strict.rst``). It is not a repeated
   check.
-- The joints of Wombat-DSA-4C's abutting pad ring were checked with the
-  kit's deck on the floorplan DEF, not on the final GDS with the seal ring,
-  core and fill (``runs/wombat4_compact_pad_ring.rst``).
+- The final-GDS pad ring check does not count markers within 0.5 um of
+  its clip's inner edge, where cut fill shapes lie; that band is inside
+  the sign-off's own DRC area (``runs/wombat4_compact_pad_ring.rst``).
 - The kit has one set of extraction rules. The slow and fast corners scale
   its capacitance by 1.12 and 0.88.
 - The equivalence proofs hold ``scan_en`` and ``test_mode`` at 0 and leave
   glitches on clocks and resets to the crossing and structure checks.
 - Three mutants survive with neither a catching run nor a proof (the
   resampler's zero flag, the correlator's clock enable, the reference
-  fetch flag), as `Verification <verification.rst>`__ and ``runs/mutant_proofs.rst``
-  describe. Two of them are proved equal within their units under an
-  input condition that is not itself proved. Two more are proved equal to
-  the RTL.
+  fetch flag), on every level with four lanes under new numbers (97, 102
+  and 104 on Wombat-DSA-4LP), as `Verification <verification.rst>`__ and
+  ``runs/mutant_proofs.rst`` describe. Two of them are proved equal within
+  their units under an input condition that is not itself proved. Two more
+  are proved equal to the RTL, and Wombat-DSA-4LP's mutant 101 is proved
+  unobservable.
+- Wombat-DSA-4LP's gating of the peak unit and the correlator rests on the
+  bench and the gate check, since their unit proofs gave no answer; the
+  sequencer's is proved. Its reuse and gate checks bind into the core and
+  run beside the sign-off's bench (``wombat4_lp/run_checks.py``), not in
+  it.
 - The router cannot hold a net's own wiring while it extends it, so
   revision 2 reaches the released nets on Metal4 and above through taps
   whose wires are joined to the released wiring by a script
@@ -254,7 +526,7 @@ What the checks leave out
   stages, in the first reset, and at flops held in reset by ``rst_n``, and
   annotates the SRAMs only in part.
 - The bench's runs take 47 to 52 s on a loaded machine, over the design
-  description's 40 s guidance.
+  description's 40 s guidance, and 56 to 63 s on Wombat-DSA-4LP's RTL.
 - The crossbar's select registers stand beside the resampler, not in the
   spine of the plan, so the select wire is about twice the plan's 800 um.
   The specification takes that wire, with more than 4 ns of slack

@@ -991,3 +991,88 @@ written from Wombat-DSA-4's by ``wombat4_compact/faults.py``). The pad
 ring check ran on the floorplan's ring and, with ``make
 pad-ring-drc-final``, on the ring clipped from the final GDS with its
 seal ring and fill (``runs/wombat4_compact_pad_ring.rst``).
+
+Wombat-DSA-4LP
+--------------
+
+Wombat-DSA-4LP changes the RTL (``wombat4_lp/power.patch``), so the bench,
+mutants and coverage ran again on its sources, and two checks were
+written for the change. They bind into the core, which the sign-off's
+bench must not do, so ``wombat4_lp/run_checks.py`` runs them beside the
+locked bench on a copy of the level's description, and fails unless every
+run passes and ends with both checks' summaries.
+
+======================================== ==============================================================
+Check                                    What it compares
+======================================== ==============================================================
+Pool read check                          From its own record of each window's integer position and
+(``wombat_lp_read_check.sv``)            of the events that force a full load, the banks and
+                                         addresses that every window issue must read, against the
+                                         reads at the SRAM pins one cycle after the request (snapshot
+                                         reads told apart by the crossbar's snapshot stage). A shadow
+                                         of the pool, kept from the writes at the pins, gives the four
+                                         samples that every window must hold at the select register.
+Clock gate check                         For each of the seven group gates, no gated edge while the
+(``wombat_lp_gate_check.sv``)            unit waits for data or after a cycle without a load, and an
+                                         edge in every cycle that loads the group. Edges in reset or
+                                         with ``scan_en`` high are not judged.
+======================================== ==============================================================
+
+Both pass on all nine runs. Between them the runs reach every case that
+forces a full load: the core reset (also in mid-traffic), the datapath
+reset, ARM, a stop, the start of a pass, a stream and a snapshot dump,
+lag group starts and ``win_zero``, and shifts of 0, 1 and 2. In the power
+window of ``test=case,case=not_settled_steady_input`` the pool read check
+counts 196,896 window issues and 199,150 bank reads, 1.011 a window; with
+``+pool_reads=full`` on Wombat-DSA-4's RTL it counts 787,578, exactly four
+a window. Each check was seen failing on a changed copy of the RTL: one
+read too few at a shift of 2, extra reads at a shift of 2, a stream start
+that keeps the last pass's samples, a dropped read and a stale bank
+output register in counting mode, a gate enable stuck high and one too
+narrow. Two of these (the extra reads and the enable stuck high) pass the
+locked bench alone. The runner fails on Wombat-DSA-4's sources, where the
+gates it names do not exist.
+
+The level's bank latency test runs two whole passes at scales 0.97 and
+1.03, whose lag group starts put a full load at every bank alignment, and
+checks all four words of every window at the window register. It passes
+on the RTL and the routed netlist, and fails on a wrong shift of 2 and on
+a full-load flag one stage early (review case P5).
+
+``wombat4_lp/proofs/prove_unit.sh sequencer`` proves the gated sequencer
+equal to Wombat-DSA-4's at every output in every cycle from the same start
+state, with ``scan_en`` low (about 40 s), and fails when ``mul_done`` is
+left out of the multiplier gate's enable. The same proof of the peak unit
+and the correlator gave no answer within 20 minutes each, so their gating
+rests on the bench and the two checks.
+
+======================================== ========================================================
+Run                                      Result
+======================================== ========================================================
+Sign-off ``bench``, ``gatesim``,         pass on the level's RTL, synthesized and routed
+``equiv``, ``rtl``, ``crossings``        netlists; equivalence with its RTL proved
+Sign-off ``mutants``                     bars met; survivors 14, 20, 97, 101, 102 and 104
+Sign-off ``coverage``                    pass
+``wombat4_lp/run_checks.py``             pass, figures above
+``make own-checks``                      scan shift (four chains of 1,212 and 1,213), outputs
+``FLOW=build/wombat4_lp/flow``           after reset, bank latency, bank paths, clock tree
+                                         and supply currents pass
+``make check-floorplan-final``,          keep-out, pads, macros and chains pass; 56.8%
+``make utilization``                     utilization of the placeable area
+``make pad-ring-drc-final``              84 joints clean on the final GDS's ring
+======================================== ========================================================
+
+Mutants 14 and 20 are those of the earlier levels, and are proved equal
+to the level's RTL again. 97, 102 and 104 are the same changes as 96, 100
+and 103 above, in the level's numbering. The new checks look at the pool
+reads and the new gates, and none of the three changes either, so they
+stay weaknesses: 97 and 104 are proved within their units under the
+contracts of 96 and 103, and 102 has no answer (its contract needed
+widening at four lanes and is not proved). Mutant 101 is new: the
+resampler loads ``win_shift`` in cycles without a request. It is proved
+unobservable with no contract, on the resampler and crossbar wired
+together, at the bank pins and every output but the Farrow samples, which
+a separate equivalence run covers (``runs/mutant_proofs.rst``).
+The faults of the own checks are planted in the level's
+layout at its release run (``tests/faults/wombat4_lp``, written from the
+compact die's by ``wombat4_lp/faults.py``).

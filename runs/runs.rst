@@ -47,6 +47,12 @@ W4C, GatPoly bar, status ECO        sign-off         +0.441    0         +0.045 
 W4C, release run, 8 faults          sign-off         +0.441    0         +0.045    0        0     1,553,050      ``release_wombat4_compact.rst``
 W4C, make signoff of four levels    sign-off         +0.441    0         +0.045    0        0     1,553,050      ``make_signoff.rst``
 W4, supplies with 1.15 margin       own check        --        --        --        --       --    --             ``wombat4_power.rst``
+W4C, power split by unit            own check        --        --        --        --       --    --             ``wombat4_lp_baseline.rst``
+W4LP, gates placed with their lead  detailed place   +0.975    0         -0.206    --       --    --             ``wombat4_lp_signoff.rst``
+W4LP, power recovery in the ECO     ECO              +0.508    0         +0.085    0        0     --             ``wombat4_lp_signoff.rst``
+W4LP, first sign-off                sign-off         +0.410    0         +0.078    0        0     1,549,385      ``wombat4_lp_signoff.rst``
+W4LP, recorded sign-off             sign-off         +0.410    0         +0.078    0        0     1,549,385      ``wombat4_lp_signoff.rst``
+W4LP, capture waits and rate        RTL              --        --        --        --       --    --             ``wombat4_lp_rate.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -104,6 +110,12 @@ netlist in the 2,240 um die. Its global routes left 1,846 (trial) and
 free tracks, so the overflow is 0. Its first sign-off stopped after the
 DRC's global GatPoly density failed (13.53%); the setup and hold of that
 run were not kept.
+
+The rows marked W4LP are Wombat-DSA-4LP, the compact die with window
+reuse and register-group clock gates. Its one layout routed with no
+overflow and no violation, and its first sign-off passed every check but
+the record, which its recorded run then wrote. The split of Wombat-DSA-4C's
+power before the change is marked W4C.
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).
