@@ -173,6 +173,29 @@ machine:
     ci: PASS in every group: rtl release derivatives
     ci: make ci ended with exit 0 after 745 s
 
+With Wombat-DSA-4LP
+-------------------
+
+``make ci-wombat4-lp`` joins the derivatives group: the six short bench
+runs with the level's pool read and gate checks beside the bench, its
+flow through detailed placement, ``signoff run --early`` on the placed
+DEF, its floorplan check, and the equivalence of its stitched placement
+with its RTL. ``.ci/run`` in a fresh clone of ``c116fb3``, with an empty
+build folder and HOME, under ``nice -n 5`` beside the level's release run
+at 8 jobs:
+
+::
+
+    ci: release passed in 310 s
+    ci: derivatives passed in 964 s
+    ci: rtl passed in 1084 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 1086 s
+
+The whole run stays near the 18 minutes of the rtl group. The release run
+beside it took cores from every group, so the times are longer than on an
+idle machine (745 s at ``e3a6bc2``).
+
 What CI leaves out
 ------------------
 
@@ -184,4 +207,8 @@ runs no bench or mutants of its own, since its RTL is Wombat-DSA-4's, no
 own folder, and CI does not compare it with Wombat-DSA-4's
 (``make wombat4-compact-netlist`` does). Wombat-DSA-4's floorplan check is
 not in CI either, nor are the pad ring DRC checks (``make pad-ring-drc``
-and ``make pad-ring-drc-final``, about 8 and 16 minutes a level).
+and ``make pad-ring-drc-final``, about 8 and 16 minutes a level). For Wombat-DSA-4LP, CI
+runs only the short bench runs (with its checks), not the refinement,
+streams and case runs, nor its mutants and coverage, its layout after
+placement, its own checks, its bank latency test, the capture wait probe,
+the lossless rate, the power split or the mutant proofs.
