@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 adds Wombat-DSA-4LP (level ``wombat4_lp``), Wombat-DSA-4C with
+30% less power in refinement, beside release 1.0, revision 2,
+Wombat-DSA-4 and Wombat-DSA-4C, which stay buildable bit for bit. Its
+package is ``handoff/wombat4_lp``, for the layout of commit ``afa624e``.
+Release 4.0 is the commit tagged ``v4.0``.
+
+Wombat-DSA-4LP
+~~~~~~~~~~~~~~
+
+- Function. Unchanged: the same pins, registers, output words and output
+  cycles as Wombat-DSA-4C, VERSION 0x0204. The locked testbench passes on
+  the new RTL and its netlists without a change.
+- Window reuse. A window whose integer position moves by 0, 1 or 2
+  samples keeps the samples it shares with the last one and reads only
+  those it lacks. The pool reads 1.011 banks a window in refinement,
+  against 4.000. Starts, stops, ARM, resets, lag group starts and
+  snapshot issues read all four.
+- Clock gates. Seven register groups of the peak unit, the sequencer,
+  the correlator and the resampler have gates of their own, open 0.015%
+  to 0.583% of a refinement.
+- Power. 51.551 mW in the refinement window at the typical corner,
+  against 73.949 mW (locked goal at most 59.16 mW). The SRAMs fell by
+  12.75 mW, the clock tree by 4.40 mW and the flip-flops by 4.91 mW.
+- Layout. Wombat-DSA-4C's outline, pad ring, floorplan and grid, laid out
+  anew: 41,848 cells at synthesis, 52.0% utilization at sizing, every
+  group gate placed with its flip-flops and timed with its clock's lead,
+  a power recovery pass in the routed ECO, setup +0.410 ns and hold
+  +0.078 ns in the sign-off.
+- Pins. Nothing changes on the board. The pin timing report of this
+  level gives the clock pins a 1 ns board edge instead of the
+  constraints' driving cell on the bond pad (``doc/integration.rst``).
+- Sign-off. ``signoff run signoff/wombat4_lp.toml`` passes on the routed,
+  filled GDS in both modes at three corners, recorded in
+  ``runs/signoff.csv``, and the release run caught all eight planted
+  faults (``runs/release_wombat4_lp.rst``). CI runs the level's short
+  bench runs with its checks, its placement, early sign-off, floorplan
+  check and equivalence (exit 0 after 1,086 s in a fresh clone).
+
+Verification
+~~~~~~~~~~~~
+
+- A pool read check and a clock gate check beside the locked bench
+  (``wombat4_lp/run_checks.py``), the level's own bank latency test with
+  two passes at both ends of the scale range, and a proof that the gated
+  sequencer equals Wombat-DSA-4's.
+- Capture waits in a pass fell from at most 5 cycles to 1, and the
+  lossless input rate stays at 1.1625 MS/s (``runs/wombat4_lp_rate.rst``).
+
+Open items
+~~~~~~~~~~
+
+- ``make signoff`` signs off five levels, as many side by side as the
+  machine's memory holds, but has not yet run from a clean checkout. The
+  packages of the four earlier levels were rebuilt from the working build
+  folder with the changed scripts and equal the committed ones (``signoff
+  run --only rebuilt`` on each).
+- Release 1.0, revision 2 and Wombat-DSA-4 keep their released outlines,
+  so their utilization and core-limited dies stay in ``signoff/pending``.
+- Mutants 97, 102 and 104 have neither a catching run nor an
+  unconditional proof, as 96, 100 and 103 before them. The unit proofs of
+  the gated peak unit and correlator gave no answer.
+
 Release 3.0
 -----------
 
@@ -86,7 +151,7 @@ Other changes
 Release 2.0.1
 -------------
 
-Release 2.0.1 is the commit tagged ``v2.0.1``. Its layouts and packages
+Release 2.0.1 is the commit tagged ``v2.0.1`` (``5eac8d7``). Its layouts and packages
 are those of release 2.0: ``handoff/MANIFEST``, ``handoff/rev2/MANIFEST``
 and ``handoff/wombat4/MANIFEST`` are unchanged, and so are the layout
 commits they name (``2defa07``, ``50107e8``, ``05a95ba``).
@@ -111,7 +176,7 @@ commits they name (``2defa07``, ``50107e8``, ``05a95ba``).
 Release 2.0
 -----------
 
-Release 2.0 is the commit tagged ``v2.0``. It adds Wombat-DSA-4, a
+Release 2.0 is the commit tagged ``v2.0`` (``3ac670a``). It adds Wombat-DSA-4, a
 derivative with four correlator lanes in its own outline, beside release
 1.0 and revision 2, which ``make signoff`` still rebuilds bit for bit and
 signs off. The derivative's package is ``handoff/wombat4``, for the layout
@@ -169,7 +234,7 @@ Open items
 Release 1.1.1
 -------------
 
-Release 1.1.1 is the commit tagged ``v1.1.1``. It replaces the layout of
+Release 1.1.1 is the commit tagged ``v1.1.1`` (``9bab63e``). It replaces the layout of
 revision 2 in release 1.1 with one that changes five masks instead of nine,
 and fixes one case of the snapshot flag. Release 1.0 is unchanged, and
 ``make signoff`` still rebuilds it bit for bit before it builds and signs
@@ -280,7 +345,7 @@ Open items
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``. It adds revision 2 of the chip,
+Release 1.1 is the commit tagged ``v1.1`` (``5fd66b5``). It adds revision 2 of the chip,
 the snapshot interrupt, as a metal-only change on the base layers of
 release 1.0, which stays buildable exactly as it was: ``make signoff``
 rebuilds release 1.0 bit for bit, signs it off, builds the change on it and
@@ -388,7 +453,7 @@ Open items
 Release 1.0
 -----------
 
-Release 1.0 of Wombat-DSA is the commit tagged ``v1.0``. It is the base
+Release 1.0 of Wombat-DSA is the commit tagged ``v1.0`` (``2dd85b5``). It is the base
 layer for later metal-only changes. Its layout is built from the sources of
 commit ``2defa07`` (``rtl/``, ``constraints/``, ``flow/`` and the
 synthesis script), which no later commit changes but for the placement
