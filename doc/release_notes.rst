@@ -8,7 +8,8 @@ Release 4.0 adds Wombat-DSA-4LP (level ``wombat4_lp``), Wombat-DSA-4C with
 30% less power in refinement, beside release 1.0, revision 2,
 Wombat-DSA-4 and Wombat-DSA-4C, which stay buildable bit for bit. Its
 package is ``handoff/wombat4_lp``, for the layout of commit ``afa624e``.
-Release 4.0 is the commit tagged ``v4.0``.
+Release 4.0 is the commit tagged ``v4.0`` (``cca370c``), whose parent records
+the release run.
 
 Wombat-DSA-4LP
 ~~~~~~~~~~~~~~
