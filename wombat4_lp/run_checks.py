@@ -18,6 +18,28 @@ def say(text):
     print(f"lp checks: {text}", flush=True)
 
 
+def run_bench(source, folder, files, only=None):
+    """Every bench run of a source copy, with more bench files, in a folder of its own; the runner's status and logs"""
+    if not (ROOT / source / "design.json").exists():
+        sys.exit(f"lp checks: FAIL no {source / 'design.json'}")
+    shutil.rmtree(ROOT / folder, ignore_errors=True)
+    (ROOT / folder).mkdir(parents=True)
+    design = json.loads((ROOT / source / "design.json").read_text())
+    design["bench"]["files"] += [str(name) for name in files]
+    spec = importlib.util.spec_from_file_location("run_bench", ROOT / source / "tests" / "run_bench.py")
+    runner = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(runner)
+    runner.ROOT = ROOT
+    runner.BUILD = ROOT / folder
+    runner.design = lambda: design
+    sys.argv = ["run_bench.py", *(["--only", *only] if only else [])]
+    status = runner.main()
+    logs = sorted((ROOT / folder / "logs").glob("*.log"))
+    if not logs:
+        sys.exit(f"lp checks: FAIL no bench log in {folder}")
+    return status, logs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", type=Path, default=Path("build/wombat4_lp/src"), help="source copy to simulate")
@@ -27,34 +49,14 @@ def main():
 
     # The checks bind into the core, which the sign-off's bench must not do,
     # so they join a copy of the description and run in a bench of their own
-    source = ROOT / args.source
-    folder = ROOT / args.folder
-    if not (source / "design.json").exists():
-        sys.exit(f"lp checks: FAIL no {args.source / 'design.json'}")
     checks = sorted((ROOT / CHECKS).glob("*.sv"))
     missing = sorted(set(SUMMARIES) - {check.name for check in checks})
     if missing:
         sys.exit(f"lp checks: FAIL missing {', '.join(missing)}")
-    shutil.rmtree(folder, ignore_errors=True)
-    folder.mkdir(parents=True)
-    design = json.loads((source / "design.json").read_text())
-    design["bench"]["files"] += [str(CHECKS / check.name) for check in checks]
     say(f"{', '.join(check.name for check in checks)} beside the bench of {args.source}")
-
-    # Run the bench, every run unless --only names some
-    spec = importlib.util.spec_from_file_location("run_bench", source / "tests" / "run_bench.py")
-    runner = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(runner)
-    runner.ROOT = ROOT
-    runner.BUILD = folder
-    runner.design = lambda: design
-    sys.argv = ["run_bench.py", *(["--only", *args.only] if args.only else [])]
-    status = runner.main()
+    status, logs = run_bench(args.source, args.folder, [CHECKS / check.name for check in checks], args.only)
 
     # Each run must end with every check's summary
-    logs = sorted((folder / "logs").glob("*.log"))
-    if not logs:
-        sys.exit("lp checks: FAIL no bench log")
     failed = status != 0
     for log in logs:
         lines = log.read_text().splitlines()

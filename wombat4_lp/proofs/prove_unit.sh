@@ -34,7 +34,7 @@ cp "$gate/wombat_clock_gate.sv" "$out/gate/"
 
 # Build the miter with every clock as logic, so that each gate keeps its latch
 cat > "$out/miter.ys" <<YS
-read_slang --top wombat_$unit $here/sg13g2_slgcp_1.v $out/gold/wombat_clock_gate.sv $out/gold/wombat_$unit.sv
+read_slang --top wombat_$unit $root/tests/netlist/sg13g2_slgcp_1.v $out/gold/wombat_clock_gate.sv $out/gold/wombat_$unit.sv
 hierarchy -top wombat_$unit
 proc
 memory
@@ -42,7 +42,7 @@ flatten
 opt_clean
 rename wombat_$unit gold
 design -stash gold
-read_slang --top wombat_$unit $here/sg13g2_slgcp_1.v $out/gate/wombat_clock_gate.sv $out/gate/wombat_$unit.sv
+read_slang --top wombat_$unit $root/tests/netlist/sg13g2_slgcp_1.v $out/gate/wombat_clock_gate.sv $out/gate/wombat_$unit.sv
 hierarchy -top wombat_$unit
 proc
 memory
