@@ -60,7 +60,9 @@ Open items
   machine's memory holds, but has not yet run from a clean checkout. The
   packages of the four earlier levels were rebuilt from the working build
   folder with the changed scripts and equal the committed ones (``signoff
-  run --only rebuilt`` on each).
+  run --only rebuilt`` on each). Wombat-DSA-4LP alone was rebuilt from a clean
+  checkout of ``3b89565`` with its package equal to the committed one,
+  SIGNOFF PASS and its own checks passing.
 - Release 1.0, revision 2 and Wombat-DSA-4 keep their released outlines,
   so their utilization and core-limited dies stay in ``signoff/pending``.
 - Mutants 97, 102 and 104 have neither a catching run nor an

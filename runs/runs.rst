@@ -54,6 +54,7 @@ W4LP, first sign-off                sign-off         +0.410    0         +0.078 
 W4LP, recorded sign-off             sign-off         +0.410    0         +0.078    0        0     1,549,385      ``wombat4_lp_signoff.rst``
 W4LP, capture waits and rate        RTL              --        --        --        --       --    --             ``wombat4_lp_rate.rst``
 W4LP, release run, 8 faults         sign-off         +0.410    0         +0.078    0        0     1,549,385      ``release_wombat4_lp.rst``
+W4LP, clean checkout, one level     sign-off         +0.410    0         +0.078    0        0     1,549,385      ``wombat4_lp_signoff.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next

@@ -173,6 +173,32 @@ The first bank latency run failed, because the test then followed only
 the first lag group of one pass at scale 1.0 and required every bank as
 every window word; the test was extended as above and passes.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make -k signoff-wombat4-lp`` in a fresh clone of ``3b89565`` (after the
+release commit), with an empty build folder and HOME, wrote the sources,
+ran the flow from synthesis to the filled GDS and the views, packaged
+them, signed off and ran the own checks. It ended with exit 0 after
+4,131 s:
+
+::
+
+    cells 41848
+    Eco: power recovery resized 660 cells, added 42 and removed 0, setup 0.703 to 0.414 ns, hold 0.077 to 0.083 ns
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS wombat4_lp: 31 passed; not applicable: lock, frozen, levels
+    check_floorplan: 0 failures
+    supply_em: window power 47.19 mW, of which pads 8.52 mW; core current 32.23 mA at 1.2 V, pad current 2.58 mA at 3.3 V
+    Own checks passed
+
+The package, with the sums of the GDS, netlist and SPEF, equals the
+committed one, and every figure equals the recorded run's. ``lock`` was not
+applicable, since the clone had no lock folder beside it; it passed in the
+recorded and release runs. This is one level of the five that ``make
+signoff`` builds, not a run of that rule.
+
 Not checked: glitch power (the activity comes from a run without cell
 delays), the power recovery pass's own saving, and the power at the slow
 and fast corners.
