@@ -30,7 +30,15 @@ wombat4-lp-flow: wombat4-lp-root
 # targets, and its stitched netlist proved equal to its RTL. The inner
 # calls skip the sources with -o, as ci-wombat4-compact does.
 ci-wombat4-lp: wombat4-lp-sources
-	python3 wombat4_lp/run_checks.py --only workload registers resets spi test_mode snap
+	python3 wombat4_lp/run_checks.py --only workload registers resets spi test_mode snap snap_after_refused \
+	  capture_reset_stream
 	$(MAKE) --no-print-directory -o wombat4-lp-sources wombat4-lp-flow W4LP_TARGETS="synth detail_place"
 	$(MAKE) --no-print-directory -o $(W4LP_FLOW)/6_detail_place.def FLOW=$(W4LP_FLOW) signoff-early check-floorplan
 	python3 tools/equiv.py $(W4LP_FLOW)/6_detail_place.odb --sources $(W4LP)/src --work $(W4LP)/equiv --threads 4
+
+# The directed tests of the snapshot read and the stream after a capture
+# reset on release 1.0, Wombat-DSA-4 and Wombat-DSA-4LP with and without
+# each mend: each must fail without its mend and pass with it
+.PHONY: directed-tests
+directed-tests: wombat4-sources wombat4-lp-sources
+	python3 wombat4_lp/directed.py
