@@ -24,14 +24,14 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    584, 713     793          200
-1    1141, 713    431          222
-2    584, 805     821          205
-3    1141, 805    523          261
-4    584, 1208    1223         69
-5    1141, 1208   926          56
-6    584, 1300    1316         708
-7    1141, 1300   1019         730
+0    584, 713     782          56
+1    1141, 713    409          232
+2    584, 805     823          103
+3    1141, 805    502          262
+4    584, 1208    1226         453
+5    1141, 1208   905          544
+6    584, 1300    1319         115
+7    1141, 1300   997          693
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    246       44        1179      676       1194      1520
-1    256       118       750       676       767       1065
-2    225       37        1166      676       1188      1486
-3    276       55        774       676       803       1120
-4    127       28        2050      676       2068      2284
-5    128       30        1826      676       1837      2007
-6    1251      59        2253      676       2309      3589
-7    1377      80        1932      676       1954      3389
+0    110       74        1859      963       1892      2137
+1    283       126       879       963       899       1418
+2    162       69        1774      963       1796      2081
+3    334       95        877       963       894       1498
+4    1443      32        2154      963       2174      4038
+5    1555      186       2217      963       2233      3957
+6    124       54        2286      963       2300      2481
+7    1304      78        2158      963       2179      3579
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.342        0.991        4.319        6.190
-1    6.386        0.866        4.858        6.190
-2    6.455        1.034        4.383        6.190
-3    6.416        0.959        4.818        6.190
-4    6.447        0.950        3.544        6.190
-5    6.039        0.960        3.756        6.190
-6    6.426        0.925        3.457        6.190
-7    6.342        0.957        3.755        6.190
+0    6.164        1.038        4.322        6.134
+1    6.447        1.018        4.867        6.134
+2    6.433        0.947        4.215        6.134
+3    6.397        0.977        4.831        6.134
+4    5.832        1.029        3.578        6.134
+5    5.867        0.745        4.069        6.134
+6    6.004        0.974        3.743        6.134
+7    6.413        0.968        4.025        6.134
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_lp/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit afa624e,
+The tables above are those of the layout of commit 0aa63fb,
 the commit that its hand-off package names.
