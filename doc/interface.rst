@@ -54,7 +54,9 @@ whatever ``adc_strobe`` does in that cycle. A word with ``adc_strobe`` low
 that does not follow an I word is ignored. The converter must hold
 ``adc_strobe`` low on Q words, because after a reset the pairing restarts
 at the first strobe it sees. Strobes may come at most every
-second ``adc_clk`` cycle, which gives at most 6.144 MS/s.
+second ``adc_clk`` cycle, which gives at most 6.144 MS/s. A sample reaches
+the core at the ``adc_clk`` edge after its Q word, so keep ``adc_clk``
+running after the last sample.
 
 A sample is a 32-bit word {Q, I}. Samples are counted from the first sample
 that reaches the core after the host arms capture (sample 0). Samples 0 to
@@ -113,7 +115,8 @@ is written when its 16th bit has been received. In a read frame, one
 turnaround byte follows the command (``spi_mosi`` is ignored during it),
 and then the chip sends 16-bit words for as long as the frame lasts.
 
-After each word the address advances by one, except at REF_DATA and
+After each word the address advances by one and wraps from 0x7F to 0x00,
+except at REF_DATA and
 SNAP_DATA, where the frame stays on the port and the port's own pointer
 advances instead. A word that is cut short by ``spi_cs_n`` rising is
 discarded: a write of it never happens, and a SNAP_DATA word that was not
@@ -124,16 +127,16 @@ sent in full does not advance SNAP_ADDR.
 just after the host has sampled the bit before. It is 0 during the command
 and turnaround bytes, during write frames and while ``spi_cs_n`` is high.
 
-=============================================== =========================
+=============================================== ==============================================
 Timing                                          Value
-=============================================== =========================
+=============================================== ==============================================
 ``spi_sck`` period                              at least 100 ns
-``spi_cs_n`` falling to first rising edge       at least 50 ns
+``spi_cs_n`` falling to first rising edge       at least 55 ns
 last rising edge to ``spi_cs_n`` rising         at least 50 ns
 ``spi_cs_n`` high between frames                at least 100 ns
 input setup and hold budget                     45% of the period each
-``spi_miso`` valid after the rising edge        within 45% of the period
-=============================================== =========================
+``spi_miso`` needed by the host                 45% of the period before the next rising edge
+=============================================== ==============================================
 
 Registers
 ---------
@@ -141,9 +144,9 @@ Registers
 Registers are 16 bits wide. Unlisted addresses read 0 and ignore writes. A
 field marked W1C is cleared by writing 1 to it.
 
-======= =============== ====== ========== ==========================================================
+======= =============== ====== ========== ========================================================================================
 Address Name            Access Reset      Contents
-======= =============== ====== ========== ==========================================================
+======= =============== ====== ========== ========================================================================================
 0x00    ID              RO     0x57DA     chip identifier
 0x01    VERSION         RO     0x02NN     revision 2 in bits 15:8, correlator taps per cycle in 7:0
 0x02    CTRL            WO     --         commands, see below; reads 0
@@ -172,25 +175,28 @@ Address Name            Access Reset      Contents
 0x1B    PASS_CYCLES_LO  RO     0x0000     clock cycles of the longest pass since START, bits 15:0
 0x20    REF_ADDR        RW     0x0000     reference tap pointer, bits 10:0
 0x21    REF_DATA        WO     --         reference tap {I[7:0], Q[7:0]}; reads 0
-0x22    SNAP_ADDR       RW     0x0000     snapshot word pointer: slot in bits 12:1, Q word when bit 0 is 1
+0x22    SNAP_ADDR       RW     0x0000     snapshot word pointer: slot in bits 12:1, Q word when bit 0 is 1, wraps from 0x1FFF to 0
 0x23    SNAP_DATA       RO     --         pool word at SNAP_ADDR
-======= =============== ====== ========== ==========================================================
+======= =============== ====== ========== ========================================================================================
 
-VERSION bits 7:0 give ``TAPS``, the number of correlator lanes. Bits 15:5
-of FLAGS and IRQ_ENABLE read 0 and ignore writes.
+VERSION bits 7:0 give ``TAPS``, the number of correlator lanes. Bits that
+a register does not name read 0 and ignore writes. Writes to RO registers
+are ignored and are not refused. The two words of a 32-bit register are
+fetched separately, so read them while STATE is 0, or read them twice.
 
 CTRL bits (write 1 to issue; several in one write act in the order listed):
 
-=== =========== ===========================================================
+=== =========== ===========================================================================================
 Bit Name        Action
-=== =========== ===========================================================
+=== =========== ===========================================================================================
 3   CAP_RESET   capture reset (see Resets)
 4   DP_RESET    datapath reset (see Resets)
 0   ARM         restart capture: the next sample becomes sample 0
 1   START       refine the snapshot, then stream on a settled result
 5   SNAP_STREAM send samples 0 to 2047 of the snapshot on the output
-2   STOP        end a stream, or a refinement, and return to idle
-=== =========== ===========================================================
+2   STOP        end a stream, or a refinement, and return to idle; samples already issued (at most
+                16, in the output FIFO and the resampler's pipeline) are still sent
+=== =========== ===========================================================================================
 
 STATUS fields:
 
@@ -202,11 +208,11 @@ Bits  Name           Meaning
 4     TAIL_READY     sample 2180 has been written since ARM
 5     CAP_RESET_BUSY a capture reset is in progress
 6     DP_RESET_BUSY  a datapath reset is in progress
-7     TAIL_INTACT    no stream has run since ARM, so START may refine this snapshot
+7     TAIL_INTACT    no payload stream has run since ARM, so START may refine this snapshot
 8     LOCK           the last refinement settled and no ARM, START, STOP or datapath reset came since
 9     NO_PREAMBLE    the last refinement ended without a valid peak pair
 10    NOT_SETTLED    the last refinement ran six passes without settling
-14:12 PASSES         passes run by the last or current refinement
+14:12 PASSES         passes run by the last or current refinement, counting a pass from its start
 ===== ============== ==============================================================
 
 The sequencer is busy while STATE is not 0.
@@ -249,7 +255,8 @@ passes, and held to the range again. After six passes without settling,
 refinement ends with NOT_SETTLED, and SCALE shows the scale corrected after
 pass 6. At the end of refinement FLAGS.DONE is set, and SCALE, OFFSET and
 the peak registers hold the last pass's figures. On LOCK, DONE is set as
-the stream starts, so STATE already reads 3.
+the stream starts, so STATE already reads 3. STATUS.LOCK is set one cycle
+before FLAGS.DONE, so ``lock`` and ``irq`` rise at the same edge.
 
 On LOCK the chip streams the payload (STATE 3) from input position
 (OFFSET + 2048) × *S* at scale *S* until STOP or a datapath reset. No stream
@@ -272,6 +279,17 @@ pass time of about 65,700 cycles. Wombat-DSA-4 has ``TAPS`` = 4, so the
 bound is 1.09 MS/s, and bench runs at its pass time of 32,961 cycles
 dropped no sample up to 1.1625 MS/s (``runs/wombat4_rate.rst``). Faster
 input drops samples once refinement runs long.
+
+These rates hold for one search. The acquisition rule above runs up to
+three searches on the same snapshot while the ring keeps filling, each of
+up to six passes, so the ring must hold the input over 18 passes plus your
+time between the searches (*t*\ :sub:`host`, from each NO_PREAMBLE to the
+next START). The whole rule is therefore lossless up to
+1,915 / (18 × pass time + 2 × *t*\ :sub:`host`). With no host time this is
+365 kS/s × ``TAPS`` / 4 at the pass budget, 387 kS/s at Wombat-DSA-4's
+32,961 cycles and 194 kS/s at release 1.0's 65,729 cycles. A true scale of
+1.028, for example, takes 1 + 1 + 6 passes, which at 1.09 MS/s × ``TAPS`` / 4
+drops payload samples (OVF_IN) on both ``TAPS`` values.
 
 Snapshot flag
 -------------
@@ -314,28 +332,52 @@ stays high from the previous capture until the ARM is taken.
 Contention and ordering
 -----------------------
 
-======================================= ===========================================================
-Requests that meet                      Outcome
-======================================= ===========================================================
-ARM, START, SNAP_STREAM while busy      refused: no effect, FLAGS.REFUSED set
-START with TAIL_INTACT or ARMED low     refused
-SNAP_STREAM before sample 2047 written  refused
-REF_DATA write while busy               refused: tap and REF_ADDR unchanged, REFUSED set
-SNAP_DATA read while busy               refused: returns 0xDEAD, SNAP_ADDR unchanged, REFUSED set
-writes to 0x08 .. 0x0E while busy       refused: register unchanged, REFUSED set
-STOP while idle                         no effect, not refused
-commands during a capture reset         ARM refused
-commands during a datapath reset        START, STOP and SNAP_STREAM refused
-snapshot read of a slot being captured  returns the old or the new sample; the order is free
-window read against capture write       the window wins; the write waits at most 5 cycles during a
-                                        pass and 1 cycle during a stream, so no sample is lost
-window read against snapshot read       cannot meet: snapshot reads are refused while busy
-ring full                               the new sample is dropped and OVF_IN set (see Sample input)
-output disabled                         samples discarded, OVF_OUT set
-flag set and W1C write in one cycle     the flag stays set, SNAP included
-SNAP set and accepted ARM in one cycle  SNAP is cleared, because the set belongs to the capture that
-                                        the ARM starts to overwrite
-======================================= ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - ARM, START, SNAP_STREAM while busy
+     - refused: no effect, FLAGS.REFUSED set
+   * - START with TAIL_INTACT or ARMED low
+     - refused
+   * - SNAP_STREAM before sample 2047 is written since ARM, or after a capture reset
+     - refused
+   * - REF_DATA write while busy
+     - refused: tap and REF_ADDR unchanged, REFUSED set
+   * - SNAP_DATA read while busy
+     - refused: returns 0xDEAD, SNAP_ADDR unchanged, REFUSED set
+   * - writes to 0x08 .. 0x0E while busy
+     - refused: register unchanged, REFUSED set
+   * - other register writes while busy
+     - taken
+   * - STOP while idle
+     - no effect, not refused
+   * - commands during a capture reset
+     - ARM refused
+   * - commands during a datapath reset
+     - START, STOP and SNAP_STREAM refused
+   * - snapshot read of a slot being captured
+     - returns the old or the new sample; the order is free
+   * - window read against capture write
+     - the window wins; the write waits at most 5 cycles during a pass and 1
+       cycle during a stream, so no sample is lost
+   * - window read against snapshot read
+     - cannot meet: snapshot reads are refused while busy
+   * - ring full
+     - the new sample is dropped and OVF_IN set (see Sample input)
+   * - output disabled
+     - samples discarded, OVF_OUT set
+   * - flag set and W1C write in one cycle
+     - the flag stays set, SNAP included
+   * - SNAP set and accepted ARM in one cycle
+     - SNAP is cleared, because the set belongs to the capture that the ARM
+       starts to overwrite
+
+A command is judged at the ``clk`` edge that takes it, a few cycles after
+its last ``spi_sck`` edge. A command that meets the end of busy may be
+refused or taken, and a refused command has no effect.
 
 Resets
 ------
@@ -381,11 +423,13 @@ to its end rather than decoded from a bit in its middle.
 
 ``spi_cs_n`` does not clear a write that has already been received: the
 request and the word it carries pass to the core however soon the frame
-ends. A capture reset needs ``adc_clk`` running. A datapath reset stops a
+ends. A capture reset needs ``adc_clk`` running. A capture reset while
+START waits for capture, or during a payload stream, leaves the sequencer
+waiting for samples that no longer come, until STOP or a datapath reset. A datapath reset stops a
 refinement without setting DONE, clears LOCK and STATE, and lets a sample
 whose I word is on the output finish with its Q word. It keeps SCALE,
-OFFSET, the peak and magnitude registers, PASSES and TAIL_INTACT, and ARM
-is accepted while it runs.
+OFFSET, the peak and magnitude registers, PASSES, NO_PREAMBLE, NOT_SETTLED,
+PASS_CYCLES and TAIL_INTACT, and ARM is accepted while it runs.
 
 Interrupt and status pins
 -------------------------
@@ -393,8 +437,8 @@ Interrupt and status pins
 ``irq`` is high while any FLAGS bit (0 to 4) is set whose IRQ_ENABLE bit
 is 1. It changes at the same ``clk`` edge as the flag or enable that
 drives it.
-``ovf_in`` and ``ovf_out`` show FLAGS.OVF_IN and FLAGS.OVF_OUT. ``lock``
-shows STATUS.LOCK. All four change within 12 ns of the rising edge of
+``ovf_in`` and ``ovf_out`` show FLAGS.OVF_IN and FLAGS.OVF_OUT and change
+at the same edge as their flags. ``lock`` shows STATUS.LOCK. All four change within 12 ns of the rising edge of
 ``clk``.
 
 Serving both revisions

@@ -149,9 +149,10 @@ more outputs and the window's two extra samples, at scale 1.03), so pass 1
 starts only when sample 2,180 has been written (TAIL_READY).
 
 At ``TAPS`` = 4 a pass takes 16 groups of 2,051 outputs plus an idle cycle
-between groups, pipeline fill and the peak fit, 32,961 cycles, inside the
-35,000-cycle budget. At ``TAPS`` = 2 it takes 32 groups of 2,049 outputs,
-about 65,700 cycles against 70,000. The
+between groups, pipeline fill and the peak fit, at most 32,961 cycles,
+inside the 35,000-cycle budget. At ``TAPS`` = 2 it takes 32 groups of 2,049
+outputs, at most 65,729 cycles against 70,000. A pass that ends without a
+scale correction is shorter (32,858 and 65,626 cycles were measured). The
 budget for other ``TAPS`` values is 35,000 × 4 / ``TAPS``, so 7 is never
 chosen.
 
@@ -337,6 +338,25 @@ The datapath reset is a synchronous reset held for 8 ``clk`` cycles. It
 covers the 5-cycle pool read pipeline and the resampler's and correlator's
 pipelines, whose valid bits it clears.
 
+Each reset can come alone in the middle of traffic:
+
+- ``rst_n`` ends every transfer, pass and stream, and the chip starts again
+  from its reset values with the pool and reference left as they were.
+- ``spi_cs_n`` high ends a frame. A word cut short is discarded, and a
+  word already received is still written.
+- A capture reset stops capture. ARMED, TAIL_READY and the sample count
+  clear, and no sample is captured until the next ARM, which is refused
+  while the sequencer is busy. A pass that runs completes, since every
+  sample it reads was captured before TAIL_READY rose. A sequencer waiting
+  for capture, or a payload stream, then waits until STOP or a datapath
+  reset, and the resampler issues no output, because its check that a
+  sample has been captured also needs capture armed. A snapshot stream
+  completes from the pool.
+- A datapath reset ends a pass or a stream at once without DONE and clears
+  STATE and LOCK. The output FIFO is emptied, except that a sample whose I
+  word is on the output is completed by its Q word. Capture, the pool and
+  the registers are kept.
+
 Modes and test
 --------------
 
@@ -472,6 +492,13 @@ have clock gates of their own. Every output word and every output cycle
 is the same as on Wombat-DSA-4C, so the model and the testbench are
 unchanged. The change is ``wombat4_lp/power.patch`` on a copy of
 Wombat-DSA-4's sources.
+
+Two more patches mend faults that the earlier levels have (the release
+notes list them). ``wombat4_lp/snapshot_read.patch`` fetches the SNAP_DATA
+word after a refused one from SNAP_ADDR, and
+``wombat4_lp/stream_ready.patch`` makes a payload stream wait after a
+capture reset (Resets). Both differ from Wombat-DSA-4C only in those
+cases, and directed tests of both run beside the locked ones.
 
 Window reuse
 ~~~~~~~~~~~~

@@ -205,10 +205,11 @@ DONE is seen.
 
 PASS_CYCLES counts a pass from the cycle of ``pass_start`` to the cycle in
 which its outcome or its corrected scale is known, and keeps the longest
-since START, up to 0xFFFF. ``seq_tail_intact`` is set by ARM and cleared by
+since START, up to 0xFFFFF. ``seq_tail_intact`` is set by ARM and cleared by
 the start of a payload stream. STOP ends any run without DONE and clears
 LOCK. ``dp_rst`` returns the sequencer to idle and clears LOCK, and keeps
-SCALE, OFFSET, the peaks, the magnitudes, PASSES and TAIL_INTACT.
+SCALE, OFFSET, the peaks, the magnitudes, PASSES, NO_PREAMBLE, NOT_SETTLED,
+PASS_CYCLES and TAIL_INTACT.
 
 ======================== ====== ==== =====================================================
 Port                     Dir    Bits Function
@@ -256,7 +257,7 @@ Port                     Dir    Bits Function
 ``seq_down_peak``        out    32   DOWN_PEAK
 ``seq_up_mag``           out    16   UP_MAG
 ``seq_down_mag``         out    16   DOWN_MAG
-``seq_pass_cycles``      out    16   PASS_CYCLES
+``seq_pass_cycles``      out    20   PASS_CYCLES
 ======================== ====== ==== =====================================================
 
 wombat
@@ -697,8 +698,9 @@ Port                     Dir    Bits Function
 Wombat-DSA-4LP
 --------------
 
-Wombat-DSA-4LP changes three things between the units (the specification,
-Wombat-DSA-4LP implementation). Every other port and timing above holds.
+Wombat-DSA-4LP changes three things between the units for power (the
+specification, Wombat-DSA-4LP implementation) and mends two faults. Every
+other port and timing above holds.
 
 The resampler sends two more request outputs with ``win_req``. It keeps
 the position of the last issued window and a flag that a window has been
@@ -727,3 +729,19 @@ rarely loaded registers through seven more gates, listed in the
 specification. The units' own gates keep their enables. Each new gate
 drives one group, is clocked from ``clk`` and takes ``scan_en`` as its
 test enable, so scan shifts through every group.
+
+``wombat_spi`` sets ``read_next`` only when the word in flight was fetched
+from the pool, that is when it will move SNAP_ADDR (``word_advance``). The
+word after a refused 0xDEAD is therefore fetched from SNAP_ADDR itself, not
+from SNAP_ADDR + 1.
+
+The resampler also takes ``cap_armed`` and issues a stream output only
+while capture is armed. A capture reset clears ``cap_count`` and
+``cap_armed`` together, so a stream that meets one issues nothing more and
+waits until ``run_stop`` or ``dp_rst``, wherever its position lies.
+
+======================== ====== ==== =====================================================
+Port                     Dir    Bits Function
+======================== ====== ==== =====================================================
+``cap_armed``            in     1    capture armed, needed for a stream output
+======================== ====== ==== =====================================================

@@ -117,13 +117,13 @@ scheme = "other"
 from = ["u_core.u_reset.u_core_sync.stage2"]
 to = ["u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_spi.advance_toggle", "u_core.u_spi.u_ack_sync.stage*"]
 modes = ["func"]
-reason = "The core reset also clears the SPI requests. They change only at the end of a frame, and the framing stays in reset after rst_n until spi_cs_n has been seen high, so no spi_sck edge acts on them as the reset is released"
+reason = "The core reset also clears the SPI requests. write_toggle flips at every write word, and read_toggle at the command byte and at every prefetch, but the framing stays in reset after rst_n until spi_cs_n has been seen high, so the toggles' inputs equal their reset values when the reset is released"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_reset.spi_enable"]
 modes = ["func"]
-reason = "The framing enable rises only once spi_cs_n has been seen high, and the frame reset is then released by spi_cs_n falling, at least 50 ns before the first spi_sck edge"
+reason = "The framing enable rises only once spi_cs_n has been seen high, and the frame reset is then released by spi_cs_n falling, at least 55 ns before the first spi_sck edge"
 
 [[crossing]]
 scheme = "other"
@@ -135,13 +135,13 @@ reason = "Test mode bypasses the reset synchronizers, and the tester changes rst
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_capture_fifo.write_gray", "u_core.u_capture_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes a step"
+reason = "Gray-coded FIFO pointers, one bit changes a step in operation. Under the capture reset write_gray and read_gray jump to 0 from any value, which is safe because cap_busy holds the read side through the whole handshake and the capture pairing restarts under the hold, so the first write comes after the read pointer has settled"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_capture_fifo.g_entry[*].word"]
 to = ["u_core.u_capture_fifo.read_data"]
-reason = "FIFO words are written one adc_clk period before the write pointer moves, and read only once the synchronized pointer shows them"
+reason = "A FIFO entry and the write pointer load at the same adc_clk edge. The word is safe because the constraints bound the adc_clk to clk paths to 8.333 ns, and the read side samples the pointer through two flip-flops before it loads the word"
 
 [[crossing]]
 scheme = "synchroniser"
