@@ -9,7 +9,7 @@ released.
 =================== ============== ========================= =============================== ============================
 Level               Name           Releases                  Build folder                    Sign-off configuration
 =================== ============== ========================= =============================== ============================
-``wombat4_lp``      Wombat-DSA-4LP 4.0                       ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
+``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1                  ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
 ``wombat4_compact`` Wombat-DSA-4C  3.0                       ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
 ``wombat4``         Wombat-DSA-4   2.0, 2.0.1                ``build/wombat4/flow``          ``signoff/wombat4.toml``
 ``wombat_rev2``     Revision 2     1.1, 1.1.1                ``build/eco``                   ``signoff/wombat_rev2.toml``
@@ -29,8 +29,11 @@ load rarely have clock gates of their own (the specification,
 Wombat-DSA-4LP implementation). Its function, pins, package, pad map,
 die, floorplan and pass length are Wombat-DSA-4C's, and VERSION stays
 0x0204. The RTL is ``wombat4_lp/power.patch`` on a copy of Wombat-DSA-4's
-sources, written by ``wombat4_lp/sources.py`` into
-``build/wombat4_lp/src``.
+sources, with ``snapshot_read.patch`` and ``stream_ready.patch`` mending
+two data faults that the earlier levels keep (the release notes, Known
+faults). ``wombat4_lp/sources.py`` writes the copy into
+``build/wombat4_lp/src`` and hooks the directed tests of both faults into
+its bench (``tests_directed.patch``).
 
 The level is built in ``build/wombat4_lp/root``, which lays the settings
 and scripts of ``wombat4_lp/`` over the compact die's run folder. They
@@ -53,10 +56,14 @@ the pass at most 32,961 cycles.
    * - ``make wombat4-lp-flow``
      - the level to GDS, views and picture in ``build/wombat4_lp/flow``
    * - ``python3 wombat4_lp/sources.py bench``
-     - every run of the locked testbench on the level's RTL
+     - every run of the level's bench, the locked runs and the two
+       directed tests, on the level's RTL
    * - ``python3 wombat4_lp/run_checks.py``
      - the same runs with the pool read check and the clock gate check
        beside the bench
+   * - ``make directed-tests``
+     - both directed tests on release 1.0, Wombat-DSA-4 and the level with
+       and without each mend, at ``TAPS`` = 4 and 2
    * - ``python3 wombat4_lp/capture_wait.py``
      - capture write waits of every run
    * - ``sh wombat4_lp/proofs/prove_unit.sh sequencer``
@@ -74,8 +81,10 @@ the pass at most 32,961 cycles.
 
 The records of the level are ``runs/wombat4_lp_baseline.rst`` (the split
 of Wombat-DSA-4C's power before the change), ``runs/wombat4_lp_rate.rst``
-(capture waits and lossless rate) and ``runs/wombat4_lp_signoff.rst``
-(layout, power and sign-off).
+(capture waits and lossless rate), ``runs/wombat4_lp_signoff.rst``
+(layout, power and sign-off of release 4.0) and
+``runs/wombat4_lp_mends.rst`` (the two mends, their tests, and the layout
+and sign-off of release 4.1).
 
 Wombat-DSA-4C
 -------------

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 4.1
+-----------
+
+Release 4.1 mends two data faults in Wombat-DSA-4LP (level
+``wombat4_lp``) and lays the level out again. Its package is
+``handoff/wombat4_lp``, for the layout of commit ``aa58d3d``. The earlier
+levels keep their released layouts and both faults (Known faults under
+each release).
+
+- Snapshot reads. A SNAP_DATA word read in the same frame right after a
+  refused one (0xDEAD) now comes from SNAP_ADDR, as the interface states,
+  and no longer from SNAP_ADDR + 1 (``wombat4_lp/snapshot_read.patch``).
+- Capture reset in a stream. A payload stream now waits after a capture
+  reset wherever its position lies, until STOP or a datapath reset, and no
+  longer sends outputs from samples that were never captured once it is
+  past input sample 32,765 (``wombat4_lp/stream_ready.patch``).
+- Tests. Two directed tests beside the locked bench run in the level's
+  bench. Each fails on release 1.0, Wombat-DSA-4 and the level without its
+  mend, and passes with it at ``TAPS`` = 4 and 2
+  (``runs/wombat4_lp_mends.rst``).
+- Layout. A new run of the level's flow from synthesis, with the flow,
+  settings and floorplan of release 4.0: 42,966 cells at synthesis, 52.3%
+  utilization at sizing and 57.4% final.
+- Sign-off. ``signoff run signoff/wombat4_lp.toml`` passes in both modes
+  at three corners: power 52.001 mW in the refinement window (locked goal
+  at most 59.16 mW, Wombat-DSA-4C 73.949 mW), setup +0.205 ns and hold
+  +0.037 ns. Pins, registers, VERSION 0x0204, die and pass length are
+  unchanged.
+- Documents. The interface states the cases it left open (SPI address
+  wrap, unnamed bits, 32-bit reads, commands at the end of busy, resets in
+  mid-traffic, the lossless rate of the whole acquisition rule) and the
+  SPI timing that sign-off holds (``spi_cs_n`` setup 55 ns).
+
 Release 4.0
 -----------
 
@@ -68,6 +101,19 @@ Open items
 - Mutants 97, 102 and 104 have neither a catching run nor an
   unconditional proof, as 96, 100 and 103 before them. The unit proofs of
   the gated peak unit and correlator gave no answer.
+
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.
 
 Release 3.0
 -----------
@@ -151,6 +197,19 @@ Other changes
 - ``make region-density`` gives the cell density of each floorplan
   region and the router's congested edges by region.
 
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.
+
 Release 2.0.1
 -------------
 
@@ -175,6 +234,19 @@ commits they name (``2defa07``, ``50107e8``, ``05a95ba``).
   minutes: SIGNOFF PASS for ``wombat``, ``wombat_rev2`` and ``wombat4``,
   every own check passing, every package equal to the committed one
   (``runs/make_signoff.rst``).
+
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.
 
 Release 2.0
 -----------
@@ -233,6 +305,19 @@ Open items
   came from an activity file that left most pins out.
 - ``pad_limited_die_wombat4``: the derivative's die is core-limited at
   2,430 um against the pad-limited 2,240 um.
+
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.
 
 Release 1.1.1
 -------------
@@ -345,6 +430,19 @@ Open items
   40 s on a loaded machine.
 - Mutants 96, 100 and 103 stay weaknesses (``runs/mutant_proofs.rst``).
 
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.
+
 Release 1.1
 -----------
 
@@ -452,6 +550,19 @@ Open items
 - Mutants 96, 100 and 103 stay weaknesses; 96 and 103 are proved equal
   within their units under an input condition that is not itself proved
   (``runs/mutant_proofs.rst``).
+
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.
 
 Release 1.0
 -----------
@@ -567,3 +678,16 @@ clean checkout of ``c04c580``. Since then:
 The setup slack at the slow corner rose from +0.354 to +0.838 ns, the
 hold slack fell from +0.075 to +0.062 ns, and the workload power fell from
 27.08 to 24.74 mW.
+
+Known faults
+~~~~~~~~~~~~
+
+Two faults found after release 4.0 give the host wrong data from legal
+input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
+
+- A SNAP_DATA word read in the same frame right after a refused one
+  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
+  read again in a new frame, which starts at SNAP_ADDR.
+- A capture reset in a payload stream past input sample 32,765 lets the
+  stream send outputs from samples that were never captured. Issue STOP
+  before a capture reset while STATE is 3.

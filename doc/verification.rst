@@ -1039,6 +1039,41 @@ checks all four words of every window at the window register. It passes
 on the RTL and the routed netlist, and fails on a wrong shift of 2 and on
 a full-load flag one stage early (review case P5).
 
+Two directed tests cover the faults that the level mends (the release
+notes, Known faults). They are files of their own beside the locked bench
+(``tb/wombat_tb_snap_after_refused.svh`` and
+``tb/wombat_tb_capture_reset_stream.svh``), and
+``wombat4_lp/tests_directed.patch`` hooks them into the level's copy of the
+bench as runs 10 and 11, so the sign-off's ``bench``, ``gatesim``,
+``coverage`` and ``mutants`` run them on this level only.
+
+================================ ====================================================================
+Run                              What it does
+================================ ====================================================================
+``+test=snap_after_refused``     Six SNAP_DATA frames of 2 to 5 words, three across the end of a
+                                 one-pass refinement and three across the end of a snapshot stream,
+                                 each timed from a measured run so that 1 to 3 words are refused
+                                 and the rest fetched. Every word after the refused ones must equal
+                                 the pool word at SNAP_ADDR onward, and SNAP_ADDR must move by the
+                                 fetched words only. A frame that misses the window fails the run.
+``+test=capture_reset_stream``   Case ``stream_start_1030`` with the input fed on past sample
+                                 32,768 and the expected stream extended by the bench's own
+                                 resampler. A capture reset at input 6,000 and at 34,000, with the
+                                 converter stopped and going on, must be followed by no output
+                                 beyond the 16 in flight for 400 µs, STATE must stay 3, and STOP
+                                 must end the stream.
+================================ ====================================================================
+
+``make directed-tests`` runs both on release 1.0, Wombat-DSA-4 and the
+level with and without each mend, at ``TAPS`` = 4 and 2. Each test fails
+on every variant that lacks its mend and passes on every variant that has
+it (``runs/wombat4_lp_mends.rst``). The script accepts a fault's failure
+only from that fault's own check, and fails when told to expect a pass
+where the mend is missing. The tests do not cover a capture reset in
+STATE 1 or 2 followed by LOCK, a stream longer than 65,536 samples, busy
+ended by STOP or a datapath reset in the middle of a frame, or a stream
+that would resume more than 400 µs after the capture reset.
+
 ``wombat4_lp/proofs/prove_unit.sh sequencer`` proves the gated sequencer
 equal to Wombat-DSA-4's at every output in every cycle from the same start
 state, with ``scan_en`` low (about 40 s), and fails when ``mul_done`` is
