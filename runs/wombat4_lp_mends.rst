@@ -163,3 +163,7 @@ and full loads), bank paths, clock tree and supply currents
 with the pool read and gate checks (``LP CHECKS PASS``); the power window
 again reads 199,150 bank reads, 1.011 a window, and the gates open 0.015%
 to 0.583%.
+
+``make pad-ring-drc-final FLOW=build/wombat4_lp/flow`` ran the kit's deck
+on the ring of the final GDS, with seal ring and fill: ``PAD RING DRC
+PASS: 84 joints clean`` (963 s).
