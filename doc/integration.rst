@@ -188,16 +188,20 @@ carries more than 2.6% of its limit.
 Wombat-DSA-4LP
 --------------
 
-Wombat-DSA-4LP, release 4.0, is Wombat-DSA-4C with less power: the same
+Wombat-DSA-4LP, release 4.1, is Wombat-DSA-4C with less power: the same
 function, pins, pad map, bond order, die, bond pad positions and package,
 with a changed RTL and a new layout in the same floorplan. You change
 nothing on the board or in the package drawn for Wombat-DSA-4C, and host
 software runs unchanged. ``make handoff FLOW=build/wombat4_lp/flow`` writes
 its package to ``handoff/wombat4_lp``, for the layout of commit
-``afa624e``.
+``aa58d3d``.
 
 Host software cannot tell the two dies apart: VERSION reads 0x0204 on
-both, and every register, output word and output cycle is the same. Tell
+both, and every register, output word and output cycle is the same,
+except in the two cases that Wombat-DSA-4LP mends (a SNAP_DATA word after
+a refused one, and a capture reset late in a payload stream). Host
+software that avoids both, as the release notes describe under Known
+faults, serves either die. Tell
 them apart by the package marking, which the assembly sets from the
 order, or before assembly by the GDS, whose SHA-256 sum each package's
 ``MANIFEST`` gives. On a running board the core supply current during
@@ -210,9 +214,9 @@ workload's stream phase (4,243,623 to 4,289,000 ns, 1,002 samples out):
 ================================== ================= =================
 Figure                             Wombat-DSA-4C     Wombat-DSA-4LP
 ================================== ================= =================
-Refinement, sign-off               73.9 mW           51.6 mW
-Refinement, own analysis           67.5 mW           47.2 mW
-Refinement, core current (own)     49.1 mA           32.2 mA
+Refinement, sign-off               73.9 mW           52.0 mW
+Refinement, own analysis           67.5 mW           47.6 mW
+Refinement, core current (own)     49.1 mA           32.6 mA
 Stream phase, own analysis         55.0 mW           49.5 mW
 Stream phase, core current (own)   15.0 mA           10.4 mA
 Stream phase, pads (own)           37.0 mW           37.0 mW
@@ -222,9 +226,9 @@ The own figures are estimates from the project's supply analysis
 (``make supply-em``), whose flip-flop power reads lower than the
 sign-off's (``runs/wombat4_power.rst``). In the refinement window the
 sign-off's IR drop is 0.15% or less, and the own analysis puts the grid's
-most loaded via stacks at 33.0% of the technology LEF's DC limit with its
+most loaded via stacks at 30.5% of the technology LEF's DC limit with its
 1.15 margin, every supply pad below 1.3% of its rating
-(``runs/wombat4_lp_signoff.rst``).
+(``runs/wombat4_lp_mends.rst``).
 
 The pin timing report of this level (``handoff/wombat4_lp/pin_timing.csv``)
 drives ``clk``, ``adc_clk`` and ``spi_sck`` with a 1 ns edge at the pin,

@@ -164,6 +164,13 @@ with the pool read and gate checks (``LP CHECKS PASS``); the power window
 again reads 199,150 bank reads, 1.011 a window, and the gates open 0.015%
 to 0.583%.
 
+The own supply analysis gives 47.63 mW in the refinement window (32.60 mA
+of core current), and 49.52 mW in the workload's stream phase (4,243,623
+to 4,289,000 ns, ``python3 scripts/supply_em.py --flow
+build/wombat4_lp/flow --run test=workload --window 4243623 4289000``),
+36.99 mW of it in the pads and 10.44 mA of core current, as before the
+mends. Every supply pad stays under 1.3% of its rating.
+
 ``make pad-ring-drc-final FLOW=build/wombat4_lp/flow`` ran the kit's deck
 on the ring of the final GDS, with seal ring and fill: ``PAD RING DRC
 PASS: 84 joints clean`` (963 s).
