@@ -451,15 +451,14 @@ Sign-off of every level
 runs the own checks on each, as many side by side as the machine's memory
 holds: each level takes a slot of 14 GB (``SIGNOFF_MEMORY_GB``), so a 47
 GB machine runs three at once with 4 jobs each and the last two as slots
-free, and the run ends with each level's exit status. The five-level
-rule has not yet run from a clean checkout. The last clean run was that
-of release 3.0: ``make -k signoff`` from a clean checkout of ``63e982f``,
-with an empty build folder and HOME, rebuilt the four levels of then with
-their packages equal to the committed ones, gave SIGNOFF PASS for each,
-passed every own check of each, and ended with exit 0 after 106 minutes,
-with memory in use at most 45.3 of 47 GB, four side by side. ``lock`` was
-not applicable there, since the clone had no lock folder beside it, and
-passed for each level in a run of its own (``runs/make_signoff.rst``).
+free, and the run ends with each level's exit status. ``make -k
+signoff`` from a clean checkout of ``b3bbc1a``, with an empty build folder
+and HOME, rebuilt all five levels from synthesis with their packages equal
+to the committed ones, gave SIGNOFF PASS for each, passed every own check
+of each, and ended with exit 0 after 154 minutes, with memory in use at
+most 39.3 of 47 GB. ``lock`` was not applicable there, since the clone had
+no lock folder beside it, and passed for each level in a run of its own
+(``runs/make_signoff.rst``).
 
 The outlines of release 1.0 and Wombat-DSA-4 were sized with the macros
 counted in the 52% and stay as released. Their utilization and their

@@ -33,6 +33,27 @@ each release).
   wrap, unnamed bits, 32-bit reads, commands at the end of busy, resets in
   mid-traffic, the lossless rate of the whole acquisition rule) and the
   SPI timing that sign-off holds (``spi_cs_n`` setup 55 ns).
+- Release run and clean rebuild. ``signoff run --release`` on the new
+  layout passed with the eight planted faults caught
+  (``runs/release_wombat4_lp.rst``). ``make -k signoff`` from a clean
+  checkout rebuilt all five levels, each package equal to the committed
+  one, with SIGNOFF PASS and passing own checks on each, in 154 minutes
+  (``runs/make_signoff.rst``).
+
+Open items
+~~~~~~~~~~
+
+- The released levels keep both faults, and their benches do not run the
+  directed tests; ``make directed-tests`` shows the faults on release 1.0
+  and Wombat-DSA-4.
+- The directed tests leave out a capture reset in STATE 1 or 2 followed by
+  LOCK, streams longer than 65,536 samples, busy ended by STOP or a
+  datapath reset in the middle of a frame, and a stream that would resume
+  more than 400 µs after the capture reset.
+- The level's bench takes 54 to 66 s of run time against the 40 s
+  guideline.
+- Mutants 97, 102 and 104 stay without a catching run or an unconditional
+  proof.
 
 Release 4.0
 -----------

@@ -1,6 +1,67 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 4.1 at b3bbc1a, five levels
+-----------------------------------
+
+``make -k signoff`` ran in a fresh clone of commit ``b3bbc1a`` under
+``/var/cache`` with an empty build folder and an empty HOME
+(``env -i PATH=... HOME=/tmp/emptyhome PDK_ROOT=/opt/pdk
+FLOW_HOME=/opt/orfs/flow make -k signoff``). It wrote the patched sources,
+rebuilt release 1.0 from synthesis, and then ran the five levels three
+side by side (three slots of 14 GB on this 47 GB machine), each level
+laying itself out from synthesis and running the sign-off with 4 jobs and
+its own checks. It started at 00:54 and ended with exit 0 after 9,249 s
+(154 minutes):
+
+::
+
+    signoff: 5 levels, 3 side by side
+    signoff: wombat4_lp started at 00:59:30
+    signoff: wombat4 started at 00:59:30
+    signoff: wombat4_compact started at 00:59:30
+    HANDOFF PASS                                      (five times)
+    PASS  rebuilt      10 of 10 items passed          (wombat, wombat4, wombat4_compact, wombat4_lp)
+    PASS  rebuilt      11 of 11 items passed          (wombat_rev2)
+    SIGNOFF PASS wombat4_compact: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat4: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat4_lp: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat_rev2: 32 passed; not applicable: lock, levels
+    check_floorplan: 0 failures                       (five times)
+    supply_em: window power 67.45 mW ...              (Wombat-DSA-4C)
+    supply_em: window power 64.78 mW ...              (Wombat-DSA-4)
+    supply_em: window power 47.63 mW ...              (Wombat-DSA-4LP)
+    supply_em: workload power 22.81 mW ...            (release 1.0)
+    supply_em: workload power 22.83 mW ...            (revision 2)
+    Own checks passed                                 (five times)
+    signoff: wombat4_lp exit 0, wombat4_compact exit 0, wombat4 exit 0, release exit 0, rev2 exit 0
+
+Release 1.0 and revision 2 started at 02:13 and 02:16, when the first
+levels' own checks had ended. Every ``rebuilt`` and ``record`` passed, so
+the five packages that the clone built equal the committed ones and the
+main figures lie within 2% of ``runs/signoff.csv``. The slowest checks
+were ``drc`` (2,338 to 2,701 s) and ``gatesim`` (2,813 to 3,416 s).
+
+``lock`` does not apply in a clone with no lock folder beside it.
+``signoff run signoff/LEVEL.toml --only lock`` in the working checkout,
+whose ``signoff/`` folder equals that of ``b3bbc1a``, passed for all five
+levels (3, 2, 3, 3 and 3 items).
+
+Memory in use, sampled every 10 s over the whole machine, peaked at 39.3
+of 47 GB (01:31, during the first three sign-offs). The working checkout
+ran other work at the same time: Wombat-DSA-4LP's pad ring DRC until
+00:59, the supply analysis of its stream phase until about 01:05, and its
+release run (``runs/release_wombat4_lp.rst``)
+from 02:12 to 03:01, so the peak includes them where they overlapped.
+
+After the run, ``git status`` in the clone showed one changed file:
+``doc/bank_paths_wombat4_lp.rst``, which the level's bank path check
+writes, named the layout commit ``aa58d3d`` where the committed page named
+``0aa63fb``. The page had been generated before the directed tests'
+patch, which is one of the layout's sources, was committed; its tables
+were the same. The page was written again and committed after the run.
+
 Release 3.0 at 63e982f
 ----------------------
 

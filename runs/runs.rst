@@ -57,6 +57,8 @@ W4LP, release run, 8 faults         sign-off         +0.410    0         +0.078 
 W4LP, clean checkout, one level     sign-off         +0.410    0         +0.078    0        0     1,549,385      ``wombat4_lp_signoff.rst``
 W4LP mends, new run                 ECO              +0.311    0         +0.085    0        0     --             ``wombat4_lp_mends.rst``
 W4LP mends, recorded sign-off       sign-off         +0.205    0         +0.037    0        0     1,557,555      ``wombat4_lp_mends.rst``
+W4LP mends, release run, 8 faults   sign-off         +0.205    0         +0.037    0        0     1,557,555      ``release_wombat4_lp.rst``
+make signoff, five levels, clean    sign-off         +0.205    0         +0.037    0        0     1,557,555      ``make_signoff.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
