@@ -6,7 +6,10 @@ Release 4.1
 
 Release 4.1 mends two data faults in Wombat-DSA-4LP (level
 ``wombat4_lp``) and lays the level out again. Its package is
-``handoff/wombat4_lp``, for the layout of commit ``aa58d3d``. The earlier
+``handoff/wombat4_lp``, for the layout of commit ``aa58d3d``. Release 4.1
+is the commit tagged ``v4.1`` (``d216d5c``), which records the clean
+rebuild and the release run; CI passed on it in a fresh clone
+(``runs/ci_time.rst``). The earlier
 levels keep their released layouts and both faults (Known faults under
 each release).
 

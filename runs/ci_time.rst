@@ -212,3 +212,25 @@ runs only the short bench runs (with its checks), not the refinement,
 streams and case runs, nor its mutants and coverage, its layout after
 placement, its own checks, its bank latency test, the capture wait probe,
 the lossless rate, the power split or the mutant proofs.
+
+With the directed tests
+-----------------------
+
+``make ci-wombat4-lp`` also runs the two directed tests of release 4.1
+(``snap_after_refused`` and ``capture_reset_stream``) among its short bench
+runs, now eight. ``.ci/run`` in a fresh clone of ``d216d5c``, with an
+empty build folder and HOME, with nothing else running on the machine:
+
+::
+
+    ci: release passed in 228 s
+    ci: rtl passed in 901 s
+    ci: derivatives passed in 1100 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 1103 s
+
+The derivatives group now ends last, at 1,100 s against 964 s before.
+The two directed tests with the level's checks beside them add about 30 s
+of run time; the rest of the difference was not measured, and the earlier
+run shared the machine with a release run, so the two figures compare
+only roughly.
