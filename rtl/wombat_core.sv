@@ -394,6 +394,7 @@ module wombat_core #(
     .win_zero       (win_zero),
     .win_data       (win_data),
     .cap_count      (cap_count),
+    .cap_armed      (cap_armed),
     .release_ptr    (release_ptr),
     .res_valid      (res_valid),
     .res_sample     (res_sample),

@@ -321,8 +321,9 @@ module wombat_regs #(
   end
 
   // Answer reads
-  // SNAP_DATA goes to the pool. The word after one in flight is fetched from SNAP_ADDR + 1, because
-  // SNAP_ADDR moves only once that word has been sent in full.
+  // SNAP_DATA goes to the pool. When the word in flight was fetched from the pool, the next word is
+  // fetched from SNAP_ADDR + 1, because SNAP_ADDR moves only once that word has been sent in full;
+  // after a refused word it is fetched from SNAP_ADDR. The SPI port tells the two apart (read_next).
   assign snap_pointer = snap_addr + {12'd0, spi_read_next};
   assign snap_refused = read_event & (spi_read_address == ADDR_SNAP_DATA) & seq_busy;
 

@@ -22,6 +22,7 @@ module wombat_resampler #(
   output logic         win_zero,
   input  logic [127:0] win_data,
   input  logic [15:0]  cap_count,
+  input  logic         cap_armed,
   output logic [15:0]  release_ptr,
 
   output logic         res_valid,
@@ -155,8 +156,11 @@ module wombat_resampler #(
     end
   end
 
-  // Check that sample i + 2 has been captured. The check is registered, which is safe because
-  // cap_count only grows and the stream spacing lets it follow a new position.
+  // Check that sample i + 2 has been captured since ARM. cap_count grows only while capture is
+  // armed: a capture reset clears it and ARMED together, and no sample is captured after that until
+  // the next ARM, so a stream that meets a capture reset waits from then on. The check is registered,
+  // which is safe because the count never falls while armed and the stream spacing lets it follow a
+  // new position.
   assign ready_margin = cap_count - sample - 16'd3;
 
   // Step the position, the pass schedule and the credits
@@ -181,7 +185,7 @@ module wombat_resampler #(
       credits <= 5'(CREDITS);
       run_done <= 1'b0;
     end else begin
-      ready <= ready_margin < 16'h8000;
+      ready <= cap_armed & (ready_margin < 16'h8000);
       run_done <= 1'b0;
 
       if (spacing != 2'd0) begin

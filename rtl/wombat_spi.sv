@@ -125,7 +125,9 @@ module wombat_spi (
       read_next <= 1'b0;
     end else if (prefetch) begin
       read_address <= address_next;
-      read_next <= address == SNAP_DATA;
+      // The next SNAP_DATA word follows the one in flight only if that word moves SNAP_ADDR, that is
+      // if it was fetched from the pool; a refused or unanswered word leaves SNAP_ADDR where it was.
+      read_next <= (address == SNAP_DATA) & word_advance;
     end
   end
 
