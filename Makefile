@@ -499,6 +499,15 @@ ci: wombat4-sources
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed (logs in $(CI_LOGS))"; exit 1; fi; \
 	echo "ci: PASS in every group: $(CI_GROUPS)"
 
+# The directed tests of the snapshot read after a refused word and the
+# stream after a capture reset, on every level with its mends and with
+# each taken out: each must pass with its mend and fail without it. The
+# sources of the patched levels are written first; none may be read by a
+# running level meanwhile.
+.PHONY: directed-tests
+directed-tests: rev2-sources wombat4-sources wombat4-lp-sources
+	python3 tests/directed.py
+
 # ---------------------------------------------------------------------------
 # Own checks
 

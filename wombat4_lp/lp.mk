@@ -35,10 +35,3 @@ ci-wombat4-lp: wombat4-lp-sources
 	$(MAKE) --no-print-directory -o wombat4-lp-sources wombat4-lp-flow W4LP_TARGETS="synth detail_place"
 	$(MAKE) --no-print-directory -o $(W4LP_FLOW)/6_detail_place.def FLOW=$(W4LP_FLOW) signoff-early check-floorplan
 	python3 tools/equiv.py $(W4LP_FLOW)/6_detail_place.odb --sources $(W4LP)/src --work $(W4LP)/equiv --threads 4
-
-# The directed tests of the snapshot read and the stream after a capture
-# reset on release 1.0, Wombat-DSA-4 and Wombat-DSA-4LP with and without
-# each mend: each must fail without its mend and pass with it
-.PHONY: directed-tests
-directed-tests: wombat4-sources wombat4-lp-sources
-	python3 wombat4_lp/directed.py

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Directed tests of the snapshot read and stream ready mends, on every level"""
+"""Directed tests of the snapshot read and stream ready mends, on every level, with and without them"""
 
 import argparse
 import importlib.util
@@ -13,9 +13,10 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-HERE = ROOT / "wombat4_lp"
+# The mends as they went into rtl/, taken out again to show each test failing without its mend
+MENDS_FOLDER = ROOT / "tests" / "mends"
 WORK = Path("build") / "directed"
-PATCH = HERE / "tests_directed.patch"
+PATCH = ROOT / "wombat4_lp" / "tests_directed.patch"
 HEADERS = ["wombat_tb_snap_after_refused.svh", "wombat_tb_capture_reset_stream.svh"]
 INCLUDE = '`include "wombat_tb_snap_after_refused.svh"'
 
@@ -32,11 +33,21 @@ FAULTS = {
 
 LP = Path("build") / "wombat4_lp" / "src"
 WOMBAT4 = Path("build") / "wombat4" / "src"
+REV2 = Path("build") / "rev2" / "src"
+# Copies that the sources scripts write, and the scripts, in the order that they need each other
+COPIES = [(REV2, "eco/sources.py"), (WOMBAT4, "wombat4/sources.py"), (LP, "wombat4_lp/sources.py")]
 
-# Name, source copy (None for release 1.0 at the root), mends taken out, TAPS set in the core
+# Name, source copy (None for release 1.0 at the root), mends taken out, TAPS set in the core.
+# Wombat-DSA-4C is laid out from Wombat-DSA-4's copy, and its bench is that copy's.
 VARIANTS = [
+    ("release_1.0_no_mend", None, MENDS, None),
     ("release_1.0", None, [], None),
+    ("rev2_no_mend", REV2, MENDS, None),
+    ("rev2", REV2, [], None),
+    ("wombat4_no_mend", WOMBAT4, MENDS, None),
     ("wombat4", WOMBAT4, [], None),
+    ("wombat4_compact_no_mend", WOMBAT4, MENDS, None),
+    ("wombat4_compact", WOMBAT4, [], None),
     ("lp_no_mend", LP, MENDS, None),
     ("lp_snapshot_mend", LP, ["stream_ready.patch"], None),
     ("lp_stream_mend", LP, ["snapshot_read.patch"], None),
@@ -79,7 +90,7 @@ def apply(copy, text, reverse=False):
 def plain_design(design, prefix):
     """A description with every copied file named from the checkout, as the sign-off reads it"""
     def moved(name):
-        for old in (str(LP) + "/", str(WOMBAT4) + "/"):
+        for old in (str(LP) + "/", str(WOMBAT4) + "/", str(REV2) + "/"):
             if name.startswith(old):
                 return str(prefix / name[len(old):])
         return str(prefix / name) if (ROOT / prefix / name).exists() else name
@@ -132,7 +143,7 @@ def build_copy(name, source, taken_out, taps):
 
     # Take mends out and set TAPS
     for mend in taken_out:
-        if not apply(copy, (HERE / mend).read_text(), reverse=True):
+        if not apply(copy, (MENDS_FOLDER / mend).read_text(), reverse=True):
             say(f"{name}: {mend} does not come out")
             return None
     if taps is not None:
@@ -180,13 +191,16 @@ def main():
     parser.add_argument("--variants", nargs="*", help="variants to run, all by default")
     parser.add_argument("--expect", nargs="*", default=[], metavar="VARIANT:TEST=pass|fail",
                         help="expect another outcome than the mends give")
-    parser.add_argument("--jobs", type=int, default=4, help="build jobs and parallel runs (at most 4)")
+    parser.add_argument("--jobs", type=int, default=4, help="build jobs and parallel runs of a variant (at most 4)")
+    parser.add_argument("--side", type=int, default=2, help="variants run side by side (at most 4)")
     args = parser.parse_args()
     jobs = max(1, min(args.jobs, 4))
+    side = max(1, min(args.side, 4))
 
-    # Write Wombat-DSA-4's copy if it is missing; its script writes only build/wombat4/src
-    if not (ROOT / WOMBAT4 / "design.json").exists():
-        subprocess.run([sys.executable, str(ROOT / "wombat4" / "sources.py")], cwd=ROOT, check=False)
+    # Write the copies that are missing; each script writes only its own folder
+    for copy, script in COPIES:
+        if not (ROOT / copy / "design.json").exists():
+            subprocess.run([sys.executable, str(ROOT / script)], cwd=ROOT, check=False)
 
     overrides = {}
     for item in args.expect:
@@ -200,20 +214,24 @@ def main():
         sys.exit("directed: FAIL no such variant")
     rows = []
     started = time.monotonic()
+    # The copies are written one by one, then run side by side
+    copies = {name: build_copy(name, source, taken_out, taps) for name, source, taken_out, taps in chosen}
+    with ThreadPoolExecutor(max_workers=side) as pool:
+        runs = {name: pool.submit(run_variant, name, copy, jobs) for name, copy in copies.items() if copy}
+        outcomes = {name: future.result() for name, future in runs.items()}
     for name, source, taken_out, taps in chosen:
-        copy = build_copy(name, source, taken_out, taps)
-        results = run_variant(name, copy, jobs) if copy else {test: ("error", None) for test in TESTS}
+        results = outcomes.get(name) or {test: ("error", None) for test in TESTS}
         for test, mend in TESTS.items():
-            has_mend = source == LP and mend not in taken_out
+            has_mend = mend not in taken_out
             expected = overrides.get((name, test), "pass" if has_mend else "fail")
             got, seconds = results[test]
             rows.append((name, test, expected, got, "" if seconds is None else f"{seconds:.1f}"))
 
     # Table of outcomes
-    print(f"{'variant':22s} {'test':22s} {'expected':9s} {'got':6s} {'run s':>6s}")
+    print(f"{'variant':25s} {'test':22s} {'expected':9s} {'got':6s} {'run s':>6s}")
     for name, test, expected, got, seconds in rows:
         mark = "" if got == expected else "  MISMATCH"
-        print(f"{name:22s} {test:22s} {expected:9s} {got:6s} {seconds:>6s}{mark}")
+        print(f"{name:25s} {test:22s} {expected:9s} {got:6s} {seconds:>6s}{mark}")
     wrong = [row for row in rows if row[3] != row[2]]
     say(f"{len(rows) - len(wrong)} of {len(rows)} results as expected, {time.monotonic() - started:.0f} s")
     print(f"DIRECTED {'FAIL' if wrong else 'PASS'}", flush=True)
