@@ -24,14 +24,14 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    663, 766     996          220
-1    1220, 766    439          313
-2    663, 858     962          84
-3    1220, 858    405          303
-4    663, 1261    1365         100
-5    1220, 1261   808          501
-6    663, 1353    1457         67
-7    1220, 1353   900          100
+0    663, 766     995          199
+1    1220, 766    438          283
+2    663, 858     1060         151
+3    1220, 858    503          260
+4    663, 1261    1462         500
+5    1220, 1261   906          562
+6    663, 1353    1555         117
+7    1220, 1353   998          639
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    311       321       1229      762       1295      1684
-1    396       85        417       762       454       1297
-2    143       261       1242      762       1282      1526
-3    336       57        420       762       440       1211
-4    140       1325      2088      762       2242      2764
-5    1039      59        1786      762       1800      2961
-6    108       1551      2022      762       2337      2522
-7    135       71        2097      762       2132      2372
+0    228       43        1250      625       1267      1521
+1    352       25        649       625       674       1044
+2    196       46        1376      625       1400      1625
+3    418       54        664       625       681       1135
+4    1572      35        2197      625       2212      3805
+5    1499      43        1707      625       1715      3475
+6    144       29        2375      625       2398      2676
+7    707       36        1752      625       1772      2671
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.485        0.798        5.133        5.738
-1    6.506        1.030        5.594        5.738
-2    6.435        0.800        5.179        5.738
-3    6.469        1.050        5.577        5.738
-4    6.486        0.727        4.552        5.738
-5    6.447        0.953        4.804        5.738
-6    6.458        0.690        4.248        5.738
-7    6.406        0.949        4.252        5.738
+0    6.426        0.989        4.823        5.805
+1    6.688        1.003        5.410        5.805
+2    6.451        1.057        4.747        5.805
+3    6.112        0.992        5.372        5.805
+4    6.525        1.019        4.175        5.805
+5    5.487        1.024        4.573        5.805
+6    5.725        1.024        4.060        5.805
+7    6.451        0.924        4.355        5.805
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 05a95ba,
+The tables above are those of the layout of commit 8343bb6,
 the commit that its hand-off package names.

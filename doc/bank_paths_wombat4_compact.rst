@@ -24,14 +24,14 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    584, 713     638          276
-1    1141, 713    485          426
-2    584, 805     694          97
-3    1141, 805    577          391
-4    584, 1208    1097         50
-5    1141, 1208   980          272
-6    584, 1300    1189         109
-7    1141, 1300   1072         106
+0    584, 713     808          229
+1    1141, 713    352          211
+2    584, 805     818          94
+3    1141, 805    445          270
+4    584, 1208    1220         563
+5    1141, 1208   848          599
+6    584, 1300    1313         114
+7    1141, 1300   940          665
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    322       351       578       325       846       1218
-1    465       291       617       325       690       1276
-2    200       314       575       325       834       1137
-3    849       211       702       325       744       1725
-4    110       1447      1532      325       1981      2213
-5    365       571       1347      325       1360      1923
-6    152       1324      1441      325       1983      2287
-7    131       177       1915      325       2004      2207
+0    242       201       1262      791       1283      1710
+1    219       36        699       791       717       1161
+2    162       93        1256      791       1273      1572
+3    319       57        732       791       749       1276
+4    1693      26        2275      791       2289      3993
+5    1610      31        1674      791       1691      3432
+6    125       87        2683      791       2732      2915
+7    1382      102       1984      791       2002      3435
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    5.952        0.696        5.131        6.455
-1    6.184        0.720        5.420        6.455
-2    6.445        0.659        5.352        6.455
-3    6.517        0.726        5.291        6.455
-4    6.482        0.594        4.870        6.455
-5    6.477        0.693        4.887        6.455
-6    6.395        0.613        4.798        6.455
-7    6.434        0.750        4.735        6.455
+0    6.307        0.901        4.755        6.105
+1    6.481        0.996        5.122        6.105
+2    6.492        0.985        4.718        6.105
+3    6.455        0.991        5.059        6.105
+4    5.854        0.934        4.030        6.105
+5    5.736        1.005        4.388        6.105
+6    5.844        0.972        3.884        6.105
+7    6.417        0.967        4.275        6.105
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_compact/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit e00b485,
+The tables above are those of the layout of commit 8343bb6,
 the commit that its hand-off package names.
