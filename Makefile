@@ -180,9 +180,9 @@ else
 # stage reads release 1.0 in build/flow, which the base check first builds
 # and compares with the released package and base layer digests.
 RELEASE := build/flow
-# Scan chain lengths after the change: chain 0 gains the copy of
+# Scan chain lengths after the change: chain 1 gains the copy of
 # TAIL_READY, chain 2 SNAP and its enable
-CHAIN_LENGTHS := 1131,1130,1132,1131
+CHAIN_LENGTHS := 1130,1131,1132,1131
 INPUTS_eco_nets := eco/find_nets.py eco/targets.json $(RELEASE)/views/wombat.v $(FLOW)/base_check.log
 INPUTS_eco_wiring := eco/wiring.py $(RELEASE)/11_fill.def $(FLOW)/base_check.log
 INPUTS_eco_patch := eco/patch.tcl eco/settings.tcl tools/hooks.tcl $(SETTINGS) flow/settings/route.tcl $(SDC) \

@@ -278,6 +278,12 @@ set gates {
   data4           inv_2     read  {A eco_data4_n} Y eco_data4
   tail_open       nor2_2    arm   {A u_core.u_regs.tail_ready_seen B cmd_arm} Y eco_tail_open
 }
+# find_nets gives each net in the polarities that the netlist has. Where it
+# has no inverted copy of read_low, a spare inverter by the flags makes one.
+if {![info exists eco_net(read_low_n)]} {
+  set gates [string map {"A read_low_n " "A eco_read_low_n "} $gates]
+  lappend gates read_low_inv inv_2 flags {A read_low} Y eco_read_low_n
+}
 set endpoints {
   data4 "u_core.u_regs.spi_read_data\\\[4\\\]\$_DFFE_PP_"
   data8 "u_core.u_regs.spi_read_data\\\[8\\\]\$_DFFE_PP_"
@@ -301,13 +307,29 @@ foreach {name cell anchor inputs pin net} $gates {
 }
 say "cells needed: [lmap cell [lsort [array names needed]] { format {%s %d} $cell $needed($cell) }]"
 
+# A spare crossed below Metal4 by a net that also has wiring on Metal4 or
+# above is left alone: that net is held as fixed metal while the change
+# is routed, and can shut in the spare's pins
+proc shut_in {inst} {
+  global spare_crossing upper_net
+  if {![info exists spare_crossing([$inst getName])]} {
+    return 0
+  }
+  foreach crossing $spare_crossing([$inst getName]) {
+    if {[info exists upper_net($crossing)]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Take each gate from the nearest group with that cell free
 foreach {name cell anchor inputs pin net} $gates {
   set best ""
   set best_distance 0
   foreach group $groups {
     foreach inst $members($group) {
-      if {[[$inst getMaster] getName] ne "sg13g2_$cell" || [info exists used([$inst getName])]} {
+      if {[[$inst getMaster] getName] ne "sg13g2_$cell" || [info exists used([$inst getName])] || [shut_in $inst]} {
         continue
       }
       set length [distance $group_place($group) [dict get $anchors $anchor]]

@@ -89,26 +89,56 @@ def segments(wiring):
     return found
 
 
+def uncovered(piece, wire):
+    """The parts of a straight wire that a collinear wire of the same layer leaves bare"""
+    layer, x1, y1, x2, y2 = piece
+    other, ox1, oy1, ox2, oy2 = wire
+    if layer != other:
+        return [piece]
+    if x1 == x2 == ox1 == ox2:
+        low, high, olow, ohigh = min(y1, y2), max(y1, y2), min(oy1, oy2), max(oy1, oy2)
+        make = lambda a, b: (layer, x1, a, x1, b)
+    elif y1 == y2 == oy1 == oy2:
+        low, high, olow, ohigh = min(x1, x2), max(x1, x2), min(ox1, ox2), max(ox1, ox2)
+        make = lambda a, b: (layer, a, y1, b, y1)
+    else:
+        return [piece]
+    if ohigh <= low or olow >= high:
+        return [piece]
+    parts = []
+    if low < olow:
+        parts.append(make(low, olow))
+    if ohigh < high:
+        parts.append(make(ohigh, high))
+    return parts
+
+
 def drop_covered(added, released):
     """Near its pin the tap may run along a released wire of the same net.
-    Such a piece adds no metal, and the two overlapping wires count as a
-    fault of the wiring, so the piece is left out."""
+    Two overlapping wires count as a fault of the wiring, so the tap keeps
+    only the part of such a piece that the released wire leaves bare."""
     old = segments(released)
     kept = []
     dropped = 0
+    trimmed = 0
     for line in re.split(r"(?=\n\s*NEW\b)", added):
         found = segments(line)
-        if found:
-            layer, x1, y1, x2, y2 = found[0]
-            if any(layer == other and ((x1 == x2 == ox1 == ox2 and min(oy1, oy2) <= min(y1, y2) and
-                                        max(y1, y2) <= max(oy1, oy2)) or
-                                       (y1 == y2 == oy1 == oy2 and min(ox1, ox2) <= min(x1, x2) and
-                                        max(x1, x2) <= max(ox1, ox2)))
-                   for other, ox1, oy1, ox2, oy2 in old):
-                dropped += 1
-                continue
-        kept.append(line)
-    return "".join(kept), dropped
+        if not found:
+            kept.append(line)
+            continue
+        parts = [found[0]]
+        for wire in old:
+            parts = [bare for part in parts for bare in uncovered(part, wire)]
+        if parts == [found[0]]:
+            kept.append(line)
+        elif not parts:
+            dropped += 1
+        else:
+            trimmed += 1
+            for layer, x1, y1, x2, y2 in parts:
+                end = f"( {x2} * )" if y1 == y2 else f"( * {y2} )"
+                kept.append(f"\n      NEW {layer} ( {x1} {y1} ) {end}")
+    return "".join(kept), dropped, trimmed
 
 
 def main():
@@ -145,9 +175,11 @@ def main():
         added, dropped = drop_doubled_vias(added, released)
         if dropped:
             say(f"{net}: {dropped} tap via(s) left out over a released via of the same pin")
-        added, covered = drop_covered(added, released)
+        added, covered, trimmed = drop_covered(added, released)
         if covered:
             say(f"{net}: {covered} tap wire(s) left out along a released wire")
+        if trimmed:
+            say(f"{net}: {trimmed} tap wire(s) cut back to where a released wire ends")
         head = net_block.rstrip().rstrip(";").rstrip()
         replaced[net] = f"{head}{released}{added} ;\n"
         replaced[tap] = ""
