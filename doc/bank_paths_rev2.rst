@@ -24,14 +24,14 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    663, 766     1011         242
-1    1220, 766    454          351
-2    663, 858     1081         221
-3    1220, 858    524          277
-4    663, 1261    1484         515
-5    1220, 1261   927          51
-6    663, 1353    1576         630
-7    1220, 1353   1020         514
+0    663, 766     1035         190
+1    1220, 766    478          266
+2    663, 858     1127         75
+3    1220, 858    571          281
+4    663, 1261    1530         583
+5    1220, 1261   973          561
+6    663, 1353    1623         687
+7    1220, 1353   1066         650
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    245       123       1391      562       1454      1737
-1    382       46        652       562       695       1119
-2    241       124       1161      562       1216      1498
-3    322       52        655       562       679       1046
-4    996       130       1616      562       1699      2747
-5    97        63        1284      562       1309      1504
-6    664       122       1960      562       1993      2968
-7    516       49        1398      562       1447      2033
+0    217       20        1387      691       1400      1622
+1    359       20        831       691       848       1213
+2    115       26        1590      691       1602      1723
+3    342       29        850       691       870       1217
+4    1419      30        2397      691       2415      3840
+5    1497      33        1439      691       1456      3030
+6    1259      29        1938      691       1950      3251
+7    1165      30        1863      691       1882      3096
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.552        1.009        4.846        5.898
-1    6.617        1.017        5.420        5.898
-2    6.673        0.991        5.041        5.898
-3    6.552        0.991        5.505        5.898
-4    6.350        0.898        4.249        5.898
-5    6.408        0.895        4.755        5.898
-6    6.497        0.894        4.090        5.898
-7    6.434        0.911        4.750        5.898
+0    6.446        0.966        4.483        6.145
+1    6.614        1.005        5.017        6.145
+2    6.259        0.950        4.462        6.145
+3    6.645        1.013        4.986        6.145
+4    6.111        1.079        3.818        6.145
+5    6.284        1.011        4.323        6.145
+6    5.772        0.967        3.819        6.145
+7    6.044        1.026        4.158        6.145
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/eco``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 50107e8,
+The tables above are those of the layout of commit b709ed7,
 the commit that its hand-off package names.
