@@ -249,7 +249,7 @@ $(FLOW)/1_route.def $(FLOW)/taps.txt $(FLOW)/register_map.txt &: $(STAMPS)/eco_p
 # Join the taps to the released wiring of their nets, and check the result
 $(FLOW)/2_route.odb $(FLOW)/2_route.def &: $(STAMPS)/eco_finish.sum
 	python3 eco/splice.py --routed $(FLOW)/1_route.def --release $(RELEASE)/11_fill.def --taps $(FLOW)/taps.txt \
-	  --out $(FLOW)/2_route.def
+	  --out $(FLOW)/2_splice.def
 	PNR_HOOKS=tools/hooks.tcl $(call pnr_run,eco/finish.tcl,$(LOGS)/eco_finish.log)
 	@grep '^Eco finish' $(LOGS)/eco_finish.log
 

@@ -7,7 +7,7 @@ source $::env(PNR_HOOKS)
 set_thread_count $flow_threads
 read_lef_views
 read_liberty_views
-read_def $eco_dir/2_route.def
+read_def $eco_dir/2_splice.def
 
 # Check the joined wiring against the rules, and the antenna ratios
 set violations [route_violations $eco_dir/reports/route_drc.rpt]
@@ -74,3 +74,4 @@ if {$violations != 0 || [ant::antenna_violation_count] != 0} {
 }
 
 write_db $eco_dir/2_route.odb
+write_def $eco_dir/2_route.def

@@ -307,16 +307,84 @@ foreach {name cell anchor inputs pin net} $gates {
 }
 say "cells needed: [lmap cell [lsort [array names needed]] { format {%s %d} $cell $needed($cell) }]"
 
-# A spare crossed below Metal4 by a net that also has wiring on Metal4 or
-# above is left alone: that net is held as fixed metal while the change
-# is routed, and can shut in the spare's pins
-proc shut_in {inst} {
-  global spare_crossing upper_net
+# Wiring on Metal1, Via1 and Metal2 of the nets that cross a spare and
+# have wiring on Metal4 or above. Those nets are held as fixed metal while
+# the change is routed, so such wires over a pin of a spare can shut it in.
+set pin_margin [expr {round(0.1 * $dbu)}]
+array set crossing_upper {}
+foreach {spare crossings} [array get spare_crossing] {
+  foreach crossing $crossings {
+    if {[info exists upper_net($crossing)]} {
+      set crossing_upper($crossing) {}
+    }
+  }
+}
+set shape_file [open $eco_dir/upper_shapes.txt]
+while {[gets $shape_file line] >= 0} {
+  lassign [split $line " "] name kind layer x1 y1 x2 y2
+  if {![info exists crossing_upper($name)]} {
+    continue
+  }
+  if {$kind eq "rect" && $layer in {Metal1 Metal2}} {
+    lappend crossing_upper($name) [list $x1 $y1 $x2 $y2]
+  } elseif {$kind eq "via" && [string match Via1* $layer]} {
+    lappend crossing_upper($name) [list [expr {$x1 - $pin_margin}] [expr {$y1 - $pin_margin}] \
+      [expr {$x1 + $pin_margin}] [expr {$y1 + $pin_margin}]]
+  }
+}
+close $shape_file
+
+# Whether such wires shut in one of the pins that a gate uses: a via up
+# from a pin needs a 0.2 um square over it, one spacing (0.21 um) clear of
+# each of them. Places are tried every 40 nm across the pin.
+proc shut_in {inst pins} {
+  global spare_crossing crossing_upper dbu
   if {![info exists spare_crossing([$inst getName])]} {
     return 0
   }
-  foreach crossing $spare_crossing([$inst getName]) {
-    if {[info exists upper_net($crossing)]} {
+  set spacing [expr {round(0.21 * $dbu)}]
+  set half [expr {round(0.1 * $dbu)}]
+  set step [expr {round(0.04 * $dbu)}]
+  foreach pin $pins {
+    set box [[$inst findITerm $pin] getBBox]
+    set near {}
+    foreach crossing $spare_crossing([$inst getName]) {
+      if {![info exists crossing_upper($crossing)]} {
+        continue
+      }
+      foreach shape $crossing_upper($crossing) {
+        lassign $shape x1 y1 x2 y2
+        if {$y1 < [$box yMax] + $spacing && $y2 > [$box yMin] - $spacing && \
+            $x1 < [$box xMax] + $spacing && $x2 > [$box xMin] - $spacing} {
+          lappend near [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] \
+            [expr {$y2 + $spacing}]]
+        }
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    set xs [expr {[$box xMax] - [$box xMin] > 2 * $half ? \
+      [list [expr {[$box xMin] + $half}] [expr {[$box xMax] - $half}]] : \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set ys [expr {[$box yMax] - [$box yMin] > 2 * $half ? \
+      [list [expr {[$box yMin] + $half}] [expr {[$box yMax] - $half}]] : \
+      [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    set open 0
+    for {set x [lindex $xs 0]} {$x <= [lindex $xs 1] && !$open} {incr x $step} {
+      for {set y [lindex $ys 0]} {$y <= [lindex $ys 1] && !$open} {incr y $step} {
+        set clear 1
+        foreach shape $near {
+          lassign $shape x1 y1 x2 y2
+          if {$x1 < $x + $half && $x2 > $x - $half && $y1 < $y + $half && $y2 > $y - $half} {
+            set clear 0
+            break
+          }
+        }
+        set open $clear
+      }
+    }
+    if {!$open} {
       return 1
     }
   }
@@ -329,7 +397,8 @@ foreach {name cell anchor inputs pin net} $gates {
   set best_distance 0
   foreach group $groups {
     foreach inst $members($group) {
-      if {[[$inst getMaster] getName] ne "sg13g2_$cell" || [info exists used([$inst getName])] || [shut_in $inst]} {
+      if {[[$inst getMaster] getName] ne "sg13g2_$cell" || [info exists used([$inst getName])] || \
+          [shut_in $inst [concat [list $pin] [dict keys $inputs]]]} {
         continue
       }
       set length [distance $group_place($group) [dict get $anchors $anchor]]

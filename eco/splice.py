@@ -6,8 +6,10 @@ import re
 import sys
 from pathlib import Path
 
-# Vias closer than a cut's width overlap
+# Vias closer than a cut's width overlap, and vias on one track closer
+# than this crowd one pin
 OVERLAP = 190
+NEAR = 450
 
 
 def say(text):
@@ -44,33 +46,70 @@ def vias(wiring):
             re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via\d_\w+)", wiring)]
 
 
+def doubled(x, y, level, old):
+    """The released via of the same level that a tap via at x, y doubles:
+    one closer than a cut's width, or one on the same track whose pads
+    meet, as happens when both land on one pin"""
+    for other, ox, oy in old:
+        if other.split("_")[0] != level:
+            continue
+        if abs(x - ox) < OVERLAP and abs(y - oy) < OVERLAP:
+            return ox, oy
+        if (x == ox and abs(y - oy) < NEAR) or (y == oy and abs(x - ox) < NEAR):
+            return ox, oy
+    return None
+
+
+def touches(kept, layer, x, y):
+    """Whether a kept tap wire or via of a layer has an end at x, y"""
+    for segment in kept:
+        for found in segments(segment):
+            if found[0] == layer and ((found[1], found[2]) == (x, y) or (found[3], found[4]) == (x, y)):
+                return True
+        start = re.fullmatch(r"\s*NEW\s+(Metal\d)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+Via\d_\w+\s*", segment)
+        if start and start.group(1) == layer and (int(start.group(2)), int(start.group(3))) == (x, y):
+            return True
+    return False
+
+
 def drop_doubled_vias(added, released):
     """The tap reaches its pin through a via of its own, placed where the
-    released via was hidden from the router. The two overlap, which breaks
-    the cut rules, so the tap's via is left out, and its wire is carried on
-    to the released via on the layer above, inside the two vias' pads."""
-    kept = []
-    dropped = 0
+    released via was hidden from the router. The two overlap or crowd one
+    pin, which breaks the cut rules, so the tap's via and its pads are left
+    out. Where a tap wire or via of the layer above starts at the tap via,
+    it is carried on to the released via on that layer, inside the pads."""
     old = vias(released)
-    for segment in re.split(r"(?=\n\s*NEW\b)", added):
+    pieces = re.split(r"(?=\n\s*NEW\b)", added)
+    drops = []
+    kept = []
+    for segment in pieces:
         single = re.fullmatch(r"\s*NEW\s+Metal\d\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(Via\d_\w+)\s*", segment)
         if single:
             x, y, name = int(single.group(1)), int(single.group(2)), single.group(3)
             level = name.split("_")[0]
-            under = [(ox, oy) for other, ox, oy in old
-                     if other.split("_")[0] == level and abs(x - ox) < OVERLAP and abs(y - oy) < OVERLAP]
+            under = doubled(x, y, level, old)
             if under:
-                # Bridge from the tap's wire end to the released via on the layer above
-                ox, oy = under[0]
-                above = f"Metal{int(level[3:]) + 1}"
-                if ox != x:
-                    kept.append(f"\n      NEW {above} ( {min(x, ox)} {y} ) ( {max(x, ox)} * )")
-                if oy != y:
-                    kept.append(f"\n      NEW {above} ( {ox} {min(y, oy)} ) ( * {max(y, oy)} )")
-                dropped += 1
+                drops.append((x, y, level, under))
                 continue
         kept.append(segment)
-    return "".join(kept), dropped
+
+    # Pads of the dropped vias go with them
+    spots = {(x, y, f"Metal{int(level[3:]) + step}") for x, y, level, _ in drops for step in (0, 1)}
+    def is_pad(segment):
+        pad = re.fullmatch(r"\s*NEW\s+(Metal\d)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s*\(.*\)\s*", segment)
+        return bool(pad) and (int(pad.group(2)), int(pad.group(3)), pad.group(1)) in spots
+    kept = [segment for segment in kept if not is_pad(segment)]
+
+    # Bridge from the tap's wire end to the released via on the layer above
+    for x, y, level, (ox, oy) in drops:
+        above = f"Metal{int(level[3:]) + 1}"
+        if not touches(kept, above, x, y):
+            continue
+        if ox != x:
+            kept.append(f"\n      NEW {above} ( {min(x, ox)} {y} ) ( {max(x, ox)} * )")
+        if oy != y:
+            kept.append(f"\n      NEW {above} ( {ox} {min(y, oy)} ) ( * {max(y, oy)} )")
+    return "".join(kept), len(drops)
 
 
 SEGMENT = re.compile(r"(?:NEW|\+ ROUTED)\s+(Metal\d)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*$")
