@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.446        0.966        4.483        6.145
-1    6.614        1.005        5.017        6.145
-2    6.259        0.950        4.462        6.145
-3    6.645        1.013        4.986        6.145
-4    6.111        1.079        3.818        6.145
-5    6.284        1.011        4.323        6.145
-6    5.772        0.967        3.819        6.145
-7    6.044        1.026        4.158        6.145
+0    6.446        0.966        4.483        6.144
+1    6.614        1.005        5.017        6.144
+2    6.259        0.950        4.462        6.144
+3    6.624        1.009        4.986        6.144
+4    6.111        1.079        3.817        6.144
+5    6.278        1.012        4.313        6.144
+6    5.772        0.967        3.819        6.144
+7    6.036        1.026        4.151        6.144
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/eco``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit b709ed7,
+The tables above are those of the layout of commit d89519e,
 the commit that its hand-off package names.
