@@ -196,13 +196,9 @@ software runs unchanged. ``make handoff FLOW=build/wombat4_lp/flow`` writes
 its package to ``handoff/wombat4_lp``, for the layout of commit
 ``aa58d3d``.
 
-Host software cannot tell the two dies apart: VERSION reads 0x0204 on
-both, and every register, output word and output cycle is the same,
-except in the two cases that Wombat-DSA-4LP mends (a SNAP_DATA word after
-a refused one, and a capture reset late in a payload stream). Host
-software that avoids both, as the release notes describe under Known
-faults, serves either die. Tell
-them apart by the package marking, which the assembly sets from the
+Host software cannot tell the two dies apart, because VERSION reads 0x0204
+on both and every register, output word and output cycle is the same.
+Tell them apart by the package marking, which the assembly sets from the
 order, or before assembly by the GDS, whose SHA-256 sum each package's
 ``MANIFEST`` gives. On a running board the core supply current during
 refinement tells them apart too (below).

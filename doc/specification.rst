@@ -206,6 +206,7 @@ Signal                         From, to              Meaning
                                                      after ``win_req``, in the resampler's window register
                                                      at the 5th edge
 ``cap_count`` (16 b)           crossbar, datapath    samples written since ARM, modulo 2^16
+``cap_armed``                  crossbar, resampler   capture armed (STATUS.ARMED)
 ``cap_tail_ready``             crossbar, sequencer   sample 2180 written since ARM
 ``release_ptr`` (16 b)         resampler, crossbar   oldest sample still held, modulo 2^16; 2048 after ARM
 ``out_valid``, ``out_sample``  resampler, output     one sample {Q, I} for the output FIFO
@@ -237,10 +238,13 @@ floorplan's section Crossbar placement gives the reason and the figures.
 
 A capture write of sample *n* (*n* ≥ 2048) goes ahead only while
 (*n* − ``release_ptr``) mod 2^16 < 2048. During a stream the resampler
-issues output *k* only when ``cap_count`` shows sample *i* + 2 written,
-that is (``cap_count`` − *i* − 3) mod 2^16 < 2^15, and when it holds a
-credit. It then sets ``release_ptr`` to *i* − 1 if that is 2048 or more.
-The snapshot stream does not move ``release_ptr``.
+issues output *k* only while capture is armed, when ``cap_count`` shows
+sample *i* + 2 written, that is (``cap_count`` − *i* − 3) mod 2^16 < 2^15,
+and when it holds a credit. Capture armed is part of the test because a
+capture reset clears the count, and a cleared count passes the modulo test
+at every position past sample 32,765. The resampler then sets
+``release_ptr`` to *i* − 1 if that is 2048 or more. The snapshot stream
+does not move ``release_ptr``.
 
 Flags and interrupt
 ~~~~~~~~~~~~~~~~~~~
@@ -314,6 +318,14 @@ are cleared only by ``rst_n``. ``spi_cs_n`` clears only the bit counter and
 the frame state, so a write whose last bit has arrived is never lost or
 repeated.
 
+At SNAP_DATA the request for the next word is raised while the word before
+it is still being sent, before that word has moved SNAP_ADDR. The request
+therefore carries a flag that is set only when the word in flight was
+fetched from the pool, and the core then fetches from SNAP_ADDR + 1. A
+refused word (0xDEAD) or a word that was not answered never moves
+SNAP_ADDR, so the flag stays clear and the next word is fetched from
+SNAP_ADDR.
+
 The SPI framing is held in reset by ``spi_cs_n`` high and by an enable
 register in the ``clk`` domain. ``rst_n`` clears the enable, and the core
 sets it once it has seen ``spi_cs_n`` high through a synchronizer.
@@ -380,11 +392,11 @@ Revision 2 implementation
 -------------------------
 
 Release 1.0 is the base of revision 2. Every transistor, cell place and
-fill shape on Activ and GatPoly stays as released, and only the metal and
-via layers change, using spare cells that the base layers already carry.
-The RTL, constraints and flow scripts of release 1.0 stay as they are, so
-the build still makes the released database. Revision 2 is a script on that
-routed database, and its RTL, model and testbench changes are patches in
+fill shape on Activ and GatPoly stays as in release 1.0, and only the metal
+and via layers change, using spare cells that the base layers already
+carry. The change leaves the RTL, constraints and flow scripts of release
+1.0 alone, so the build makes release 1.0's database first. Revision 2 is a
+script on that routed database, and its RTL, model and testbench changes are patches in
 ``eco/`` that the build applies to a copy. The RTL change is written to
 match the netlist change register for register, so the equivalence of the
 ECO netlist with the resynthesized RTL is a full proof.
@@ -492,13 +504,6 @@ have clock gates of their own. Every output word and every output cycle
 is the same as on Wombat-DSA-4C, so the model and the testbench are
 unchanged. The change is ``wombat4_lp/power.patch`` on a copy of
 Wombat-DSA-4's sources.
-
-Two more patches mend faults that the earlier levels have (the release
-notes list them). ``wombat4_lp/snapshot_read.patch`` fetches the SNAP_DATA
-word after a refused one from SNAP_ADDR, and
-``wombat4_lp/stream_ready.patch`` makes a payload stream wait after a
-capture reset (Resets). Both differ from Wombat-DSA-4C only in those
-cases, and directed tests of both run beside the locked ones.
 
 Window reuse
 ~~~~~~~~~~~~

@@ -23,17 +23,22 @@ and raises ``run_done`` with the last. The free cycle ends the window's
 bank claims at the jump back to the next group's first position, so a
 capture write waits at most 5 cycles in a pass.
 A stream (``stream_start``) starts at ``run_position`` and issues at most
-every fourth cycle, when ``cap_count`` shows sample *i* + 2 written and a
-credit is held. The credits start at 16 after ``rst_n`` and ``dp_rst``, and
-each ``out_pop`` returns one. The snapshot stream (``snapshot_start``)
-issues samples 0 to 2047 at phase 0 under the same credit and spacing rule,
-without the capture check, and raises ``run_done`` with the last.
+every fourth cycle, when capture is armed, ``cap_count`` shows sample
+*i* + 2 written and a credit is held. The credits start at 16 after
+``rst_n`` and ``dp_rst``, and each ``out_pop`` returns one. The snapshot
+stream (``snapshot_start``) issues samples 0 to 2047 at phase 0 under the
+same credit and spacing rule, without the capture check, and raises
+``run_done`` with the last.
 
 ``release_ptr`` is 2048 after ``rst_n`` and ``cmd_arm``. Each stream output
 sets it to *i* − 1 once that sample lies in the ring. The snapshot stream
 and ``dp_rst`` leave it alone. ``run_stop`` ends any run and drops the pass
 outputs still in the pipeline. Stream outputs in the pipeline are finished,
 because they already hold their credits.
+
+A capture reset clears ``cap_count`` and ``cap_armed`` together, so a stream
+that meets one issues nothing more and waits until ``run_stop`` or
+``dp_rst``, wherever its position lies.
 
 ======================== ====== ==== =====================================================
 Port                     Dir    Bits Function
@@ -55,6 +60,7 @@ Port                     Dir    Bits Function
 ``win_zero``             out    1    sample *i* − 1 is sample −1
 ``win_data``             in     128  window words {Q, I}, same order as ``win_slot``
 ``cap_count``            in     16   samples written since ARM
+``cap_armed``            in     1    capture armed, needed for a stream output
 ``release_ptr``          out    16   oldest sample still held
 ``res_valid``            out    1    pass output for the correlator
 ``res_sample``           out    32   output {Q, I}
@@ -599,13 +605,20 @@ In a write frame each word completes at edge 8 + 16 *k*, where the word
 and its address are copied into the holding registers and
 ``write_toggle`` flips. In a read frame ``read_toggle`` flips at edge 8
 with the command's address, and again at the first edge of each data word
-(edge 17 + 16 *k*) for the next word, with ``read_next`` set when the word
-in flight is a SNAP_DATA word. The word is loaded into the shift register
-at edges 16 + 16 *k*, provided the acknowledge, synchronized in two stages,
-matches the request; else 0 is sent. ``spi_miso`` is the top bit of that register, so it changes only on
-a rising edge. At each load after the first, ``advance_toggle`` flips if
-the word just completed was a snapshot word, which moves SNAP_ADDR on. The
-frame address advances after each word except at REF_DATA and SNAP_DATA.
+(edge 17 + 16 *k*) for the next word. The word is loaded into the shift
+register at edges 16 + 16 *k*, provided the acknowledge, synchronized in
+two stages, matches the request. Otherwise 0 is sent. ``spi_miso`` is the
+top bit of that register, so it changes only on a rising edge. At each load
+after the first, ``advance_toggle`` flips if the word just completed was a
+snapshot word, which moves SNAP_ADDR on. The frame address advances after
+each word except at REF_DATA and SNAP_DATA.
+
+``read_next`` tells the core to fetch the requested word from
+SNAP_ADDR + 1. It is set with a request at edge 17 + 16 *k* only when the
+word in flight is a SNAP_DATA word fetched from the pool (``word_advance``),
+that is a word that will move SNAP_ADDR. The word after a refused 0xDEAD,
+or after a word that was not answered, is therefore fetched from SNAP_ADDR
+itself.
 
 ======================== ====== ==== =====================================================
 Port                     Dir    Bits Function
@@ -620,7 +633,7 @@ Port                     Dir    Bits Function
 ``write_data``           out    16   the word
 ``read_toggle``          out    1    one read word wanted
 ``read_address``         out    7    its register address
-``read_next``            out    1    the request is for the word after the one in flight
+``read_next``            out    1    fetch from SNAP_ADDR + 1, the word in flight came from the pool
 ``read_ack``             in     1    core acknowledge toggle
 ``read_data``            in     16   word fetched by the core
 ``read_advance``         in     1    the fetched word is a snapshot word
@@ -699,8 +712,8 @@ Wombat-DSA-4LP
 --------------
 
 Wombat-DSA-4LP changes three things between the units for power (the
-specification, Wombat-DSA-4LP implementation) and mends two faults. Every
-other port and timing above holds.
+specification, Wombat-DSA-4LP implementation). Every other port and timing
+above holds.
 
 The resampler sends two more request outputs with ``win_req``. It keeps
 the position of the last issued window and a flag that a window has been
@@ -729,19 +742,3 @@ rarely loaded registers through seven more gates, listed in the
 specification. The units' own gates keep their enables. Each new gate
 drives one group, is clocked from ``clk`` and takes ``scan_en`` as its
 test enable, so scan shifts through every group.
-
-``wombat_spi`` sets ``read_next`` only when the word in flight was fetched
-from the pool, that is when it will move SNAP_ADDR (``word_advance``). The
-word after a refused 0xDEAD is therefore fetched from SNAP_ADDR itself, not
-from SNAP_ADDR + 1.
-
-The resampler also takes ``cap_armed`` and issues a stream output only
-while capture is armed. A capture reset clears ``cap_count`` and
-``cap_armed`` together, so a stream that meets one issues nothing more and
-waits until ``run_stop`` or ``dp_rst``, wherever its position lies.
-
-======================== ====== ==== =====================================================
-Port                     Dir    Bits Function
-======================== ====== ==== =====================================================
-``cap_armed``            in     1    capture armed, needed for a stream output
-======================== ====== ==== =====================================================

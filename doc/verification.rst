@@ -1039,41 +1039,6 @@ checks all four words of every window at the window register. It passes
 on the RTL and the routed netlist, and fails on a wrong shift of 2 and on
 a full-load flag one stage early (review case P5).
 
-Two directed tests cover the faults that the level mends (the release
-notes, Known faults). They are files of their own beside the locked bench
-(``tb/wombat_tb_snap_after_refused.svh`` and
-``tb/wombat_tb_capture_reset_stream.svh``), and
-``wombat4_lp/tests_directed.patch`` hooks them into the level's copy of the
-bench as runs 10 and 11, so the sign-off's ``bench``, ``gatesim``,
-``coverage`` and ``mutants`` run them on this level only.
-
-================================ ====================================================================
-Run                              What it does
-================================ ====================================================================
-``+test=snap_after_refused``     Six SNAP_DATA frames of 2 to 5 words, three across the end of a
-                                 one-pass refinement and three across the end of a snapshot stream,
-                                 each timed from a measured run so that 1 to 3 words are refused
-                                 and the rest fetched. Every word after the refused ones must equal
-                                 the pool word at SNAP_ADDR onward, and SNAP_ADDR must move by the
-                                 fetched words only. A frame that misses the window fails the run.
-``+test=capture_reset_stream``   Case ``stream_start_1030`` with the input fed on past sample
-                                 32,768 and the expected stream extended by the bench's own
-                                 resampler. A capture reset at input 6,000 and at 34,000, with the
-                                 converter stopped and going on, must be followed by no output
-                                 beyond the 16 in flight for 400 µs, STATE must stay 3, and STOP
-                                 must end the stream.
-================================ ====================================================================
-
-``make directed-tests`` runs both on release 1.0, Wombat-DSA-4 and the
-level with and without each mend, at ``TAPS`` = 4 and 2. Each test fails
-on every variant that lacks its mend and passes on every variant that has
-it (``runs/wombat4_lp_mends.rst``). The script accepts a fault's failure
-only from that fault's own check, and fails when told to expect a pass
-where the mend is missing. The tests do not cover a capture reset in
-STATE 1 or 2 followed by LOCK, a stream longer than 65,536 samples, busy
-ended by STOP or a datapath reset in the middle of a frame, or a stream
-that would resume more than 400 µs after the capture reset.
-
 ``wombat4_lp/proofs/prove_unit.sh sequencer`` proves the gated sequencer
 equal to Wombat-DSA-4's at every output in every cycle from the same start
 state, with ``scan_en`` low (about 40 s), and fails when ``mul_done`` is
@@ -1111,3 +1076,120 @@ a separate equivalence run covers (``runs/mutant_proofs.rst``).
 The faults of the own checks are planted in the level's
 layout at its release run (``tests/faults/wombat4_lp``, written from the
 compact die's by ``wombat4_lp/faults.py``).
+
+Directed tests
+--------------
+
+Two directed tests check the SNAP_DATA word after a refused one and a
+payload stream that meets a capture reset. They are files of their own
+beside the locked bench (``tb/wombat_tb_snap_after_refused.svh`` and
+``tb/wombat_tb_capture_reset_stream.svh``).
+
+================================ ====================================================================
+Run                              What it does
+================================ ====================================================================
+``+test=snap_after_refused``     Six SNAP_DATA frames of 2 to 5 words, three across the end of a
+                                 one-pass refinement and three across the end of a snapshot stream,
+                                 each timed from a measured run so that 1 to 3 words are refused
+                                 and the rest fetched. Every word after the refused ones must equal
+                                 the pool word at SNAP_ADDR onward, and SNAP_ADDR must move by the
+                                 fetched words only. A frame that misses the window fails the run.
+``+test=capture_reset_stream``   Case ``stream_start_1030`` with the input fed on past sample
+                                 32,768 and the expected stream extended by the bench's own
+                                 resampler. A capture reset at input 6,000 and at 34,000, with the
+                                 converter stopped and going on, must be followed by no output
+                                 beyond the 16 in flight for 400 µs, STATE must stay 3, and STOP
+                                 must end the stream.
+================================ ====================================================================
+
+``wombat4_lp/tests_directed.patch`` hooks both into Wombat-DSA-4LP's copy
+of the bench as runs 10 and 11, so the sign-off's ``bench``, ``gatesim``,
+``coverage`` and ``mutants`` run them on that level. On every other level
+they run only through ``tests/directed.py``, which adds them to the bench
+of its own copy of the level's sources.
+
+Each test needs one change of ``rtl/`` to pass, its mend, which is also kept
+as a patch in ``tests/mends/``: ``snapshot_read.patch`` for
+``snap_after_refused`` and ``stream_ready.patch`` for
+``capture_reset_stream``. ``make directed-tests`` writes the sources of
+revision 2, Wombat-DSA-4 and Wombat-DSA-4LP and then runs
+``tests/directed.py``. The script copies each variant below into
+``build/directed``, reverses on the copy the mends that the variant lacks,
+and runs both tests on it. Each test must pass on every variant that has
+its mend and fail on every variant that lacks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 20 10
+
+   * - Variant
+     - Sources
+     - Mends
+     - ``TAPS``
+   * - ``release_1.0``
+     - release 1.0 (``rtl/``)
+     - both
+     - 2
+   * - ``release_1.0_no_mend``
+     - release 1.0 (``rtl/``)
+     - none
+     - 2
+   * - ``rev2``
+     - revision 2 (``build/rev2/src``)
+     - both
+     - 2
+   * - ``rev2_no_mend``
+     - revision 2 (``build/rev2/src``)
+     - none
+     - 2
+   * - ``wombat4``
+     - Wombat-DSA-4 (``build/wombat4/src``)
+     - both
+     - 4
+   * - ``wombat4_no_mend``
+     - Wombat-DSA-4 (``build/wombat4/src``)
+     - none
+     - 4
+   * - ``wombat4_compact``
+     - Wombat-DSA-4C, whose sources are Wombat-DSA-4's
+     - both
+     - 4
+   * - ``wombat4_compact_no_mend``
+     - Wombat-DSA-4C, whose sources are Wombat-DSA-4's
+     - none
+     - 4
+   * - ``lp_no_mend``
+     - Wombat-DSA-4LP (``build/wombat4_lp/src``)
+     - none
+     - 4
+   * - ``lp_snapshot_mend``
+     - Wombat-DSA-4LP
+     - snapshot read only
+     - 4
+   * - ``lp_stream_mend``
+     - Wombat-DSA-4LP
+     - stream ready only
+     - 4
+   * - ``lp_both_mends``
+     - Wombat-DSA-4LP
+     - both
+     - 4
+   * - ``lp_both_mends_taps2``
+     - Wombat-DSA-4LP
+     - both
+     - 2
+
+The script counts a test as failed only when its first failed check is
+the one that the missing mend shows, and counts any other failure, a
+timeout or a failed build as an error. A result
+that differs from the expected one fails the script, and ``--expect``
+changes the expected outcome of one test on one variant.
+``python3 tests/directed.py --side 2`` at commit ``0927a3c`` ran all 13
+variants: 26 of 26 results as expected, each test failing on every variant
+without its mend and passing on every variant with it, in 1,285 s
+(``runs/mends_all_levels.rst``).
+
+The tests do not cover a capture reset in STATE 1 or 2 followed by LOCK,
+a stream longer than 65,536 samples, busy ended by STOP or a datapath reset
+in the middle of a frame, or a stream that would resume more than 400 µs
+after the capture reset.
