@@ -417,6 +417,37 @@ foreach {name cell anchor inputs pin net} $gates {
   say [format "%-16s %-22s %6.0f um from its anchor" $name [$best getName] $best_distance]
 }
 
+# Clock each new flop from the leaf of the FLAGS clock's tree whose
+# buffer is nearest to it, with room under the fanout limit. A far leaf
+# drives the flop through a long tap on the low layers, which slows its
+# clock edge and delays the leaf's own registers.
+proc nearest_leaf {root place needed} {
+  global fanout_limit
+  set best ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match "clknet_leaf_*_$root" [$net getName]] || [fanout $net] + $needed > $fanout_limit} {
+      continue
+    }
+    set length [distance [driver_place $net] $place]
+    if {$best eq "" || $length < $best_distance} {
+      set best $net
+      set best_distance $length
+    }
+  }
+  return $best
+}
+if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$clock_a getName] -> clock_root]} {
+  foreach {key flops} {clock_flags {snap_flag snap_enable} clock_read {tail_ready_seen}} {
+    set place [centre [lmap name $flops {set cell_of($name)}]]
+    set leaf [nearest_leaf $clock_root $place [llength $flops]]
+    if {$leaf ne ""} {
+      set found($key) $leaf
+      say [format "clock %s for %s, its buffer %.0f um away" [$leaf getName] [join $flops " and "] \
+        [distance [driver_place $leaf] $place]]
+    }
+  }
+}
+
 # Spares are kept from repair by dont_touch, which also bars new wiring:
 # lift it on the cells taken, and on the tie nets that they leave
 foreach {name cell anchor inputs pin net} $gates {
