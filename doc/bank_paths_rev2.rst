@@ -82,11 +82,11 @@ Bank Address      DOUT to      Output       Select
 0    6.446        0.966        4.483        6.144
 1    6.614        1.005        5.017        6.144
 2    6.259        0.950        4.462        6.144
-3    6.624        1.009        4.986        6.144
+3    6.631        1.009        4.986        6.144
 4    6.111        1.079        3.817        6.144
-5    6.278        1.012        4.313        6.144
+5    6.275        1.012        4.321        6.144
 6    5.772        0.967        3.819        6.144
-7    6.036        1.026        4.151        6.144
+7    6.046        1.026        4.157        6.144
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/eco``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit d89519e,
+The tables above are those of the layout of commit 6f01d81,
 the commit that its hand-off package names.
