@@ -3,17 +3,20 @@ Levels and releases
 
 The repository builds five levels of the chip from one checkout. Each
 level has a build folder, a sign-off configuration and a hand-off package
-of its own, and the older levels stay buildable exactly as they were
-released.
+of its own. Every level has the two mends of release 4.2 (the snapshot read
+after a refused word and the stream after a capture reset), which live in
+``rtl/``, so the four older levels were laid out again for that release.
+Each earlier release is rebuilt from the commit that the release notes name
+for it.
 
 =================== ============== ========================= =============================== ============================
 Level               Name           Releases                  Build folder                    Sign-off configuration
 =================== ============== ========================= =============================== ============================
-``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1                  ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
-``wombat4_compact`` Wombat-DSA-4C  3.0                       ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
-``wombat4``         Wombat-DSA-4   2.0, 2.0.1                ``build/wombat4/flow``          ``signoff/wombat4.toml``
-``wombat_rev2``     Revision 2     1.1, 1.1.1                ``build/eco``                   ``signoff/wombat_rev2.toml``
-``wombat``          Release 1.0    1.0                       ``build/flow``                  ``signoff/wombat.toml``
+``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1, 4.2             ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
+``wombat4_compact`` Wombat-DSA-4C  3.0, 4.2                  ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
+``wombat4``         Wombat-DSA-4   2.0, 2.0.1, 4.2           ``build/wombat4/flow``          ``signoff/wombat4.toml``
+``wombat_rev2``     Revision 2     1.1, 1.1.1, 4.2           ``build/eco``                   ``signoff/wombat_rev2.toml``
+``wombat``          Release 1.0    1.0, 4.2                  ``build/flow``                  ``signoff/wombat.toml``
 =================== ============== ========================= =============================== ============================
 
 The README gives the targets and results of Wombat-DSA-4LP. This page
@@ -29,11 +32,12 @@ load rarely have clock gates of their own (the specification,
 Wombat-DSA-4LP implementation). Its function, pins, package, pad map,
 die, floorplan and pass length are Wombat-DSA-4C's, and VERSION stays
 0x0204. The RTL is ``wombat4_lp/power.patch`` on a copy of Wombat-DSA-4's
-sources, with ``snapshot_read.patch`` and ``stream_ready.patch`` mending
-two data faults that the earlier levels keep (the release notes, Known
-faults). ``wombat4_lp/sources.py`` writes the copy into
-``build/wombat4_lp/src`` and hooks the directed tests of both faults into
-its bench (``tests_directed.patch``).
+sources. ``wombat4_lp/sources.py`` writes the copy into
+``build/wombat4_lp/src`` and hooks the directed tests of the snapshot read
+and the stream after a capture reset into its bench
+(``tests_directed.patch``). Since both mends moved into ``rtl/`` in release
+4.2, the copy comes out byte for byte as in release 4.1, and so does the
+layout; only the commit that its package names changed.
 
 The level is built in ``build/wombat4_lp/root``, which lays the settings
 and scripts of ``wombat4_lp/`` over the compact die's run folder. They
@@ -62,8 +66,8 @@ the pass at most 32,961 cycles.
      - the same runs with the pool read check and the clock gate check
        beside the bench
    * - ``make directed-tests``
-     - both directed tests on release 1.0, Wombat-DSA-4 and the level with
-       and without each mend, at ``TAPS`` = 4 and 2
+     - both directed tests on every level with its mends and without them,
+       and on this level with each mend alone and at ``TAPS`` = 2
    * - ``python3 wombat4_lp/capture_wait.py``
      - capture write waits of every run
    * - ``sh wombat4_lp/proofs/prove_unit.sh sequencer``
@@ -84,7 +88,8 @@ of Wombat-DSA-4C's power before the change), ``runs/wombat4_lp_rate.rst``
 (capture waits and lossless rate), ``runs/wombat4_lp_signoff.rst``
 (layout, power and sign-off of release 4.0) and
 ``runs/wombat4_lp_mends.rst`` (the two mends, their tests, and the layout
-and sign-off of release 4.1).
+and sign-off of release 4.1). ``runs/mends_all_levels.rst`` records its
+sign-off at release 4.2, with every figure as at release 4.1.
 
 Wombat-DSA-4C
 -------------
@@ -138,22 +143,26 @@ rather than committed.
 The first floorplan passed its outline trial
 (``runs/wombat4_compact_outline.rst``), and the abutting pad ring passed
 the kit's DRC deck with every joint clean
-(``runs/wombat4_compact_pad_ring.rst``). The layout of commit ``e00b485``
-gave SIGNOFF PASS with 31 checks in both modes at three corners, and its
-own checks passed (``runs/wombat4_compact_signoff.rst``).
+(``runs/wombat4_compact_pad_ring.rst``). Its layout with both mends, built
+from the sources of commit ``8343bb6`` by a new run with the floorplan,
+settings and scripts of release 3.0, gave SIGNOFF PASS with 31 checks in
+both modes at three corners, and its own checks passed
+(``runs/mends_all_levels.rst``). Release 3.0's layout is recorded in
+``runs/wombat4_compact_signoff.rst``.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Wombat-DSA-4C (level ``wombat4_compact``, release 3.0) is
+Wombat-DSA-4C (level ``wombat4_compact``, releases 3.0 and 4.2) is
 Wombat-DSA-4's netlist, the same synthesis byte for byte with VERSION
 0x0204, laid out in the pad-limited die. It goes into the same QFN-80
 package with the same pad map and bond order. The die is 5,017,600 um2,
 15% less than Wombat-DSA-4's 5,904,900 um2 and 12% less than release
 1.0's 5,688,225 um2. The figures below are those of the layout of commit
-``e00b485``: its sign-off (``runs/wombat4_compact_signoff.rst``, recorded
-in ``runs/signoff.csv`` at ``f876aab``) and ``make own-checks`` on it.
-The RTL and its bench, mutant and coverage figures are Wombat-DSA-4's.
+``8343bb6``: its sign-off (recorded in ``runs/signoff.csv`` at
+``6831fa6``) and ``make own-checks`` on it (``runs/mends_all_levels.rst``).
+The outline trial is release 3.0's. The RTL's bench, mutant and coverage
+figures are Wombat-DSA-4's.
 
 =============================================== ======================== ==================================
 Target                                          Wombat-DSA-4C            Run
@@ -161,50 +170,49 @@ Target                                          Wombat-DSA-4C            Run
 Pad-limited die, 20 pads a side at 80 um        2,240 x 2,240 um,        sign-off ``goals``
 (locked goal at most 5,022,081 um2)             pads abutting at 80 um   (``runs/wombat4_compact_outline.rst``)
 Square core at 52% utilization                  1,500.66 um side (397    ``make utilization``
-                                                rows); 51.7% at sizing,
-                                                54.4% placed, 57.0%
+                                                rows); 51.6% at sizing,
+                                                54.3% placed, 56.7%
                                                 final
 Abutting pad ring clean in the kit's DRC deck   84 joints clean, no I/O  ``make pad-ring-drc``,
                                                 filler, in the           ``make pad-ring-drc-final``
-                                                floorplan and the final  (``runs/wombat4_compact_pad_ring.rst``)
+                                                floorplan and the final
                                                 GDS
 Outline trial: no region above about 60%, no    regions at most 57.2%;   ``make region-density``
-overflow, placed setup within 5% of the period  no overflow; placed      (``runs/wombat4_compact_outline.rst``)
-                                                setup WNS +0.227 ns
-``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.441 ns,     sign-off ``slack``, mode ``func``
-uncertainty, 50 ps hold uncertainty             hold WNS +0.067 ns
-Scan shift and capture at 25 MHz                setup +8.333 ns,         sign-off ``slack``, mode ``shift``
-                                                hold +0.045 ns
-Status outputs 12 ns from the ``clk`` pin       +0.260 ns (pin timing    ``make pin-timing``, sign-off
-                                                report), +2.584 ns       ``slack``
+overflow, placed setup within 5% of the period  no overflow; placed      (``runs/wombat4_compact_outline.rst``,
+                                                setup WNS +0.227 ns      release 3.0)
+``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.672 ns,     sign-off ``slack``, mode ``func``
+uncertainty, 50 ps hold uncertainty             hold WNS +0.087 ns
+Scan shift and capture at 25 MHz                setup +8.236 ns,         sign-off ``slack``, mode ``shift``
+                                                hold +0.083 ns
+Status outputs 12 ns from the ``clk`` pin       +0.683 ns (pin timing    ``make pin-timing``, sign-off
+                                                report), +2.934 ns       ``slack``
                                                 (sign-off)
 Refinement pass at most 35,000 cycles           32,961 cycles, 4 taps    sign-off ``bench``, ``goals``
                                                 per cycle
-Netlist equal to Wombat-DSA-4's                 byte for byte, 42,379    ``make wombat4-compact-netlist``,
+Netlist equal to Wombat-DSA-4's                 byte for byte, 42,210    synthesis of both compared,
                                                 cells                    sign-off ``size``
-Static IR drop at most 3% per rail,             VDD 0.151%, VSS 0.149%   sign-off ``ir``
+Static IR drop at most 3% per rail,             VDD 0.136%, VSS 0.148%   sign-off ``ir``
 refinement window
 DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
 North-east keep-out 300 x 300 um, no fill       0 shapes up to Metal5    ``make check-floorplan-final``
 Four scan chains of equal length                4 x 1,205, all shift     ``make scan-shift``
-SRAM clock pins within 150 ps of their          -78 to +51 ps            ``make clock-tree``
+SRAM clock pins within 150 ps of their          -91 to +34 ps            ``make clock-tree``
 registers
-Fixed bank read latency on the routed netlist   every bank, 4 cycles     ``make bank-latency``
-Bank read path, address issue to window         worst stage +0.594 ns;   ``make bank-paths``
+Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
+                                                9,999 reads
+Bank read path, address issue to window         worst stage +0.901 ns;   ``make bank-paths``
 register                                        select wire up to        (``doc/bank_paths_wombat4_compact.rst``)
-                                                2,004 um (Wombat-DSA-4:
-                                                +0.690 ns, 2,337 um)
-Supply currents in the refinement window        via stacks at 34.9% of   ``make supply-em`` (estimate)
+                                                2,683 um (Wombat-DSA-4:
+                                                +0.924 ns, 2,375 um)
+Supply currents in the refinement window        via stacks at 31.5% of   ``make supply-em`` (estimate)
                                                 the DC limit with a 1.15
-                                                margin; datapath
-                                                TopMetal1 straps 1.3 to
-                                                1.5 x Wombat-DSA-4's
+                                                margin
 Spare cells for metal-only changes              26 groups, 338 cells,    ``reports/spares.rpt`` of the flow
-                                                0.91% of the cell area
+                                                0.87% of the cell area
 Mutants; line and branch coverage               28/30, 17/20; 99.6%,     sign-off ``mutants``,
                                                 98.9%                    ``coverage``
 Equivalence with its RTL                        proved (``equiv``)       sign-off ``equiv``, ``rtl``
-Power in the refinement window                  73.9 mW (typical)        sign-off ``power``
+Power in the refinement window                  72.8 mW (typical)        sign-off ``power``
 =============================================== ======================== ==================================
 
 Wombat-DSA-4
@@ -216,22 +224,23 @@ package. It is revision 2's RTL with ``TAPS`` = 4 (VERSION 0x0204). A
 refinement pass then takes 32,961 cycles, within the 35,000 of the
 requirements without scaling. It was released as 2.0 (tag ``v2.0``) and
 2.0.1 (tag ``v2.0.1``), which has the same layouts and packages with the
-own supply analysis corrected.
+own supply analysis corrected, and laid out again with both mends for
+release 4.2.
 
 .. image:: layout_wombat4.png
    :width: 240
    :alt: Layout of Wombat-DSA-4
 
 The picture is Wombat-DSA-4's final layout, built by ``make wombat4-flow``
-from the sources of commit ``05a95ba`` and signed off in
-``runs/wombat4_signoff.rst``.
+from the sources of commit ``8343bb6`` and signed off in
+``runs/mends_all_levels.rst``.
 
-Wombat-DSA-4 is signed off by ``signoff run signoff/wombat4.toml``
-(``runs/wombat4_signoff.rst``, release run in
-``runs/release_wombat4.rst``). Its own checks pass, ``make supply-em``
-in the refinement window among them (via stacks at 23% of the DC limit,
-``runs/wombat4_power.rst``). Its die goal, 5,904,900 um2, now stands in
-the locked limits and passes on the released layout
+Wombat-DSA-4 is signed off by ``signoff run signoff/wombat4.toml``. Its
+layout with both mends gave SIGNOFF PASS, and its own checks pass, ``make
+supply-em`` in the refinement window among them
+(``runs/mends_all_levels.rst``). Release 2.0's layout is recorded in
+``runs/wombat4_signoff.rst`` and ``runs/release_wombat4.rst``. Its die
+goal, 5,904,900 um2, stands in the locked limits
 (``runs/wombat4_outline.rst``).
 
 =================================================== =================================================
@@ -251,42 +260,42 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Wombat-DSA-4 is revision 2's RTL with ``TAPS`` = 4 (VERSION 0x0204),
-laid out anew by release 1.0's flow in ``build/wombat4/flow`` from the
-sources of commit ``05a95ba`` (``wombat4/``, ``runs/wombat4_outline.rst``).
-Its figures come from ``signoff run signoff/wombat4.toml`` at that layout
-(``runs/wombat4_signoff.rst``, recorded at ``7e69294``) and ``make
-own-checks FLOW=build/wombat4/flow``.
+laid out by release 1.0's flow in ``build/wombat4/flow`` from the sources
+of commit ``8343bb6`` (``wombat4/``). Its figures come from ``signoff run
+signoff/wombat4.toml`` at that layout (recorded at ``6831fa6``) and ``make
+own-checks FLOW=build/wombat4/flow`` (``runs/mends_all_levels.rst``).
 
 =============================================== ======================== ==================================
 Target                                          Wombat-DSA-4             Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz, both modes                     setup WNS +0.628 ns,     sign-off ``slack``
-                                                hold WNS +0.054 ns
+``clk`` 120 MHz, both modes                     setup WNS +0.887 ns,     sign-off ``slack``
+                                                hold WNS +0.049 ns
 Refinement pass at most 35,000 cycles, taps     32,961 cycles, 4 taps    sign-off ``bench``, ``goals``
 per cycle exactly 4 (locked goals)              per cycle
 Lossless input rate during refinement           1.1625 MS/s against the  ``make wombat4-rate``
-                                                bound of 1.09 MS/s       (``runs/wombat4_rate.rst``)
-Cells, size check (1.5 x 64,000)                42,379 after synthesis   sign-off ``size``
+                                                bound of 1.09 MS/s, as   (``runs/wombat4_rate.rst``,
+                                                before the mends         ``runs/mends_all_levels.rst``)
+Cells, size check (1.5 x 64,000)                42,210 after synthesis   sign-off ``size``
 Square core at 52% utilization                  1,719.90 um side; 33.3%  ``make utilization``, pending as
                                                 at sizing, 36.4% final   ``utilization_wombat4``
 Die at most 5,904,900 um2 (locked goal)         2,430 x 2,430 um, pad    sign-off ``goals``
                                                 pitch 89.50 um           (``runs/wombat4_outline.rst``)
 Pad-limited die (2,240 um)                      2,430 um, core-limited   pending as
                                                                          ``pad_limited_die_wombat4``
-Static IR drop at most 3%, refinement window    0.139% at 71.2 mW        sign-off ``power``, ``ir``
+Static IR drop at most 3%, refinement window    0.162% at 71.7 mW        sign-off ``power``, ``ir``
 DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
 Four scan chains of equal length                1,205 each, all shift    ``make scan-shift``
-SRAM clock pins within 150 ps of their          -111 to +24 ps           ``make clock-tree``
+SRAM clock pins within 150 ps of their          -89 to +19 ps            ``make clock-tree``
 registers
 Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
                                                 9,999 reads
-Bank read path                                  worst stage +0.690 ns;   ``make bank-paths``
+Bank read path                                  worst stage +0.924 ns;   ``make bank-paths``
                                                 select wire up to        (``doc/bank_paths_wombat4.rst``)
-                                                2,337 um
-Supply currents in the refinement window        via stacks at 26.4% of   ``make supply-em``
-                                                the DC limit with the    (``runs/wombat4_power.rst``)
-                                                1.15 margin, 23.0%
-                                                without (estimate)
+                                                2,375 um
+Supply currents in the refinement window        via stacks at 27.3% of   ``make supply-em``
+                                                the DC limit with the    (estimate)
+                                                1.15 margin, 23.7%
+                                                without
 Mutants; line and branch coverage               28/30, 17/20; 99.6%,     sign-off ``mutants``,
                                                 98.9%                    ``coverage``
 Equivalence with its RTL                        proved (``equiv``)       sign-off ``equiv``, ``rtl``
@@ -300,7 +309,8 @@ VERSION 0x02), made as a metal-only change with the spare cells of
 release 1.0. It was released as 1.1 (tag ``v1.1``) with nine changed
 masks. Release 1.1.1 (tag ``v1.1.1``) replaces it with a layout that
 changes five masks (Metal1, Via1, Metal2, Via2, Metal3) and no longer
-leaves SNAP set by an ARM taken at the rise of TAIL_READY.
+leaves SNAP set by an ARM taken at the rise of TAIL_READY. Release 4.2
+makes the same change again on release 1.0's layout with both mends.
 
 .. image:: layout_rev2_change.png
    :width: 600
@@ -309,11 +319,12 @@ leaves SNAP set by an ARM taken at the rise of TAIL_READY.
 The picture shows the wiring that revision 2 draws on Metal2 (red) and
 Metal3 (green) over a dimmed outline of the chip, with the SRAMs, the
 register file's cells, the spare groups taken and a scale. It is drawn by
-``make eco`` (``eco/picture.py``) from the layout of commit ``50107e8``
-(``runs/eco.rst``).
+``make eco`` (``eco/picture.py``) from the layout of commit ``6f01d81``
+(``runs/mends_all_levels.rst``).
 
 Revision 2 is signed off in the same way as release 1.0
-(``runs/release_rev2.rst``). The sign-off's frozen check proves that no
+(``runs/mends_all_levels.rst``; release 1.1.1's runs are in
+``runs/release_rev2.rst``). The sign-off's frozen check proves that no
 cell, placement, base layer, pin or wiring mask from Via3 up changed, and
 its fault ``eco_base_changed`` shows the ECO's base check stopping on a
 base that differs from the release in one shape.
@@ -333,30 +344,32 @@ Command                                             What it does
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Revision 2 is the layout of commit ``50107e8``: release 1.0's routed
-database with 26 spare cells wired by ``eco/patch.tcl``, the touched nets
+Revision 2 is the layout of commit ``6f01d81``: release 1.0's routed
+database with 27 spare cells wired by ``eco/patch.tcl``, the touched nets
 routed on Metal2 and Metal3 with every other net held, and the released
-nets on Metal4 and above reached through taps (``runs/eco.rst``). Its
-figures come from ``signoff run signoff/wombat_rev2.toml --release``
-(``runs/release_rev2.rst``) and ``make own-checks FLOW=build/eco``. Where
-the table of release 1.0 is not repeated here, revision 2 gives the same
+nets on Metal4 and above reached through taps (``runs/eco.rst`` describes
+the method, ``runs/mends_all_levels.rst`` this layout). Its figures come
+from ``signoff run signoff/wombat_rev2.toml`` (recorded in
+``runs/signoff.csv``) and ``make own-checks FLOW=build/eco``. Where the
+table of release 1.0 is not repeated here, revision 2 gives the same
 figure.
 
 =============================================== ======================== ==================================
 Target                                          Revision 2               Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz, both modes                     setup WNS +0.474 ns,     sign-off ``slack``
-                                                hold WNS +0.062 ns
+``clk`` 120 MHz, both modes                     setup WNS +0.442 ns,     sign-off ``slack``
+                                                hold WNS +0.032 ns
 Metal-only change                               0 cells added, removed,  sign-off ``frozen``, ``goals``
                                                 resized or moved; base
                                                 layers and Via3 to
-                                                TopMetal2 as released
+                                                TopMetal2 as in release
+                                                1.0
 Changed masks                                   Metal1, Via1, Metal2,    ``eco/gds.py``, sign-off
                                                 Via2, Metal3             ``frozen``
 Base layers equal to release 1.0                23 layer digests equal   ``eco/base_check.py``
-``irq`` within 12 ns of ``clk``                 10.175 ns slow, 4.031    ``eco/timing.tcl``
-                                                ns fast, as release 1.0
-Scan chains of the change                       1,131, 1,130, 1,132,     ``make scan-shift FLOW=build/eco``
+``irq`` within 12 ns of ``clk``                 10.545 ns slow, 4.207    ``make rev2-timing``
+                                                ns fast
+Scan chains of the change                       1,130, 1,131, 1,132,     ``make scan-shift FLOW=build/eco``
                                                 1,131, all shift
 SNAP, IRQ_ENABLE bit 4 and VERSION              ``test=snap`` passes on  ``make rev2-bench``,
                                                 the RTL and the routed   ``make rev2-netlist-snap``,
@@ -370,78 +383,77 @@ Release 1.0
 -----------
 
 Release 1.0 (tag ``v1.0``) is the chip as first signed off, with two
-correlator taps per cycle. The RTL is frozen at commit ``1941a59``, and
+correlator taps per cycle. The RTL was frozen at commit ``1941a59``, and
 the core outline with it (1,674.54 um core, 2,385 um die, see
 ``runs/rtl_freeze.rst``). After the freeze an RTL change needs a reason
-from a report, a review or a failing test, written in its commit.
+from a report, a review or a failing test, written in its commit. The
+mends of release 4.2 (commit ``8343bb6``) are such a change, each with a
+directed test that fails without it.
 
 .. image:: layout.png
    :width: 320
    :alt: Layout of release 1.0
 
-The picture is release 1.0's final layout, drawn by ``make picture`` from
-the sources of commit ``2defa07`` and committed with ``c03da1a``. That
-layout is the one that ``runs/signoff_full.rst`` signs off.
+The picture is release 1.0's final layout with both mends, drawn by
+``make picture`` from the sources of commit ``8343bb6``. That layout is the
+one that ``runs/mends_all_levels.rst`` signs off.
 
-``signoff run signoff/wombat.toml`` gave SIGNOFF PASS (32 checks, both
+``signoff run signoff/wombat.toml`` gave SIGNOFF PASS (31 checks, both
 modes, slow, typical and fast corners) on the routed, filled GDS, and the
-project's own netlist and layout checks pass. The release run
-(``signoff run --release``) passed as well, with all eight faults of the
-own checks caught (``runs/release.rst``). The kit's extra DRC rules are
-not run at a release of over 10,000 cells. The commands of the README
-work on release 1.0 as they stand.
+project's own netlist and layout checks pass. Release 1.0's own layout and
+its release run, with all eight faults of the own checks caught, are
+recorded in ``runs/signoff_full.rst`` and ``runs/release.rst``. The kit's
+extra DRC rules are not run at a release of over 10,000 cells. The
+commands of the README work on release 1.0 as they stand.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 is the commit tagged ``v1.0``, described in
-``doc/release_notes.rst``. Its layout is built from the sources of commit
-``2defa07``, which no later commit changes (the placement check
-``flow/check.tcl`` changed later, and it builds nothing). The figures below
-come from the sign-off of that layout (``runs/signoff_full.rst``, run of
-commit ``b17319c``) and from ``make own-checks`` on it. ``make signoff``
-from a clean checkout of commit ``cfea061`` rebuilt the same layout and
-passed (``runs/make_signoff.rst``), and the release run at that commit is
-in ``runs/release.rst``.
+``doc/release_notes.rst``. The layout that the repository builds now has
+the mends of release 4.2 and comes from the sources of commit
+``8343bb6``, laid out by a new run of the same flow. The figures below
+come from its sign-off (recorded in ``runs/signoff.csv`` at ``6831fa6``)
+and from ``make own-checks`` on it (``runs/mends_all_levels.rst``).
 
 =============================================== ======================== ==================================
 Target                                          Measured                 Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.838 ns,     sign-off ``slack``, mode ``func``
+``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.580 ns,     sign-off ``slack``, mode ``func``
 uncertainty, 50 ps hold uncertainty             hold WNS +0.071 ns
-Scan shift and capture at 25 MHz                setup +9.768 ns,         sign-off ``slack``, mode ``shift``
-                                                hold +0.062 ns
+Scan shift and capture at 25 MHz                setup +8.034 ns,         sign-off ``slack``, mode ``shift``
+                                                hold +0.032 ns
 Refinement pass at most 35,000 cycles x 4 /     65,729 cycles at         sign-off ``bench``, ``goals``
 ``TAPS`` (``TAPS`` = 2: 70,000)                 ``TAPS`` = 2, goal       (``test=workload``)
                                                 32,864 of 35,000
-About 32,000 cells (size check: 1.5 x 64,000)   35,284 after synthesis   sign-off ``size``
-Static IR drop at most 3% per rail              VDD 0.052%, VSS 0.047%   sign-off ``ir``
+About 32,000 cells (size check: 1.5 x 64,000)   36,152 after synthesis   sign-off ``size``
+Static IR drop at most 3% per rail              VDD 0.047%, VSS 0.047%   sign-off ``ir``
 DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
-Square core at 52% utilization                  1,674.54 um side; 31.8%  ``make utilization``, pending as
-                                                at sizing, 35.0% final   ``utilization_release``
+Square core at 52% utilization                  1,674.54 um side; 32.0%  ``make utilization``, pending as
+                                                at sizing, 35.5% final   ``utilization_release``
 Die at most 5,688,225 um2 (locked goal)         2,385 x 2,385 um         sign-off ``goals``
 Pad-limited die (2,240 um)                      2,385 um, core-limited   pending as ``pad_limited_die``
 North-east keep-out 300 x 300 um, no fill       0 shapes up to Metal5    ``make check-floorplan-final``
 Four scan chains of equal length                1,130, 1,130, 1,130,     ``make scan-shift``
                                                 1,131, all shift
-SRAM clock pins within 150 ps of their          -85 to +19 ps            ``make clock-tree``
+SRAM clock pins within 150 ps of their          -107 to +2 ps            ``make clock-tree``
 registers
-``clk`` insertion delay and skew (reported)     3.79 to 3.93 ns, 140 ps  ``make clock-tree``
+``clk`` insertion delay and skew (reported)     3.88 to 4.02 ns, 144 ps  ``make clock-tree``
 Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
                                                 9,999 reads
-Bank read path, address issue to window         worst stage +0.894 ns;   ``make bank-paths``
+Bank read path, address issue to window         worst stage +0.950 ns;   ``make bank-paths``
 register                                        select wire up to        (``doc/bank_paths.rst``)
-                                                1,993 um
-Supply-pad and grid DC currents                 19.8% of the LEF limit   ``make supply-em`` (estimate, see
-                                                at most; supply pads at  ``runs/supply_pads.rst``,
-                                                most 2.45 mA, every one  ``runs/make_signoff.rst``)
-                                                through its own stub
+                                                2,397 um
+Supply-pad and grid DC currents                 25.5% of the LEF limit   ``make supply-em`` (estimate, see
+                                                at most, with the 1.15   ``runs/supply_pads.rst``)
+                                                margin; supply pads at
+                                                most 2.84 mA
 Spare cells for metal-only changes              26 groups, 338 cells,    ``reports/spares.rpt`` of the flow
                                                 1% of the cell area
 Mutants caught (85% of 30, 70% of 20 in         28/30, 17/20             sign-off ``mutants``
 control)
 Line and branch coverage at least 90%           99.6%, 98.9%             sign-off ``coverage``
-Workload power                                  24.7 mW (typical)        sign-off ``power``
+Workload power                                  24.8 mW (typical)        sign-off ``power``
 =============================================== ======================== ==================================
 
 Sign-off of every level
@@ -451,14 +463,16 @@ Sign-off of every level
 runs the own checks on each, as many side by side as the machine's memory
 holds: each level takes a slot of 14 GB (``SIGNOFF_MEMORY_GB``), so a 47
 GB machine runs three at once with 4 jobs each and the last two as slots
-free, and the run ends with each level's exit status. ``make -k
-signoff`` from a clean checkout of ``b3bbc1a``, with an empty build folder
-and HOME, rebuilt all five levels from synthesis with their packages equal
+free, and the run ends with each level's exit status. On release 4.1's
+layouts, ``make -k signoff`` from a clean checkout of ``b3bbc1a``, with an
+empty build folder and HOME, rebuilt all five levels from synthesis with their packages equal
 to the committed ones, gave SIGNOFF PASS for each, passed every own check
 of each, and ended with exit 0 after 154 minutes, with memory in use at
 most 39.3 of 47 GB. ``lock`` was not applicable there, since the clone had
 no lock folder beside it, and passed for each level in a run of its own
-(``runs/make_signoff.rst``).
+(``runs/make_signoff.rst``). It has not yet run on the layouts of
+release 4.2, each of which was signed off and checked on its own
+(``runs/mends_all_levels.rst``).
 
 The outlines of release 1.0 and Wombat-DSA-4 were sized with the macros
 counted in the 52% and stay as released. Their utilization and their

@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 4.2
+-----------
+
+Release 4.2 mends the snapshot read after a refused word and the stream
+after a capture reset in every level, by changing ``rtl/`` itself, and
+lays out again each level whose RTL changed: release 1.0, revision 2,
+Wombat-DSA-4 and Wombat-DSA-4C. Wombat-DSA-4LP had both mends since
+release 4.1, and its RTL and layout are unchanged. Pins, registers,
+VERSION values, dies and pass lengths are unchanged on every level, so a
+host and a board need no change. Replace the packages of earlier releases
+with those of this release (``handoff/``, ``handoff/rev2``,
+``handoff/wombat4``, ``handoff/wombat4_compact`` and
+``handoff/wombat4_lp``, all for the layout sources of commit ``8343bb6``
+except revision 2's, ``6f01d81``).
+
+- Snapshot reads. A SNAP_DATA word read in the same frame right after a
+  refused one (0xDEAD) comes from SNAP_ADDR on every level, as the
+  interface states.
+- Capture reset in a stream. A payload stream waits after a capture reset
+  wherever its position lies, until STOP or a datapath reset, on every
+  level.
+- Tests. ``make directed-tests`` runs both directed tests on every level
+  with its mends and with them taken out (``tests/mends/``): each fails
+  without its mend and passes with it, 26 of 26 results as expected.
+- Layouts. Release 1.0, Wombat-DSA-4 and Wombat-DSA-4C were laid out by
+  new runs of their flows from synthesis, with floorplans, settings and
+  scripts unchanged. Revision 2's metal change was made again on the new
+  release 1.0 layout, with its scripts taught to pass over spares whose
+  pins held wiring shuts in, to join taps that crowd a released via, to
+  route again nets that meet the joined wiring, and to clock each new
+  flop from the nearest leaf. It still changes Metal1, Via1, Metal2, Via2
+  and Metal3 only.
+- Sign-off. ``signoff run`` passes on all five levels in both modes at
+  three corners (``runs/mends_all_levels.rst``):
+
+  ================= ============ ============ ======================
+  Level             Setup WNS    Hold WNS     Power (typical)
+  ================= ============ ============ ======================
+  Release 1.0       +0.580 ns    +0.032 ns    24.80 mW, workload
+  Revision 2        +0.442 ns    +0.032 ns    24.82 mW, workload
+  Wombat-DSA-4      +0.887 ns    +0.049 ns    71.75 mW, refinement
+  Wombat-DSA-4C     +0.672 ns    +0.083 ns    72.82 mW, refinement
+  Wombat-DSA-4LP    +0.205 ns    +0.037 ns    52.00 mW, refinement
+  ================= ============ ============ ======================
+
+  The own checks pass on every new layout, the bank latency test on the
+  routed netlist among them, and the pad ring DRC on the final GDS of each.
+
+Open items
+~~~~~~~~~~
+
+- The directed tests leave out a capture reset in STATE 1 or 2 followed by
+  LOCK, streams longer than 65,536 samples, busy ended by STOP or a
+  datapath reset in the middle of a frame, and a stream that would resume
+  more than 400 µs after the capture reset.
+- Only Wombat-DSA-4LP's bench runs the directed tests; on the other levels
+  they run through ``make directed-tests``, because their benches are the
+  locked one and its patched copies.
+- Mutants 96, 100 and 103 (97, 102 and 104 on Wombat-DSA-4LP) stay without
+  a catching run or an unconditional proof.
+
 Release 4.1
 -----------
 
@@ -9,9 +70,8 @@ Release 4.1 mends two data faults in Wombat-DSA-4LP (level
 ``handoff/wombat4_lp``, for the layout of commit ``aa58d3d``. Release 4.1
 is the commit tagged ``v4.1`` (``d216d5c``), which records the clean
 rebuild and the release run; CI passed on it in a fresh clone
-(``runs/ci_time.rst``). The earlier
-levels keep their released layouts and both faults (Known faults under
-each release).
+(``runs/ci_time.rst``). The earlier levels kept their layouts and both
+faults until release 4.2.
 
 - Snapshot reads. A SNAP_DATA word read in the same frame right after a
   refused one (0xDEAD) now comes from SNAP_ADDR, as the interface states,
@@ -46,9 +106,9 @@ each release).
 Open items
 ~~~~~~~~~~
 
-- The released levels keep both faults, and their benches do not run the
+- The earlier levels keep both faults, and their benches do not run the
   directed tests; ``make directed-tests`` shows the faults on release 1.0
-  and Wombat-DSA-4.
+  and Wombat-DSA-4. Release 4.2 mends them.
 - The directed tests leave out a capture reset in STATE 1 or 2 followed by
   LOCK, streams longer than 65,536 samples, busy ended by STOP or a
   datapath reset in the middle of a frame, and a stream that would resume
@@ -125,19 +185,6 @@ Open items
 - Mutants 97, 102 and 104 have neither a catching run nor an
   unconditional proof, as 96, 100 and 103 before them. The unit proofs of
   the gated peak unit and correlator gave no answer.
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.
 
 Release 3.0
 -----------
@@ -221,19 +268,6 @@ Other changes
 - ``make region-density`` gives the cell density of each floorplan
   region and the router's congested edges by region.
 
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.
-
 Release 2.0.1
 -------------
 
@@ -258,19 +292,6 @@ commits they name (``2defa07``, ``50107e8``, ``05a95ba``).
   minutes: SIGNOFF PASS for ``wombat``, ``wombat_rev2`` and ``wombat4``,
   every own check passing, every package equal to the committed one
   (``runs/make_signoff.rst``).
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.
 
 Release 2.0
 -----------
@@ -329,19 +350,6 @@ Open items
   came from an activity file that left most pins out.
 - ``pad_limited_die_wombat4``: the derivative's die is core-limited at
   2,430 um against the pad-limited 2,240 um.
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.
 
 Release 1.1.1
 -------------
@@ -454,19 +462,6 @@ Open items
   40 s on a loaded machine.
 - Mutants 96, 100 and 103 stay weaknesses (``runs/mutant_proofs.rst``).
 
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.
-
 Release 1.1
 -----------
 
@@ -574,19 +569,6 @@ Open items
 - Mutants 96, 100 and 103 stay weaknesses; 96 and 103 are proved equal
   within their units under an input condition that is not itself proved
   (``runs/mutant_proofs.rst``).
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.
 
 Release 1.0
 -----------
@@ -702,16 +684,3 @@ clean checkout of ``c04c580``. Since then:
 The setup slack at the slow corner rose from +0.354 to +0.838 ns, the
 hold slack fell from +0.075 to +0.062 ns, and the workload power fell from
 27.08 to 24.74 mW.
-
-Known faults
-~~~~~~~~~~~~
-
-Two faults found after release 4.0 give the host wrong data from legal
-input on this release. Release 4.1 mends them on Wombat-DSA-4LP only.
-
-- A SNAP_DATA word read in the same frame right after a refused one
-  (0xDEAD) comes from SNAP_ADDR + 1. End the frame after a 0xDEAD word and
-  read again in a new frame, which starts at SNAP_ADDR.
-- A capture reset in a payload stream past input sample 32,765 lets the
-  stream send outputs from samples that were never captured. Issue STOP
-  before a capture reset while STATE is 3.

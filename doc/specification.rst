@@ -415,7 +415,9 @@ the change adds no net from the crossbar. The release has the write
 decodes of 0x04 and 0x06 and the read decodes of 0x04 and 0x06 as nets, and
 of 0x01 only the read address being 0 or 1, so the change takes 23 gates
 and 3 flip-flops: 8 NAND2, 6 NOR2, 5 MUX2, 3 inverters and a BUF4 that
-buffers the reset of all three flip-flops.
+buffers the reset of all three flip-flops. Where the netlist carries the
+decode of 0x01 in one polarity only, as release 1.0's layout of release
+4.2 does, a fourth inverter makes the other.
 
 Spare cells
 ~~~~~~~~~~~
@@ -429,27 +431,32 @@ groups and 20 to 30 gates, once mapped onto these cells, take three to five.
 One group sits on the registers of the sequencer and register file, and
 :doc:`integration` (Spare cells) gives the place of every group. The first
 step of the change lists the groups within reach of the register file and
-counts their cells against the logic (``runs/eco_spares.rst``). Five groups
-carry the change: the crossbar group, 86 um from the read data registers,
+counts their cells against the logic (``runs/eco_spares.rst``). On the
+layout of release 4.2 five groups carry the change: the crossbar group
 takes the read data gates and the copy of TAIL_READY, and the groups
-grid_2_4, grid_3_4, correlator and sequencer, 173 to 301 um from FLAGS, take
-the rest. Twenty-one groups are left untouched.
+grid_2_4, grid_3_4, grid_1_4 and correlator take the rest, 164 to 443 um
+from their anchors. Twenty-one groups are left untouched. A spare is
+passed over when held wiring shuts in a pin that its gate uses
+(``runs/mends_all_levels.rst``).
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each new flip-flop takes its clock from the net that clocks FLAGS bits 0 to
-3, behind the same clock gate or none, and its reset from the reset net of
-those bits after the test-mode bypass. Both nets are found by query on
-those registers and never by distance. A leaf under the clock gate of an
-idle unit would stop the flag, and a reset taken before the bypass would
-toggle during shift.
+Each new flip-flop takes its clock from the tree of the net that clocks
+FLAGS bits 0 to 3, so behind the same clock gate or none, and its reset
+from the reset net of those bits after the test-mode bypass. Both nets are
+found by query on those registers. A leaf under the clock gate of an idle
+unit would stop the flag, and a reset taken before the bypass would
+toggle during shift. Within that tree each flip-flop takes the leaf whose
+buffer is nearest to it, with room under the fanout limit, because a far
+leaf reaches it only through a long tap on Metal2 and Metal3, which slows
+its clock edge and delays the leaf's own registers.
 
 The new flip-flops join the scan chain where it already passes through the
 register file, each between two neighbouring flip-flops, so every new scan
 net is short. A chain end lies on the north side, more than a millimetre
 away, and is not used. The new chain lengths are the scan target of
-revision 2: 1131, 1130, 1132 and 1131 flip-flops on chains 0 to 3, against
+revision 2: 1130, 1131, 1132 and 1131 flip-flops on chains 0 to 3, against
 1130, 1130, 1130 and 1131 in release 1.0.
 
 Routing and fill

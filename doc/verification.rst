@@ -731,7 +731,7 @@ Results
 ~~~~~~~
 
 All six checks passed in one run of ``make own-checks`` (``TAPS`` = 2) on
-the layout of commit ``2defa07``, built by ``make gds views``:
+the layout of commit ``8343bb6``, built by ``make gds views``:
 
 ================= ===========================================================================
 Check             Result
@@ -741,28 +741,22 @@ Scan shift        4,521 scan flip-flops, chains of 1,130, 1,130, 1,130 and 1,131
 Outputs           27 output bits known and at their idle levels at 1,322 clock edges over
 after reset       10 us, on the RTL and on the netlist
 Bank latency      9,999 window reads, every bank as every window word, all four cycles
-Bank paths        worst setup slack 0.894 ns (DOUT to output register, bank 6), 4.091 ns
-                  (output register to select, bank 6) and 5.898 ns (select to window);
+Bank paths        worst setup slack 0.950 ns (DOUT to output register, bank 2), 3.818 ns
+                  (output register to select, bank 4) and 6.144 ns (select to window);
                   see :doc:`bank_paths`
-Clock tree        ``clk`` 4,138 pins, 3.79 to 3.93 ns, skew 140 ps; ``adc_clk`` 311 pins,
-                  3.23 to 3.31 ns, skew 81 ps; ``spi_sck`` 82 pins, 3.29 to 3.33 ns, skew
-                  35 ps; SRAM clock pins −85 to +19 ps from their registers
-Supply currents   22.8 mW at the workload, 8.8 mW of it in the pads, so 11.7 mA of core
-                  current; largest use of a limit 19.8% (a VSS Via1 array); supply pads at
-                  most 2.45 mA (``u_pad_vss_s0``) against an estimated 747 mA, every core
-                  supply pad carrying current through its own stub (``make signoff`` at
-                  ``fcf1464``)
+Clock tree        ``clk`` 4,138 pins, 3.88 to 4.02 ns, skew 144 ps; ``adc_clk`` 311 pins,
+                  3.35 to 3.47 ns, skew 120 ps; ``spi_sck`` 82 pins, 3.42 to 3.48 ns, skew
+                  58 ps; SRAM clock pins −107 to +2 ps from their registers
+Supply currents   22.9 mW at the workload, 8.8 mW of it in the pads, so 11.7 mA of core
+                  current; largest use of a limit 25.5% with the 1.15 margin (a VSS Via1
+                  array); supply pads at most 2.84 mA (``u_pad_vss_s0``) against an
+                  estimated 747 mA, every core supply pad carrying current through its
+                  own stub
 ================= ===========================================================================
 
-On the signed-off layout of commit ``ef56a4a`` the same run gave 5.64 to
-5.82 ns and 178 ps for ``clk``, a worst use of 26.6%, and 16 core supply
-pads without a stub of their own.
-
-The supply currents row comes from the own checks of ``make signoff`` in a
-clean checkout of commit ``fcf1464`` (``runs/make_signoff.rst``), on the
-same layout. The first run on this layout gave 27.2 mW and pads up to
-3.46 mA from an activity file that held 29% of the pins (see Supply
-currents above); the worst use of a limit was 19.8% in both.
+Release 1.0's layout before the mends (commit ``2defa07``) is described
+in ``runs/make_signoff.rst`` and ``runs/supply_pads.rst``; its supply
+check gave a worst use of 19.8% before the 1.15 margin was added.
 
 Each check was seen to fail on a bad input:
 
@@ -920,7 +914,7 @@ Layout checks
 Every own check runs on the ECO layout with ``FLOW=build/eco``, against the
 copy's RTL and benches, and writes to ``build/own_rev2``. The scan-shift and
 floorplan checks compare the chain lengths with those that the change
-states (1,131, 1,130, 1,132 and 1,131) and fail on any other. The ECO stage
+states (1,130, 1,131, 1,132 and 1,131) and fail on any other. The ECO stage
 itself stops unless the rebuilt release 1.0 matches ``handoff/MANIFEST`` and
 ``eco/base_layers.txt``; the sign-off fault ``eco_base_changed`` adds one
 Activ shape to the released GDS and the check must fail with ``BASE CHECK
@@ -947,10 +941,10 @@ Sign-off ``bench``, ``gatesim``,      pass on the RTL, the synthesized and the r
 ``mutants``, ``coverage``             mutants 28 of 30 and 17 of 20, coverage 99.6% and 98.9%
 ``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
 ``FLOW=build/wombat4/flow``           latency, bank paths and clock tree pass; supply currents in
-                                      the refinement window pass (64.8 mW, via stacks at 23% of the
-                                      DC limit; ``runs/wombat4_power.rst``)
-``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 53.9% utilization
-``make utilization``
+                                      the refinement window pass (65.2 mW, via stacks at 27.3% of
+                                      the DC limit with the 1.15 margin)
+``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 36.4% utilization of
+``make utilization``                   the placeable area (pending as ``utilization_wombat4``)
 ===================================== ===============================================================
 
 The own checks' faults are planted in the derivative's layout too
@@ -958,7 +952,8 @@ The own checks' faults are planted in the derivative's layout too
 ``wombat4/faults.py``); the grid fault is judged over the whole workload,
 where the clean layout passes. The lossless rate was measured on the RTL
 only. The netlist runs with SDF delays of revision 2 were not repeated on
-the derivative.
+the derivative. The layout figures are those of the layout of commit
+``8343bb6``, with both mends (``runs/mends_all_levels.rst``).
 
 Wombat-DSA-4C
 -------------
@@ -976,16 +971,17 @@ Sign-off ``gatesim``, ``equiv``,      pass on the synthesized and the routed net
 ``rtl``, ``crossings``                with the RTL proved; every crossing as listed
 ``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
 ``FLOW=build/wombat4_compact/flow``   latency, bank paths and clock tree pass; supply currents in
-                                      the refinement window pass (67.5 mW, via stacks at 34.9% of
+                                      the refinement window pass (66.4 mW, via stacks at 31.5% of
                                       the DC limit with the 1.15 margin)
-``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 57.0% utilization of
+``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 56.7% utilization of
 ``make utilization``                  the placeable area
 ``make pad-ring-drc``,                84 abutting pad joints clean in the kit's deck, on the
 ``make pad-ring-drc-final``           floorplan's ring and on the final GDS's ring
 ===================================== ===============================================================
 
-Every figure is from the layout of commit ``e00b485``
-(``runs/wombat4_compact_signoff.rst``). The own checks' faults are planted
+Every figure is from the layout of commit ``8343bb6``, with both mends
+(``runs/mends_all_levels.rst``); release 3.0's layout is described in
+``runs/wombat4_compact_signoff.rst``. The own checks' faults are planted
 in the compact die's layout at its release run (``tests/faults/wombat4_compact``,
 written from Wombat-DSA-4's by ``wombat4_compact/faults.py``). The pad
 ring check ran on the floorplan's ring and, with ``make

@@ -58,6 +58,13 @@ W4LP, clean checkout, one level     sign-off         +0.410    0         +0.078 
 W4LP mends, new run                 ECO              +0.311    0         +0.085    0        0     --             ``wombat4_lp_mends.rst``
 W4LP mends, recorded sign-off       sign-off         +0.205    0         +0.037    0        0     1,557,555      ``wombat4_lp_mends.rst``
 W4LP mends, release run, 8 faults   sign-off         +0.205    0         +0.037    0        0     1,557,555      ``release_wombat4_lp.rst``
+Mends, release 1.0, new run         sign-off         +0.580    0         +0.032    0        0     1,472,870      ``mends_all_levels.rst``
+Mends, Wombat-DSA-4, new run        sign-off         +0.887    0         +0.049    0        0     1,545,596      ``mends_all_levels.rst``
+Mends, Wombat-DSA-4C, new run       sign-off         +0.672    0         +0.083    0        0     1,549,020      ``mends_all_levels.rst``
+Mends, rev2, spares far away        sign-off         -1.603    -2.35     --        --       2     --             ``mends_all_levels.rst``
+Mends, rev2, spares with open pins  sign-off         --        --        -0.041    --       --    --             ``mends_all_levels.rst``
+Mends, rev2, nearest clock leaves   sign-off         +0.442    0         +0.032    0        0     1,472,870      ``mends_all_levels.rst``
+W4LP, release 4.2, same layout      sign-off         +0.205    0         +0.037    0        0     1,557,555      ``mends_all_levels.rst``
 make signoff, five levels, clean    sign-off         +0.205    0         +0.037    0        0     1,557,555      ``make_signoff.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
@@ -122,6 +129,13 @@ reuse and register-group clock gates. Its one layout routed with no
 overflow and no violation, and its first sign-off passed every check but
 the record, which its recorded run then wrote. The split of Wombat-DSA-4C's
 power before the change is marked W4C.
+
+The rows marked Mends are the layouts of release 4.2, which carry both
+mends in ``rtl/``. Release 1.0, Wombat-DSA-4 and Wombat-DSA-4C were laid
+out by new runs and passed their first sign-off. Revision 2's change on
+the new release 1.0 failed two sign-offs, each stopped once its failures
+were known, before its scripts were amended; the two failed rows give only
+the figures that failed.
 
 Not checked by these runs: the drop along the pad cells' own rails, and
 what the sign-off reads as black boxes (pad cells, SRAMs and I/O fillers).
