@@ -470,9 +470,10 @@ to the committed ones, gave SIGNOFF PASS for each, passed every own check
 of each, and ended with exit 0 after 154 minutes, with memory in use at
 most 39.3 of 47 GB. ``lock`` was not applicable there, since the clone had
 no lock folder beside it, and passed for each level in a run of its own
-(``runs/make_signoff.rst``). It has not yet run on the layouts of
-release 4.2, each of which was signed off and checked on its own
-(``runs/mends_all_levels.rst``).
+(``runs/make_signoff.rst``). On release 4.2's layouts, from a clean
+checkout of ``320c5ae``, it did the same, with revision 2's change made
+again on the clone's release 1.0, and ended with exit 0 after 166 minutes,
+with memory in use at most 38.5 of 47 GB.
 
 The outlines of release 1.0 and Wombat-DSA-4 were sized with the macros
 counted in the 52% and stay as released. Their utilization and their

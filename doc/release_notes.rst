@@ -48,6 +48,10 @@ except revision 2's, ``6f01d81``).
 
   The own checks pass on every new layout, the bank latency test on the
   routed netlist among them, and the pad ring DRC on the final GDS of each.
+- Clean rebuild. ``make -k signoff`` from a clean checkout of ``320c5ae``
+  rebuilt all five levels, each package equal to the committed one, with
+  SIGNOFF PASS and passing own checks on each, in 166 minutes
+  (``runs/make_signoff.rst``).
 
 Open items
 ~~~~~~~~~~

@@ -1,6 +1,65 @@
 Make signoff from a clean checkout
 ==================================
 
+Release 4.2 at 320c5ae, five levels
+-----------------------------------
+
+``make -k signoff`` ran in a fresh clone of commit ``320c5ae`` under
+``/var/cache`` with an empty build folder and an empty HOME
+(``env -i PATH=... HOME=/tmp/emptyhome PDK_ROOT=/opt/pdk
+FLOW_HOME=/opt/orfs/flow make -k signoff``), on the layouts of release
+4.2 with both mends in ``rtl/``. It wrote the patched sources, rebuilt
+release 1.0 from synthesis, and then ran the five levels three side by
+side, each laying itself out (revision 2 by its metal change on the
+clone's release 1.0) and running the sign-off with 4 jobs and its own
+checks. Release 1.0 and revision 2 started at 08:55 and 08:58, when the
+first levels' own checks had ended. It started at 07:25 and ended with exit 0 after 9,967 s
+(166 minutes):
+
+::
+
+    signoff: 5 levels, 3 side by side
+    signoff: wombat4_compact started at 07:27:54
+    signoff: wombat4_lp started at 07:27:54
+    signoff: wombat4 started at 07:27:54
+    HANDOFF PASS                                      (five times)
+    PASS  rebuilt      10 of 10 items passed          (wombat, wombat4, wombat4_compact, wombat4_lp)
+    PASS  rebuilt      11 of 11 items passed          (wombat_rev2)
+    PASS  record       20 of 20 items passed          (wombat4, wombat4_compact, wombat4_lp)
+    PASS  record       19 of 19 items passed          (wombat, wombat_rev2)
+    SIGNOFF PASS wombat4_compact: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat4: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat4_lp: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS wombat_rev2: 32 passed; not applicable: lock, levels
+    Eco finish: route violations: 0                   (revision 2)
+    check_floorplan: 0 failures                       (five times)
+    supply_em: window power 66.36 mW ...              (Wombat-DSA-4C)
+    supply_em: window power 65.24 mW ...              (Wombat-DSA-4)
+    supply_em: window power 47.63 mW ...              (Wombat-DSA-4LP)
+    supply_em: workload power 22.87 mW ...            (release 1.0)
+    supply_em: workload power 22.88 mW ...            (revision 2)
+    Own checks passed                                 (five times)
+    signoff: wombat4_lp exit 0, wombat4_compact exit 0, wombat4 exit 0, release exit 0, rev2 exit 0
+
+Every ``rebuilt`` passed, so the five packages that the clone built equal
+the committed ones, revision 2's included, whose change the clone made
+again on its own release 1.0 with 0 route and 0 antenna violations. Every
+``record`` passed, so the main figures lie within 2% of
+``runs/signoff.csv``.
+
+``lock`` does not apply in a clone with no lock folder beside it.
+``signoff run signoff/LEVEL.toml --only lock`` in the working checkout,
+whose ``signoff/`` folder equals that of ``320c5ae``, passed for all five
+levels (3, 2, 3, 3 and 3 items).
+
+Memory in use, sampled every 10 s over the whole machine, peaked at 38.5
+of 47 GB (07:57, during the first three sign-offs). The working checkout ran ``make rev2-mutants`` until
+about 07:33 and revision 2's pad ring DRC until about 07:50, and after
+that only the lock checks above.
+
+After the run, ``git status`` in the clone showed no changed file: every page that the checks write, the bank pages among them, equals the committed one.
+
 Release 4.1 at b3bbc1a, five levels
 -----------------------------------
 

@@ -263,9 +263,11 @@ page again for the commit that the package names, with the same tables.
 Make signoff
 ------------
 
-``make -k signoff`` from a clean checkout of these layouts had not run
-when this record was written; ``runs/make_signoff.rst`` gives the last
-such run, on release 4.1.
+``make -k signoff`` in a fresh clone of ``320c5ae``, with an empty build
+folder and HOME, rebuilt all five levels from synthesis, revision 2's
+change included, with every package equal to the committed one, gave
+SIGNOFF PASS and passing own checks on each, every ``record`` within 2%,
+and ended with exit 0 after 9,967 s (``runs/make_signoff.rst``).
 
 Not run or not covered
 ----------------------

@@ -65,6 +65,7 @@ Mends, rev2, spares far away        sign-off         -1.603    -2.35     --     
 Mends, rev2, spares with open pins  sign-off         --        --        -0.041    --       --    --             ``mends_all_levels.rst``
 Mends, rev2, nearest clock leaves   sign-off         +0.442    0         +0.032    0        0     1,472,870      ``mends_all_levels.rst``
 W4LP, release 4.2, same layout      sign-off         +0.205    0         +0.037    0        0     1,557,555      ``mends_all_levels.rst``
+make signoff, release 4.2, clean    sign-off         +0.205    0         +0.037    0        0     1,557,555      ``make_signoff.rst``
 make signoff, five levels, clean    sign-off         +0.205    0         +0.037    0        0     1,557,555      ``make_signoff.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
