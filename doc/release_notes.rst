@@ -4,8 +4,9 @@ Release notes
 Release 4.2
 -----------
 
-Release 4.2 mends the snapshot read after a refused word and the stream
-after a capture reset in every level, by changing ``rtl/`` itself, and
+Release 4.2 is the commit tagged ``v4.2`` (``55a56ba``), which records the
+clean rebuild. It mends the snapshot read after a refused word and the
+stream after a capture reset in every level, by changing ``rtl/`` itself, and
 lays out again each level whose RTL changed: release 1.0, revision 2,
 Wombat-DSA-4 and Wombat-DSA-4C. Wombat-DSA-4LP had both mends since
 release 4.1, and its RTL and layout are unchanged. Pins, registers,
