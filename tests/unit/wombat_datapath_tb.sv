@@ -108,7 +108,7 @@ module wombat_datapath_tb;
   wombat_resampler #(.TAPS(TAPS)) u_resampler (
     .clk, .rst_n, .dp_rst, .scan_en,
     .cmd_arm, .pass_start, .stream_start, .snapshot_start, .run_stop, .run_scale, .run_position, .run_done,
-    .win_req, .win_slot, .win_zero, .win_data, .cap_count, .release_ptr,
+    .win_req, .win_slot, .win_zero, .win_data, .cap_count, .cap_armed (armed), .release_ptr,
     .res_valid, .res_sample, .out_valid, .out_sample, .out_pop
   );
 

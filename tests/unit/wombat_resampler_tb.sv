@@ -30,6 +30,7 @@ module wombat_resampler_tb;
   logic         win_zero;
   logic [127:0] win_data;
   logic [15:0]  cap_count = '0;
+  logic         cap_armed = 1'b0;
   logic [15:0]  release_ptr;
   logic         res_valid;
   logic [31:0]  res_sample;
@@ -52,7 +53,7 @@ module wombat_resampler_tb;
   wombat_resampler #(.TAPS(TAPS)) u_resampler (
     .clk, .rst_n, .dp_rst, .scan_en,
     .cmd_arm, .pass_start, .stream_start, .snapshot_start, .run_stop, .run_scale, .run_position, .run_done,
-    .win_req, .win_slot, .win_zero, .win_data, .cap_count, .release_ptr,
+    .win_req, .win_slot, .win_zero, .win_data, .cap_count, .cap_armed, .release_ptr,
     .res_valid, .res_sample, .out_valid, .out_sample, .out_pop
   );
 
@@ -124,12 +125,16 @@ module wombat_resampler_tb;
     end
   end
 
-  // Check the stream rules at every request
+  // Check the stream rules at every request; a request may follow the fall of
+  // cap_armed by at most two cycles (ready is registered)
   bit streaming = 1'b0;
+  int disarmed_cycles = 0;
 
   always @(posedge clk) begin
+    disarmed_cycles <= cap_armed ? 0 : disarmed_cycles + 1;
     if (win_req & streaming) begin
       check("sample i + 2 captured", 16'(cap_count - win_slot[47:36] - 16'd1) < 16'h8000, 1);
+      check("no request once capture is disarmed", disarmed_cycles <= 2, 1);
       check("requests four cycles apart", cycle - last_request >= 4, 1);
       last_request <= cycle;
     end
@@ -219,8 +224,9 @@ module wombat_resampler_tb;
     check("no output after a stopped pass", pass_received.size(), 0);
     run_pass(1);
 
-    // Stream behind a slow capture, reset half way and resume
+    // Stream behind a slow capture, disarm it for a while, reset half way and resume
     pulse(cmd_arm);
+    cap_armed = 1'b1;
     check("release pointer after ARM", release_ptr, 2048);
     cap_count = 16'(start[45:30] - 16'd20);
     streaming = 1'b1;
@@ -237,6 +243,15 @@ module wombat_resampler_tb;
         end
       end
       begin
+        timeout = 0;
+        while ((received.size() < 300) && (timeout < 200000)) begin
+          @(posedge clk);
+          timeout++;
+        end
+        @(negedge clk);
+        cap_armed = 1'b0;
+        repeat (600) @(negedge clk);
+        cap_armed = 1'b1;
         timeout = 0;
         while ((received.size() < 700) && (timeout < 200000)) begin
           @(posedge clk);
