@@ -125,17 +125,20 @@ about twice the correlator's current of release 1.0 for half as long:
 Power, typical corner              Release 1.0       Wombat-DSA-4
 ================================== ================= =================
 Workload average (sign-off)        24.8 mW           20.6 mW
+Workload average (own)             22.9 mW           19.2 mW
 Refinement, six passes (sign-off)  --                71.7 mW
-Refinement, six passes (own)       59.9 mW           65.2 mW
+Refinement, six passes (own)       60.1 mW           65.2 mW
 ================================== ================= =================
 
 The sign-off's IR drop in the refinement window is 0.162%. The own
 analysis (estimates at the typical corner) puts the grid's most loaded
 via stacks in that window at 27.3% of the technology LEF's DC limit with
-its 1.15 margin (``runs/mends_all_levels.rst``). Wombat-DSA-4's workload
-average and release 1.0's refinement figure come from the layouts before
-the mends (``runs/wombat4_power.rst``, ``make power-compare``) and were
-not measured again.
+its 1.15 margin (``runs/mends_all_levels.rst``). Release 1.0's
+refinement window and Wombat-DSA-4's own workload figure are from ``make
+power-compare`` on the same layouts. Wombat-DSA-4's workload average from
+the sign-off's power analysis is from the layout before the mends
+(``runs/wombat4_power.rst``) and was not measured again; its own workload
+figure moved by less than 0.1 mW.
 
 Wombat-DSA-4C
 -------------
@@ -182,11 +185,11 @@ In Wombat-DSA-4's refinement window the own supply analysis reads 66.4 mW
 for the compact die against 65.2 mW for Wombat-DSA-4, and its grid's most
 loaded via stacks carry 31.5% of the technology LEF's DC limit, with the
 analysis's 1.15 margin (estimates at the typical corner,
-``runs/mends_all_levels.rst``). On release 3.0's layout the TopMetal1
-straps over the datapath, east of the pool block (521 um wide against
-647 um), carried 1.3 to 1.5 times the largest current of Wombat-DSA-4's,
+``runs/mends_all_levels.rst``). In that window the TopMetal1 straps over
+the datapath, east of the pool block (521 um wide against 647 um), carry
+1.2 (VDD) and 1.5 (VSS) times the largest strap current of Wombat-DSA-4's,
 and no TopMetal1 piece more than 2.6% of its limit (``python3
-scripts/strap_currents.py``, not run again on the new layouts).
+scripts/strap_currents.py`` on the layouts of ``8343bb6``, estimates).
 
 Wombat-DSA-4LP
 --------------

@@ -12,11 +12,11 @@ for it.
 =================== ============== ========================= =============================== ============================
 Level               Name           Releases                  Build folder                    Sign-off configuration
 =================== ============== ========================= =============================== ============================
-``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1, 4.2             ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
-``wombat4_compact`` Wombat-DSA-4C  3.0, 4.2                  ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
-``wombat4``         Wombat-DSA-4   2.0, 2.0.1, 4.2           ``build/wombat4/flow``          ``signoff/wombat4.toml``
-``wombat_rev2``     Revision 2     1.1, 1.1.1, 4.2           ``build/eco``                   ``signoff/wombat_rev2.toml``
-``wombat``          Release 1.0    1.0, 4.2                  ``build/flow``                  ``signoff/wombat.toml``
+``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1, 4.2, 4.2.1      ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
+``wombat4_compact`` Wombat-DSA-4C  3.0, 4.2, 4.2.1           ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
+``wombat4``         Wombat-DSA-4   2.0, 2.0.1, 4.2, 4.2.1    ``build/wombat4/flow``          ``signoff/wombat4.toml``
+``wombat_rev2``     Revision 2     1.1, 1.1.1, 4.2, 4.2.1    ``build/eco``                   ``signoff/wombat_rev2.toml``
+``wombat``          Release 1.0    1.0, 4.2, 4.2.1           ``build/flow``                  ``signoff/wombat.toml``
 =================== ============== ========================= =============================== ============================
 
 The README gives the targets and results of Wombat-DSA-4LP. This page
@@ -146,7 +146,8 @@ the kit's DRC deck with every joint clean
 (``runs/wombat4_compact_pad_ring.rst``). Its layout with both mends, built
 from the sources of commit ``8343bb6`` by a new run with the floorplan,
 settings and scripts of release 3.0, gave SIGNOFF PASS with 31 checks in
-both modes at three corners, and its own checks passed
+both modes at three corners, also in a release run that caught all eight
+faults of the own checks, and its own checks passed
 (``runs/mends_all_levels.rst``). Release 3.0's layout is recorded in
 ``runs/wombat4_compact_signoff.rst``.
 
@@ -236,7 +237,8 @@ from the sources of commit ``8343bb6`` and signed off in
 ``runs/mends_all_levels.rst``.
 
 Wombat-DSA-4 is signed off by ``signoff run signoff/wombat4.toml``. Its
-layout with both mends gave SIGNOFF PASS, and its own checks pass, ``make
+layout with both mends gave SIGNOFF PASS, also in a release run that
+caught all eight faults of the own checks, and its own checks pass, ``make
 supply-em`` in the refinement window among them
 (``runs/mends_all_levels.rst``). Release 2.0's layout is recorded in
 ``runs/wombat4_signoff.rst`` and ``runs/release_wombat4.rst``. Its die
@@ -322,7 +324,8 @@ register file's cells, the spare groups taken and a scale. It is drawn by
 ``make eco`` (``eco/picture.py``) from the layout of commit ``6f01d81``
 (``runs/mends_all_levels.rst``).
 
-Revision 2 is signed off in the same way as release 1.0
+Revision 2 is signed off in the same way as release 1.0, also in a
+release run on the change made on the layout with both mends
 (``runs/mends_all_levels.rst``; release 1.1.1's runs are in
 ``runs/release_rev2.rst``). The sign-off's frozen check proves that no
 cell, placement, base layer, pin or wiring mask from Via3 up changed, and
@@ -402,7 +405,9 @@ one that ``runs/mends_all_levels.rst`` signs off.
 modes, slow, typical and fast corners) on the routed, filled GDS, and the
 project's own netlist and layout checks pass. Release 1.0's own layout and
 its release run, with all eight faults of the own checks caught, are
-recorded in ``runs/signoff_full.rst`` and ``runs/release.rst``. The kit's
+recorded in ``runs/signoff_full.rst`` and ``runs/release.rst``; the
+release run on the layout with both mends caught all eight as well
+(``runs/mends_all_levels.rst``). The kit's
 extra DRC rules are not run at a release of over 10,000 cells. The
 commands of the README work on release 1.0 as they stand.
 

@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Release 4.2.1
+-------------
+
+Release 4.2.1 is the commit tagged ``v4.2.1``. Its layouts and packages
+are those of release 4.2: every ``MANIFEST`` under ``handoff/`` is
+unchanged, and so are the layout commits they name (``8343bb6``, and
+``6f01d81`` for revision 2).
+
+- Unit benches. The stream mend of release 4.2 gave the resampler a
+  ``cap_armed`` input, which the datapath and resampler unit benches left
+  unconnected, so ``make unit`` failed and CI with it. Both benches now
+  drive it, and the resampler bench checks that a stream requests no
+  window more than two cycles after capture is disarmed; the check fails
+  on a resampler that ignores ``cap_armed``. ``make unit``, ``make
+  wombat4-unit`` and CI pass (``runs/ci_time.rst``).
+- Release runs. ``signoff run --release`` passed on the four layouts of
+  release 4.2, every planted fault of the own checks caught and every
+  recorded figure matched (``runs/mends_all_levels.rst``).
+- Own figures. ``make power-compare`` and ``scripts/strap_currents.py``
+  ran on the layouts of release 4.2; the integration notes give their
+  figures (estimates at the typical corner).
+
 Release 4.2
 -----------
 

@@ -234,3 +234,42 @@ The two directed tests with the level's checks beside them add about 30 s
 of run time; the rest of the difference was not measured, and the earlier
 run shared the machine with a release run, so the two figures compare
 only roughly.
+
+With both mends in ``rtl/``
+---------------------------
+
+CI failed on ``5a18465``, which records the tag of release 4.2 and has its
+unit benches: the ``release`` group's ``unit`` target stopped after 409 s
+with
+
+::
+
+    release: FAIL stream length: got 0x0, expected 0x1875
+    release: FAIL no input sample dropped: got 0x10d0, expected 0x0
+    release: FAIL /check/work/main/tests/cases/ring_laps: 2 of 31 checks failed
+
+The stream mend of ``8343bb6`` gave the resampler a ``cap_armed`` input,
+and the two unit benches that build the resampler on its own
+(``tests/unit/wombat_datapath_tb.sv`` and ``wombat_resampler_tb.sv``) left
+it unconnected, so their streams never became ready. The directed tests
+and the sign-off's bench build the whole core, where it is connected, and
+passed; ``make unit`` had not been run on that commit. Commit ``2cf5f12``
+connects it: the datapath bench drives it from its capture model's armed
+flag, and the resampler bench from its own, which now falls for 600
+cycles in mid-stream while every window request is checked to come at
+most two cycles after a fall. ``make unit`` passes, and so does ``make
+wombat4-unit``, which runs the same benches on Wombat-DSA-4's sources at
+``TAPS`` = 4 and is not part of CI. On a copy of the
+resampler that ignores ``cap_armed`` the new check fails 19 times at
+TAPS 2 and 20 times at TAPS 4.
+
+``.ci/run`` in a fresh clone of ``2cf5f12``, with an empty build folder
+and HOME, with nothing else running on the machine:
+
+::
+
+    ci: release passed in 219 s
+    ci: derivatives passed in 747 s
+    ci: rtl passed in 769 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 771 s

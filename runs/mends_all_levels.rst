@@ -269,14 +269,69 @@ change included, with every package equal to the committed one, gave
 SIGNOFF PASS and passing own checks on each, every ``record`` within 2%,
 and ended with exit 0 after 9,967 s (``runs/make_signoff.rst``).
 
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release -j 6 --out
+build/signoff/release_LEVEL`` ran at ``2cf5f12`` on the four new layouts,
+two or three side by side (CI's fresh-clone run and ``make power-compare``
+shared the machine for part of the time). Each plants the own checks'
+faults in copies of the project and needs each to turn its check from pass
+to fail, and checks every recorded figure against ``runs/signoff.csv``:
+
+================ ============ ========== ============ ============ ============ =========== ===========
+Level            Verdict      Faults     Setup WNS    Hold WNS     Power        Wall time   Peak memory
+================ ============ ========== ============ ============ ============ =========== ===========
+Release 1.0      PASS, 32     8 of 8     +0.580 ns    +0.032 ns    24.80 mW     53 min      6.1 GB
+Revision 2       PASS, 33     1 of 1     +0.442 ns    +0.032 ns    24.82 mW     29 min      8.0 GB
+Wombat-DSA-4     PASS, 32     8 of 8     +0.887 ns    +0.049 ns    71.75 mW     51 min      6.9 GB
+Wombat-DSA-4C    PASS, 32     8 of 8     +0.672 ns    +0.083 ns    72.82 mW     48 min      6.5 GB
+================ ============ ========== ============ ============ ============ =========== ===========
+
+Each ended with ``SIGNOFF PASS`` and with ``rebuilt`` (the committed
+package against a fresh one) and ``record`` passing; not applicable were
+``frozen`` and ``levels`` (``levels`` only on revision 2). Revision 2's
+one fault is its base check's (a changed base layer, ``BASE CHECK
+FAIL``). The eight faults of the others are a bypassed scan flop, the
+overflow flag without its reset, swapped and unrouted bank outputs, a
+resistive SRAM clock, a single-cut Via1 in the grid, a fill square in the
+keep-out and a mirrored pool bank, each caught by its own check with the
+message its configuration names; the compact die's are written for its
+flow folder by ``wombat4_compact/faults.py`` (``tests/faults/wombat4_compact``). Peak memory is the largest resident set
+of one process of the run (``/usr/bin/time -v``).
+
+Own power figures of the integration notes
+------------------------------------------
+
+``make -j2 power-compare`` at ``2cf5f12`` on the layouts of ``8343bb6``
+(own analysis, typical corner, estimates; via stacks with the 1.15
+margin):
+
+================================== ============ ============ =====================
+Run                                Own power    Pads         Worst grid via stack
+================================== ============ ============ =====================
+Release 1.0, refinement window     60.08 mW     8.51 mW      24.7% VDD, 28.4% VSS
+Wombat-DSA-4, workload average     19.19 mW     8.81 mW      16.2% VDD, 16.7% VSS
+================================== ============ ============ =====================
+
+On the layouts before the mends they read 59.9 and 19.2 mW
+(``runs/wombat4_power.rst``). ``python3 scripts/strap_currents.py --em
+build/own_LEVEL/supply_em --def build/LEVEL/flow/final/wombat.def`` on the
+refinement-window runs of the own checks above:
+
+============== ============== ========== ============================ ============================
+Level          Datapath width Net        Largest strap current        Mean of the straps' largest
+============== ============== ========== ============================ ============================
+Wombat-DSA-4   647 um         VDD, VSS   0.707 mA, 1.804 mA           0.436 mA, 0.585 mA
+Wombat-DSA-4C  521 um         VDD, VSS   0.878 mA, 2.677 mA           0.521 mA, 0.804 mA
+============== ============== ========== ============================ ============================
+
+The compact die's most loaded TopMetal1 piece carries 2.58% of its limit
+(VSS, ``supply_em.csv``).
+
 Not run or not covered
 ----------------------
 
-- The release runs (``signoff run --release`` with the own checks' faults
-  planted) were not repeated on the new layouts.
-- ``python3 scripts/strap_currents.py`` on Wombat-DSA-4C and ``make
-  power-compare`` (Wombat-DSA-4's workload average, release 1.0's
-  refinement window) were not run again.
 - The directed tests still leave out a capture reset in STATE 1 or 2
   followed by LOCK, streams longer than 65,536 samples, busy ended by STOP
   or a datapath reset in mid-frame, and a stream that would resume more

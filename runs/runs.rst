@@ -67,6 +67,10 @@ Mends, rev2, nearest clock leaves   sign-off         +0.442    0         +0.032 
 W4LP, release 4.2, same layout      sign-off         +0.205    0         +0.037    0        0     1,557,555      ``mends_all_levels.rst``
 make signoff, release 4.2, clean    sign-off         +0.205    0         +0.037    0        0     1,557,555      ``make_signoff.rst``
 make signoff, five levels, clean    sign-off         +0.205    0         +0.037    0        0     1,557,555      ``make_signoff.rst``
+Mends, release 1.0, release run     sign-off         +0.580    0         +0.032    0        0     1,472,870      ``mends_all_levels.rst``
+Mends, rev2, release run, 1 fault   sign-off         +0.442    0         +0.032    0        0     1,472,870      ``mends_all_levels.rst``
+Mends, Wombat-DSA-4, release run    sign-off         +0.887    0         +0.049    0        0     1,545,596      ``mends_all_levels.rst``
+Mends, Wombat-DSA-4C, release run   sign-off         +0.672    0         +0.083    0        0     1,549,020      ``mends_all_levels.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
@@ -133,8 +137,9 @@ power before the change is marked W4C.
 
 The rows marked Mends are the layouts of release 4.2, which carry both
 mends in ``rtl/``. Release 1.0, Wombat-DSA-4 and Wombat-DSA-4C were laid
-out by new runs and passed their first sign-off. Revision 2's change on
-the new release 1.0 failed two sign-offs, each stopped once its failures
+out by new runs and passed their first sign-off. Their release runs, and
+revision 2's, planted the own checks' faults and caught every one.
+Revision 2's change on the new release 1.0 failed two sign-offs, each stopped once its failures
 were known, before its scripts were amended; the two failed rows give only
 the figures that failed.
 
