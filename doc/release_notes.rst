@@ -4,10 +4,10 @@ Release notes
 Release 4.2.1
 -------------
 
-Release 4.2.1 is the commit tagged ``v4.2.1``. Its layouts and packages
-are those of release 4.2: every ``MANIFEST`` under ``handoff/`` is
-unchanged, and so are the layout commits they name (``8343bb6``, and
-``6f01d81`` for revision 2).
+Release 4.2.1 is the commit tagged ``v4.2.1`` (``fa44253``). Its layouts
+and packages are those of release 4.2: nothing under ``handoff/`` changed,
+and the layout commits that the packages name are still ``8343bb6``, and
+``6f01d81`` for revision 2.
 
 - Unit benches. The stream mend of release 4.2 gave the resampler a
   ``cap_armed`` input, which the datapath and resampler unit benches left
