@@ -273,3 +273,7 @@ and HOME, with nothing else running on the machine:
     ci: rtl passed in 769 s
     ci: PASS in every group: rtl release derivatives
     ci: make ci ended with exit 0 after 771 s
+
+After the records of release 4.2.1 (documents only), ``.ci/run`` in a fresh
+clone of ``58ef306`` in the same way ended with ``ci: PASS in every
+group`` and exit 0 after 736 s.
