@@ -368,8 +368,12 @@ channels hold the most congested gcell edges.
 Power grid
 ----------
 
-The core ring lies on TopMetal1 and TopMetal2, 10 um wide with 2 um between
-VDD and VSS, 2 um outside the core, with VDD outside. On the south and north
+The core ring lies on TopMetal1 and TopMetal2, 10 um wide with 5 um between
+VDD and VSS, 2 um outside the core, with VDD outside. The two rings run
+side by side around the core, each wider than 5 um, and the kit's layout
+rules ask for 5 um of TopMetal2 space beside a line wider than 5 um over a
+parallel run of more than 50 um (TM2.bR); ``make wide-space`` checks that
+rule on the final GDS (:doc:`verification`). On the south and north
 sides, where the four VDD and VSS pairs stand, the ring runs on TopMetal2,
 and each core supply pad has a stub of its own straight into it. A VDD
 pad's stub runs on TopMetal2 from the landing over the pad's rail into the

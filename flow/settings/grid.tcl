@@ -1,8 +1,10 @@
 # Power grid settings
 
-# Core ring and straps
+# Core ring and straps. The rings' sides on TopMetal2 run side by side
+# around the core, wider than 5 um, so the kit's rules ask for 5 um between
+# them (TM2.bR).
 set core_ring_width 10.0
-set core_ring_spacing 2.0
+set core_ring_spacing 5.0
 set core_ring_offset 2.0
 set strap_width 6.0
 set strap_pitch 60.0
