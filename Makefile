@@ -429,9 +429,10 @@ signoff: rev2-sources wombat4-sources wombat4-lp-sources
 
 CI := build/ci
 
-# Model self-tests, and the committed cases equal to a fresh generation
+# Model self-tests, the wide-line space check on drawn cases, and the
+# committed cases equal to a fresh generation
 ci-model:
-	python3 -m pytest -q model
+	python3 -m pytest -q model tests/layout
 	rm -rf $(CI)/cases
 	python3 model/generate_cases.py --output $(CI)/cases
 	diff -r tests/cases $(CI)/cases
@@ -513,7 +514,7 @@ directed-tests: rev2-sources wombat4-sources wombat4-lp-sources
 
 # Each reads what the flow folder holds after gds and views, and ends with
 # a PASS or FAIL line of its own
-OWN_CHECKS := scan-shift reset-unknowns bank-latency bank-paths clock-tree supply-em
+OWN_CHECKS := scan-shift reset-unknowns bank-latency bank-paths clock-tree supply-em wide-space
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -547,6 +548,11 @@ clock-tree:
 SUPPLY_EM_OPTIONS ?= $(if $(filter 4 5 6,$(REVISION)),--power-config signoff/$(SIGNOFF_CONFIG).toml)
 supply-em:
 	python3 scripts/supply_em.py $(OWN_OPTIONS) $(SUPPLY_EM_OPTIONS)
+
+# TopMetal2 space beside lines wider than 5 um (the kit's rule TM2.bR) on
+# the final GDS, which the kit's deck does not judge between two wide lines
+wide-space:
+	python3 scripts/wide_space.py $(FLOW)/final/wombat.gds
 
 # Every own check, each run even when another fails
 own-checks:

@@ -582,7 +582,7 @@ budget of 40 s.
 Netlist and layout checks
 -------------------------
 
-The routed chip is checked by six scripts of the project besides the
+The routed chip is checked by seven scripts of the project besides the
 sign-off command. Each reads what ``build/flow`` holds after ``make gds
 views``: the netlist of the hand-off views, the final DEF, the SPEF and the
 flow's logs. None of them builds the layout. Each prints its progress,
@@ -608,6 +608,9 @@ Target              Script                        What it checks
 ``supply-em``       ``scripts/supply_em.py``      DC current of every supply pad, the pad ring and
                                                   each piece of the core grid against its limit,
                                                   and a stub of its own at every core supply pad
+``wide-space``      ``scripts/wide_space.py``     no TopMetal2 space under 5 um beside a line wider
+                                                  than 5 um over a parallel run of more than 50 um
+                                                  (the kit's rule TM2.bR), on the final GDS
 ``own-checks``      all of the above              runs every check even when one fails
 =================== ============================= =================================================
 

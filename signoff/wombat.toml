@@ -239,6 +239,15 @@ needs = ["build/flow/final/wombat.def", "build/flow/final/wombat.gds"]
 release = true
 
 [[fault]]
+name = "core_rings_close"
+patch = "tests/faults/core_rings_close.patch"
+build = "python3 tests/faults/core_rings_close.py"
+command = "make wide-space"
+says = "WIDE SPACE FAIL: 1 TopMetal2 space under 5.0 um"
+needs = ["build/flow/final/wombat.gds"]
+release = true
+
+[[fault]]
 name = "pool_bank_mirrored"
 patch = "tests/faults/pool_bank_mirrored.patch"
 build = "python3 tests/faults/pool_bank_mirrored.py"

@@ -251,6 +251,15 @@ needs = ["build/wombat4_compact/flow/final/wombat.def", "build/wombat4_compact/f
 release = true
 
 [[fault]]
+name = "core_rings_close"
+patch = "tests/faults/wombat4_compact/core_rings_close.patch"
+build = "python3 tests/faults/wombat4_compact/core_rings_close.py"
+command = "make FLOW=build/wombat4_compact/flow wide-space"
+says = "WIDE SPACE FAIL: 1 TopMetal2 space under 5.0 um"
+needs = ["build/wombat4_compact/flow/final/wombat.gds"]
+release = true
+
+[[fault]]
 name = "pool_bank_mirrored"
 patch = "tests/faults/wombat4_compact/pool_bank_mirrored.patch"
 build = "python3 tests/faults/wombat4_compact/pool_bank_mirrored.py"

@@ -211,3 +211,13 @@ build = "python3 tests/faults/eco_base_changed.py"
 command = "python3 eco/base_check.py --gds build/flow/final/wombat.gds --manifest handoff/MANIFEST --files wombat.gds=build/flow/final/wombat.gds wombat.v=build/flow/views/wombat.v wombat.spef=build/flow/views/wombat.spef"
 says = "BASE CHECK FAIL"
 needs = ["build/flow/final/wombat.gds", "build/flow/views/wombat.v", "build/flow/views/wombat.spef"]
+
+# The wide-line space check of the change's GDS
+[[fault]]
+name = "eco_core_rings_close"
+patch = "tests/faults/eco_core_rings_close.patch"
+build = "python3 tests/faults/eco_core_rings_close.py"
+command = "make FLOW=build/eco wide-space"
+says = "WIDE SPACE FAIL: 1 TopMetal2 space under 5.0 um"
+needs = ["build/eco/final/wombat.gds"]
+release = true

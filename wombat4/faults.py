@@ -10,7 +10,8 @@ TARGET = FAULTS / "wombat4"
 
 # Release 1.0's faults that plant a layout file of the flow folder
 NAMES = ["scan_flop_bypassed", "ovf_flag_without_reset", "bank_dout_swapped", "bank_dout_unrouted",
-         "sram_clock_resistive", "grid_via1_single_cut", "keepout_fill_square", "pool_bank_mirrored"]
+         "sram_clock_resistive", "grid_via1_single_cut", "keepout_fill_square", "pool_bank_mirrored",
+         "core_rings_close"]
 
 
 def main():
