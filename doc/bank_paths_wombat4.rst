@@ -24,14 +24,14 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    663, 766     995          199
-1    1220, 766    438          283
-2    663, 858     1060         151
-3    1220, 858    503          260
-4    663, 1261    1462         500
-5    1220, 1261   906          562
-6    663, 1353    1555         117
-7    1220, 1353   998          639
+0    663, 766     994          215
+1    1220, 766    437          279
+2    663, 858     1054         150
+3    1220, 858    498          261
+4    663, 1261    1457         512
+5    1220, 1261   900          560
+6    663, 1353    1549         133
+7    1220, 1353   993          639
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    228       43        1250      625       1267      1521
-1    352       25        649       625       674       1044
-2    196       46        1376      625       1400      1625
-3    418       54        664       625       681       1135
-4    1572      35        2197      625       2212      3805
-5    1499      43        1707      625       1715      3475
-6    144       29        2375      625       2398      2676
-7    707       36        1752      625       1772      2671
+0    237       44        1255      625       1269      1522
+1    333       24        603       625       627       1039
+2    184       49        1257      625       1285      1541
+3    374       54        623       625       639       1098
+4    1677      37        2143      625       2155      4089
+5    1288      40        2010      625       2025      3445
+6    137       32        2672      625       2688      2836
+7    1258      35        1646      625       1671      2954
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.426        0.989        4.823        5.805
-1    6.688        1.003        5.410        5.805
-2    6.451        1.057        4.747        5.805
-3    6.112        0.992        5.372        5.805
-4    6.525        1.019        4.175        5.805
-5    5.487        1.024        4.573        5.805
-6    5.725        1.024        4.060        5.805
-7    6.451        0.924        4.355        5.805
+0    6.416        0.935        4.774        5.732
+1    6.522        1.044        5.305        5.732
+2    6.217        0.989        4.756        5.732
+3    6.354        1.030        5.280        5.732
+4    6.423        0.973        4.084        5.732
+5    5.386        1.039        4.492        5.732
+6    5.570        1.042        4.054        5.732
+7    6.412        1.046        4.446        5.732
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 8343bb6,
+The tables above are those of the layout of commit c51c312,
 the commit that its hand-off package names.

@@ -25,13 +25,13 @@ Bank DOUT pins    Select       Address
                   at most      at most
 ==== ============ ============ ============
 0    584, 713     808          229
-1    1141, 713    352          211
+1    1141, 713    352          210
 2    584, 805     818          94
-3    1141, 805    445          270
+3    1141, 805    444          275
 4    584, 1208    1220         563
-5    1141, 1208   848          599
+5    1141, 1208   847          595
 6    584, 1300    1313         114
-7    1141, 1300   940          665
+7    1141, 1300   939          669
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    242       201       1262      791       1283      1710
-1    219       36        699       791       717       1161
-2    162       93        1256      791       1273      1572
-3    319       57        732       791       749       1276
-4    1693      26        2275      791       2289      3993
-5    1610      31        1674      791       1691      3432
-6    125       87        2683      791       2732      2915
-7    1382      102       1984      791       2002      3435
+0    258       196       1232      758       1253      1712
+1    222       31        676       758       693       1124
+2    137       93        1196      758       1213      1551
+3    294       56        686       758       704       1217
+4    1682      26        1814      758       1830      3641
+5    1689      31        1769      758       1793      3505
+6    128       85        1764      758       1813      2150
+7    1280      105       1669      758       1686      3167
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.307        0.901        4.755        6.105
-1    6.481        0.996        5.122        6.105
-2    6.492        0.985        4.718        6.105
-3    6.455        0.991        5.059        6.105
-4    5.854        0.934        4.030        6.105
-5    5.736        1.005        4.388        6.105
-6    5.844        0.972        3.884        6.105
-7    6.417        0.967        4.275        6.105
+0    6.352        0.921        4.712        6.217
+1    6.472        1.009        5.120        6.217
+2    6.429        1.039        4.591        6.217
+3    6.452        0.994        5.066        6.217
+4    5.832        1.012        3.899        6.217
+5    5.812        0.998        4.243        6.217
+6    5.776        0.953        3.882        6.217
+7    6.418        0.882        4.261        6.217
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_compact/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 8343bb6,
+The tables above are those of the layout of commit c51c312,
 the commit that its hand-off package names.

@@ -24,12 +24,12 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    584, 713     782          56
-1    1141, 713    409          232
-2    584, 805     823          103
+0    584, 713     781          56
+1    1141, 713    409          246
+2    584, 805     823          100
 3    1141, 805    502          262
-4    584, 1208    1226         453
-5    1141, 1208   905          544
+4    584, 1208    1226         449
+5    1141, 1208   905          547
 6    584, 1300    1319         115
 7    1141, 1300   997          693
 ==== ============ ============ ============
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    110       74        1859      963       1892      2137
-1    283       126       879       963       899       1418
-2    162       69        1774      963       1796      2081
-3    334       95        877       963       894       1498
-4    1443      32        2154      963       2174      4038
-5    1555      186       2217      963       2233      3957
-6    124       54        2286      963       2300      2481
-7    1304      78        2158      963       2179      3579
+0    107       74        1880      892       1919      2093
+1    365       125       754       892       766       1414
+2    158       83        1544      892       1567      2015
+3    272       95        784       892       801       1363
+4    1456      32        2271      892       2286      4032
+5    1492      232       1935      892       1955      3536
+6    155       58        2321      892       2335      2567
+7    1292      79        1883      892       1908      3447
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.164        1.038        4.322        6.134
-1    6.447        1.018        4.867        6.134
-2    6.433        0.947        4.215        6.134
-3    6.397        0.977        4.831        6.134
-4    5.832        1.029        3.578        6.134
-5    5.867        0.745        4.069        6.134
-6    6.004        0.974        3.743        6.134
-7    6.413        0.968        4.025        6.134
+0    6.396        1.049        4.438        6.060
+1    6.666        1.030        4.966        6.060
+2    6.396        1.012        4.374        6.060
+3    6.644        1.030        4.937        6.060
+4    5.700        1.055        3.785        6.060
+5    6.075        0.940        4.085        6.060
+6    5.875        0.996        3.767        6.060
+7    6.446        0.912        4.070        6.060
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_lp/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 8343bb6,
+The tables above are those of the layout of commit c51c312,
 the commit that its hand-off package names.
