@@ -159,7 +159,13 @@ proc net_with_room {nets needed} {
   error "no net among [lmap net $nets {$net getName}] has room for $needed more loads"
 }
 set clock_flags [net_with_room [list $clock_a] 2]
-set clock_read [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] ne $clock_a ? [pin_net $inst CLK] : [continue]} }] 1]
+# The copy of TAIL_READY takes another FLAGS clock net, or FLAGS bit 0's
+# beside SNAP and its enable where no other has room. Either is only the
+# start: the nearest leaf with room replaces it below.
+set read_nets [lmap inst $flags { expr {[pin_net $inst CLK] ne $clock_a ? [pin_net $inst CLK] : [continue]} }]
+if {[catch {net_with_room $read_nets 1} clock_read]} {
+  set clock_read [net_with_room [list $clock_a] 3]
+}
 set reset_flags [net_with_room [lmap inst $flags { expr {[pin_net $inst CLK] eq $clock_a ? [pin_net $inst RESET_B] : [continue]} }] 1]
 say "clock [$clock_flags getName] for SNAP and its enable, [$clock_read getName] for the copy of TAIL_READY"
 say "reset of all three from a buffer on [$reset_flags getName]"

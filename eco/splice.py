@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 # Vias closer than a cut's width overlap, and vias on one track closer
-# than this crowd one pin
+# than this crowd one pin. Two Via1 cuts less than a cut's width off one
+# track crowd it too: the router's access points on a pin may lie a few
+# nm apart across it.
 OVERLAP = 190
 NEAR = 450
 
@@ -49,13 +51,15 @@ def vias(wiring):
 def doubled(x, y, level, old):
     """The released via of the same level that a tap via at x, y doubles:
     one closer than a cut's width, or one on the same track whose pads
-    meet, as happens when both land on one pin"""
+    meet, as happens when both land on one pin (for Via1, also one less
+    than a cut's width off that track)"""
+    off_track = OVERLAP if level == "Via1" else 1
     for other, ox, oy in old:
         if other.split("_")[0] != level:
             continue
         if abs(x - ox) < OVERLAP and abs(y - oy) < OVERLAP:
             return ox, oy
-        if (x == ox and abs(y - oy) < NEAR) or (y == oy and abs(x - ox) < NEAR):
+        if (abs(x - ox) < off_track and abs(y - oy) < NEAR) or (abs(y - oy) < off_track and abs(x - ox) < NEAR):
             return ox, oy
     return None
 
