@@ -24,14 +24,14 @@ Bank DOUT pins    Select       Address
                   from DOUT,   from A_ADDR,
                   at most      at most
 ==== ============ ============ ============
-0    663, 766     1035         190
-1    1220, 766    478          266
-2    663, 858     1127         75
-3    1220, 858    571          281
-4    663, 1261    1530         583
-5    1220, 1261   973          561
-6    663, 1353    1623         687
-7    1220, 1353   1066         650
+0    663, 766     1036         192
+1    1220, 766    479          268
+2    663, 858     1128         72
+3    1220, 858    572          274
+4    663, 1261    1531         584
+5    1220, 1261   974          561
+6    663, 1353    1624         688
+7    1220, 1353   1067         646
 ==== ============ ============ ============
 
 Places are die coordinates of the mean of the bank's 32 DOUT pins.
@@ -51,14 +51,14 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
      to A_ADDR register  to        to
                          select    window
 ==== ========= ========= ========= ========= ========= =========
-0    217       20        1387      691       1400      1622
-1    359       20        831       691       848       1213
-2    115       26        1590      691       1602      1723
-3    342       29        850       691       870       1217
-4    1419      30        2397      691       2415      3840
-5    1497      33        1439      691       1456      3030
-6    1259      29        1938      691       1950      3251
-7    1165      30        1863      691       1882      3096
+0    221       20        1267      655       1274      1607
+1    324       21        581       655       598       1089
+2    106       25        1185      655       1199      1427
+3    410       31        620       655       639       1196
+4    1112      27        1887      655       1905      3061
+5    1691      30        1442      655       1460      3200
+6    1185      22        2009      655       2020      3250
+7    1241      36        1900      655       1918      3208
 ==== ========= ========= ========= ========= ========= =========
 
 Wire is followed along the routed segments of each net on the worst
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.446        0.966        4.483        6.144
-1    6.614        1.005        5.017        6.144
-2    6.259        0.950        4.462        6.144
-3    6.631        1.009        4.986        6.144
-4    6.111        1.079        3.817        6.144
-5    6.275        1.012        4.321        6.144
-6    5.772        0.967        3.819        6.144
-7    6.046        1.026        4.157        6.144
+0    6.213        0.988        4.592        6.076
+1    6.608        0.996        5.038        6.076
+2    6.280        0.994        4.563        6.076
+3    6.532        1.003        5.030        6.076
+4    6.105        1.043        3.968        6.076
+5    6.242        1.031        4.382        6.076
+6    5.752        0.936        3.868        6.076
+7    5.922        0.926        4.335        6.076
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/eco``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 6f01d81,
+The tables above are those of the layout of commit 34c9668,
 the commit that its hand-off package names.
