@@ -51,6 +51,9 @@ def main():
             link(scripts.pop(path.name, path), flow / path.name)
     if scripts:
         raise SystemExit(f"wombat4 root: no release 1.0 script for {', '.join(sorted(scripts))}")
+    # Keep release 1.0's scripts beside those that stand in for them
+    for path in sorted((ROOT / "wombat4" / "flow").glob("*")):
+        link(ROOT / "flow" / path.name, flow / "release" / path.name)
     own = {path.name: path for path in (ROOT / "wombat4" / "settings").glob("*.tcl")}
     for path in sorted((ROOT / "flow" / "settings").iterdir()):
         if path.name in own:
