@@ -57,7 +57,7 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
 3    374       54        623       625       639       1098
 4    1677      37        2143      625       2155      4089
 5    1288      40        2010      625       2025      3445
-6    137       32        2672      625       2688      2836
+6    179       32        2672      625       2688      2878
 7    1258      35        1646      625       1671      2954
 ==== ========= ========= ========= ========= ========= =========
 
@@ -81,12 +81,12 @@ Bank Address      DOUT to      Output       Select
 ==== ============ ============ ============ ============
 0    6.416        0.935        4.774        5.732
 1    6.522        1.044        5.305        5.732
-2    6.217        0.989        4.756        5.732
-3    6.354        1.030        5.280        5.732
-4    6.423        0.973        4.084        5.732
-5    5.386        1.039        4.492        5.732
-6    5.570        1.042        4.054        5.732
-7    6.412        1.046        4.446        5.732
+2    6.324        0.872        4.756        5.732
+3    6.342        0.923        5.280        5.732
+4    6.297        0.973        4.084        5.732
+5    5.386        1.039        4.491        5.732
+6    5.688        0.915        4.054        5.732
+7    6.327        0.928        4.445        5.732
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit c51c312,
+The tables above are those of the layout of commit 86095e7,
 the commit that its hand-off package names.
