@@ -55,7 +55,7 @@ Bank Address   DOUT to   Output    Select    DOUT to   Whole
 1    365       125       754       892       766       1414
 2    158       83        1544      892       1567      2015
 3    272       95        784       892       801       1363
-4    1455      31        2271      892       2286      4032
+4    1456      32        2271      892       2286      4032
 5    1492      232       1935      892       1955      3536
 6    155       58        2321      892       2335      2567
 7    1292      79        1883      892       1908      3447
@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.396        1.049        4.437        6.059
-1    6.666        1.030        4.967        6.059
-2    6.396        1.012        4.386        6.059
-3    6.644        1.030        4.937        6.059
-4    5.701        1.055        3.781        6.059
-5    6.051        0.928        4.063        6.059
-6    5.874        0.998        3.774        6.059
-7    6.446        0.912        4.070        6.059
+0    6.396        1.049        4.438        6.060
+1    6.666        1.030        4.966        6.060
+2    6.396        1.012        4.374        6.060
+3    6.644        1.030        4.937        6.060
+4    5.700        1.055        3.785        6.060
+5    6.075        0.940        4.085        6.060
+6    5.875        0.996        3.767        6.060
+7    6.446        0.912        4.070        6.060
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_lp/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 96278dd,
+The tables above are those of the layout of commit c51c312,
 the commit that its hand-off package names.

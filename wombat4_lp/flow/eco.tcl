@@ -6,7 +6,7 @@
 rename detailed_placement detailed_placement_flow
 proc detailed_placement {args} {
   global setup_corner hold_corner recover_power_percent recover_setup_margin recover_hold_margin
-  global status_output_delay status_output_margin eco_slew_margin eco_cap_margin
+  global status_output_delay status_output_margin
 
   # Note every cell and the slack before the pass
   set block [ord::get_db_block]
@@ -29,9 +29,6 @@ proc detailed_placement {args} {
   if {[sta::worst_slack -min -scene $hold_corner] < min($hold_before, $recover_hold_margin)} {
     repair_timing -hold -hold_margin $recover_hold_margin
   }
-  # and the loads and slews that they took past their limits, with the
-  # margins of the repair before the pass
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
   # Count the cells that the pass changed
   set resized 0
