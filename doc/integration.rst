@@ -14,8 +14,8 @@ Every table that ends with a "From" line is written from the build by
 the figures and the commit of the layout's sources. The target reads the
 last results of the own checks, so run ``make own-checks`` first after a
 new layout. The build behind this version of the page holds the layout of
-commit ``8343bb6`` (the last commit that changes its sources), which
-``runs/mends_all_levels.rst`` signs off. The page describes release 1.0,
+commit ``c51c312`` (the last commit that changes its sources), which
+``runs/core_ring_space.rst`` signs off. The page describes release 1.0,
 and the sections on the other levels give what differs for each.
 
 Hand-off package
@@ -87,7 +87,7 @@ own, released as 2.0 and laid out again for release 4.2. It carries revision 2's
 refinement takes a steady input of up to 1.16 MS/s without a drop
 (``runs/wombat4_rate.rst``). ``make handoff FLOW=build/wombat4/flow``
 writes its package to ``handoff/wombat4`` with the same files as release
-1.0's, for the layout of commit ``8343bb6``.
+1.0's, for the layout of commit ``86095e7``.
 
 The pad map, bond order and pad cells are release 1.0's, so a board built
 for release 1.0 takes it unchanged. The die is larger, so the bond pads
@@ -111,12 +111,12 @@ further out than on release 1.0, and 2.25 um further along its side for
 every pad step from the side's middle.
 
 Clocks, modes, supplies, the reset, SPI and scan sequences and the
-keep-out are those of release 1.0. The pin timing moves by at most 2.4 ns
-(SPI input setup, with 46.9 ns of slack) and keeps every budget
+keep-out are those of release 1.0. The pin timing moves by at most 0.5 ns
+(stream output setup, with 3.74 ns of slack) and keeps every budget
 (``handoff/wombat4/pin_timing.csv``). The status outputs (``irq``,
-``lock``, ``ovf_in``, ``ovf_out``) keep +0.885 ns of setup slack against
-their 12 ns budget at the slow corner, against +0.134 ns on release 1.0,
-and scan input hold is +0.187 ns at the fast corner.
+``lock``, ``ovf_in``, ``ovf_out``) keep +0.206 ns of setup slack against
+their 12 ns budget at the slow corner, against +0.214 ns on release 1.0,
+and scan input hold is +0.430 ns at the fast corner.
 
 Power depends on what the chip does. During refinement four lanes draw
 about twice the correlator's current of release 1.0 for half as long:
@@ -124,18 +124,19 @@ about twice the correlator's current of release 1.0 for half as long:
 ================================== ================= =================
 Power, typical corner              Release 1.0       Wombat-DSA-4
 ================================== ================= =================
-Workload average (sign-off)        24.8 mW           20.6 mW
-Workload average (own)             22.9 mW           19.2 mW
-Refinement, six passes (sign-off)  --                71.7 mW
-Refinement, six passes (own)       60.1 mW           65.2 mW
+Workload average (sign-off)        24.9 mW           20.6 mW
+Workload average (own)             23.0 mW           19.2 mW
+Refinement, six passes (sign-off)  --                71.4 mW
+Refinement, six passes (own)       60.1 mW           64.9 mW
 ================================== ================= =================
 
-The sign-off's IR drop in the refinement window is 0.162%. The own
+The sign-off's IR drop in the refinement window is 0.159%. The own
 analysis (estimates at the typical corner) puts the grid's most loaded
-via stacks in that window at 27.3% of the technology LEF's DC limit with
-its 1.15 margin (``runs/mends_all_levels.rst``). Release 1.0's
+via stacks in that window at 26.9% of the technology LEF's DC limit with
+its 1.15 margin (``runs/core_ring_space.rst``). Release 1.0's
 refinement window and Wombat-DSA-4's own workload figure are from ``make
-power-compare`` on the same layouts. Wombat-DSA-4's workload average from
+power-compare`` on the layouts before the core rings moved apart
+(``runs/mends_all_levels.rst``) and were not measured again. Wombat-DSA-4's workload average from
 the sign-off's power analysis is from the layout before the mends
 (``runs/wombat4_power.rst``) and was not measured again; its own workload
 figure moved by less than 0.1 mW.
@@ -149,7 +150,7 @@ with the pads at 80 um pitch, abutting. VERSION reads 0x0204 as on
 Wombat-DSA-4, because the two dies differ only in layout, so host software
 need not tell them apart. ``make handoff FLOW=build/wombat4_compact/flow``
 writes its package to ``handoff/wombat4_compact`` with the same files as
-release 1.0's, for the layout of commit ``8343bb6``.
+release 1.0's, for the layout of commit ``86095e7``.
 
 The pad map, bond order and pad cells are release 1.0's, so the board is
 unchanged. The die is smaller, so the die attach and the bond wires must
@@ -175,21 +176,23 @@ the wires near the corners most.
 
 Clocks, modes, supplies, the reset, SPI and scan sequences and the
 keep-out are those of release 1.0. Against Wombat-DSA-4 the pin timing
-moves by at most 3.5 ns (scan input setup in shift mode, 8.90 ns of
+moves by at most 4.4 ns (scan input setup in shift mode, 8.23 ns of
 slack) and keeps every budget (``handoff/wombat4_compact/pin_timing.csv``).
-The status outputs keep +0.683 ns of setup slack against their 12 ns
-budget at the slow corner, against +0.885 ns on Wombat-DSA-4, after the
-layout's ECO sized their drivers for it (``runs/mends_all_levels.rst``).
+The status outputs keep +0.642 ns of setup slack against their 12 ns
+budget at the slow corner, against +0.206 ns on Wombat-DSA-4, after the
+compact die's ECO sized their drivers for it
+(``handoff/wombat4/pin_timing.csv``, ``handoff/wombat4_compact/pin_timing.csv``).
 
-In Wombat-DSA-4's refinement window the own supply analysis reads 66.4 mW
-for the compact die against 65.2 mW for Wombat-DSA-4, and its grid's most
-loaded via stacks carry 31.5% of the technology LEF's DC limit, with the
+In Wombat-DSA-4's refinement window the own supply analysis reads 66.7 mW
+for the compact die against 64.9 mW for Wombat-DSA-4, and its grid's most
+loaded via stacks carry 31.2% of the technology LEF's DC limit, with the
 analysis's 1.15 margin (estimates at the typical corner,
-``runs/mends_all_levels.rst``). In that window the TopMetal1 straps over
+``runs/core_ring_space.rst``). In that window the TopMetal1 straps over
 the datapath, east of the pool block (521 um wide against 647 um), carry
-1.2 (VDD) and 1.5 (VSS) times the largest strap current of Wombat-DSA-4's,
-and no TopMetal1 piece more than 2.6% of its limit (``python3
-scripts/strap_currents.py`` on the layouts of ``8343bb6``, estimates).
+1.3 (VDD) and 1.5 (VSS) times the largest strap current of Wombat-DSA-4's
+(0.887 and 2.696 mA against 0.703 and 1.792 mA), and no TopMetal1 piece
+more than 2.6% of its limit (``python3 scripts/strap_currents.py`` on the
+layouts of ``86095e7``, estimates).
 
 Wombat-DSA-4LP
 --------------
@@ -200,7 +203,7 @@ with a changed RTL and a new layout in the same floorplan. You change
 nothing on the board or in the package drawn for Wombat-DSA-4C, and host
 software runs unchanged. ``make handoff FLOW=build/wombat4_lp/flow`` writes
 its package to ``handoff/wombat4_lp``, for the layout sources of commit
-``8343bb6``, from which the layout of release 4.1 comes out unchanged.
+``37b24a3``.
 
 Host software cannot tell the two dies apart, because VERSION reads 0x0204
 on both and every register, output word and output cycle is the same.
@@ -216,9 +219,9 @@ workload's stream phase (4,243,623 to 4,289,000 ns, 1,002 samples out):
 ================================== ================= =================
 Figure                             Wombat-DSA-4C     Wombat-DSA-4LP
 ================================== ================= =================
-Refinement, sign-off               72.8 mW           52.0 mW
-Refinement, own analysis           66.4 mW           47.6 mW
-Refinement, core current (own)     48.2 mA           32.6 mA
+Refinement, sign-off               73.2 mW           51.8 mW
+Refinement, own analysis           66.7 mW           47.5 mW
+Refinement, core current (own)     48.5 mA           32.5 mA
 Stream phase, own analysis         54.1 mW           49.5 mW
 Stream phase, core current (own)   14.3 mA           10.4 mA
 Stream phase, pads (own)           37.0 mW           37.0 mW
@@ -227,11 +230,12 @@ Stream phase, pads (own)           37.0 mW           37.0 mW
 The own figures are estimates from the project's supply analysis
 (``make supply-em``), whose flip-flop power reads lower than the
 sign-off's (``runs/wombat4_power.rst``). In the refinement window the
-sign-off's IR drop is 0.15% or less, and the own analysis puts the grid's
-most loaded via stacks at 30.5% of the technology LEF's DC limit with its
-1.15 margin, every supply pad below 1.3% of its rating
-(``runs/wombat4_lp_mends.rst``). Wombat-DSA-4C's figures are those of its
-layout of release 4.2 (``runs/mends_all_levels.rst``).
+sign-off's IR drop is 0.16% or less on the compact die, and the own analysis puts the grid's
+most loaded via stacks at 31.2% of the technology LEF's DC limit with its
+1.15 margin (``runs/core_ring_space.rst``). The refinement figures are
+those of both levels' layouts with the core rings 5 um apart; the stream
+phase figures are from their layouts before (``runs/mends_all_levels.rst``,
+``runs/wombat4_lp_mends.rst``) and were not measured again.
 
 The pin timing report of this level (``handoff/wombat4_lp/pin_timing.csv``)
 drives ``clk``, ``adc_clk`` and ``spi_sck`` with a 1 ns edge at the pin,
@@ -240,13 +244,13 @@ where the other levels' reports have the constraints' driving cell
 source is specified by its edge at the pin, and the pad cell's delay is
 the same for any edge up to its 3.5 ns limit, so you can read these
 figures for any board clock whose edge at the pin is 1 ns or faster. With
-that model the status outputs show +3.092 ns of setup slack at the slow
+that model the status outputs show +2.904 ns of setup slack at the slow
 corner, near the sign-off's own figure, where Wombat-DSA-4C's report
-shows +0.683 ns. Every launch from a clock pin is about 2 to 3 ns earlier
+shows +0.642 ns. Every launch from a clock pin is about 2 to 3 ns earlier
 at the slow corner than in Wombat-DSA-4C's report, so input setup slack
-is smaller (sample inputs +40.869 ns, SPI inputs +45.328 ns, scan inputs
-+8.225 ns) and output hold slack too (stream outputs +0.909 ns slow and
-+0.147 ns fast). Every budget holds. The layout keeps the compact die's
+is smaller (sample inputs +42.028 ns, SPI inputs +46.787 ns, scan inputs
++7.016 ns) and output hold slack too (stream outputs +0.826 ns slow and
++0.124 ns fast). Every budget holds. The layout keeps the compact die's
 0.7 ns tighter status-output budget in its ECO, which costs nothing at
 the pins.
 
@@ -355,7 +359,7 @@ Pos. Side  Pin or supply    Direction Drive, mA Load limit, pF Pad cell         
 80   north ``VDD``          power                              sg13g2_IOPadVdd     364.0, 2280.0
 ==== ===== ================ ========= ========= ============== =================== ===================
 
-From ``make pad-map`` (``pad_map.csv`` of the hand-off, 80 pads), for the layout of commit 8343bb6.
+From ``make pad-map`` (``pad_map.csv`` of the hand-off, 80 pads), for the layout of commit c51c312.
 
 .. end of generated pads
 
@@ -400,20 +404,20 @@ which it may be earlier.
 ========================================== ===== ===== ======== ======== ================
 Pins                                       Mode  Check Slow, ns Fast, ns Worst pin, slow
 ========================================== ===== ===== ======== ======== ================
-``adc_data[*]``, ``adc_strobe``            func  setup +43.762  +47.058  ``adc_data[9]``
-``adc_data[*]``, ``adc_strobe``            func  hold  +1.474   +0.616   ``adc_data[15]``
-``spi_mosi``, ``spi_cs_n``                 func  setup +49.310  +52.761  ``spi_mosi``
-``spi_mosi``, ``spi_cs_n``                 func  hold  +1.957   +0.731   ``spi_mosi``
-``spi_miso``                               func  setup +44.279  +50.671  ``spi_miso``
-``spi_miso``                               func  hold  +8.757   +3.179   ``spi_miso``
-``irq``, ``lock``, ``ovf_in``, ``ovf_out`` func  setup +0.134   +7.241   ``ovf_out``
-``irq``, ``lock``, ``ovf_in``, ``ovf_out`` func  hold  +8.952   +3.303   ``irq``
-``out_data[*]``, ``out_strobe``            func  setup +3.547   +6.630   ``out_data[3]``
-``out_data[*]``, ``out_strobe``            func  hold  +2.850   +0.969   ``out_data[15]``
-``scan_en``, ``scan_in[*]``                shift setup +13.787  +20.119  ``scan_en``
-``scan_en``, ``scan_in[*]``                shift hold  +0.541   +0.233   ``scan_in[1]``
-``scan_out[*]``                            shift setup +11.819  +19.086  ``scan_out[0]``
-``scan_out[*]``                            shift hold  +8.823   +3.251   ``scan_out[3]``
+``adc_data[*]``, ``adc_strobe``            func  setup +43.640  +47.003  ``adc_data[6]``
+``adc_data[*]``, ``adc_strobe``            func  hold  +1.722   +0.751   ``adc_data[14]``
+``spi_mosi``, ``spi_cs_n``                 func  setup +48.870  +52.587  ``spi_mosi``
+``spi_mosi``, ``spi_cs_n``                 func  hold  +2.387   +0.899   ``spi_mosi``
+``spi_miso``                               func  setup +44.377  +50.697  ``spi_miso``
+``spi_miso``                               func  hold  +8.673   +3.156   ``spi_miso``
+``irq``, ``lock``, ``ovf_in``, ``ovf_out`` func  setup +0.214   +7.277   ``ovf_out``
+``irq``, ``lock``, ``ovf_in``, ``ovf_out`` func  hold  +9.009   +3.274   ``irq``
+``out_data[*]``, ``out_strobe``            func  setup +3.254   +6.558   ``out_data[2]``
+``out_data[*]``, ``out_strobe``            func  hold  +2.923   +0.988   ``out_data[15]``
+``scan_en``, ``scan_in[*]``                shift setup +12.760  +19.715  ``scan_en``
+``scan_en``, ``scan_in[*]``                shift hold  +0.463   +0.225   ``scan_in[0]``
+``scan_out[*]``                            shift setup +11.892  +19.140  ``scan_out[0]``
+``scan_out[*]``                            shift hold  +8.925   +3.269   ``scan_out[3]``
 ========================================== ===== ===== ======== ======== ================
 
 No margin is negative.
@@ -423,11 +427,11 @@ The status outputs' clock-to-out from the ``clk`` pin, against 12 ns:
 ====== =============== ====================
 Corner Earliest, ns    Latest, ns
 ====== =============== ====================
-slow   9.002 (``irq``) 11.616 (``ovf_out``)
-fast   3.353 (``irq``) 4.509 (``ovf_out``)
+slow   9.059 (``irq``) 11.536 (``ovf_out``)
+fast   3.324 (``irq``) 4.473 (``ovf_in``)
 ====== =============== ====================
 
-From ``make pin-timing`` (``pin_timing.csv`` of the hand-off, ``build/flow/reports/pin_timing.rpt``), for the layout of commit 8343bb6.
+From ``make pin-timing`` (``pin_timing.csv`` of the hand-off, ``build/flow/reports/pin_timing.rpt``), for the layout of commit c51c312.
 
 .. end of generated timing
 
@@ -464,12 +468,12 @@ wires and without derates. The skew is the spread of those arrivals.
 =========== ========== ========= ======== ======== ========
 Clock       Clock pins Least, ns Mean, ns Most, ns Skew, ps
 =========== ========== ========= ======== ======== ========
-``clk``     4138       3.876     3.952    4.020    144
-``adc_clk`` 311        3.349     3.424    3.469    120
-``spi_sck`` 82         3.417     3.461    3.475    58
+``clk``     4138       3.934     4.031    4.110    175
+``adc_clk`` 311        3.308     3.411    3.440    132
+``spi_sck`` 82         3.315     3.334    3.375    61
 =========== ========== ========= ======== ======== ========
 
-From ``make clock-tree`` (``build/own/clock_tree/clock_tree.csv``, slow corner), for the layout of commit 8343bb6.
+From ``make clock-tree`` (``build/own/clock_tree/clock_tree.csv``, slow corner), for the layout of commit c51c312.
 
 .. end of generated clocks
 
@@ -497,31 +501,31 @@ Pos. Net       Pad                   Current, mA Limit, mA Use, %
 ==== ========= ===================== =========== ========= ======
 1    ``IOVDD`` u_pad_iovdd_w0.u_cell 0.00        2730      0.00
 20   ``IOVSS`` u_pad_iovss_w0.u_cell 0.00        2730      0.00
-21   ``VDD``   u_pad_vdd_s0.u_cell   2.26        747       0.30
-22   ``VSS``   u_pad_vss_s0.u_cell   2.84        747       0.38
-27   ``VDD``   u_pad_vdd_s1.u_cell   1.22        747       0.16
+21   ``VDD``   u_pad_vdd_s0.u_cell   2.28        747       0.30
+22   ``VSS``   u_pad_vss_s0.u_cell   2.87        747       0.38
+27   ``VDD``   u_pad_vdd_s1.u_cell   1.24        747       0.17
 28   ``VSS``   u_pad_vss_s1.u_cell   0.92        747       0.12
 29   ``IOVDD`` u_pad_iovdd_s0.u_cell 0.89        2730      0.03
 32   ``IOVSS`` u_pad_iovss_s0.u_cell 0.90        2730      0.03
-33   ``VDD``   u_pad_vdd_s2.u_cell   1.20        747       0.16
-34   ``VSS``   u_pad_vss_s2.u_cell   0.83        747       0.11
+33   ``VDD``   u_pad_vdd_s2.u_cell   1.22        747       0.16
+34   ``VSS``   u_pad_vss_s2.u_cell   0.84        747       0.11
 39   ``VDD``   u_pad_vdd_s3.u_cell   2.44        747       0.33
-40   ``VSS``   u_pad_vss_s3.u_cell   2.54        747       0.34
+40   ``VSS``   u_pad_vss_s3.u_cell   2.55        747       0.34
 59   ``IOVSS`` u_pad_iovss_e0.u_cell 1.76        2730      0.06
 60   ``IOVDD`` u_pad_iovdd_e0.u_cell 1.77        2730      0.06
-61   ``VSS``   u_pad_vss_n3.u_cell   2.35        747       0.31
-62   ``VDD``   u_pad_vdd_n3.u_cell   2.13        747       0.28
-63   ``VSS``   u_pad_vss_n2.u_cell   0.48        747       0.06
-64   ``VDD``   u_pad_vdd_n2.u_cell   0.88        747       0.12
+61   ``VSS``   u_pad_vss_n3.u_cell   2.37        747       0.32
+62   ``VDD``   u_pad_vdd_n3.u_cell   2.13        747       0.29
+63   ``VSS``   u_pad_vss_n2.u_cell   0.49        747       0.07
+64   ``VDD``   u_pad_vdd_n2.u_cell   0.90        747       0.12
 69   ``IOVSS`` u_pad_iovss_n0.u_cell 0.00        2730      0.00
 72   ``IOVDD`` u_pad_iovdd_n0.u_cell 0.00        2730      0.00
-73   ``VSS``   u_pad_vss_n1.u_cell   0.94        747       0.13
-74   ``VDD``   u_pad_vdd_n1.u_cell   1.30        747       0.17
-79   ``VSS``   u_pad_vss_n0.u_cell   2.60        747       0.35
-80   ``VDD``   u_pad_vdd_n0.u_cell   2.07        747       0.28
+73   ``VSS``   u_pad_vss_n1.u_cell   0.96        747       0.13
+74   ``VDD``   u_pad_vdd_n1.u_cell   1.34        747       0.18
+79   ``VSS``   u_pad_vss_n0.u_cell   2.64        747       0.35
+80   ``VDD``   u_pad_vdd_n0.u_cell   2.10        747       0.28
 ==== ========= ===================== =========== ========= ======
 
-From ``make supply-em`` (``build/own/supply_em/supply_em.csv``, estimates at the typical corner), for the layout of commit 8343bb6.
+From ``make supply-em`` (``build/own/supply_em/supply_em.csv``, estimates at the typical corner), for the layout of commit c51c312.
 
 .. end of generated supply
 
@@ -537,7 +541,7 @@ Figure                Corner  Value
 Power at the workload typical 24.8 mW
 ===================== ======= =======
 
-From the sign-off's ``power`` check, recorded in ``runs/signoff.csv``, for the layout of commit 8343bb6.
+From the sign-off's ``power`` check, recorded in ``runs/signoff.csv``, for the layout of commit c51c312.
 
 .. end of generated power
 
@@ -598,7 +602,7 @@ Input          Output          Flip-flops
 ``scan_in[3]`` ``scan_out[3]`` 1131
 ============== =============== ==========
 
-From ``make scan-shift`` (``build/own/scan_shift/run.log``), for the layout of commit 8343bb6.
+From ``make scan-shift`` (``build/own/scan_shift/run.log``), for the layout of commit c51c312.
 
 .. end of generated scan
 
@@ -638,7 +642,7 @@ TopMetal2 ``VDD`` east-west   6         1,780.32, 1,840.32, 1,900.32, 1,960.32, 
 TopMetal2 ``VSS`` east-west   6         1,750.32, 1,810.32, 1,870.32, 1,930.32, 1,990.32
 ========= ======= =========== ========= ================================================
 
-From the final DEF (``build/flow/final/wombat.def``), for the layout of commit 8343bb6.
+From the final DEF (``build/flow/final/wombat.def``), for the layout of commit c51c312.
 
 .. end of generated keepout
 
@@ -668,35 +672,35 @@ rules that place them.
 ========== ===== ============ ============
 Group      Cells x, um        y, um
 ========== ===== ============ ============
-capture    13    384 to 444   643 to 654
-correlator 13    1043 to 1110 1652 to 1659
-crossbar   13    941 to 1020  820 to 828
-grid_0_0   13    491 to 557   491 to 499
-grid_0_4   13    493 to 557   1610 to 1618
+capture    13    384 to 447   639 to 658
+correlator 13    1045 to 1107 1652 to 1656
+crossbar   13    942 to 1019  820 to 828
+grid_0_0   13    493 to 557   495 to 499
+grid_0_4   13    494 to 558   1610 to 1618
 grid_1_0   13    775 to 837   495 to 495
 grid_1_4   13    775 to 837   1614 to 1618
 grid_2_0   13    1055 to 1117 495 to 495
-grid_2_4   13    1053 to 1121 1610 to 1618
+grid_2_4   13    1055 to 1121 1610 to 1618
 grid_3_0   13    1335 to 1397 495 to 495
-grid_3_4   13    1332 to 1398 1614 to 1618
+grid_3_4   13    1332 to 1397 1614 to 1618
 grid_3_5   13    1335 to 1397 1886 to 1886
 grid_4_0   13    1615 to 1677 495 to 495
-grid_4_1   13    1614 to 1679 771 to 779
-grid_4_2   13    1615 to 1677 1055 to 1058
+grid_4_1   13    1612 to 1679 771 to 779
+grid_4_2   13    1615 to 1677 1055 to 1055
 grid_4_3   13    1615 to 1677 1334 to 1334
-grid_4_4   13    1612 to 1679 1610 to 1618
-grid_4_5   13    1609 to 1679 1879 to 1890
+grid_4_4   13    1614 to 1677 1610 to 1622
+grid_4_5   13    1610 to 1679 1882 to 1890
 grid_5_0   13    1885 to 1947 495 to 495
-grid_5_1   13    1884 to 1948 775 to 779
-grid_5_2   13    1884 to 1949 1051 to 1058
-grid_5_3   13    1885 to 1947 1331 to 1338
+grid_5_1   13    1883 to 1952 775 to 782
+grid_5_2   13    1885 to 1947 1055 to 1058
+grid_5_3   13    1885 to 1958 1334 to 1342
 grid_5_4   13    1885 to 1947 1614 to 1614
-output     13    1845 to 1915 1414 to 1421
-resampler  13    1515 to 1577 971 to 979
+output     13    1844 to 1907 1406 to 1425
+resampler  13    1515 to 1575 971 to 975
 sequencer  13    945 to 1004  1459 to 1470
 ========== ===== ============ ============
 
-From the layout flow's spare cell report (``build/flow/reports/spares.rpt``), for the layout of commit 8343bb6.
+From the layout flow's spare cell report (``build/flow/reports/spares.rpt``), for the layout of commit c51c312.
 
 .. end of generated spares
 

@@ -36,8 +36,9 @@ sources. ``wombat4_lp/sources.py`` writes the copy into
 ``build/wombat4_lp/src`` and hooks the directed tests of the snapshot read
 and the stream after a capture reset into its bench
 (``tests_directed.patch``). Since both mends moved into ``rtl/`` in release
-4.2, the copy comes out byte for byte as in release 4.1, and so does the
-layout; only the commit that its package names changed.
+4.2, the copy comes out byte for byte as in release 4.1. Its layout was
+made again, with the same synthesis, when the core rings moved 5 um apart
+(``runs/core_ring_space.rst``).
 
 The level is built in ``build/wombat4_lp/root``, which lays the settings
 and scripts of ``wombat4_lp/`` over the compact die's run folder. They
@@ -89,7 +90,9 @@ of Wombat-DSA-4C's power before the change), ``runs/wombat4_lp_rate.rst``
 (layout, power and sign-off of release 4.0) and
 ``runs/wombat4_lp_mends.rst`` (the two mends, their tests, and the layout
 and sign-off of release 4.1). ``runs/mends_all_levels.rst`` records its
-sign-off at release 4.2, with every figure as at release 4.1.
+sign-off at release 4.2, with every figure as at release 4.1, and
+``runs/core_ring_space.rst`` the layout and sign-off with the core rings
+5 um apart.
 
 Wombat-DSA-4C
 -------------
@@ -143,11 +146,12 @@ rather than committed.
 The first floorplan passed its outline trial
 (``runs/wombat4_compact_outline.rst``), and the abutting pad ring passed
 the kit's DRC deck with every joint clean
-(``runs/wombat4_compact_pad_ring.rst``). Its layout with both mends, built
-from the sources of commit ``8343bb6`` by a new run with the floorplan,
-settings and scripts of release 3.0, gave SIGNOFF PASS with 31 checks in
-both modes at three corners, also in a release run that caught all eight
-faults of the own checks, and its own checks passed
+(``runs/wombat4_compact_pad_ring.rst``). Its layout with both mends and
+the core rings 5 um apart, built from the sources of commit ``86095e7``
+with the floorplan, settings and scripts of release 3.0, gave SIGNOFF PASS
+with 31 checks in both modes at three corners, and its own checks passed
+(``runs/core_ring_space.rst``). The release run of the layout before the
+rings moved apart caught all eight faults of the own checks
 (``runs/mends_all_levels.rst``). Release 3.0's layout is recorded in
 ``runs/wombat4_compact_signoff.rst``.
 
@@ -160,8 +164,8 @@ Wombat-DSA-4's netlist, the same synthesis byte for byte with VERSION
 package with the same pad map and bond order. The die is 5,017,600 um2,
 15% less than Wombat-DSA-4's 5,904,900 um2 and 12% less than release
 1.0's 5,688,225 um2. The figures below are those of the layout of commit
-``8343bb6``: its sign-off (recorded in ``runs/signoff.csv`` at
-``6831fa6``) and ``make own-checks`` on it (``runs/mends_all_levels.rst``).
+``86095e7``: its sign-off (recorded in ``runs/signoff.csv``) and ``make
+own-checks`` on it (``runs/core_ring_space.rst``).
 The outline trial is release 3.0's. The RTL's bench, mutant and coverage
 figures are Wombat-DSA-4's.
 
@@ -172,7 +176,7 @@ Pad-limited die, 20 pads a side at 80 um        2,240 x 2,240 um,        sign-of
 (locked goal at most 5,022,081 um2)             pads abutting at 80 um   (``runs/wombat4_compact_outline.rst``)
 Square core at 52% utilization                  1,500.66 um side (397    ``make utilization``
                                                 rows); 51.6% at sizing,
-                                                54.3% placed, 56.7%
+                                                54.4% placed, 57.0%
                                                 final
 Abutting pad ring clean in the kit's DRC deck   84 joints clean, no I/O  ``make pad-ring-drc``,
                                                 filler, in the           ``make pad-ring-drc-final``
@@ -181,31 +185,33 @@ Abutting pad ring clean in the kit's DRC deck   84 joints clean, no I/O  ``make 
 Outline trial: no region above about 60%, no    regions at most 57.2%;   ``make region-density``
 overflow, placed setup within 5% of the period  no overflow; placed      (``runs/wombat4_compact_outline.rst``,
                                                 setup WNS +0.227 ns      release 3.0)
-``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.672 ns,     sign-off ``slack``, mode ``func``
-uncertainty, 50 ps hold uncertainty             hold WNS +0.087 ns
-Scan shift and capture at 25 MHz                setup +8.236 ns,         sign-off ``slack``, mode ``shift``
-                                                hold +0.083 ns
-Status outputs 12 ns from the ``clk`` pin       +0.683 ns (pin timing    ``make pin-timing``, sign-off
-                                                report), +2.934 ns       ``slack``
+``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.339 ns,     sign-off ``slack``, mode ``func``
+uncertainty, 50 ps hold uncertainty             hold WNS +0.060 ns
+Scan shift and capture at 25 MHz                setup +6.515 ns,         sign-off ``slack``, mode ``shift``
+                                                hold +0.060 ns
+Status outputs 12 ns from the ``clk`` pin       +0.642 ns (pin timing    ``make pin-timing``, sign-off
+                                                report), +2.929 ns       ``slack``
                                                 (sign-off)
 Refinement pass at most 35,000 cycles           32,961 cycles, 4 taps    sign-off ``bench``, ``goals``
                                                 per cycle
 Netlist equal to Wombat-DSA-4's                 byte for byte, 42,210    synthesis of both compared,
                                                 cells                    sign-off ``size``
-Static IR drop at most 3% per rail,             VDD 0.136%, VSS 0.148%   sign-off ``ir``
+Static IR drop at most 3% per rail,             VDD 0.127%, VSS 0.159%   sign-off ``ir``
 refinement window
 DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
+TopMetal2 space beside lines wider than 5 um    no space under 5 um      ``make wide-space``
+(the kit's TM2.bR)
 North-east keep-out 300 x 300 um, no fill       0 shapes up to Metal5    ``make check-floorplan-final``
 Four scan chains of equal length                4 x 1,205, all shift     ``make scan-shift``
-SRAM clock pins within 150 ps of their          -91 to +34 ps            ``make clock-tree``
+SRAM clock pins within 150 ps of their          -85 to +40 ps            ``make clock-tree``
 registers
 Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
                                                 9,999 reads
-Bank read path, address issue to window         worst stage +0.901 ns;   ``make bank-paths``
+Bank read path, address issue to window         worst stage +0.882 ns;   ``make bank-paths``
 register                                        select wire up to        (``doc/bank_paths_wombat4_compact.rst``)
-                                                2,683 um (Wombat-DSA-4:
-                                                +0.924 ns, 2,375 um)
-Supply currents in the refinement window        via stacks at 31.5% of   ``make supply-em`` (estimate)
+                                                1,814 um (Wombat-DSA-4:
+                                                +0.872 ns, 2,672 um)
+Supply currents in the refinement window        via stacks at 31.2% of   ``make supply-em`` (estimate)
                                                 the DC limit with a 1.15
                                                 margin
 Spare cells for metal-only changes              26 groups, 338 cells,    ``reports/spares.rpt`` of the flow
@@ -213,7 +219,7 @@ Spare cells for metal-only changes              26 groups, 338 cells,    ``repor
 Mutants; line and branch coverage               28/30, 17/20; 99.6%,     sign-off ``mutants``,
                                                 98.9%                    ``coverage``
 Equivalence with its RTL                        proved (``equiv``)       sign-off ``equiv``, ``rtl``
-Power in the refinement window                  72.8 mW (typical)        sign-off ``power``
+Power in the refinement window                  73.2 mW (typical)        sign-off ``power``
 =============================================== ======================== ==================================
 
 Wombat-DSA-4
@@ -233,14 +239,17 @@ release 4.2.
    :alt: Layout of Wombat-DSA-4
 
 The picture is Wombat-DSA-4's final layout, built by ``make wombat4-flow``
-from the sources of commit ``8343bb6`` and signed off in
-``runs/mends_all_levels.rst``.
+from the sources of commit ``86095e7`` and signed off in
+``runs/core_ring_space.rst``.
 
 Wombat-DSA-4 is signed off by ``signoff run signoff/wombat4.toml``. Its
-layout with both mends gave SIGNOFF PASS, also in a release run that
-caught all eight faults of the own checks, and its own checks pass, ``make
-supply-em`` in the refinement window among them
-(``runs/mends_all_levels.rst``). Release 2.0's layout is recorded in
+layout with both mends and the core rings 5 um apart gave SIGNOFF PASS,
+and its own checks pass, ``make supply-em`` in the refinement window
+among them (``runs/core_ring_space.rst``). Its ECO
+(``wombat4/flow/eco.tcl``) runs release 1.0's and then delays each SRAM
+clock pin that lies more than 150 ps before a register on its pins. The
+release run of the layout before the rings moved apart caught all eight
+faults of the own checks (``runs/mends_all_levels.rst``). Release 2.0's layout is recorded in
 ``runs/wombat4_signoff.rst`` and ``runs/release_wombat4.rst``. Its die
 goal, 5,904,900 um2, stands in the locked limits
 (``runs/wombat4_outline.rst``).
@@ -263,15 +272,16 @@ Targets and results
 
 Wombat-DSA-4 is revision 2's RTL with ``TAPS`` = 4 (VERSION 0x0204),
 laid out by release 1.0's flow in ``build/wombat4/flow`` from the sources
-of commit ``8343bb6`` (``wombat4/``). Its figures come from ``signoff run
-signoff/wombat4.toml`` at that layout (recorded at ``6831fa6``) and ``make
-own-checks FLOW=build/wombat4/flow`` (``runs/mends_all_levels.rst``).
+of commit ``86095e7`` (``wombat4/``). Its figures come from ``signoff run
+signoff/wombat4.toml`` at that layout (recorded in ``runs/signoff.csv``)
+and ``make own-checks FLOW=build/wombat4/flow``
+(``runs/core_ring_space.rst``).
 
 =============================================== ======================== ==================================
 Target                                          Wombat-DSA-4             Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz, both modes                     setup WNS +0.887 ns,     sign-off ``slack``
-                                                hold WNS +0.049 ns
+``clk`` 120 MHz, both modes                     setup WNS +0.833 ns,     sign-off ``slack``
+                                                hold WNS +0.088 ns
 Refinement pass at most 35,000 cycles, taps     32,961 cycles, 4 taps    sign-off ``bench``, ``goals``
 per cycle exactly 4 (locked goals)              per cycle
 Lossless input rate during refinement           1.1625 MS/s against the  ``make wombat4-rate``
@@ -284,20 +294,21 @@ Die at most 5,904,900 um2 (locked goal)         2,430 x 2,430 um, pad    sign-of
                                                 pitch 89.50 um           (``runs/wombat4_outline.rst``)
 Pad-limited die (2,240 um)                      2,430 um, core-limited   pending as
                                                                          ``pad_limited_die_wombat4``
-Static IR drop at most 3%, refinement window    0.162% at 71.7 mW        sign-off ``power``, ``ir``
+Static IR drop at most 3%, refinement window    0.159% at 71.4 mW        sign-off ``power``, ``ir``
 DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
+TopMetal2 space beside lines wider than 5 um    no space under 5 um      ``make wide-space``
+(the kit's TM2.bR)
 Four scan chains of equal length                1,205 each, all shift    ``make scan-shift``
-SRAM clock pins within 150 ps of their          -89 to +19 ps            ``make clock-tree``
+SRAM clock pins within 150 ps of their          -139 to +96 ps           ``make clock-tree``
 registers
 Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
                                                 9,999 reads
-Bank read path                                  worst stage +0.924 ns;   ``make bank-paths``
+Bank read path                                  worst stage +0.872 ns;   ``make bank-paths``
                                                 select wire up to        (``doc/bank_paths_wombat4.rst``)
-                                                2,375 um
-Supply currents in the refinement window        via stacks at 27.3% of   ``make supply-em``
+                                                2,672 um
+Supply currents in the refinement window        via stacks at 26.9% of   ``make supply-em``
                                                 the DC limit with the    (estimate)
-                                                1.15 margin, 23.7%
-                                                without
+                                                1.15 margin
 Mutants; line and branch coverage               28/30, 17/20; 99.6%,     sign-off ``mutants``,
                                                 98.9%                    ``coverage``
 Equivalence with its RTL                        proved (``equiv``)       sign-off ``equiv``, ``rtl``
@@ -321,8 +332,8 @@ makes the same change again on release 1.0's layout with both mends.
 The picture shows the wiring that revision 2 draws on Metal2 (red) and
 Metal3 (green) over a dimmed outline of the chip, with the SRAMs, the
 register file's cells, the spare groups taken and a scale. It is drawn by
-``make eco`` (``eco/picture.py``) from the layout of commit ``6f01d81``
-(``runs/mends_all_levels.rst``).
+``make eco`` (``eco/picture.py``) from the layout of commit ``34c9668``
+(``runs/core_ring_space.rst``).
 
 Revision 2 is signed off in the same way as release 1.0, also in a
 release run on the change made on the layout with both mends
@@ -347,11 +358,11 @@ Command                                             What it does
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Revision 2 is the layout of commit ``6f01d81``: release 1.0's routed
+Revision 2 is the layout of commit ``34c9668``: release 1.0's routed
 database with 27 spare cells wired by ``eco/patch.tcl``, the touched nets
 routed on Metal2 and Metal3 with every other net held, and the released
 nets on Metal4 and above reached through taps (``runs/eco.rst`` describes
-the method, ``runs/mends_all_levels.rst`` this layout). Its figures come
+the method, ``runs/core_ring_space.rst`` this layout). Its figures come
 from ``signoff run signoff/wombat_rev2.toml`` (recorded in
 ``runs/signoff.csv``) and ``make own-checks FLOW=build/eco``. Where the
 table of release 1.0 is not repeated here, revision 2 gives the same
@@ -370,7 +381,7 @@ Metal-only change                               0 cells added, removed,  sign-of
 Changed masks                                   Metal1, Via1, Metal2,    ``eco/gds.py``, sign-off
                                                 Via2, Metal3             ``frozen``
 Base layers equal to release 1.0                23 layer digests equal   ``eco/base_check.py``
-``irq`` within 12 ns of ``clk``                 10.545 ns slow, 4.207    ``make rev2-timing``
+``irq`` within 12 ns of ``clk``                 10.599 ns slow, 4.172    ``make rev2-timing``
                                                 ns fast
 Scan chains of the change                       1,130, 1,131, 1,132,     ``make scan-shift FLOW=build/eco``
                                                 1,131, all shift
@@ -397,17 +408,18 @@ directed test that fails without it.
    :width: 320
    :alt: Layout of release 1.0
 
-The picture is release 1.0's final layout with both mends, drawn by
-``make picture`` from the sources of commit ``8343bb6``. That layout is the
-one that ``runs/mends_all_levels.rst`` signs off.
+The picture is release 1.0's final layout, drawn by ``make picture`` from
+the sources of commit ``c51c312``. That layout is the one that
+``runs/core_ring_space.rst`` signs off.
 
 ``signoff run signoff/wombat.toml`` gave SIGNOFF PASS (31 checks, both
 modes, slow, typical and fast corners) on the routed, filled GDS, and the
 project's own netlist and layout checks pass. Release 1.0's own layout and
 its release run, with all eight faults of the own checks caught, are
 recorded in ``runs/signoff_full.rst`` and ``runs/release.rst``; the
-release run on the layout with both mends caught all eight as well
-(``runs/mends_all_levels.rst``). The kit's
+release run on the layout with both mends, before the core rings moved
+apart, caught all eight as well (``runs/mends_all_levels.rst``). No
+release run has been made on the layout with the rings 5 um apart. The kit's
 extra DRC rules are not run at a release of over 10,000 cells. The
 commands of the README work on release 1.0 as they stand.
 
@@ -416,49 +428,51 @@ Targets and results
 
 Release 1.0 is the commit tagged ``v1.0``, described in
 ``doc/release_notes.rst``. The layout that the repository builds now has
-the mends of release 4.2 and comes from the sources of commit
-``8343bb6``, laid out by a new run of the same flow. The figures below
-come from its sign-off (recorded in ``runs/signoff.csv`` at ``6831fa6``)
-and from ``make own-checks`` on it (``runs/mends_all_levels.rst``).
+the mends of release 4.2 and the core rings 5 um apart, and comes from the
+sources of commit ``c51c312``, laid out by the same flow. The figures
+below come from its sign-off (recorded in ``runs/signoff.csv``) and from
+``make own-checks`` on it (``runs/core_ring_space.rst``).
 
 =============================================== ======================== ==================================
 Target                                          Measured                 Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.580 ns,     sign-off ``slack``, mode ``func``
-uncertainty, 50 ps hold uncertainty             hold WNS +0.071 ns
-Scan shift and capture at 25 MHz                setup +8.034 ns,         sign-off ``slack``, mode ``shift``
-                                                hold +0.032 ns
+``clk`` 120 MHz (8.333 ns), 250 ps setup        setup WNS +0.854 ns,     sign-off ``slack``, mode ``func``
+uncertainty, 50 ps hold uncertainty             hold WNS +0.066 ns
+Scan shift and capture at 25 MHz                setup +7.108 ns,         sign-off ``slack``, mode ``shift``
+                                                hold +0.066 ns
 Refinement pass at most 35,000 cycles x 4 /     65,729 cycles at         sign-off ``bench``, ``goals``
 ``TAPS`` (``TAPS`` = 2: 70,000)                 ``TAPS`` = 2, goal       (``test=workload``)
                                                 32,864 of 35,000
 About 32,000 cells (size check: 1.5 x 64,000)   36,152 after synthesis   sign-off ``size``
-Static IR drop at most 3% per rail              VDD 0.047%, VSS 0.047%   sign-off ``ir``
+Static IR drop at most 3% per rail              VDD 0.048%, VSS 0.053%   sign-off ``ir``
 DRC and LVS of the filled GDS                   0 markers, LVS clean     sign-off ``drc``, ``lvs``
+TopMetal2 space beside lines wider than 5 um    no space under 5 um      ``make wide-space``
+(the kit's TM2.bR)
 Square core at 52% utilization                  1,674.54 um side; 32.0%  ``make utilization``, pending as
-                                                at sizing, 35.5% final   ``utilization_release``
+                                                at sizing, 35.3% final   ``utilization_release``
 Die at most 5,688,225 um2 (locked goal)         2,385 x 2,385 um         sign-off ``goals``
 Pad-limited die (2,240 um)                      2,385 um, core-limited   pending as ``pad_limited_die``
 North-east keep-out 300 x 300 um, no fill       0 shapes up to Metal5    ``make check-floorplan-final``
 Four scan chains of equal length                1,130, 1,130, 1,130,     ``make scan-shift``
                                                 1,131, all shift
-SRAM clock pins within 150 ps of their          -107 to +2 ps            ``make clock-tree``
+SRAM clock pins within 150 ps of their          -128 to +27 ps           ``make clock-tree``
 registers
-``clk`` insertion delay and skew (reported)     3.88 to 4.02 ns, 144 ps  ``make clock-tree``
+``clk`` insertion delay and skew (reported)     3.93 to 4.11 ns, 175 ps  ``make clock-tree``
 Fixed bank read latency on the routed netlist   every bank, 4 cycles,    ``make bank-latency``
                                                 9,999 reads
-Bank read path, address issue to window         worst stage +0.950 ns;   ``make bank-paths``
+Bank read path, address issue to window         worst stage +0.927 ns;   ``make bank-paths``
 register                                        select wire up to        (``doc/bank_paths.rst``)
-                                                2,397 um
-Supply-pad and grid DC currents                 25.5% of the LEF limit   ``make supply-em`` (estimate, see
+                                                2,009 um
+Supply-pad and grid DC currents                 20.4% of the LEF limit   ``make supply-em`` (estimate, see
                                                 at most, with the 1.15   ``runs/supply_pads.rst``)
                                                 margin; supply pads at
-                                                most 2.84 mA
+                                                most 2.87 mA
 Spare cells for metal-only changes              26 groups, 338 cells,    ``reports/spares.rpt`` of the flow
                                                 1% of the cell area
 Mutants caught (85% of 30, 70% of 20 in         28/30, 17/20             sign-off ``mutants``
 control)
 Line and branch coverage at least 90%           99.6%, 98.9%             sign-off ``coverage``
-Workload power                                  24.8 mW (typical)        sign-off ``power``
+Workload power                                  24.9 mW (typical)        sign-off ``power``
 =============================================== ======================== ==================================
 
 Sign-off of every level

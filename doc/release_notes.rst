@@ -1,6 +1,65 @@
 Release notes
 =============
 
+After release 4.2.1
+-------------------
+
+The commits after release 4.2.1 are not a release yet. They lay out all
+five levels again with the core supply rings 5 um apart on TopMetal2, and
+their packages replace those of release 4.2.1 (``handoff/`` for the layout
+sources of commit ``c51c312``, ``handoff/rev2`` for ``34c9668``, and
+``handoff/wombat4`` and ``handoff/wombat4_compact`` for ``86095e7``, and
+``handoff/wombat4_lp`` for ``37b24a3``). Function, pins, registers,
+VERSION values, dies and pass lengths are unchanged on every level.
+
+- TopMetal2 space. The VDD and VSS rings ran 2 um apart on TopMetal2 along
+  the south and north sides, 10 um wide each, which breaks the kit's rule
+  TM2.bR (5 um beside a line wider than 5 um over a parallel run of more
+  than 50 um) at two places on every level. The kit's deck does not report
+  a wide line beside another wide line, so the sign-off's DRC passed them.
+  The rings now lie 5 um apart, and ``make wide-space``, one of the own
+  checks, fails on any such space in the final GDS
+  (``runs/core_ring_space.rst``).
+- Layouts. Every level was laid out again from the power grid on, with
+  its synthesis unchanged. Revision 2's metal change was made again on
+  the new release 1.0 and still changes Metal1, Via1, Metal2, Via2 and
+  Metal3 only; its scripts now take a FLAGS clock net with room and leave
+  out a tap Via1 that crowds a released one a few nm off its track.
+  Wombat-DSA-4's ECO now delays an SRAM clock pin that the routed tree
+  brings more than 150 ps before a register on its pins.
+- Sign-off. ``signoff run --record`` passes on release 1.0, revision 2 (see ``runs/core_ring_space.rst``),
+  Wombat-DSA-4 and Wombat-DSA-4C in both modes at three corners, and
+  fails one ``electrical`` item on Wombat-DSA-4LP (below). The own checks
+  pass on every new layout (``runs/core_ring_space.rst``):
+
+  ================= ============ ============ ======================
+  Level             Setup WNS    Hold WNS     Power (typical)
+  ================= ============ ============ ======================
+  Release 1.0       +0.854 ns    +0.066 ns    24.95 mW, workload
+  Revision 2        --           --           see the run record
+  Wombat-DSA-4      +0.833 ns    +0.088 ns    71.36 mW, refinement
+  Wombat-DSA-4C     +0.339 ns    +0.060 ns    73.17 mW, refinement
+  Wombat-DSA-4LP    +0.338 ns    +0.053 ns    51.83 mW, refinement
+  ================= ============ ============ ======================
+
+Known issues of the releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``wombat_rev2:drc:rule/TM2.bR``: the layouts of every release up to
+  4.2.1 draw the core rings with the same settings, 10 um wide and 2 um
+  apart, so every level of them has two TopMetal2 spaces of 2.0 um
+  between the rings on the south and north sides, against the kit's 5 um.
+  ``make wide-space`` measured them on release 1.0 and revision 2 of
+  release 4.2.1 (2.00 um over 1,698.2 um at (1192.32, 342.32) and
+  (1192.32, 2042.86) um); the other levels and releases were not
+  measured. The layouts after release 4.2.1 have none.
+- ``wombat4_lp:electrical:capacitance/func/slow_1p08V_125C`` (and
+  ``.../shift/...``): on the layout of Wombat-DSA-4LP after
+  release 4.2.1, ``u_core.u_pool.g_bank[5].word[13]$_DFF_P_/Q`` drives
+  305 fF at the slow corner against its 300 fF limit, in both modes, so
+  that layout is not signed off. Release 4.2.1's layout of the level
+  passes this check.
+
 Release 4.2.1
 -------------
 

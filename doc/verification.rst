@@ -733,8 +733,9 @@ Supply pad currents gives the currents of both layouts.
 Results
 ~~~~~~~
 
-All six checks passed in one run of ``make own-checks`` (``TAPS`` = 2) on
-the layout of commit ``8343bb6``, built by ``make gds views``:
+All seven checks passed in one run of ``make own-checks`` (``TAPS`` = 2)
+on the layout of commit ``c51c312``, built by ``make gds views``
+(``runs/core_ring_space.rst``):
 
 ================= ===========================================================================
 Check             Result
@@ -744,17 +745,19 @@ Scan shift        4,521 scan flip-flops, chains of 1,130, 1,130, 1,130 and 1,131
 Outputs           27 output bits known and at their idle levels at 1,322 clock edges over
 after reset       10 us, on the RTL and on the netlist
 Bank latency      9,999 window reads, every bank as every window word, all four cycles
-Bank paths        worst setup slack 0.950 ns (DOUT to output register, bank 2), 3.818 ns
-                  (output register to select, bank 4) and 6.144 ns (select to window);
+Bank paths        worst setup slack 0.927 ns (DOUT to output register, bank 7), 3.871 ns
+                  (output register to select, bank 6) and 6.076 ns (select to window);
                   see :doc:`bank_paths`
-Clock tree        ``clk`` 4,138 pins, 3.88 to 4.02 ns, skew 144 ps; ``adc_clk`` 311 pins,
-                  3.35 to 3.47 ns, skew 120 ps; ``spi_sck`` 82 pins, 3.42 to 3.48 ns, skew
-                  58 ps; SRAM clock pins −107 to +2 ps from their registers
-Supply currents   22.9 mW at the workload, 8.8 mW of it in the pads, so 11.7 mA of core
-                  current; largest use of a limit 25.5% with the 1.15 margin (a VSS Via1
-                  array); supply pads at most 2.84 mA (``u_pad_vss_s0``) against an
+Clock tree        ``clk`` 4,138 pins, 3.93 to 4.11 ns, skew 175 ps; ``adc_clk`` 311 pins,
+                  3.31 to 3.44 ns, skew 132 ps; ``spi_sck`` 82 pins, 3.32 to 3.38 ns, skew
+                  61 ps; SRAM clock pins −128 to +27 ps from their registers
+Supply currents   23.0 mW at the workload, 8.8 mW of it in the pads, so 11.9 mA of core
+                  current; largest use of a limit 20.4% with the 1.15 margin (the VSS via
+                  stack, Via1 to Via4); supply pads at most 2.87 mA (``u_pad_vss_s0``) against an
                   estimated 747 mA, every core supply pad carrying current through its
                   own stub
+Wide-line space   no TopMetal2 space under 5 um beside a line wider than 5 um over a run
+                  of more than 50 um (318 parts wider than 5 um)
 ================= ===========================================================================
 
 Release 1.0's layout before the mends (commit ``2defa07``) is described
@@ -789,6 +792,8 @@ tie cell is ``sg13g2_tiehi``                                   with the right ce
 Wombat-DSA-4's activity file of the refinement window from a   "the activity annotates only 29.3% of the
 bench built without ``--trace-underscore`` (``make supply-em`` pins, not 95%"
 with ``--activity``)
+Final GDS of release 1.0 and of revision 2 built from commit   two spaces of 2.00 um over 1,698.2 um, at
+``d0cffa5``, whose core rings run 2 um apart on TopMetal2      (1192.32, 342.32) and (1192.32, 2042.86)
 ============================================================== ==============================================
 
 These checks are now planted again by the sign-off. Each has a
@@ -820,6 +825,9 @@ Fault                      Target                    Damage                     
                                                      keep-out of the final GDS
 ``pool_bank_mirrored``     ``check-floorplan``       pool bank 2 mirrored in the placed   pins face north, channel of
                                                      DEF                                  20.3 um
+``core_rings_close``       ``wide-space``            south inner core ring widened on     one space of 2.00 um over
+                                                     TopMetal2 to 2 um from the outer one 1,698.2 um
+                                                     in the final GDS
 ========================== ========================= ==================================== ===============================
 
 The figures come from ``signoff run --only faults`` on the signed-off
@@ -830,7 +838,9 @@ check failed on the clean copy as well. It now also requires a stub of its
 own for every core supply pad, which that layout lacks. Its figures come
 from a run of the same fault by hand in a scratch copy, with the check as
 it was before that change. The workload simulation of this fault takes
-about 13 minutes in each copy.
+about 13 minutes in each copy. The figures of ``core_rings_close`` come from
+its script run by hand on a copy of release 1.0's GDS of ``c51c312``
+(``runs/core_ring_space.rst``); the release runs plant it with the rest.
 
 Revision 2
 ----------
@@ -943,9 +953,9 @@ Run                                   Result
 Sign-off ``bench``, ``gatesim``,      pass on the RTL, the synthesized and the routed netlist;
 ``mutants``, ``coverage``             mutants 28 of 30 and 17 of 20, coverage 99.6% and 98.9%
 ``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
-``FLOW=build/wombat4/flow``           latency, bank paths and clock tree pass; supply currents in
-                                      the refinement window pass (65.2 mW, via stacks at 27.3% of
-                                      the DC limit with the 1.15 margin)
+``FLOW=build/wombat4/flow``           latency, bank paths, clock tree and wide-line space pass;
+                                      supply currents in the refinement window pass (64.9 mW, via
+                                      stacks at 26.9% of the DC limit with the 1.15 margin)
 ``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 36.4% utilization of
 ``make utilization``                   the placeable area (pending as ``utilization_wombat4``)
 ===================================== ===============================================================
@@ -956,7 +966,8 @@ The own checks' faults are planted in the derivative's layout too
 where the clean layout passes. The lossless rate was measured on the RTL
 only. The netlist runs with SDF delays of revision 2 were not repeated on
 the derivative. The layout figures are those of the layout of commit
-``8343bb6``, with both mends (``runs/mends_all_levels.rst``).
+``86095e7``, with both mends and the core rings 5 um apart
+(``runs/core_ring_space.rst``).
 
 Wombat-DSA-4C
 -------------
@@ -973,17 +984,18 @@ Run                                   Result
 Sign-off ``gatesim``, ``equiv``,      pass on the synthesized and the routed netlist; equivalence
 ``rtl``, ``crossings``                with the RTL proved; every crossing as listed
 ``make own-checks``                   scan shift (four chains of 1,205), outputs after reset, bank
-``FLOW=build/wombat4_compact/flow``   latency, bank paths and clock tree pass; supply currents in
-                                      the refinement window pass (66.4 mW, via stacks at 31.5% of
-                                      the DC limit with the 1.15 margin)
-``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 56.7% utilization of
+``FLOW=build/wombat4_compact/flow``   latency, bank paths, clock tree and wide-line space pass;
+                                      supply currents in the refinement window pass (66.7 mW, via
+                                      stacks at 31.2% of the DC limit with the 1.15 margin)
+``make check-floorplan-final``,       keep-out, pads, macros and chains pass; 57.0% utilization of
 ``make utilization``                  the placeable area
 ``make pad-ring-drc``,                84 abutting pad joints clean in the kit's deck, on the
 ``make pad-ring-drc-final``           floorplan's ring and on the final GDS's ring
 ===================================== ===============================================================
 
-Every figure is from the layout of commit ``8343bb6``, with both mends
-(``runs/mends_all_levels.rst``); release 3.0's layout is described in
+Every figure is from the layout of commit ``86095e7``, with both mends
+and the core rings 5 um apart (``runs/core_ring_space.rst``); release
+3.0's layout is described in
 ``runs/wombat4_compact_signoff.rst``. The own checks' faults are planted
 in the compact die's layout at its release run (``tests/faults/wombat4_compact``,
 written from Wombat-DSA-4's by ``wombat4_compact/faults.py``). The pad
@@ -1054,11 +1066,13 @@ Sign-off ``mutants``                     bars met; survivors 14, 20, 97, 101, 10
 Sign-off ``coverage``                    pass
 ``wombat4_lp/run_checks.py``             pass, figures above
 ``make own-checks``                      scan shift (four chains of 1,212 and 1,213), outputs
-``FLOW=build/wombat4_lp/flow``           after reset, bank latency, bank paths, clock tree
-                                         and supply currents pass
-``make check-floorplan-final``,          keep-out, pads, macros and chains pass; 56.8%
+``FLOW=build/wombat4_lp/flow``           after reset, bank latency, bank paths, clock tree,
+                                         supply currents and wide-line space pass
+``make check-floorplan-final``,          keep-out, pads, macros and chains pass; 56.9%
 ``make utilization``                     utilization of the placeable area
-``make pad-ring-drc-final``              84 joints clean on the final GDS's ring
+``make pad-ring-drc-final``              running on the layout of ``86095e7``
+Sign-off ``electrical``                  fails: one flip-flop output at 305 fF against 300 fF
+                                         at the slow corner (``runs/core_ring_space.rst``)
 ======================================== ========================================================
 
 Mutants 14 and 20 are those of the earlier levels, and are proved equal

@@ -71,6 +71,13 @@ Mends, release 1.0, release run     sign-off         +0.580    0         +0.032 
 Mends, rev2, release run, 1 fault   sign-off         +0.442    0         +0.032    0        0     1,472,870      ``mends_all_levels.rst``
 Mends, Wombat-DSA-4, release run    sign-off         +0.887    0         +0.049    0        0     1,545,596      ``mends_all_levels.rst``
 Mends, Wombat-DSA-4C, release run   sign-off         +0.672    0         +0.083    0        0     1,549,020      ``mends_all_levels.rst``
+Rings 5 um, release 1.0             sign-off         +0.854    0         +0.066    0        0     1,469,343      ``core_ring_space.rst``
+Rings 5 um, W4, SRAM clocks early   ECO              +0.749    0         +0.091    0        0     --             ``core_ring_space.rst``
+Rings 5 um, W4, 50 ps tree delay    ECO              +0.767    0         +0.043    0        0     --             ``core_ring_space.rst``
+Rings 5 um, W4, ECO clock delays    sign-off         +0.833    0         +0.088    0        0     1,545,860      ``core_ring_space.rst``
+Rings 5 um, W4C                     sign-off         +0.339    0         +0.060    0        0     1,552,166      ``core_ring_space.rst``
+Rings 5 um, W4LP, 305 fF load       sign-off         +0.338    0         +0.053    0        0     1,550,912      ``core_ring_space.rst``
+Rings 5 um, rev2, gatesim timeout   sign-off         --        --        --        --       --    --             ``core_ring_space.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
