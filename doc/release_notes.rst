@@ -27,10 +27,11 @@ VERSION values, dies and pass lengths are unchanged on every level.
   out a tap Via1 that crowds a released one a few nm off its track.
   Wombat-DSA-4's ECO now delays an SRAM clock pin that the routed tree
   brings more than 150 ps before a register on its pins.
-- Sign-off. ``signoff run --record`` passes on release 1.0, revision 2 (see ``runs/core_ring_space.rst``),
-  Wombat-DSA-4 and Wombat-DSA-4C in both modes at three corners, and
-  fails one ``electrical`` item on Wombat-DSA-4LP (below). The own checks
-  pass on every new layout (``runs/core_ring_space.rst``):
+- Sign-off. ``signoff run --record`` passes on release 1.0, Wombat-DSA-4
+  and Wombat-DSA-4C in both modes at three corners, and fails one
+  ``electrical`` item on Wombat-DSA-4LP (below). Revision 2's first run
+  timed out in ``gatesim`` under the machine's load (its second run is recorded in ``runs/core_ring_space.rst``). The own
+  checks pass on every new layout (``runs/core_ring_space.rst``):
 
   ================= ============ ============ ======================
   Level             Setup WNS    Hold WNS     Power (typical)
