@@ -277,3 +277,24 @@ and HOME, with nothing else running on the machine:
 After the records of release 4.2.1 (documents only), ``.ci/run`` in a fresh
 clone of ``58ef306`` in the same way ended with ``ci: PASS in every
 group`` and exit 0 after 736 s.
+
+With the wide-line space test
+-----------------------------
+
+``make ci-model`` now also runs ``tests/layout/test_wide_space.py``, and
+``.ci/run`` installs ``klayout``, which that test imports. ``.ci/run`` in a
+fresh clone of ``af147c7`` with an empty build folder and HOME, at nice 5
+while the sign-off runs of three levels and other own checks held the
+machine at a load average of 15 to 23:
+
+::
+
+    python3 -m pytest -q model tests/layout
+    54 passed in 5.63s
+    ci: release passed in 493 s
+    ci: rtl passed in 1517 s
+    ci: derivatives passed in 1568 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 1572 s
+
+The wall time reflects the shared machine, not the checks.
