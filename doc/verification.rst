@@ -1070,7 +1070,7 @@ Sign-off ``coverage``                    pass
                                          supply currents and wide-line space pass
 ``make check-floorplan-final``,          keep-out, pads, macros and chains pass; 56.9%
 ``make utilization``                     utilization of the placeable area
-``make pad-ring-drc-final``              running on the layout of ``86095e7``
+``make pad-ring-drc-final``              84 joints clean on the final GDS's ring
 Sign-off ``electrical``                  fails: one flip-flop output at 305 fF against 300 fF
                                          at the slow corner (``runs/core_ring_space.rst``)
 ======================================== ========================================================

@@ -154,8 +154,8 @@ mA on Wombat-DSA-4 (estimates at the typical corner).
 
 ``make pad-ring-drc-final`` (the kit's deck on the ring clipped from the
 final GDS, with the core rings and 20 um of the core) passed on release
-1.0 and revision 2 (268 joints clean), Wombat-DSA-4 (248) and
-Wombat-DSA-4C (84).
+1.0 and revision 2 (268 joints clean), Wombat-DSA-4 (248), Wombat-DSA-4C
+(84) and Wombat-DSA-4LP (84).
 
 Sign-off
 --------
