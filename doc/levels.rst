@@ -335,10 +335,13 @@ register file's cells, the spare groups taken and a scale. It is drawn by
 ``make eco`` (``eco/picture.py``) from the layout of commit ``34c9668``
 (``runs/core_ring_space.rst``).
 
-Revision 2 is signed off in the same way as release 1.0, also in a
-release run on the change made on the layout with both mends
-(``runs/mends_all_levels.rst``; release 1.1.1's runs are in
-``runs/release_rev2.rst``). The sign-off's frozen check proves that no
+Revision 2 is signed off in the same way as release 1.0. Its change on
+release 1.0's layout with the core rings 5 um apart fails one item of
+``electrical`` (``cap_tail_ready`` drives 382 fF through the change's tap,
+against 300 fF) and passes every other check (``runs/core_ring_space.rst``),
+so that layout is not signed off. The release run of the change on the
+layout before the rings moved apart is in ``runs/mends_all_levels.rst``,
+and release 1.1.1's runs are in ``runs/release_rev2.rst``. The sign-off's frozen check proves that no
 cell, placement, base layer, pin or wiring mask from Via3 up changed, and
 its fault ``eco_base_changed`` shows the ECO's base check stopping on a
 base that differs from the release in one shape.
@@ -371,8 +374,11 @@ figure.
 =============================================== ======================== ==================================
 Target                                          Revision 2               Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz, both modes                     setup WNS +0.442 ns,     sign-off ``slack``
-                                                hold WNS +0.032 ns
+``clk`` 120 MHz, both modes                     setup WNS +0.690 ns,     sign-off ``slack``
+                                                hold WNS +0.071 ns
+Load, slew and fanout within the cells' limits  miss: ``cap_tail_ready`` sign-off ``electrical``
+                                                at 382 fF against 300 fF
+                                                (slow corner)
 Metal-only change                               0 cells added, removed,  sign-off ``frozen``, ``goals``
                                                 resized or moved; base
                                                 layers and Via3 to

@@ -29,15 +29,15 @@ VERSION values, dies and pass lengths are unchanged on every level.
   brings more than 150 ps before a register on its pins.
 - Sign-off. ``signoff run --record`` passes on release 1.0, Wombat-DSA-4
   and Wombat-DSA-4C in both modes at three corners, and fails one
-  ``electrical`` item on Wombat-DSA-4LP (below). Revision 2's first run
-  timed out in ``gatesim`` under the machine's load (its second run is recorded in ``runs/core_ring_space.rst``). The own
-  checks pass on every new layout (``runs/core_ring_space.rst``):
+  ``electrical`` item each on revision 2 and Wombat-DSA-4LP (below), with
+  every other check passing. The own checks pass on every new layout
+  (``runs/core_ring_space.rst``):
 
   ================= ============ ============ ======================
   Level             Setup WNS    Hold WNS     Power (typical)
   ================= ============ ============ ======================
   Release 1.0       +0.854 ns    +0.066 ns    24.95 mW, workload
-  Revision 2        --           --           see the run record
+  Revision 2        +0.690 ns    +0.071 ns    24.97 mW, workload
   Wombat-DSA-4      +0.833 ns    +0.088 ns    71.36 mW, refinement
   Wombat-DSA-4C     +0.339 ns    +0.060 ns    73.17 mW, refinement
   Wombat-DSA-4LP    +0.338 ns    +0.053 ns    51.83 mW, refinement
@@ -54,6 +54,12 @@ Known issues of the releases
   release 4.2.1 (2.00 um over 1,698.2 um at (1192.32, 342.32) and
   (1192.32, 2042.86) um); the other levels and releases were not
   measured. The layouts after release 4.2.1 have none.
+- ``wombat_rev2:electrical:capacitance/func/slow_1p08V_125C`` (and the
+  typical and fast corners, and mode ``shift``): on revision 2's change
+  after release 4.2.1, ``u_core.u_crossbar.cap_tail_ready$_DFFE_PN0P_/Q``
+  drives 382 fF at the slow corner against its 300 fF limit, through the
+  change's tap 274 um away, so that layout is not signed off. Release
+  4.2.1's layout of revision 2 passes this check.
 - ``wombat4_lp:electrical:capacitance/func/slow_1p08V_125C`` (and
   ``.../shift/...``): on the layout of Wombat-DSA-4LP after
   release 4.2.1, ``u_core.u_pool.g_bank[5].word[13]$_DFF_P_/Q`` drives

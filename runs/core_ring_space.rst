@@ -170,12 +170,13 @@ by side with 4 to 8 jobs each:
     SIGNOFF PASS wombat4_compact: 31 passed; not applicable: frozen, levels, record
     SIGNOFF PASS wombat4: 31 passed; not applicable: frozen, levels, record
     SIGNOFF FAIL wombat4_lp (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, record
+    SIGNOFF FAIL wombat_rev2 (not signed off): 31 passed; failed: electrical; not applicable: levels, record
 
 =============== =========== =========== ========== ========= ==============
 Level           Setup WNS   Hold WNS    Power      IR drop   Mutants
 =============== =========== =========== ========== ========= ==============
 Release 1.0     +0.854 ns   +0.066 ns   24.95 mW   0.053%    28/30, 17/20
-Revision 2      see below
+Revision 2      +0.690 ns   +0.071 ns   24.97 mW   0.053%    28/30, 17/20
 Wombat-DSA-4    +0.833 ns   +0.088 ns   71.36 mW   0.159%    28/30, 17/20
 Wombat-DSA-4C   +0.339 ns   +0.060 ns   73.17 mW   0.159%    28/30, 17/20
 Wombat-DSA-4LP  +0.338 ns   +0.053 ns   51.83 mW   pass      pass
@@ -204,7 +205,17 @@ package now names ``37b24a3``.
 Revision 2's first record run failed ``gatesim``: the routed netlist's
 ``test=streams`` run from seed 3 had no verdict after 20 minutes, at
 13.07 ms of simulated time, while the machine's load average stood near
-21 on 15 cores, and ``test=snap`` was then not run. Its second record run, with the machine less loaded, is recorded below when it ends.
+21 on 15 cores, and ``test=snap`` was then not run. Both runs failed
+``electrical`` on one pin: ``u_core.u_crossbar.cap_tail_ready$_DFFE_PN0P_/Q``
+drives 382 fF at the slow corner, 343.8 fF at the typical and 305.8 fF at
+the fast, against 300 fF, in both modes. That net is one of the six that
+the change taps: its two new loads (the copy of TAIL_READY and a gate of
+the read data) are reached through a tap 274 um from the flip-flop. The
+second run, with the machine less loaded, passed every other check,
+``gatesim`` among them, and its ``frozen`` check and its four goals (no
+cell added, removed, resized or moved) passed. Revision 2's layout with
+the rings 5 um apart is therefore not signed off; the change's scripts
+would have to buffer or shorten that tap.
 
 A release run of release 1.0 (``signoff run --release``) was started and
 stopped after its bench to free the machine for the record runs; no

@@ -78,6 +78,7 @@ Rings 5 um, W4, ECO clock delays    sign-off         +0.833    0         +0.088 
 Rings 5 um, W4C                     sign-off         +0.339    0         +0.060    0        0     1,552,166      ``core_ring_space.rst``
 Rings 5 um, W4LP, 305 fF load       sign-off         +0.338    0         +0.053    0        0     1,550,912      ``core_ring_space.rst``
 Rings 5 um, rev2, gatesim timeout   sign-off         --        --        --        --       --    --             ``core_ring_space.rst``
+Rings 5 um, rev2, 382 fF tap load   sign-off         +0.690    0         +0.071    0        0     1,469,343      ``core_ring_space.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
