@@ -649,9 +649,11 @@ FORCE:
 
 .PHONY: rev2-sources rev2-bench ci-rev2 rev2-mutants rev2-netlist-snap rev2-netlist-sdf rev2-timing eco
 
-# The revision 2 layout on release 1.0, with its views and resynthesized RTL
+# The revision 2 layout on release 1.0, with its views and resynthesized
+# RTL, and its timing and limits at each corner
 eco: rev2-sources
 	$(MAKE) --no-print-directory FLOW=build/eco gds views synth picture build/eco/change.png
+	$(MAKE) --no-print-directory rev2-timing
 
 # Release 1.0 sources with the patches of eco/ applied, in build/rev2/src
 rev2-sources:
@@ -672,19 +674,26 @@ ci-rev2: rev2-sources
 rev2-mutants:
 	python3 eco/mutants/run.py
 
-# Clock to irq, and the slack into every register that the change feeds,
-# at the slow and fast corners
+# Clock to irq, the slack into every register that the change feeds, and
+# the load, slew and fanout of every net that it wired, at each corner
 ECO_TIMED := $(shell cut -d' ' -f1 build/eco/register_map.txt 2>/dev/null) u_core.u_regs.irq$$_DFF_PN0_ \
   u_core.u_regs.spi_read_data\[4\]$$_DFFE_PP_ u_core.u_regs.spi_read_data\[8\]$$_DFFE_PP_ \
   u_core.u_regs.spi_read_data\[9\]$$_DFFE_PP_
 rev2-timing:
-	@test -f build/eco/register_map.txt || { echo "rev2-timing: no build/eco/register_map.txt, run make eco"; exit 1; }
-	for corner in slow fast; do \
-	  ECO_TIMING_CORNER=$$corner ECO_TIMING_DEF=build/eco/final/wombat.def ECO_TIMING_SPEF=build/eco/views/wombat.spef \
-	  ECO_TIMING_OUT=build/eco/reports/timing_$$corner.rpt ECO_TIMING_REGISTERS='$(ECO_TIMED)' \
-	    $(CHECK_LAYOUT) -log build/eco/logs/timing_$$corner.log eco/timing.tcl > /dev/null 2>&1 || \
-	    { tail -20 build/eco/logs/timing_$$corner.log; exit 1; }; \
-	  grep '^Eco timing' build/eco/logs/timing_$$corner.log; \
+	@for file in register_map.txt changed_nets.txt; do \
+	  test -f build/eco/$$file || { echo "rev2-timing: no build/eco/$$file, run make eco"; exit 1; }; \
+	done
+	for corner in slow typ fast; do \
+	  for mode in func shift; do \
+	    log=build/eco/logs/timing_$${corner}_$$mode.log; \
+	    ECO_TIMING_CORNER=$$corner ECO_TIMING_MODE=$$mode ECO_TIMING_DEF=build/eco/final/wombat.def \
+	    ECO_TIMING_SPEF=build/eco/views/wombat.spef ECO_TIMING_NETS=build/eco/changed_nets.txt \
+	    ECO_TIMING_OUT=build/eco/reports/timing_$${corner}_$$mode.rpt ECO_TIMING_REGISTERS='$(ECO_TIMED)' \
+	      $(CHECK_LAYOUT) -log $$log eco/timing.tcl > /dev/null 2>&1 || \
+	      { grep '^Eco timing' $$log | grep -v ' judged ' || tail -20 $$log; exit 1; }; \
+	    grep '^Eco timing' $$log | grep -v ' judged '; \
+	  done; \
+	  python3 eco/judged.py build/eco/changed_nets.txt build/eco/logs/timing_$${corner}_*.log || exit 1; \
 	done
 
 # The snap test on the routed netlist of the ECO

@@ -551,6 +551,84 @@ say "scan: snap_flag and snap_enable between $from and $to ($length um), enable 
 lassign [splice_scan [list $cell_of(tail_ready_seen)]] from to enable length enable_length
 say "scan: tail_ready_seen between $from and $to ($length um), enable $enable ($enable_length um)"
 
+# Buffer the new loads of each released net on Metal4 or above where a
+# free spare buffer lies nearer to the net's tap pin (the old pin nearest
+# to the loads, below) than the farthest of them. The tap's low-layer wire
+# and pins load the released driver on top of its released net, and one
+# long tap took a driver past its load limit; with the buffer the driver
+# charges one input and a shorter wire, and the buffer drives the loads.
+# eco/timing.tcl checks every driver of the change on the routed layout.
+proc tap_pin_of {net loads} {
+  set here [centre [lmap iterm $loads {$iterm getInst}]]
+  set tap_pin ""
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $loads $iterm] >= 0} {
+      continue
+    }
+    set length [distance [centre [list [$iterm getInst]]] $here]
+    if {$tap_pin eq "" || $length < $tap_distance} {
+      set tap_pin $iterm
+      set tap_distance $length
+    }
+  }
+  return $tap_pin
+}
+proc new_loads {net} {
+  global new_pins
+  return [lsort -unique [lmap pair $new_pins { expr {[lindex $pair 1] eq $net && \
+    [[lindex $pair 0] getNet] eq $net ? [lindex $pair 0] : [continue]} }]]
+}
+set tap_buffer_cells {}
+foreach net [lsort -unique $touched] {
+  if {![info exists upper_net([$net getName])] || [$net getWire] eq "NULL" || \
+      [lsearch -exact $lost_pins $net] >= 0 || [llength [new_loads $net]] == 0} {
+    continue
+  }
+  set loads [new_loads $net]
+  set tap_place [centre [list [[tap_pin_of $net $loads] getInst]]]
+  set reach [tcl::mathfunc::max {*}[lmap iterm $loads {distance [centre [list [$iterm getInst]]] $tap_place}]]
+  set best ""
+  foreach group $groups {
+    foreach inst $members($group) {
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_4" || [info exists used([$inst getName])] || \
+          [shut_in $inst {A X}]} {
+        continue
+      }
+      set length [distance [centre [list $inst]] $tap_place]
+      if {$best eq "" || $length < $best_distance} {
+        set best $inst
+        set best_distance $length
+      }
+    }
+  }
+  if {$best eq "" || $best_distance >= $reach} {
+    say [format "tap of %s not buffered: farthest new load %.0f um from the tap pin, no free buffer nearer" \
+      [$net getName] $reach]
+    continue
+  }
+  set used([$best getName]) "buffer of [$net getName]"
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  set buffered [odb::dbNet_create $block "eco_tap_buffer_[llength $tap_buffer_cells]"]
+  lappend tap_buffer_cells $best
+  rewire [$best findITerm X] $buffered
+  # The loads are new pins of the released net, never routed to, so they
+  # move without marking it as a net that lost a pin
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+    lappend new_pins [list $iterm $buffered]
+  }
+  rewire [$best findITerm A] $net
+  $best setDoNotTouch 1
+  say [format "tap of %s buffered by %s %.0f um from the tap pin, its %d new loads up to %.0f um away" \
+    [$net getName] [$best getName] $best_distance [llength $loads] $reach]
+}
+
 # Check the fanout of every touched net
 foreach {name cell anchor inputs pin net} $gates {
   foreach {input source} $inputs {
@@ -616,19 +694,10 @@ foreach net $touched {
   if {![info exists upper_net([$net getName])] || [$net getWire] eq "NULL"} {
     continue
   }
-  set loads [lmap pair $new_pins { expr {[lindex $pair 1] eq $net ? [lindex $pair 0] : [continue]} }]
+  set loads [new_loads $net]
   set here [centre [lmap iterm $loads {$iterm getInst}]]
-  set tap_pin ""
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $loads $iterm] >= 0} {
-      continue
-    }
-    set length [distance [centre [list [$iterm getInst]]] $here]
-    if {$tap_pin eq "" || $length < $tap_distance} {
-      set tap_pin $iterm
-      set tap_distance $length
-    }
-  }
+  set tap_pin [tap_pin_of $net $loads]
+  set tap_distance [distance [centre [list [$tap_pin getInst]]] $here]
   set tap [odb::dbNet_create $block "eco_tap_[llength $taps]"]
   $tap setSigType [$net getSigType]
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -718,9 +787,9 @@ set routed [concat [lmap net $touched { expr {[lsearch -exact $tapped $net] >= 0
 # cannot move. A net below Metal4 whose wires cross a spare that the
 # change takes stays free to make way to its pins, on the same layers as
 # the new wires.
-foreach {name cell anchor inputs pin net} $gates {
-  if {[info exists spare_crossing([$cell_of($name) getName])]} {
-    foreach crossing $spare_crossing([$cell_of($name) getName]) {
+foreach inst [concat [lmap {name cell anchor inputs pin net} $gates {set cell_of($name)}] $tap_buffer_cells] {
+  if {[info exists spare_crossing([$inst getName])]} {
+    foreach crossing $spare_crossing([$inst getName]) {
       set free_net($crossing) 1
     }
   }
@@ -825,6 +894,14 @@ foreach item $taps {
   puts $tap_list "[$tap getName] [$net getName]"
 }
 close $tap_list
+
+# Every net that the change wired, for the check of its driver's load,
+# slew and fanout on the routed layout (eco/timing.tcl)
+set changed [open $eco_dir/changed_nets.txt w]
+foreach net $touched {
+  puts $changed [$net getName]
+}
+close $changed
 
 close $reports
 
