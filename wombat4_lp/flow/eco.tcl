@@ -54,5 +54,26 @@ proc detailed_placement {args} {
 
 source wombat4_compact/flow/eco.tcl
 
+# Repair loads and slews once more on the routed and extracted wires, with
+# the same margins. The repair before the pass judges the wires as the
+# detailed route left them, and the routing after the pass redraws nets
+# around the cells that it resized and the buffers that it added, some of
+# them longer. Then legalize, route what changed and extract again.
+set setup_routed [sta::worst_slack -max -scene $setup_corner]
+set hold_routed [sta::worst_slack -min -scene $hold_corner]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+detailed_placement_flow
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_repair_drc.rpt -verbose 1
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+puts [format "Eco: repair on the routed wires, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_routed \
+  [sta::worst_slack -max -scene $setup_corner] $hold_routed [sta::worst_slack -min -scene $hold_corner]]
+if {[sta::worst_slack -max -scene $setup_corner] < 0 || [sta::worst_slack -min -scene $hold_corner] < 0} {
+  error "the repair on the routed wires left a setup or hold miss"
+}
+report_stage 10_eco
+save_stage 10_eco
+
 # Read the group gates' enable paths on the routed wires
 report_gate_enables 10_eco 1
