@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.213        0.988        4.592        6.076
-1    6.608        0.996        5.038        6.076
-2    6.280        0.994        4.563        6.076
-3    6.532        1.003        5.030        6.076
-4    6.105        1.043        3.968        6.076
-5    6.242        1.031        4.382        6.076
-6    5.752        0.936        3.868        6.076
-7    5.922        0.926        4.335        6.076
+0    6.213        0.988        4.592        6.077
+1    6.608        0.996        5.038        6.077
+2    6.280        0.994        4.563        6.077
+3    6.531        1.003        5.030        6.077
+4    6.105        1.043        3.973        6.077
+5    6.241        1.031        4.382        6.077
+6    5.753        0.936        3.871        6.077
+7    5.933        0.926        4.335        6.077
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/eco``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 34c9668,
+The tables above are those of the layout of commit e49fb41,
 the commit that its hand-off package names.
