@@ -79,14 +79,14 @@ Bank Address      DOUT to      Output       Select
      registers to output       register to  register to
      bank         register     select       window
 ==== ============ ============ ============ ============
-0    6.396        1.049        4.438        6.060
-1    6.666        1.030        4.966        6.060
-2    6.396        1.012        4.374        6.060
-3    6.644        1.030        4.937        6.060
-4    5.700        1.055        3.785        6.060
-5    6.075        0.940        4.085        6.060
-6    5.875        0.996        3.767        6.060
-7    6.446        0.912        4.070        6.060
+0    6.396        1.049        4.438        6.059
+1    6.666        1.030        4.966        6.059
+2    6.396        1.012        4.376        6.059
+3    6.644        1.030        4.937        6.059
+4    5.700        1.054        3.785        6.059
+5    6.078        0.935        4.112        6.059
+6    5.875        0.996        3.767        6.059
+7    6.446        0.914        4.070        6.059
 ==== ============ ============ ============ ============
 
 The address stage starts at the bank's enable, write and address
@@ -118,5 +118,5 @@ and leaves this page as it is.
 This page is written by ``scripts/bank_paths.py`` (``make bank-paths FLOW=build/wombat4_lp/flow``)
 from the final DEF and the SPEF of the hand-off views, so run the target
 again after every new layout rather than editing the tables.
-The tables above are those of the layout of commit 37b24a3,
+The tables above are those of the layout of commit 3c51ae2,
 the commit that its hand-off package names.
