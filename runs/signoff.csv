@@ -77,13 +77,13 @@ wombat_rev2,core_area_um2,2.80358e+06
 wombat_rev2,die_area_um2,5.68822e+06
 wombat_rev2,excepted_endpoints,2914
 wombat_rev2,exceptions,21
-wombat_rev2,hold_slack_ns,0.071114
+wombat_rev2,hold_slack_ns,0.067122
 wombat_rev2,max_delays_ns,77.666
 wombat_rev2,multicycles,3
 wombat_rev2,pass_cycles_at_4_taps,32864.5
 wombat_rev2,period_ns,8.333
-wombat_rev2,power_mw,24.9667
-wombat_rev2,setup_slack_ns,0.690331
+wombat_rev2,power_mw,24.967
+wombat_rev2,setup_slack_ns,0.669847
 wombat_rev2,synth_cells,35335
 wombat_rev2,timed_endpoints,21704
-wombat_rev2,wire_length_um,2.23635e+06
+wombat_rev2,wire_length_um,2.23669e+06
