@@ -54,22 +54,22 @@ wombat4_compact,timed_endpoints,22928
 wombat4_compact,wire_length_um,2.53618e+06
 wombat4_lp,bench_pass_cycles,32961
 wombat4_lp,bench_taps_per_cycle,4
-wombat4_lp,cell_area_um2,726792
+wombat4_lp,cell_area_um2,726972
 wombat4_lp,core_area_um2,2.25171e+06
 wombat4_lp,die_area_um2,5.0176e+06
 wombat4_lp,excepted_endpoints,3004
 wombat4_lp,exceptions,21
-wombat4_lp,hold_slack_ns,0.053299
+wombat4_lp,hold_slack_ns,0.05349
 wombat4_lp,max_delays_ns,77.666
 wombat4_lp,multicycles,3
 wombat4_lp,pass_cycles,32961
 wombat4_lp,period_ns,8.333
-wombat4_lp,power_mw,51.8256
-wombat4_lp,setup_slack_ns,0.338266
+wombat4_lp,power_mw,51.8248
+wombat4_lp,setup_slack_ns,0.338267
 wombat4_lp,synth_cells,42932
 wombat4_lp,taps_per_cycle,4
 wombat4_lp,timed_endpoints,23111
-wombat4_lp,wire_length_um,2.66277e+06
+wombat4_lp,wire_length_um,2.66275e+06
 wombat_rev2,bench_pass_cycles,65729
 wombat_rev2,bench_taps_per_cycle,2
 wombat_rev2,cell_area_um2,645222
