@@ -156,7 +156,10 @@ Timing
 
 ``make rev2-timing`` runs ``eco/timing.tcl`` on the final DEF and the SPEF
 of the hand-off views, with the extraction scaled by 1.12 and 0.88 as the
-sign-off does. ``irq`` is the latest arrival at the pin after the ``clk``
+sign-off does. Since ``e49fb41`` it also runs at the typical corner and in
+mode ``shift``, judges the load, slew and fanout of every net that the
+change wires, and runs as part of ``make eco`` (``runs/load_limits.rst``).
+The figures below are those of this record's layout. ``irq`` is the latest arrival at the pin after the ``clk``
 edge at its pad, against the 12 ns budget. Its register, clock and output
 net are unchanged:
 
