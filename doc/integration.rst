@@ -73,8 +73,8 @@ order, outline, pins, cell places and the base layers are those of release
 handoff FLOW=build/eco`` writes its package to ``handoff/rev2`` with the
 same files and ``base_layers.txt``, the digests of the base layers, which
 equal release 1.0's. Its LEF and Liberty views replace release 1.0's; the
-pin timing changes by at most 0.025 ns (``handoff/rev2/pin_timing.csv``), and
-``irq`` keeps 10.545 ns at the slow corner against its 12 ns budget. The
+pin timing changes by at most 0.002 ns (``handoff/rev2/pin_timing.csv``), and
+``irq`` keeps 10.599 ns at the slow corner against its 12 ns budget. The
 tables on this page are those of release 1.0.
 
 Wombat-DSA-4
@@ -197,13 +197,13 @@ layouts of ``86095e7``, estimates).
 Wombat-DSA-4LP
 --------------
 
-Wombat-DSA-4LP, releases 4.1 and 4.2, is Wombat-DSA-4C with less power: the same
+Wombat-DSA-4LP, releases 4.1 to 4.3, is Wombat-DSA-4C with less power: the same
 function, pins, pad map, bond order, die, bond pad positions and package,
 with a changed RTL and a new layout in the same floorplan. You change
 nothing on the board or in the package drawn for Wombat-DSA-4C, and host
 software runs unchanged. ``make handoff FLOW=build/wombat4_lp/flow`` writes
 its package to ``handoff/wombat4_lp``, for the layout sources of commit
-``37b24a3``.
+``3c51ae2``.
 
 Host software cannot tell the two dies apart, because VERSION reads 0x0204
 on both and every register, output word and output cycle is the same.
@@ -249,7 +249,7 @@ corner, near the sign-off's own figure, where Wombat-DSA-4C's report
 shows +0.642 ns. Every launch from a clock pin is about 2 to 3 ns earlier
 at the slow corner than in Wombat-DSA-4C's report, so input setup slack
 is smaller (sample inputs +42.028 ns, SPI inputs +46.787 ns, scan inputs
-+7.016 ns) and output hold slack too (stream outputs +0.826 ns slow and
++7.006 ns) and output hold slack too (stream outputs +0.826 ns slow and
 +0.124 ns fast). Every budget holds. The layout keeps the compact die's
 0.7 ns tighter status-output budget in its ECO, which costs nothing at
 the pins.

@@ -1071,8 +1071,8 @@ Sign-off ``coverage``                    pass
 ``make check-floorplan-final``,          keep-out, pads, macros and chains pass; 56.9%
 ``make utilization``                     utilization of the placeable area
 ``make pad-ring-drc-final``              84 joints clean on the final GDS's ring
-Sign-off ``electrical``                  fails: one flip-flop output at 305 fF against 300 fF
-                                         at the slow corner (``runs/core_ring_space.rst``)
+Sign-off ``electrical``                  pass, after the ECO's repair on the routed wires
+                                         (``runs/load_limits.rst``)
 ======================================== ========================================================
 
 Mutants 14 and 20 are those of the earlier levels, and are proved equal
