@@ -298,3 +298,20 @@ machine at a load average of 15 to 23:
     ci: make ci ended with exit 0 after 1572 s
 
 The wall time reflects the shared machine, not the checks.
+
+With revision 2's buffered taps and Wombat-DSA-4LP's routed repair
+-------------------------------------------------------------------
+
+``.ci/run`` in a fresh clone of ``9a2d915`` (every script change of the
+load-limit mends; the later commits change documents and records only),
+with an empty build folder and HOME, while revision 2's and
+Wombat-DSA-4LP's release runs and a clean ``make signoff`` held the
+machine at a load average of 15 to 28:
+
+::
+
+    ci: release passed in 362 s
+    ci: derivatives passed in 1070 s
+    ci: rtl passed in 1099 s
+    ci: PASS in every group: rtl release derivatives
+    ci: make ci ended with exit 0 after 1103 s

@@ -1,6 +1,35 @@
 Make signoff from a clean checkout
 ==================================
 
+Layouts of e49fb41 and 3c51ae2, not completed
+----------------------------------------------
+
+Two runs of ``make -k signoff`` in fresh clones under ``/var/cache``, with
+an empty build folder and an empty HOME, were stopped before the end.
+
+The first, in a clone of ``59826e1`` (``env -i`` with only the system
+directories on PATH), failed ``rebuilt`` on Wombat-DSA-4C and
+Wombat-DSA-4LP on one line of each ``MANIFEST``: ``gds-module 0.30.8``
+against the committed ``0.30.12``. With that PATH ``python3`` was the
+system's, whose KLayout module is older than the one that the machine's
+own ``python3`` loads; the GDS, netlist, parasitics and views were equal.
+It was stopped after 77 minutes.
+
+The second, in a clone of ``9519fe7`` with the machine's PATH (``env -i
+PATH=$PATH HOME=/tmp/emptyhome_so PDK_ROOT=/opt/pdk
+FLOW_HOME=/opt/orfs/flow make -k signoff``), started at 17:17. It rebuilt
+release 1.0 from synthesis and then Wombat-DSA-4, Wombat-DSA-4C and
+Wombat-DSA-4LP, three side by side, each with HANDOFF PASS and
+``rebuilt`` 10 of 10 (packages equal to the committed ones), and 77
+sign-off checks had passed and none failed when it was stopped at 19:03,
+before ``gatesim`` and ``mutants`` of those levels had ended and before
+release 1.0's and revision 2's sign-offs had started. It shared the
+machine with the release runs of revision 2 and Wombat-DSA-4LP and CI
+(load average 20 to 28), at which it would not have ended within the
+session; it was stopped so that revision 2's release run could end.
+Neither run gives a verdict, so ``make signoff`` from a clean checkout of
+these layouts stays to be run.
+
 Release 4.2 at 320c5ae, five levels
 -----------------------------------
 
