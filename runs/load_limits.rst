@@ -111,6 +111,20 @@ The pool word's net now carries 42.7 fF extracted, to a buffer and the
 scan input. ``signoff run --only electrical`` on the layout passed 19 of
 19 items.
 
+Own checks
+----------
+
+``make -k check-floorplan-final own-checks`` passed on both new layouts:
+scan shift, outputs after reset, bank latency, bank paths, clock tree,
+supply currents and wide-line space. Revision 2's four chains are 1,130,
+1,131, 1,132 and 1,131 flip-flops and its base check passes;
+Wombat-DSA-4LP's are 1,212 and 1,213, its SRAM clock pins lie -121 to
++47 ps from their registers, its utilization is 56.9%, and in the
+refinement window the own analysis reads 47.47 mW with the most loaded
+via stacks at 31.24% of the DC limit with its 1.15 margin (estimates at
+the typical corner). ``make pad-ring-drc-final`` found 268 joints clean
+on revision 2's final GDS and 84 on Wombat-DSA-4LP's.
+
 Sign-off
 --------
 
