@@ -82,6 +82,13 @@ The same run gives ``irq`` at 10.599 ns (slow) and 4.172 ns (fast) after
 setup (``spi_read_data[4]``, slow) and +0.475 ns of hold (fast).
 ``signoff run --only electrical`` on the layout passed 19 of 19 items.
 
+The ``irq`` lines of ``eco/timing.tcl`` now take the arrival of the path's
+last point. The message of ``e49fb41`` says that this timer's path ends
+have no arrival property; that holds for OpenROAD run directly, with
+which the check was first tried on the old layout, and not for the
+layout tool that ``make rev2-timing`` runs, whose path ends have it and
+give the same 10.599 ns.
+
 Wombat-DSA-4LP
 --------------
 
