@@ -169,6 +169,8 @@ Level             Commit      Verdict          Faults of the own checks
 Release 1.0       ``656055c`` SIGNOFF PASS, 32 9 of 9 caught
 Wombat-DSA-4      ``656055c`` SIGNOFF PASS, 32 9 of 9 caught
 Wombat-DSA-4C     ``656055c`` SIGNOFF PASS, 32 9 of 9 caught
+Revision 2        ``9a2d915`` SIGNOFF PASS, 33 2 of 2 caught (``eco_core_rings_close``,
+                                               ``eco_base_changed``)
 ================= =========== ================ ======================================
 
 The three ran side by side from 14:29 and took 100 to 108 minutes each,
@@ -186,4 +188,14 @@ the outer one, and ``make wide-space`` stopped on it each time:
 The first release run of revision 2 (from 16:46) was ended by the
 machine's out-of-memory killer after ``lvs``, its 28th check, while the
 clean ``make signoff`` and Wombat-DSA-4LP's release run ran beside it; it
-had failed nothing. It was started again at 18:52.
+had failed nothing. It was started again at 18:52 and passed at 19:55
+(``gatesim`` 58 minutes), with ``rebuilt``, ``frozen``, its six goals and
+``record`` passing.
+
+Wombat-DSA-4LP's first release run (from 17:17) passed every check but
+``faults``: ``bank_dout_unrouted`` ended with exit 2 without its message,
+since the bank page script found no commit (``git log: fatal: bad
+object HEAD``) in the fault's copy of the project. The sign-off copied
+the project for its faults at 18:51:45, the second at which two commits
+of the working tree were made, so the copy's history was incomplete;
+the other eight faults were caught. It was started again at 19:16.

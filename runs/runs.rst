@@ -84,6 +84,8 @@ Load limits, W4LP, routed repair    sign-off         +0.338    0         +0.053 
 Rings 5 um, release 1.0, release    sign-off         +0.854    0         +0.066    0        0     1,469,343      ``load_limits.rst``
 Rings 5 um, W4, release run         sign-off         +0.833    0         +0.088    0        0     1,545,860      ``load_limits.rst``
 Rings 5 um, W4C, release run        sign-off         +0.339    0         +0.060    0        0     1,552,166      ``load_limits.rst``
+Load limits, rev2, release run      sign-off         +0.670    0         +0.067    0        0     1,469,343      ``load_limits.rst``
+Load limits, W4LP, release, race    sign-off         +0.338    0         +0.053    0        0     1,551,092      ``load_limits.rst``
 =================================== ================ ========= ========= ========= ======== ===== ============== ========================================
 
 The first two rows come from the first netlist (42,050 cells), the next
