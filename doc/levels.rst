@@ -9,15 +9,15 @@ after a refused word and the stream after a capture reset), which live in
 Each earlier release is rebuilt from the commit that the release notes name
 for it.
 
-=================== ============== ========================= =============================== ============================
-Level               Name           Releases                  Build folder                    Sign-off configuration
-=================== ============== ========================= =============================== ============================
-``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1, 4.2, 4.2.1      ``build/wombat4_lp/flow``       ``signoff/wombat4_lp.toml``
-``wombat4_compact`` Wombat-DSA-4C  3.0, 4.2, 4.2.1           ``build/wombat4_compact/flow``  ``signoff/wombat4_compact.toml``
-``wombat4``         Wombat-DSA-4   2.0, 2.0.1, 4.2, 4.2.1    ``build/wombat4/flow``          ``signoff/wombat4.toml``
-``wombat_rev2``     Revision 2     1.1, 1.1.1, 4.2, 4.2.1    ``build/eco``                   ``signoff/wombat_rev2.toml``
-``wombat``          Release 1.0    1.0, 4.2, 4.2.1           ``build/flow``                  ``signoff/wombat.toml``
-=================== ============== ========================= =============================== ============================
+=================== ============== =========================== ============================== ================================
+Level               Name           Releases                    Build folder                   Sign-off configuration
+=================== ============== =========================== ============================== ================================
+``wombat4_lp``      Wombat-DSA-4LP 4.0, 4.1, 4.2, 4.2.1        ``build/wombat4_lp/flow``      ``signoff/wombat4_lp.toml``
+``wombat4_compact`` Wombat-DSA-4C  3.0, 4.2, 4.2.1             ``build/wombat4_compact/flow`` ``signoff/wombat4_compact.toml``
+``wombat4``         Wombat-DSA-4   2.0, 2.0.1, 4.2, 4.2.1      ``build/wombat4/flow``         ``signoff/wombat4.toml``
+``wombat_rev2``     Revision 2     1.1, 1.1.1, 4.2, 4.2.1      ``build/eco``                  ``signoff/wombat_rev2.toml``
+``wombat``          Release 1.0    1.0, 4.2, 4.2.1             ``build/flow``                 ``signoff/wombat.toml``
+=================== ============== =========================== ============================== ================================
 
 The README gives the targets and results of Wombat-DSA-4LP. This page
 gives what each level is, its commands, its sign-off and the targets and
@@ -38,7 +38,9 @@ and the stream after a capture reset into its bench
 (``tests_directed.patch``). Since both mends moved into ``rtl/`` in release
 4.2, the copy comes out byte for byte as in release 4.1. Its layout was
 made again, with the same synthesis, when the core rings moved 5 um apart
-(``runs/core_ring_space.rst``).
+(``runs/core_ring_space.rst``), and once more when its ECO gained a repair
+of loads and slews on the routed wires after the power recovery
+(``runs/load_limits.rst``).
 
 The level is built in ``build/wombat4_lp/root``, which lays the settings
 and scripts of ``wombat4_lp/`` over the compact die's run folder. They
@@ -90,9 +92,10 @@ of Wombat-DSA-4C's power before the change), ``runs/wombat4_lp_rate.rst``
 (layout, power and sign-off of release 4.0) and
 ``runs/wombat4_lp_mends.rst`` (the two mends, their tests, and the layout
 and sign-off of release 4.1). ``runs/mends_all_levels.rst`` records its
-sign-off at release 4.2, with every figure as at release 4.1, and
-``runs/core_ring_space.rst`` the layout and sign-off with the core rings
-5 um apart.
+sign-off at release 4.2, with every figure as at release 4.1,
+``runs/core_ring_space.rst`` the first layout with the core rings 5 um
+apart, and ``runs/load_limits.rst`` the layout of ``3c51ae2``, its
+sign-off and its release run.
 
 Wombat-DSA-4C
 -------------
@@ -150,9 +153,9 @@ the kit's DRC deck with every joint clean
 the core rings 5 um apart, built from the sources of commit ``86095e7``
 with the floorplan, settings and scripts of release 3.0, gave SIGNOFF PASS
 with 31 checks in both modes at three corners, and its own checks passed
-(``runs/core_ring_space.rst``). The release run of the layout before the
-rings moved apart caught all eight faults of the own checks
-(``runs/mends_all_levels.rst``). Release 3.0's layout is recorded in
+(``runs/core_ring_space.rst``). Its release run on that layout caught
+all nine faults of the own checks, ``core_rings_close`` among them
+(``runs/load_limits.rst``). Release 3.0's layout is recorded in
 ``runs/wombat4_compact_signoff.rst``.
 
 Targets and results
@@ -247,9 +250,9 @@ layout with both mends and the core rings 5 um apart gave SIGNOFF PASS,
 and its own checks pass, ``make supply-em`` in the refinement window
 among them (``runs/core_ring_space.rst``). Its ECO
 (``wombat4/flow/eco.tcl``) runs release 1.0's and then delays each SRAM
-clock pin that lies more than 150 ps before a register on its pins. The
-release run of the layout before the rings moved apart caught all eight
-faults of the own checks (``runs/mends_all_levels.rst``). Release 2.0's layout is recorded in
+clock pin that lies more than 150 ps before a register on its pins. Its
+release run on that layout caught all nine faults of the own checks
+(``runs/load_limits.rst``). Release 2.0's layout is recorded in
 ``runs/wombat4_signoff.rst`` and ``runs/release_wombat4.rst``. Its die
 goal, 5,904,900 um2, stands in the locked limits
 (``runs/wombat4_outline.rst``).
@@ -332,16 +335,13 @@ makes the same change again on release 1.0's layout with both mends.
 The picture shows the wiring that revision 2 draws on Metal2 (red) and
 Metal3 (green) over a dimmed outline of the chip, with the SRAMs, the
 register file's cells, the spare groups taken and a scale. It is drawn by
-``make eco`` (``eco/picture.py``) from the layout of commit ``34c9668``
-(``runs/core_ring_space.rst``).
+``make eco`` (``eco/picture.py``) from the layout of commit ``e49fb41``
+(``runs/load_limits.rst``).
 
-Revision 2 is signed off in the same way as release 1.0. Its change on
-release 1.0's layout with the core rings 5 um apart fails one item of
-``electrical`` (``cap_tail_ready`` drives 382 fF through the change's tap,
-against 300 fF) and passes every other check (``runs/core_ring_space.rst``),
-so that layout is not signed off. The release run of the change on the
-layout before the rings moved apart is in ``runs/mends_all_levels.rst``,
-and release 1.1.1's runs are in ``runs/release_rev2.rst``. The sign-off's frozen check proves that no
+Revision 2 is signed off in the same way as release 1.0; its sign-off
+and release run on the change of ``e49fb41`` are in
+``runs/load_limits.rst``, and release 1.1.1's runs are in
+``runs/release_rev2.rst``. The sign-off's frozen check proves that no
 cell, placement, base layer, pin or wiring mask from Via3 up changed, and
 its fault ``eco_base_changed`` shows the ECO's base check stopping on a
 base that differs from the release in one shape.
@@ -353,19 +353,21 @@ Command                                             What it does
 ``make rev2-bench``                                 every bench run on the revision 2 RTL
 ``make own-checks FLOW=build/eco``                  the own checks on revision 2
 ``make rev2-netlist-sdf``                           ``test=snap`` on the ECO netlist with SDF delays
-``make rev2-timing``                                ``irq`` and the paths into the change, slow and
-                                                    fast
+``make rev2-timing``                                ``irq`` and the paths into the change, and the
+                                                    load, slew and fanout of every net that it
+                                                    wires, at each corner (run by ``make eco``)
 ``make handoff FLOW=build/eco``                     the package in ``handoff/rev2``
 =================================================== =================================================
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Revision 2 is the layout of commit ``34c9668``: release 1.0's routed
-database with 27 spare cells wired by ``eco/patch.tcl``, the touched nets
+Revision 2 is the layout of commit ``e49fb41``: release 1.0's routed
+database with 29 spare cells wired by ``eco/patch.tcl``, the touched nets
 routed on Metal2 and Metal3 with every other net held, and the released
-nets on Metal4 and above reached through taps (``runs/eco.rst`` describes
-the method, ``runs/core_ring_space.rst`` this layout). Its figures come
+nets on Metal4 and above reached through taps, two of them through a
+spare buffer that drives the new loads (``runs/eco.rst`` describes the
+method, ``runs/load_limits.rst`` this layout). Its figures come
 from ``signoff run signoff/wombat_rev2.toml`` (recorded in
 ``runs/signoff.csv``) and ``make own-checks FLOW=build/eco``. Where the
 table of release 1.0 is not repeated here, revision 2 gives the same
@@ -374,11 +376,11 @@ figure.
 =============================================== ======================== ==================================
 Target                                          Revision 2               Run
 =============================================== ======================== ==================================
-``clk`` 120 MHz, both modes                     setup WNS +0.690 ns,     sign-off ``slack``
-                                                hold WNS +0.071 ns
-Load, slew and fanout within the cells' limits  miss: ``cap_tail_ready`` sign-off ``electrical``
-                                                at 382 fF against 300 fF
-                                                (slow corner)
+``clk`` 120 MHz, both modes                     setup WNS +0.670 ns,     sign-off ``slack``
+                                                hold WNS +0.067 ns
+Load, slew and fanout within the cells' limits  pass; the change's nets  sign-off ``electrical``,
+                                                at most 291.2 fF of 300  ``make rev2-timing``
+                                                fF (slow corner)
 Metal-only change                               0 cells added, removed,  sign-off ``frozen``, ``goals``
                                                 resized or moved; base
                                                 layers and Via3 to
@@ -423,9 +425,9 @@ modes, slow, typical and fast corners) on the routed, filled GDS, and the
 project's own netlist and layout checks pass. Release 1.0's own layout and
 its release run, with all eight faults of the own checks caught, are
 recorded in ``runs/signoff_full.rst`` and ``runs/release.rst``; the
-release run on the layout with both mends, before the core rings moved
-apart, caught all eight as well (``runs/mends_all_levels.rst``). No
-release run has been made on the layout with the rings 5 um apart. The kit's
+release run on the layout with the core rings 5 um apart caught all nine
+faults of the own checks, ``core_rings_close`` among them
+(``runs/load_limits.rst``). The kit's
 extra DRC rules are not run at a release of over 10,000 cells. The
 commands of the README work on release 1.0 as they stand.
 

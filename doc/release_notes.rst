@@ -4,13 +4,16 @@ Release notes
 After release 4.2.1
 -------------------
 
-The commits after release 4.2.1 are not a release yet. They lay out all
-five levels again with the core supply rings 5 um apart on TopMetal2, and
-their packages replace those of release 4.2.1 (``handoff/`` for the layout
-sources of commit ``c51c312``, ``handoff/rev2`` for ``34c9668``, and
-``handoff/wombat4`` and ``handoff/wombat4_compact`` for ``86095e7``, and
-``handoff/wombat4_lp`` for ``37b24a3``). Function, pins, registers,
-VERSION values, dies and pass lengths are unchanged on every level.
+The commits after release 4.2.1 are not a release yet: every level signs
+off, but Wombat-DSA-4LP's release run and ``make signoff`` from a clean
+checkout have not passed on these layouts (``runs/load_limits.rst``,
+``runs/make_signoff.rst``), so they have no tag. They lay out all five
+levels again with the core supply rings 5 um apart on TopMetal2. The
+packages name the layout sources of commit ``c51c312`` (``handoff/``),
+``e49fb41`` (``handoff/rev2``), ``86095e7`` (``handoff/wombat4`` and
+``handoff/wombat4_compact``) and ``3c51ae2`` (``handoff/wombat4_lp``).
+Function, pins, registers, VERSION values, dies and pass lengths are
+unchanged on every level.
 
 - TopMetal2 space. The VDD and VSS rings ran 2 um apart on TopMetal2 along
   the south and north sides, 10 um wide each, which breaks the kit's rule
@@ -18,29 +21,34 @@ VERSION values, dies and pass lengths are unchanged on every level.
   than 50 um) at two places on every level. The kit's deck does not report
   a wide line beside another wide line, so the sign-off's DRC passed them.
   The rings now lie 5 um apart, and ``make wide-space``, one of the own
-  checks, fails on any such space in the final GDS
+  checks, fails on any such space in the final GDS; each level's release
+  run plants the fault ``core_rings_close`` and sees it caught
   (``runs/core_ring_space.rst``).
 - Layouts. Every level was laid out again from the power grid on, with
   its synthesis unchanged. Revision 2's metal change was made again on
   the new release 1.0 and still changes Metal1, Via1, Metal2, Via2 and
-  Metal3 only; its scripts now take a FLAGS clock net with room and leave
-  out a tap Via1 that crowds a released one a few nm off its track.
-  Wombat-DSA-4's ECO now delays an SRAM clock pin that the routed tree
-  brings more than 150 ps before a register on its pins.
-- Sign-off. ``signoff run --record`` passes on release 1.0, Wombat-DSA-4
-  and Wombat-DSA-4C in both modes at three corners, and fails one
-  ``electrical`` item each on revision 2 and Wombat-DSA-4LP (below), with
-  every other check passing. The own checks pass on every new layout
-  (``runs/core_ring_space.rst``):
+  Metal3 only. Its scripts take a FLAGS clock net with room, leave out a
+  tap Via1 that crowds a released one a few nm off its track, and drive
+  the new loads of a tap from a spare buffer where one lies nearer to the
+  tap pin than the farthest load (two of its six taps); ``make eco`` now
+  checks the load, slew and fanout of every net that the change wires at
+  each corner and in both modes. Wombat-DSA-4's ECO delays an SRAM clock
+  pin that the routed tree brings more than 150 ps before a register on
+  its pins. Wombat-DSA-4LP's ECO repairs loads and slews once more on the
+  routed wires after its power recovery (``runs/load_limits.rst``).
+- Sign-off. ``signoff run --record`` passes on every level in both modes
+  at three corners, ``signoff run --release`` on every level but
+  Wombat-DSA-4LP, and the own checks pass on every layout (``runs/core_ring_space.rst``,
+  ``runs/load_limits.rst``):
 
   ================= ============ ============ ======================
   Level             Setup WNS    Hold WNS     Power (typical)
   ================= ============ ============ ======================
   Release 1.0       +0.854 ns    +0.066 ns    24.95 mW, workload
-  Revision 2        +0.690 ns    +0.071 ns    24.97 mW, workload
+  Revision 2        +0.670 ns    +0.067 ns    24.97 mW, workload
   Wombat-DSA-4      +0.833 ns    +0.088 ns    71.36 mW, refinement
   Wombat-DSA-4C     +0.339 ns    +0.060 ns    73.17 mW, refinement
-  Wombat-DSA-4LP    +0.338 ns    +0.053 ns    51.83 mW, refinement
+  Wombat-DSA-4LP    +0.338 ns    +0.053 ns    51.82 mW, refinement
   ================= ============ ============ ======================
 
 Known issues of the releases
@@ -54,18 +62,6 @@ Known issues of the releases
   release 4.2.1 (2.00 um over 1,698.2 um at (1192.32, 342.32) and
   (1192.32, 2042.86) um); the other levels and releases were not
   measured. The layouts after release 4.2.1 have none.
-- ``wombat_rev2:electrical:capacitance/func/slow_1p08V_125C`` (and the
-  typical and fast corners, and mode ``shift``): on revision 2's change
-  after release 4.2.1, ``u_core.u_crossbar.cap_tail_ready$_DFFE_PN0P_/Q``
-  drives 382 fF at the slow corner against its 300 fF limit, through the
-  change's tap 274 um away, so that layout is not signed off. Release
-  4.2.1's layout of revision 2 passes this check.
-- ``wombat4_lp:electrical:capacitance/func/slow_1p08V_125C`` (and
-  ``.../shift/...``): on the layout of Wombat-DSA-4LP after
-  release 4.2.1, ``u_core.u_pool.g_bank[5].word[13]$_DFF_P_/Q`` drives
-  305 fF at the slow corner against its 300 fF limit, in both modes, so
-  that layout is not signed off. Release 4.2.1's layout of the level
-  passes this check.
 
 Release 4.2.1
 -------------
