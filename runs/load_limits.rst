@@ -198,4 +198,7 @@ since the bank page script found no commit (``git log: fatal: bad
 object HEAD``) in the fault's copy of the project. The sign-off copied
 the project for its faults at 18:51:45, the second at which two commits
 of the working tree were made, so the copy's history was incomplete;
-the other eight faults were caught. It was started again at 19:16.
+the other eight faults were caught. It was started again at 19:16 and
+stopped at 20:12, in ``gatesim`` of the routed netlist after 27 passing
+checks, so that the session could end between runs; Wombat-DSA-4LP's
+release run on this layout is still to be made.
